@@ -1,0 +1,282 @@
+Reconstructor specification
+===========================
+
+The reconstructor fits the pulse amplitude of each calorimeter crystal from ten
+digitized samples. It serves 24 crystals on two identical fit lanes of 12
+channels each, and is one flat block (``recon``) in IHP SG13G2 at 137 MHz. Each
+lane completes one fit every 12 cycles, which is 11.4 M fits/s against the
+9.0 M fits/s that 12 channels need at a 750 kHz trigger rate. The records of
+both lanes leave on one 64-bit stream. An AHB-Lite slave loads the tables, and
+a BIST controller tests the twelve SRAM macros.
+
+Ports, registers and the protocol on every port are given in the interface
+description (Interface of the reconstructor). This page gives the pipeline, the
+arithmetic, the table layouts, clocking, resets and test.
+
+The fitted pulse count P is 5: one in-time pulse and four out-of-time pulses.
+It sets the number of multiply-accumulators, the solver's storage and the
+packing of the 64-bit table words into 12-bit fields.
+
+Lane pipeline
+-------------
+
+Each lane has five stages.
+
+======================== ====================================================================
+Unit                     Job
+======================== ====================================================================
+``input_stage``          registers the stream, parses frames, flags gain switches, lowest-gain
+                         saturation and errors, and gives the gain case after the last sample
+``pedestal_tracker``     subtracts the pedestal of each sample's gain, weights the result by
+                         that gain's ratio, and updates the pedestals from quiet frames
+``normal_vector``        five multiply-accumulators that correlate the weighted samples with
+                         the five templates and give the normal vector b
+``tri_solver``           solves L L^T a = b by forward and back substitution through the stored
+                         Cholesky factor of the channel and gain case
+``transparency``         applies the laser transparency correction and formats the record
+======================== ====================================================================
+
+The solver's row step is a recurrence of five cycles: a two-stage multiply by
+the newest solved value, a one-cycle subtract-and-select, and a two-stage
+multiply by the reciprocal diagonal. One fit needs ten steps. Because a new
+fit arrives every 12 cycles, the solver interleaves up to five fits, one in
+each cycle of its five-cycle loop, and a new fit waits at most four cycles for
+a free slot. Products that are not on the recurrence use further multipliers
+beside it.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The record must be on ``rec_data`` at most 72 cycles after the last sample of
+its frame is accepted. The plan spends 70.
+
+============================================================== ======
+Step                                                           Cycles
+============================================================== ======
+input register, flags, pedestal subtraction                    3
+gain weighting (two-stage multiply)                            2
+transfer to the fit region                                     1
+template product (two stages) and accumulation                 3
+wait for a free solver slot                                    4
+forward and back substitution, ten steps of five cycles        50
+transfer, transparency multiply (two stages), rounding         4
+FIFO write, one lost arbitration round, output register        3
+total                                                          70
+============================================================== ======
+
+The templates and Cholesky rows are read ahead of their use. The pedestal sums
+and the transparency word are read when the header arrives. No table read sits
+on the path after the last sample.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``>>>`` is an arithmetic shift right
+(rounding towards minus infinity). "mod 2^32" means that the value is kept as
+32-bit two's complement with wrap-around. Every result below is exact as
+written, so a model that follows these lines gives the same bits as the RTL.
+
+Input flags
+~~~~~~~~~~~
+
+For the ten samples of a frame (i = 0 to 9), with code ``x_i`` and gain code
+``g_i``:
+
+* The effective gain ``e_i`` is ``g_i``, except that the reserved code 3 counts
+  as 2.
+* Gain switch: not all ``g_i`` are equal.
+* Saturation: some sample has ``e_i`` = 2 and ``x_i`` = 4095.
+* Error: some ``g_i`` is 3, or the channel is 12 or more, or a sample word had
+  ``sN_sof`` high.
+* Gain case: 3 if saturation is set, else the largest ``e_i``.
+
+Pedestal subtraction and weighting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``S_g`` is the running sum of the pedestal history of the frame's channel for
+gain ``g``, as read from table ``g`` at the frame's header (15 bits, eight
+times the pedestal). ``R_g`` is register ``RATIOg`` (16 bits, unsigned).
+
+* ``d_i = 8 * x_i - S_(e_i)``, 16-bit signed.
+* ``w_i = (d_i * R_(e_i)) >>> 11``, 21-bit signed.
+
+``w_i`` is in units of 1/16 count of gain 12. A ratio of 0x1000 is a weight of
+one.
+
+Normal vector
+~~~~~~~~~~~~~
+
+``T_j(i)`` is field j (bits ``12j+11`` to ``12j``, signed) of template word
+``{channel, i}``. For j = 0 to 4:
+
+* ``b_j = (sum over i of w_i * T_j(i)) >>> 6``, kept as 32-bit signed (it
+  cannot overflow).
+
+Triangular solve
+~~~~~~~~~~~~~~~~
+
+Row ``r`` of the factor (r = 0 to 4) is the Cholesky word at address
+``((channel * 4 + gain case) * 5 + r) mod 256``. Its bits 11:0 hold the
+reciprocal diagonal ``D_r`` (unsigned), and field ``k + 1`` (bits ``12k+23``
+to ``12k+12``, signed) holds ``L(r, k)`` for k < r. The other fields are not
+read. Two products are used, each taken mod 2^32:
+
+* ``mulL(l, v) = (l * v) >>> 8``
+* ``mulD(d, v) = (d * v) >>> 10``
+
+Forward substitution, for r = 0 to 4:
+
+* ``y_r = mulD(D_r, b_r - sum over k < r of mulL(L(r, k), y_k))``
+
+Back substitution, for r = 4 down to 0:
+
+* ``a_r = mulD(D_r, y_r - sum over k > r of mulL(L(k, r), a_k))``
+
+Sums are taken mod 2^32, so their order does not matter. ``a_0`` is the
+in-time amplitude and ``a_1`` to ``a_4`` are the out-of-time amplitudes.
+
+Transparency and record
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The transparency word at ``{channel, time slot}`` holds the factor ``F`` in
+bits 15:0 (unsigned, 0x4000 is one) and the slope ``K`` in bits 31:16
+(signed). With ``t`` the fine time of the header (12 bits, unsigned):
+
+* ``C = F + ((K * t) >>> 12)``, and ``C = 0`` where this is negative.
+* ``E = (a_0 * C + 8192) >>> 14``, saturated to 22-bit signed.
+* The pile-up position ``j`` is the j of 1 to 4 with the largest ``|a_j|``
+  (taken as 32-bit unsigned, so ``|-2^31|`` is ``2^31``), the smallest j on a
+  tie.
+* The pile-up amplitude is ``min(|a_j| >> 8, 4095)``.
+
+The record's fields are listed in the interface description.
+
+Tables
+------
+
+Each lane has six single-port SRAM macros, each behind its own wrapper.
+
+=============== =========================================== ======================= ====================================
+Table           Macro                                       Address                 Word
+=============== =========================================== ======================= ====================================
+templates       ``RM_IHPSG13_1P_256x64_c2_bm_bist``         channel, sample (4 + 4) ``T_0`` to ``T_4``, 12 bits each
+Cholesky        ``RM_IHPSG13_1P_256x64_c2_bm_bist``         see Triangular solve    ``D_r`` and ``L(r, 0..r-1)``
+pedestals g     ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (three) channel, slot (4 + 4)   slots 0 to 7 history, slot 8 sum
+transparency    ``RM_IHPSG13_1P_256x32_c2_bm_bist``         channel, time slot      ``F`` and ``K``
+=============== =========================================== ======================= ====================================
+
+Addresses are ``{channel, low}`` with the channel in bits 7:4. At P = 5 the
+Cholesky table uses 240 of 256 words. Read data appears about 5.2 ns after the
+clock at the slow corner, so every read data bus goes straight into a register
+beside the macro. Read data is valid in that register two cycles after the
+cycle in which the read was requested.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+The lane's accesses come first. The templates and Cholesky tables are read up
+to 10 times in 12 cycles, the pedestal tables once per frame and twice more
+with two writes on a quiet frame, and the transparency table once per frame.
+Host accesses take the free cycles and wait at most one frame slot (12
+cycles). A 64-bit host write is collected in the staging register and written
+in one macro cycle.
+
+Pedestal tracker
+~~~~~~~~~~~~~~~~
+
+Each pedestal table holds, for each channel, a history of eight baselines in
+slots 0 to 7 (bits 11:0, bits 15:12 written as 0) and their running sum in
+slot 8 (bits 14:0, bit 15 written as 0). Slots 9 to 15 are not used. The lane
+keeps a 3-bit replacement pointer for each channel and gain, cleared by
+``rst_n``.
+
+A frame is quiet for gain ``g`` when all ten ``g_i`` equal ``g`` (so no
+reserved code), ``THRESHg`` is not 0, every ``x_i`` is below ``THRESHg``, and
+the channel's update bit is clear. Its baseline is
+``B = (x_2 + x_3 + ... + x_9) >> 3``. The update then reads the sum ``S``
+and the history word ``H`` at the pointer ``p``, writes ``B`` to slot ``p``,
+writes ``(S - H + B) mod 2^15`` to slot 8, and advances ``p`` by one (mod 8).
+Only table ``g`` changes. The read-modify-write is open from its first read to
+its last write, and host writes to that table wait meanwhile.
+
+The running sums are recomputed from the histories (``S = sum of the eight H``
+mod 2^15) for every channel after ``rst_n`` is released, before the sample
+port becomes ready, and for one channel each time its update bit is cleared.
+The recomputation of one channel takes nine cycles of each of the three
+pedestal tables, and uses their free cycles.
+
+Record FIFOs and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane writes its records into its own FIFO of eight entries. A lane takes
+a new header only while the fits in flight and the records in its FIFO number
+fewer than eight, so back-pressure on the record port never drops a record.
+A round-robin arbiter drains the two FIFOs onto the record port.
+
+A fit counts from the acceptance of its header until its record leaves on the
+record port. With a saturated stream a fit lives at most 11 + 72 = 83 cycles,
+so at most seven fits of a lane are alive at once, and eight entries let the
+lane keep its 12-cycle rate with one record waiting at the arbiter.
+
+Clocks
+------
+
+=========== =========== ================ ================================================
+Clock       Port        Period           Domain
+=========== =========== ================ ================================================
+``clk``     ``clk``     7.299 ns         lanes, tables, register file, BIST, record and
+                                         sample ports
+``hclk``    ``hclk``    20 ns            AHB-Lite slave
+=========== =========== ================ ================================================
+
+The two clocks are asynchronous. An AHB transfer crosses to the ``clk`` domain
+by a four-phase request and acknowledge handshake, each through a two-stage
+synchronizer. The address, write data and read data are held in registers
+without reset, stable while they cross, and one transfer is in flight at a
+time. Each domain's reset state also crosses to the other side through a
+synchronizer.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable
+on ``scan_en``. They gate every register bank that has an enable: each solver
+slot's state, the accumulators, the record FIFOs, the configuration registers,
+the BIST collars and the macros. Each macro's ``A_CLK`` and ``A_BIST_CLK`` come
+from one gate that opens on any access. The macros are clocked about 0.6 ns
+ahead of the registers around them, which helps the read path and covers most
+of the macros' input hold requirement.
+
+Modes
+-----
+
+=========== ========================== =============================================
+Mode        Clocks                     Conditions
+=========== ========================== =============================================
+``func``    ``clk`` 7.299 ns,          ``test_mode`` = 0, ``scan_en`` = 0
+            ``hclk`` 20 ns
+``bist``    as ``func``                memory BIST running on all twelve macros
+``shift``   ``clk`` 50 ns              ``test_mode`` = 1, both domains on ``clk``
+=========== ========================== =============================================
+
+In test mode the reset synchronizers are bypassed and the AHB domain runs on
+``clk``, so all flip-flops shift on one clock and no chain needs a lockup
+latch. The eight scan chains are stitched after placement and balanced to
+within one flip-flop, since test time follows the longest chain.
+
+Memory BIST
+-----------
+
+The BIST sequencer broadcasts each March C- element over a pipelined bus to a
+collar beside each macro. The collar generates the address and data, drives
+the macro's own BIST port (``A_BIST_*``), compares the registered read data
+one cycle later and keeps a sticky fail flag. Entry and exit are described in
+the interface description. During entry and exit each collar switches
+``A_BIST_EN`` only when its macro has been idle for a cycle and stays idle for
+a cycle after, as the macro's datasheet requires.
+
+Resets
+------
+
+The behaviour and minimum length of ``rst_n`` and ``hresetn`` are given in the
+interface description (section Resets). Registers that drive a macro's inputs
+or its clock-gate enable have a synchronous reset or none, because an
+asynchronous reset inside the macro's input window (up to 1.05 ns after its
+clock at the slow corner) could change the address under a running access.
