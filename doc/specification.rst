@@ -197,7 +197,16 @@ the channel's update bit is clear. Its baseline is
 and the history word ``H`` at the pointer ``p``, writes ``B`` to slot ``p``,
 writes ``(S - H + B) mod 2^15`` to slot 8, and advances ``p`` by one (mod 8).
 Only table ``g`` changes. The read-modify-write is open from its first read to
-its last write, and host writes to that table wait meanwhile.
+its last write, and host writes to that table wait meanwhile. The quiet test
+uses the update bit as it stands in the cycle after the tenth sample is
+accepted. Frames of channels 12 to 15 have no history and are never quiet. A
+frame whose error flag comes only from a sample word with ``sN_sof`` high can
+still be quiet.
+
+A frame's sums include the update of every earlier quiet frame of its lane.
+When frames of one channel follow each other closely, the update of the first
+may not be written when the second reads its sums at its header, so the
+tracker forwards the new sum in that case.
 
 The running sums are recomputed from the histories (``S = sum of the eight H``
 mod 2^15) for every channel after ``rst_n`` is released, before the sample

@@ -1,0 +1,62 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case. The second table holds cases from a later reading of the
+plan and the requirements. The "Covered by" column names the testbench run
+(``+test=NAME``) or the flow step that shows the case.
+
+First review
+------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+R1   high     ``rst_n`` held low during an AHB read left     Each domain's reset state crosses to the       ``reset_clk``, ``reset_ahb``:
+              ``hreadyout`` low for the whole reset, and a   other. ERROR while the ``clk`` domain is in    each reset alone at every phase of a
+              short ``hresetn`` returned stale read data.    reset. The ``clk`` side drops a pending        transfer, checking that transfer and
+                                                             access on an AHB reset and waits for the       the next
+                                                             request to go low. Holding registers have no
+                                                             reset. Minimum reset lengths are specified.
+R2   high     ``hresetn`` through a synchronizer lost a      ``hresetn`` is used directly, with recovery    ``reset_ahb``: a write and a read in
+              write in the first ``hclk`` cycle after its    and removal timed on ``hclk``.                 the first cycle after the release;
+              release.                                                                                      recovery and removal in sign-off
+R3   high     BIST started in mid-traffic switched           BIST entry drains the lanes and FIFOs and      ``bist``, with an assertion in each
+              ``A_BIST_EN`` next to an access and put March  switches each macro with an idle cycle on      collar on the idle cycles
+              patterns into records.                         each side. Table accesses end with ERROR
+                                                             during BIST. A status bit asks for a reload.
+R4   medium   A 64-bit table word written as two halves was  64-bit staging register. Host pedestal writes  ``workload``, ``pedestal``
+              read half new by a fit. A host write into an   wait for an open read-modify-write. Update
+              open pedestal update was lost.                 bits flag records. Sums are recomputed after
+                                                             ``rst_n``.
+R5   medium   Only highest-gain frames could be quiet, so    Quiet is judged per gain, with one threshold   ``pedestal``: quiet frames on each
+              four of six pedestal macros never updated.     per gain, and updates only that gain's table.  gain with drifting pedestals
+R6   medium   The latency budget gave the input stage two    Budget corrected to 70 of 72 cycles at P = 5.  ``workload``: FIGURE
+              cycles where it needs three.                                                                  ``latency_cycles``
+R7   medium   Drop was judged on the functional workload     Drop judged on both workloads, with straps     Sign-off drop on ``workload`` and a
+              alone, but BIST draws more in the north rows.  over the north macro rows sized for BIST.      second run on ``bist``
+R8   medium   The cell estimate was low.                     Estimate rebuilt from a register inventory.    First synthesis: counts by unit
+==== ======== ============================================== ============================================== ====================================
+
+Second review
+-------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+S1   high     An asynchronous ``rst_n`` inside a macro's     Registers that drive macro inputs and macro    ``reset_clk``: reset at random
+              input window could change its address or cut   clock-gate enables are reset synchronously     phases during traffic and host
+              its clock and overwrite another word.          from the synchronized reset.                   writes, then every table word read
+                                                                                                            back
+S2   medium   A fit that read half-updated tables could      The update flag is sticky over the fit's life, ``tables``
+              leave unflagged once the bit was cleared.      from header to record.
+S3   medium   A quiet-frame update between the host's        The update bit suspends the tracker for its    ``pedestal``
+              history and sum writes left a lasting          channel, and clearing it recomputes the
+              pedestal error.                                channel's sums from the history.
+S4   medium   Scan capture paths between the two domains     The shift mode's constraints fix only          Sign-off timing in mode ``shift``
+              were hold-checked in no mode.                  ``test_mode`` and leave ``scan_en`` free, so
+                                                             shift and capture are both timed on ``clk``.
+S5   medium   Six record FIFO entries could not sustain one  Eight entries per lane.                        ``workload``: FIGURE
+              fit per 12 cycles.                                                                            ``fit_interval_cycles``
+==== ======== ============================================== ============================================== ====================================
