@@ -1,0 +1,16 @@
+# Commands of the installed tools, kept here so that the flow can move to other tools
+
+# synthesis: tools/synth.tcl reads its settings from the environment
+SYNTHESIS = SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(BUILD) \
+	TECH_LEF=$(TECH_LEF) STD_LIB=$(STD_LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS_SLOW)" THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl
+
+# layout: OpenROAD scripts, one a stage
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# stops a stage whose log shows a constraint that matched nothing or a dropped command
+LAYOUT_LOG_CHECK = tools/check_log.sh
+
+# equivalence of a layout netlist with the RTL
+EQUIVALENCE = DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" STD_LIB=$(STD_LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS_SLOW)" \
+	THREADS=$(THREADS) tools/equivalence.sh
