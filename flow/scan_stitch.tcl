@@ -1,0 +1,92 @@
+source [file dirname [info script]]/setup.tcl
+read_checkpoint 3_1_global_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_masters [dict values $scan_twins]
+
+# Scan flops along a serpentine: bands of 60 um from south to north, west to east in even bands
+# and back in odd ones.
+set band 60.0
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set box [$inst getBBox]
+    set row [expr {int([microns [$box yMin]] / $band)}]
+    set x [microns [$box xMin]]
+    lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $flops]] { lindex $entry 2 }]
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Eight chains cut from the serpentine, lengths within one flop
+set count [llength $flops]
+set start 0
+set report [open $reports/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # A chain must not end on a synchronizer stage: the scan output would load its first flop.
+    set last [expr {$length - 1}]
+    while {$last > 0 && [is_synchronizer_stage [lindex $members $last]]} { incr last -1 }
+    if {[is_synchronizer_stage [lindex $members $last]]} { error "chain $chain holds only synchronizer flops" }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $net
+    }
+    foreach inst $members {
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst]
+    }
+
+    # The scan output buffer of the RTL's tie-off now takes the chain's last flop.
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        [$driver findITerm A] disconnect
+    } else {
+        if {$driver ne ""} {
+            foreach iterm [$driver getITerms] { if {[$iterm getNet] eq $out_net} { $iterm disconnect } }
+        }
+        set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+        [$driver findITerm X] connect $out_net
+    }
+    [$driver findITerm A] connect $net
+    set box [[lindex $members end] getBBox]
+    $driver setLocation [$box xMin] [$box yMin]
+    $driver setPlacementStatus PLACED
+
+    puts $report [format "chain %d length %d first %s last %s" $chain $length [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $report
+
+# tie cells that the scan outputs no longer need
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set used 1 }
+    }
+    if {!$used} { odb::dbInst_destroy $inst }
+}
+
+write_db $results/3_2_scan_stitch.odb
