@@ -12,7 +12,6 @@
     "rtl/lane_tables.v",
     "rtl/input_stage.v",
     "rtl/pedestal_tracker.v",
-    "rtl/prefix_adder.v",
     "rtl/template_multiplier.v",
     "rtl/normal_vector.v",
     "rtl/solver_multiplier.v",

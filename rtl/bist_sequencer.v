@@ -13,7 +13,7 @@ module bist_sequencer (
   input             records_empty,
   input             table_busy,
   input      [11:0] fail_flags,
-  output     [15:0] bist_bus,
+  output     [7:0]  bist_bus,
   output reg        hold_headers,
   output reg        busy,
   output reg        done,
@@ -177,7 +177,6 @@ module bist_sequencer (
     end
   end
 
-  // Bits 15:8 of the bus carry nothing.
-  assign bist_bus = {8'b0, command};
+  assign bist_bus = command;
 
 endmodule

@@ -34,7 +34,7 @@ module fit_lane #(
   output host_done,
   output [63:0] host_rdata,
 
-  input [15:0] bist_bus,
+  input [7:0] bist_bus,
   output [5:0] bist_fail_flags
 );
 
@@ -137,9 +137,7 @@ module fit_lane #(
   wire [16:0] frame_factor;
   wire b_valid;
   wire [159:0] b_vector;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [63:0] nv_meta;
-  /* verilator lint_on UNUSEDSIGNAL */
+  wire [49:0] nv_meta;
 
   normal_vector u_nv (
     .clk(clk),
@@ -150,7 +148,7 @@ module fit_lane #(
     .w_last(w_last),
     .w_value(w_value),
     .tmpl_word(tmpl_rdata),
-    .meta_in({14'd0, frame_factor, fit_meta}),
+    .meta_in({frame_factor, fit_meta}),
     .b_valid(b_valid),
     .b_vector(b_vector),
     .meta_out(nv_meta)
@@ -162,9 +160,7 @@ module fit_lane #(
   wire [63:0] chol_rdata;
   wire a_valid;
   wire [159:0] a_vector;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [95:0] solver_tag;
-  /* verilator lint_on UNUSEDSIGNAL */
+  wire [41:0] solver_tag;
 
   tri_solver u_solver (
     .clk(clk),
@@ -174,7 +170,7 @@ module fit_lane #(
     .fit_valid(b_valid),
     .b_vector(b_vector),
     .chol_base(nv_meta[32:25]),
-    .tag_in({54'd0, nv_meta[49:33], nv_meta[24:0]}),
+    .tag_in({nv_meta[49:33], nv_meta[24:0]}),
     .chol_rd(chol_rd),
     .chol_addr(chol_addr),
     .chol_rdata(chol_rdata),
@@ -204,7 +200,7 @@ module fit_lane #(
     .frame_factor(frame_factor),
     .fit_valid(a_valid),
     .fit_amplitudes(a_vector),
-    .fit_meta(solver_tag[41:0]),
+    .fit_meta(solver_tag),
     .fit_update(fit_update),
     .record_format(record_format),
     .rec_valid(rec_valid),
@@ -212,11 +208,11 @@ module fit_lane #(
   );
 
   // BIST bus, registered once in the lane
-  reg [15:0] bist_bus_q;
+  reg [7:0] bist_bus_q;
 
   always @(posedge clk) begin
     if (!reset_sync_n)
-      bist_bus_q <= 16'd0;
+      bist_bus_q <= 8'd0;
     else
       bist_bus_q <= bist_bus;
   end

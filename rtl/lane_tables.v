@@ -30,7 +30,7 @@ module lane_tables (
   input  [63:0] host_wdata,
   output        host_done,
   output [63:0] host_rdata,
-  input  [15:0] bist_bus,
+  input  [7:0]  bist_bus,
   output [5:0]  bist_fail_flags
 );
 
@@ -137,7 +137,7 @@ module lane_tables (
     if (!reset_n)
       bist_command <= 8'b0;
     else
-      bist_command <= bist_bus[7:0];
+      bist_command <= bist_bus;
   end
 
   // tables

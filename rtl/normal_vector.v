@@ -3,7 +3,7 @@
 // five products are reduced to carry-save pairs in the next cycle, and the pairs
 // are added into the accumulators in the third, so b is ready three cycles after
 // the last sample.
-module normal_vector #(parameter META_W = 64) (
+module normal_vector #(parameter META_W = 50) (
   input clk,
   input reset_n,
   input scan_en,

@@ -463,6 +463,61 @@ module pedestal_tracker (
 
   // Pedestal requests. The header read always wins, then the read-modify-write,
   // the early history read and the recomputation, which also yields to the host.
+  // The other requests are chosen without header_take, which comes from the
+  // sample port late in the cycle and only picks between the two at the end.
+  wire ahead_want = ahead_pending & ~rmw_port;
+  wire rc_write_want = rc_active & rc_sum_ready & ~rmw_port & ~ahead_pending & ~rc_abort;
+  wire rc_read_want = rc_active & ~rc_slot[3] & ~rmw_port & ~ahead_pending & ~host_waiting & ~rc_abort;
+
+  reg [2:0] other_rd;
+  reg [2:0] other_wr;
+  reg [7:0] other_addr;
+  reg [47:0] other_wdata;
+  reg [2:0] other_open;
+  reg other_closing;
+
+  always @* begin
+    other_rd = 3'b000;
+    other_wr = 3'b000;
+    other_addr = ped_addr_q;
+    other_wdata = ped_wdata_q;
+    other_open = rmw_closing ? 3'b000 : rmw_open_q;
+    other_closing = 1'b0;
+    if (rmw_port) begin
+      case (rmw_step)
+        RMW_READ_HISTORY: begin
+          other_rd = rmw_table;
+          other_addr = {rmw_channel, 1'b0, rmw_slot};
+          other_open = rmw_table;
+        end
+        RMW_READ_SUM: begin
+          other_rd = rmw_table;
+          other_addr = {rmw_channel, 4'd8};
+        end
+        RMW_WRITE_BASELINE: begin
+          other_wr = rmw_table;
+          other_addr = {rmw_channel, 1'b0, rmw_slot};
+          other_wdata = {3{4'd0, rmw_baseline}};
+        end
+        default: begin
+          other_wr = rmw_table;
+          other_addr = {rmw_channel, 4'd8};
+          other_wdata = {3{1'b0, rmw_new_sum}};
+          other_closing = 1'b1;
+        end
+      endcase
+    end else if (ahead_want) begin
+      other_rd = ahead_table;
+      other_addr = {ahead_channel, 1'b0, pointer[ahead_index]};
+    end else if (rc_write_want) begin
+      other_wr = 3'b111;
+      other_addr = {rc_channel, 4'd8};
+      other_wdata = {1'b0, rc_acc2, 1'b0, rc_acc1, 1'b0, rc_acc0};
+    end else if (rc_read_want) begin
+      other_rd = 3'b111;
+      other_addr = {rc_channel, 1'b0, rc_slot[2:0]};
+    end
+  end
 
   always @(posedge clk) begin
     if (!reset_sync_n) begin
@@ -472,49 +527,19 @@ module pedestal_tracker (
       ped_wdata_q <= 48'd0;
       rmw_open_q <= 3'b000;
       rmw_closing <= 1'b0;
-    end else begin
-      ped_rd_q <= 3'b000;
+    end else if (header_take) begin
+      ped_rd_q <= 3'b111;
       ped_wr_q <= 3'b000;
+      ped_addr_q <= {header_channel, 4'd8};
+      rmw_open_q <= rmw_closing ? 3'b000 : rmw_open_q;
       rmw_closing <= 1'b0;
-      if (rmw_closing)
-        rmw_open_q <= 3'b000;
-      if (header_take) begin
-        ped_rd_q <= 3'b111;
-        ped_addr_q <= {header_channel, 4'd8};
-      end else if (rmw_go) begin
-        case (rmw_step)
-          RMW_READ_HISTORY: begin
-            ped_rd_q <= rmw_table;
-            ped_addr_q <= {rmw_channel, 1'b0, rmw_slot};
-            rmw_open_q <= rmw_table;
-          end
-          RMW_READ_SUM: begin
-            ped_rd_q <= rmw_table;
-            ped_addr_q <= {rmw_channel, 4'd8};
-          end
-          RMW_WRITE_BASELINE: begin
-            ped_wr_q <= rmw_table;
-            ped_addr_q <= {rmw_channel, 1'b0, rmw_slot};
-            ped_wdata_q <= {3{4'd0, rmw_baseline}};
-          end
-          default: begin
-            ped_wr_q <= rmw_table;
-            ped_addr_q <= {rmw_channel, 4'd8};
-            ped_wdata_q <= {3{1'b0, rmw_new_sum}};
-            rmw_closing <= 1'b1;
-          end
-        endcase
-      end else if (ahead_go) begin
-        ped_rd_q <= ahead_table;
-        ped_addr_q <= {ahead_channel, 1'b0, pointer[ahead_index]};
-      end else if (rc_write_go) begin
-        ped_wr_q <= 3'b111;
-        ped_addr_q <= {rc_channel, 4'd8};
-        ped_wdata_q <= {1'b0, rc_acc2, 1'b0, rc_acc1, 1'b0, rc_acc0};
-      end else if (rc_read_go) begin
-        ped_rd_q <= 3'b111;
-        ped_addr_q <= {rc_channel, 1'b0, rc_slot[2:0]};
-      end
+    end else begin
+      ped_rd_q <= other_rd;
+      ped_wr_q <= other_wr;
+      ped_addr_q <= other_addr;
+      ped_wdata_q <= other_wdata;
+      rmw_open_q <= other_open;
+      rmw_closing <= other_closing;
     end
   end
 

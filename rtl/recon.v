@@ -77,7 +77,7 @@ module recon (
   wire        record_sent1;
   wire        records_empty;
 
-  wire [15:0] bist_bus;
+  wire [7:0] bist_bus;
   wire [5:0]  bist_flags0;
   wire [5:0]  bist_flags1;
   wire        hold_headers;

@@ -108,7 +108,9 @@ module transparency #(
   // Energy partial products and pile-up pairs
   wire signed [31:0] amplitude0 = fit_amplitudes[31:0];
   wire [16:0] fit_factor = fit_meta[41:25];
+  /* verilator lint_off UNUSEDSIGNAL */
   wire signed [41:0] energy_low_next = amplitude0 * $signed({1'b0, fit_factor[8:0]});
+  /* verilator lint_on UNUSEDSIGNAL */
   wire signed [40:0] energy_high_next = amplitude0 * $signed({1'b0, fit_factor[16:9]});
 
   wire [31:0] magnitude1 = fit_amplitudes[63] ? (32'd0 - fit_amplitudes[63:32]) : fit_amplitudes[63:32];
@@ -120,7 +122,7 @@ module transparency #(
 
   wire stage_a_clk;
   reg stage_a_valid;
-  reg signed [41:0] energy_low;
+  reg [32:0] energy_low;
   reg signed [40:0] energy_high;
   reg [31:0] pair_low;
   reg pair_low_second;
@@ -136,7 +138,7 @@ module transparency #(
   );
 
   always @(posedge stage_a_clk) begin
-    energy_low <= energy_low_next;
+    energy_low <= energy_low_next[41:9];
     energy_high <= energy_high_next;
     pair_low <= pick2 ? magnitude2 : magnitude1;
     pair_low_second <= pick2;
@@ -145,10 +147,15 @@ module transparency #(
     meta_q <= fit_meta[24:0];
   end
 
-  // Energy sum with rounding, pile-up choice
+  // Energy sum with rounding. Bits 8:0 of the low half are dropped because
+  // they can't carry, and bits 13:9 with the rounding constant only give a
+  // carry of up to 2 into the kept bits 49:14.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [49:0] energy_sum = {{8{energy_low[41]}}, energy_low} + {energy_high, 9'd0} + 50'sd8192;
+  wire [6:0] energy_round = {2'd0, energy_low[4:0]} + {2'd0, energy_high[4:0]} + 7'd16;
   /* verilator lint_on UNUSEDSIGNAL */
+  wire [35:0] energy_sum = {{8{energy_low[32]}}, energy_low[32:5]} + energy_high[40:5] + {34'd0, energy_round[6:5]};
+
+  // pile-up choice
   wire pick_high = (pair_high > pair_low);
   wire [23:0] pile_magnitude = pick_high ? pair_high[31:8] : pair_low[31:8];
   wire [2:0] pile_position = pick_high ? (pair_high_second ? 3'd4 : 3'd3) : (pair_low_second ? 3'd2 : 3'd1);
@@ -168,7 +175,7 @@ module transparency #(
   );
 
   always @(posedge stage_b_clk) begin
-    energy_q <= energy_sum[49:14];
+    energy_q <= energy_sum;
     pile_amplitude_q <= pile_amplitude;
     pile_position_q <= pile_position;
   end

@@ -5,7 +5,7 @@
 // older solved values into the next partial, backward they push the newest
 // amplitude into the lower partials. Rows are read into each slot ahead of use by
 // an earliest-deadline arbiter, with rows 0 and 1 of a new fit read first.
-module tri_solver #(parameter TAG_W = 96) (
+module tri_solver #(parameter TAG_W = 42) (
   input clk,
   input reset_n,
   input reset_sync_n,
@@ -250,9 +250,9 @@ module tri_solver #(parameter TAG_W = 96) (
   endgenerate
 
   // slot selection muxes
-  reg [31:0] issue_partial [0:4];
+  reg [31:0] coming_partial [0:4];
   reg [47:0] next_row;
-  reg [TAG_W-1:0] issue_tag;
+  reg [TAG_W-1:0] coming_tag;
   reg [31:0] link_partial;
   reg [31:0] sum_partial [0:2];
   reg [11:0] sum_diagonal;
@@ -261,24 +261,37 @@ module tri_solver #(parameter TAG_W = 96) (
 
   always @* begin
     next_row = 48'd0;
-    issue_tag = {TAG_W{1'b0}};
+    coming_tag = {TAG_W{1'b0}};
     link_partial = 32'd0;
     sum_diagonal = 12'd0;
     for (part = 0; part < 5; part = part + 1)
-      issue_partial[part] = 32'd0;
+      coming_partial[part] = 32'd0;
     for (part = 0; part < 3; part = part + 1)
       sum_partial[part] = 32'd0;
     for (index = 0; index < 5; index = index + 1) begin
       next_row = next_row | ({48{at_phase4[index]}} & row_of[index]);
-      issue_tag = issue_tag | ({TAG_W{ring[index]}} & tag_of[index]);
+      coming_tag = coming_tag | ({TAG_W{at_phase4[index]}} & tag_of[index]);
       for (part = 0; part < 5; part = part + 1) begin
-        issue_partial[part] = issue_partial[part] | ({32{ring[index]}} & partial[5 * index + part]);
+        coming_partial[part] = coming_partial[part] | ({32{at_phase4[index]}} & partial[5 * index + part]);
         link_partial = link_partial | ({32{at_phase1[index] && (target_of(link_step) == part[2:0])}} & partial[5 * index + part]);
         sum_diagonal = sum_diagonal | ({12{at_phase2[index] && (target_of(sum_step) == part[2:0])}} & diagonal[5 * index + part]);
       end
       for (part = 0; part < 3; part = part + 1)
         sum_partial[part] = sum_partial[part] | ({32{at_phase2[index]}} & partial[5 * index + part]);
     end
+  end
+
+  // The slot at phase 4 is picked a cycle ahead, so that the update
+  // multipliers and the transparency unit see registers. Its storage can only
+  // change in between by an allocation, whose b vector is taken instead.
+  wire coming_allocate = |(allocate & at_phase4);
+  reg [31:0] issue_partial [0:4];
+  reg [TAG_W-1:0] issue_tag;
+
+  always @(posedge clk) begin
+    for (part = 0; part < 5; part = part + 1)
+      issue_partial[part] <= coming_allocate ? b_vector[32 * part +: 32] : coming_partial[part];
+    issue_tag <= coming_allocate ? tag_in : coming_tag;
   end
 
   // Phase 4 picks the coefficients of the slot's next step, so that the
