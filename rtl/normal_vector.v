@@ -1,8 +1,9 @@
 // Five multiply-accumulators that correlate the weighted samples of a frame with
 // the five template fields. A sample and its template word are registered, the
 // five products are reduced to carry-save pairs in the next cycle, and the pairs
-// are added into the accumulators in the third, so b is ready three cycles after
-// the last sample.
+// are folded into carry-save accumulators in the third. The accumulators are
+// added out once, in a fourth cycle after the last sample, so that no carry
+// chain sits inside the accumulation loop.
 module normal_vector #(parameter META_W = 50) (
   input clk,
   input reset_n,
@@ -18,7 +19,7 @@ module normal_vector #(parameter META_W = 50) (
   output [META_W-1:0] meta_out
 );
 
-  localparam NV_LATENCY = 3;
+  localparam NV_LATENCY = 4;
 
   // stage flags
   reg [1:0] valid;
@@ -90,6 +91,15 @@ module normal_vector #(parameter META_W = 50) (
     .gated_clk(sum_gated)
   );
 
+  wire total_gated;
+
+  clock_gate u_total_gate (
+    .clk(clk),
+    .enable(last[NV_LATENCY-2]),
+    .test_enable(scan_en),
+    .gated_clk(total_gated)
+  );
+
   genvar field;
   generate
     for (field = 0; field < 5; field = field + 1) begin : fields
@@ -97,6 +107,8 @@ module normal_vector #(parameter META_W = 50) (
       wire [35:0] carry_row;
       reg [35:0] sum_pair;
       reg [35:0] carry_pair;
+      reg [35:0] total_sum;
+      reg [35:0] total_carry;
       reg [35:0] total;
 
       template_multiplier u_product (
@@ -111,11 +123,20 @@ module normal_vector #(parameter META_W = 50) (
         carry_pair <= carry_row;
       end
 
-      // accumulate, restarting on the first sample
-      wire [35:0] start = first[1] ? 36'd0 : total;
+      // accumulate in carry-save form, restarting on the first sample
+      wire [35:0] start_sum = first[1] ? 36'd0 : total_sum;
+      wire [35:0] start_carry = first[1] ? 36'd0 : total_carry;
+      wire [35:0] level_sum = start_sum ^ start_carry ^ sum_pair;
+      wire [35:0] level_carry = ((start_sum & start_carry) | (start_sum & sum_pair) | (start_carry & sum_pair)) << 1;
 
       always @(posedge sum_gated) begin
-        total <= start + sum_pair + carry_pair;
+        total_sum <= level_sum ^ level_carry ^ carry_pair;
+        total_carry <= ((level_sum & level_carry) | (level_sum & carry_pair) | (level_carry & carry_pair)) << 1;
+      end
+
+      // final add after the last sample
+      always @(posedge total_gated) begin
+        total <= total_sum + total_carry;
       end
 
       assign b_vector[32 * field +: 32] = {{2{total[35]}}, total[35:6]};
