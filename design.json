@@ -50,7 +50,38 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "recon_tb",
+    "files": [
+      "tb/recon_tb.sv",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=reset_clk",
+      "+test=reset_ahb",
+      "+test=reset_both +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=pedestal",
+      "+test=tables",
+      "+test=errors"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/recon_model.py",
   "macros": [

@@ -211,9 +211,11 @@ rewrites any table word of that channel and clears it afterwards. While the
 bit is set:
 
 * the pedestal tracker makes no update for that channel,
-* every fit of that channel whose life (from its header to its record) meets
-  a cycle with the bit set, or with the channel's pedestal sums being
-  recomputed, carries the update flag (record bit 1).
+* every fit of that channel that meets a cycle with the bit set, or with the
+  channel's pedestal sums being recomputed, from the acceptance of its header
+  to the formatting of its record, carries the update flag (record bit 1). A
+  record that was formatted before the bit was set has read no new table word,
+  so it leaves unflagged even if it still waits in the record FIFO.
 
 When the bit is cleared, the lane recomputes the channel's three running sums
 from their histories (see the specification, section Pedestal tracker).

@@ -1,0 +1,114 @@
+Floorplan
+=========
+
+The block is a rectangle of aspect 1.3 with its long side north. Every signal
+pin sits on the north edge and the supply enters at ten taps on the south
+edge. Inside, four rows of SRAM macros separate three logic bands, and lane 0
+takes the west half and lane 1 the east half, mirrored.
+
+The figures on this page come from the placement of the RTL at commit
+``ebdde0d`` (run record "First placement on the designed floorplan"). The
+floorplan script computes every size from the synthesized netlist, so the
+figures move with the RTL.
+
+Size
+----
+
+Synthesis at the slow corner gives these counts for the whole block.
+
+======================== ========= ======= ============
+Unit (both lanes)        Cells     Flops   Area (um2)
+======================== ========= ======= ============
+``tri_solver``           37,658    5,046   563,197
+``normal_vector``        17,511    2,018   251,574
+``pedestal_tracker``     9,320     1,234   135,307
+``transparency``         9,318     732     118,500
+``input_stage``          581       282     16,851
+``lane_tables``          3,514     960     70,524
+record FIFOs, arbiter    2,013     1,108   64,369
+AHB slave, registers,    1,598     374     29,158
+BIST, top
+total                    81,513    11,754  1,249,477
+======================== ========= ======= ============
+
+The areas are of standard cells only. The twelve macros add 640,462 um2.
+
+The plan expected about 32,000 instances and 5,750 flops. The solver is the
+main difference: each of its five slots holds the partial sums, the solved
+values, the saved reciprocal diagonals and a read-ahead row (about 460 flops),
+and five 13 x 32 two-stage multipliers work beside the loop in each lane. The
+count is under the sign-off ceiling for the synthesized netlist (1.5 times the
+limit of 64,000 cells, buffers and ties aside).
+
+We keep P = 5. At P = 4 the table words would pack four 16-bit coefficients,
+so every template and solver multiplier would grow by a third while the
+number of accumulators and slots falls by a fifth, which leaves the count
+about where it is. P = 6 does not fit the Cholesky table (288 words) or the
+latency bound (80 cycles).
+
+Outline
+-------
+
+The core area is the cell area, the growth of each flip-flop into its scan
+twin, 8% for placement's buffers, and the macros, divided by the target
+utilization of 53%:
+
+* cells 1,249,477 um2, scan growth 170,612 um2, with 8%: 1,533,696 um2
+* macros 640,462 um2
+* core (1,533,696 + 640,462) / 0.53 = 4,102,000 um2, so 2,310.24 x 1,776.60 um
+  at aspect 1.3 after snapping to whole sites and rows
+
+The die adds a 10.08 um margin on each side. Its width is kept to a multiple
+of 0.1 um so that the taps at fifths of the width lie on the manufacturing
+grid.
+
+Macro rows
+----------
+
+From south to north, with the origin at the core's lower left corner:
+
+================= ================ ================ =========== ==================
+Row               Lane 0           Lane 1           y (um)      Pins face
+================= ================ ================ =========== ==================
+Cholesky          MX, x 10.08      R180, x 1535.52  11.34       north (fit band)
+templates         R0, x 10.08      MY, x 1535.52    842.94      south (fit band)
+transparency      R0, x 10.08      MY, x 1903.68    1152.90     south
+pedestals 0, 1, 2 MX, x 10.08,     R180, x 2083.20, 1273.86     north
+                  266.88, 523.68   1826.40, 1569.60
+================= ================ ================ =========== ==================
+
+The logic between the rows is split 450 : 120 : 250 as in the plan, which
+gives a fit band of 714 um, a transparency band of 190 um and a north band of
+397 um. The fit band holds each lane's solver above its Cholesky macro and its
+multiply-accumulators below its template macro, so the 64-bit words of both
+tables stay inside it. Only the weighted samples, the amplitudes, the records,
+the table access bus and the BIST bus cross a macro row.
+
+Every macro has a 10 um keep-out, and the pedestal macros stand 20 um apart.
+Orientations are R0, MX, MY and R180 only, so the macros' Metal4 supply pins
+stay vertical and the Metal5 straps cross them.
+
+Pins
+----
+
+The 227 signal pins are on Metal4 at a 2.88 um pitch, in the frozen order of
+the interface description. Each group is centred over the logic it serves:
+
+============== ============ =================================
+Group          Centre       First pin x (um)
+============== ============ =================================
+lane 0         25% of width ``s0_data[0]`` at 555.96
+lane 1         44%          ``s1_data[0]`` at 994.91
+records        58%          ``rec_data[0]`` at 1256.42
+AHB-Lite       77%          ``hclk`` at 1657.92
+clock, test    93%          ``clk`` at 2126.92
+============== ============ =================================
+
+Scan
+----
+
+All 11,754 flip-flops are swapped to scan flip-flops after the floorplan and
+stitched after global placement, by location, into eight chains of 1,469 or
+1,470 flip-flops. No chain ends on the first stage of a synchronizer.
+``scan_en`` reaches the flip-flops and clock gates through a buffer tree with
+a fanout of at most eight.
