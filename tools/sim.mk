@@ -1,0 +1,11 @@
+# Simulator command lines for the testbench runs (Poppy)
+
+SIM_THREADS ?= 4
+SIM_CACHE ?= build/bench/sim-cache
+
+# $(call sim_run,FILE_LIST,TOP,PLUSARGS): compile and run one bench run
+sim_run = poppy sim -f $(1) --top $(2) --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_CACHE) $(3)
+
+# how a file list names defines and include folders
+sim_define = +define+$(1)
+sim_incdir = +incdir+$(1)
