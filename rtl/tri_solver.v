@@ -24,40 +24,44 @@ module tri_solver #(parameter TAG_W = 42) (
 
   // Step s of a fit: s = 0..4 solves y_s, s = 5..9 solves a_(9-s).
 
-  function [2:0] target_of;
+  // Functions are automatic and every process has its own loop index. A static
+  // argument written in the clocked loop control is read by synthesis as a
+  // register that also drives sum_step, and the loop then never advances.
+
+  function automatic [2:0] target_of;
     input [3:0] step;
     target_of = (step <= 4'd4) ? step[2:0] : 3'd1 - step[2:0];
   endfunction
 
   // field of L used by the loop multiplier (1 to 4)
-  function [2:0] link_field_of;
+  function automatic [2:0] link_field_of;
     input [3:0] step;
     link_field_of = (step <= 4'd4) ? step[2:0] : 3'd2 - step[2:0];
   endfunction
 
-  function link_used;
+  function automatic link_used;
     input [3:0] step;
     link_used = (step != 4'd0) && (step != 4'd5);
   endfunction
 
   // a row is fetched in this step for the next one
-  function row_fetch;
+  function automatic row_fetch;
     input [3:0] step;
     row_fetch = (step >= 4'd1 && step <= 4'd3) || (step >= 4'd6 && step <= 4'd8);
   endfunction
 
-  function [2:0] fetch_row_of;
+  function automatic [2:0] fetch_row_of;
     input [3:0] step;
     fetch_row_of = (step <= 4'd4) ? step[2:0] + 3'd1 : 3'd1 - step[2:0];
   endfunction
 
-  function forward_update;
+  function automatic forward_update;
     input [3:0] step;
     input [1:0] unit;
     forward_update = (step <= 4'd4) && (step >= {2'b00, unit} + 4'd2);
   endfunction
 
-  function backward_update;
+  function automatic backward_update;
     input [3:0] step;
     input [1:0] unit;
     backward_update = (step >= 4'd6) && (step <= 4'd8 - {2'b00, unit});
@@ -287,10 +291,11 @@ module tri_solver #(parameter TAG_W = 42) (
   wire coming_allocate = |(allocate & at_phase4);
   reg [31:0] issue_partial [0:4];
   reg [TAG_W-1:0] issue_tag;
+  integer issue_part;
 
   always @(posedge clk) begin
-    for (part = 0; part < 5; part = part + 1)
-      issue_partial[part] <= coming_allocate ? b_vector[32 * part +: 32] : coming_partial[part];
+    for (issue_part = 0; issue_part < 5; issue_part = issue_part + 1)
+      issue_partial[issue_part] <= coming_allocate ? b_vector[32 * issue_part +: 32] : coming_partial[issue_part];
     issue_tag <= coming_allocate ? tag_in : coming_tag;
   end
 
@@ -445,11 +450,12 @@ module tri_solver #(parameter TAG_W = 42) (
   end
 
   reg [7:0] grant_base;
+  integer base_index;
 
   always @* begin
     grant_base = 8'd0;
-    for (index = 0; index < 5; index = index + 1)
-      grant_base = grant_base | ({8{grant_slot[index]}} & base_of[index]);
+    for (base_index = 0; base_index < 5; base_index = base_index + 1)
+      grant_base = grant_base | ({8{grant_slot[base_index]}} & base_of[base_index]);
     if (fit_valid)
       grant_base = chol_base;
   end
