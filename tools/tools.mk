@@ -14,3 +14,6 @@ LAYOUT_LOG_CHECK = tools/check_log.sh
 # equivalence of a layout netlist with the RTL
 EQUIVALENCE = DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" STD_LIB=$(STD_LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS_SLOW)" \
 	THREADS=$(THREADS) tools/equivalence.sh
+
+# back-end stages: clock tree to final layout, on more threads and pinned to CPUS when given
+LAYOUT_BACKEND = $(if $(CPUS),taskset -c $(CPUS)) laypnr -exit -no_splash -threads $(BACKEND_THREADS)
