@@ -1,8 +1,11 @@
-# recon: synthesis, floorplan and placement
+# recon: synthesis, layout to GDS and sign-off
 
 DESIGN := recon
 BUILD ?= build/$(DESIGN)
 THREADS := 4
+# back-end stages run on 8 threads; CPUS pins them to a set of cores, such as CPUS=0-7
+BACKEND_THREADS := 8
+CPUS ?=
 SDC := constraints/recon.sdc
 
 PDK_ROOT ?= /opt/pdk
@@ -17,6 +20,7 @@ TECH_LEF := $(call view,lef,sg13g2_stdcell,sg13g2_tech.lef)
 STD_LIB_SLOW := $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_slow_1p08V_125C.lib)
 MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(call view,lib,sg13g2_sram,$(macro)_slow_1p08V_125C.lib))
 
+PYTHON_EXE ?= python3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export PDK_ROOT PLATFORM_DIR
@@ -24,12 +28,16 @@ export RESULTS := $(BUILD)
 export SDC_FILE := $(SDC)
 
 include tools/tools.mk
+include tb/bench.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan pins macros scan pdn global_place scan_stitch place picture \
-	check_floorplan check_floorplan_bad equivalence early signoff_sources ci clean FORCE
+	check_floorplan check_floorplan_bad equivalence early signoff_sources ci clean FORCE \
+	cts global_route detail_route fill eco final gds final_picture route signoff own_checks \
+	check_grid check_grid_bad check_top_metal2 check_top_metal2_bad check_final_floorplan \
+	check_clock_slew check_clock_slew_bad check_bad
 all: place
 
 # A stage reruns when the content of its inputs or settings changes, not their dates: each stamp
@@ -71,6 +79,40 @@ $(eval $(call layout_stage,global_place,2_5_pdn.odb,3_1_global_place.odb,global_
 $(eval $(call layout_stage,scan_stitch,3_1_global_place.odb,3_2_scan_stitch.odb,scan_stitch))
 $(eval $(call layout_stage,place,3_2_scan_stitch.odb,3_place.odb,detail_place))
 
+# Back-end stages: the same as above on BACKEND_THREADS, with the scene settings of setup.tcl
+define backend_stage
+$(eval $(call content_stamp,$(1),$(BUILD)/$(2) flow/$(4).tcl $(LAYOUT_COMMON) $(5),$(BACKEND_THREADS)))
+$(BUILD)/$(3): $(STAMPS)/$(1).sum
+	@mkdir -p $(LOGS)
+	$(LAYOUT_BACKEND) flow/$(4).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; false; }
+	$(LAYOUT_LOG_CHECK) $(LOGS)/$(1).log
+$(1): $(BUILD)/$(3)
+endef
+
+$(eval $(call backend_stage,cts,3_place.odb,4_cts.odb,clock_tree))
+$(eval $(call backend_stage,global_route,4_cts.odb,5_1_global_route.odb,global_route))
+$(eval $(call backend_stage,detail_route,5_1_global_route.odb,5_2_route.odb,detail_route))
+$(eval $(call backend_stage,fill,5_2_route.odb,5_3_fill.odb,fill))
+$(eval $(call backend_stage,eco,5_3_fill.odb,6_final.odb,eco,flow/eco_fixes.tcl))
+final: eco
+
+# GDS: the final DEF streamed with the cells' and macros' layouts
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/gds/$(macro).gds) $(KIT)/sg13g2_sram/gds/$(macro).gds))
+MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef,sg13g2_sram,$(macro).lef))
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
+	STREAM_DEF=$(BUILD)/6_final.def STREAM_GDS=$@ STREAM_TECH=$(PLATFORM_DIR)/sg13g2.lyt \
+		STREAM_LEFS="$(TECH_LEF) $(call view,lef,sg13g2_stdcell,sg13g2_stdcell.lef) $(MACRO_LEFS)" \
+		STREAM_CELLS="$(GDS_FILES)" $(PYTHON_EXE) flow/merge_gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; }
+gds: $(BUILD)/6_final.gds
+route: gds
+
+# picture of the final layout
+$(BUILD)/final.png: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+		openroad -exit -no_init flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || { tail -20 $(LOGS)/final_picture.log; false; }
+final_picture: $(BUILD)/final.png
+
 # picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ \
@@ -98,6 +140,59 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff_early
 
 ci: signoff_sources place check_floorplan check_floorplan_bad equivalence early
+
+# Whole sign-off: the main run on the functional workload, a second one on the BIST workload for
+# power and drop, then our own checks. Every part runs; the target fails if any failed.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_BIST_OUT ?= build/signoff/$(DESIGN)_bist
+signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	tail -1 $(LOGS)/signoff.log; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D case=bist -D workload=test=bist --only power,ir \
+		--out $(SIGNOFF_BIST_OUT) > $(LOGS)/signoff_bist.log 2>&1 || status=1; \
+	tail -1 $(LOGS)/signoff_bist.log; \
+	$(MAKE) --no-print-directory -k own_checks || status=1; \
+	exit $$status
+
+# our own checks on the final layout, and each on a bad input that it must refuse
+own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_bad
+check_bad: check_floorplan_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad
+
+# drop and current density of every grid wire and via at 1.25 times each peak case
+check_grid:
+	$(PYTHON_EXE) flow/check_grid.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) \
+		--run $(SIGNOFF_OUT) --run $(SIGNOFF_BIST_OUT) > $(LOGS)/check_grid.log 2>&1 || { cat $(LOGS)/check_grid.log; false; }
+	@cat $(LOGS)/check_grid.log
+check_grid_bad:
+	@mkdir -p $(LOGS)
+	@if $(PYTHON_EXE) flow/check_grid.py --def tests/cases/grid/grid.def --lef $(TECH_LEF) \
+		--run tests/cases/grid/run --run tests/cases/grid/missing > $(LOGS)/check_grid_bad.log 2>&1; then \
+		echo "check_grid passed an overloaded strap"; false; \
+	else grep -h 'FAIL' $(LOGS)/check_grid_bad.log; echo "check_grid refused the bad grid, as it must"; fi
+
+# nothing of the block on TopMetal2
+check_top_metal2: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/check_top_metal2.py $(BUILD)/6_final.def $(BUILD)/6_final.gds
+check_top_metal2_bad:
+	@if $(PYTHON_EXE) flow/check_top_metal2.py tests/cases/top_metal2/strap.def; then \
+		echo "check_top_metal2 passed a TopMetal2 strap"; false; \
+	else echo "check_top_metal2 refused the TopMetal2 strap, as it must"; fi
+
+# pin order and floorplan targets on the final layout
+check_final_floorplan: $(BUILD)/6_final.odb
+	CHECKPOINT=6_final $(LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_final_floorplan.log 2>&1 || { cat $(LOGS)/check_final_floorplan.log; false; }
+	@grep -h '^check_floorplan' $(LOGS)/check_final_floorplan.log | grep -v '^check_floorplan ok' || true
+
+# slew at every clock-tree pin in each mode and corner against the SDC's clock-path limit
+check_clock_slew: $(BUILD)/6_final.odb
+	$(LAYOUT_BACKEND) flow/check_clock_slew.tcl > $(LOGS)/check_clock_slew.log 2>&1 || { grep -h 'check_clock_slew' $(LOGS)/check_clock_slew.log; false; }
+	@grep -h '^check_clock_slew' $(LOGS)/check_clock_slew.log
+check_clock_slew_bad: $(BUILD)/6_final.odb
+	@if LIMIT_SDC=tests/cases/clock_slew/tight_limit.sdc $(LAYOUT_BACKEND) flow/check_clock_slew.tcl \
+		> $(LOGS)/check_clock_slew_bad.log 2>&1; then \
+		echo "check_clock_slew passed a limit that no tree meets"; false; \
+	else grep -h 'FAIL' $(LOGS)/check_clock_slew_bad.log | head -3; echo "check_clock_slew refused the tight limit, as it must"; fi
 
 clean:
 	rm -rf $(BUILD)

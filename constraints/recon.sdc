@@ -26,13 +26,13 @@ if {$mode eq "shift"} {
 }
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Clock edges at most 0.25 ns at every corner, our choice, so that the typical corner stays well under 150 ps; the tree is built to it at the slow corner.
+set_max_transition 0.25 -clock_path [all_clocks]
 
 # test controls
 if {$mode eq "shift"} {
-    # Shift mode: the bus clock mux passes clk, the reset synchronizer is bypassed and every scan flop takes SCD.
+    # Test mode: the bus clock mux passes clk and the reset synchronizer is bypassed. scan_en stays free, so shift and capture paths, those between the two domains included, are timed on clk with their hold checks.
     set_case_analysis 1 [get_ports test_mode]
-    # Shift mode: scan_en high for the whole mode, so only the chains are timed.
-    set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode eq "place"} {
     # Placement and repair: functional clocking, with scan_en left free so that the chains get hold repair too.
     set_case_analysis 0 [get_ports test_mode]
@@ -56,71 +56,70 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 
-# shift mode: every pin 10 ns from the 50 ns clock, our choice
+# test mode: every pin 10 ns from the 50 ns clock, our choice
 if {$mode eq "shift"} {
-    set shift_inputs [concat $sample_inputs $record_ready $bus_inputs [get_ports {hresetn rst_n scan_in[*] bist_start}]]
+    set shift_inputs [concat $sample_inputs $record_ready $bus_inputs [get_ports {hresetn rst_n scan_en scan_in[*] bist_start}]]
     set_input_delay {*}$clk_arrival -max 10.0 $shift_inputs
     set_input_delay {*}$clk_arrival -min 0.0 $shift_inputs
     set_output_delay {*}$clk_arrival -max 10.0 [all_outputs]
     set_output_delay {*}$clk_arrival -min 0.0 [all_outputs]
-    return
+} else {
+    set hclk_arrival [at_mean_arrival hclk]
+
+    # sample streams; the ready outputs take the record budget, our choice
+    set_input_delay {*}$clk_arrival -max 2.9 $sample_inputs
+    set_input_delay {*}$clk_arrival -min 0.0 $sample_inputs
+    set_output_delay {*}$clk_arrival -max 3.65 $sample_ready
+    set_output_delay {*}$clk_arrival -min 0.0 $sample_ready
+
+    # record stream; rec_ready takes the sample budget, our choice
+    set_output_delay {*}$clk_arrival -max 3.65 $record_outputs
+    set_output_delay {*}$clk_arrival -min 0.0 $record_outputs
+    set_input_delay {*}$clk_arrival -max 2.9 $record_ready
+    set_input_delay {*}$clk_arrival -min 0.0 $record_ready
+
+    # memory test, on the sample and record budgets, our choice
+    set_input_delay {*}$clk_arrival -max 2.9 [get_ports bist_start]
+    set_input_delay {*}$clk_arrival -min 0.0 [get_ports bist_start]
+    set_output_delay {*}$clk_arrival -max 3.65 $bist_outputs
+    set_output_delay {*}$clk_arrival -min 0.0 $bist_outputs
+
+    # scan pins outside shift on the sample and record budgets, our choice; in the flow scan_en is timed too
+    if {$mode eq "place"} {
+        set_input_delay {*}$clk_arrival -max 2.9 [get_ports scan_en]
+        set_input_delay {*}$clk_arrival -min 0.0 [get_ports scan_en]
+    }
+    set_input_delay {*}$clk_arrival -max 2.9 [get_ports {scan_in[*]}]
+    set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$clk_arrival -max 3.65 [get_ports {scan_out[*]}]
+    set_output_delay {*}$clk_arrival -min 0.0 [get_ports {scan_out[*]}]
+
+    # AHB-Lite on hclk
+    set_input_delay {*}$hclk_arrival -max 9.0 $bus_inputs
+    set_input_delay {*}$hclk_arrival -min 0.0 $bus_inputs
+    set_output_delay {*}$hclk_arrival -max 9.0 $bus_outputs
+    set_output_delay {*}$hclk_arrival -min 0.0 $bus_outputs
+
+    # hresetn is released synchronously to hclk by the fabric, so recovery and removal are timed against hclk
+    set_input_delay {*}$hclk_arrival -max 9.0 [get_ports hresetn]
+    set_input_delay {*}$hclk_arrival -min 0.0 [get_ports hresetn]
+
+    # hresetn also resets the clk-side synchronizer of the AHB reset state, an asynchronous path. It reaches the port 9 ns after hclk, and must then reach that synchronizer within one clk period.
+    set_max_delay [expr {9.0 + $main_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+    # hresetn and clk have no phase relation, so a hold check on that path means nothing.
+    set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+
+    # rst_n enters through the two-stage synchronizer. Its assertion is asynchronous, so the port gets a bound of one clk period instead of an input delay.
+    set_max_delay $main_period -ignore_clock_latency -from [get_ports rst_n]
+    # rst_n has no phase relation to clk, so a hold check on it means nothing.
+    set_false_path -hold -from [get_ports rst_n]
+
+    # Requests, acknowledges and held data cross between clk and hclk by a four-phase handshake. The held words are stable while the synchronized request travels, so one clk period bounds their skew.
+    set_max_delay $main_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    # The same handshake in the other direction.
+    set_max_delay $main_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+    # The two clocks are asynchronous, so hold between them has no meaning.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+    # The same for the other direction.
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 }
-
-set hclk_arrival [at_mean_arrival hclk]
-
-# sample streams; the ready outputs take the record budget, our choice
-set_input_delay {*}$clk_arrival -max 2.9 $sample_inputs
-set_input_delay {*}$clk_arrival -min 0.0 $sample_inputs
-set_output_delay {*}$clk_arrival -max 3.65 $sample_ready
-set_output_delay {*}$clk_arrival -min 0.0 $sample_ready
-
-# record stream; rec_ready takes the sample budget, our choice
-set_output_delay {*}$clk_arrival -max 3.65 $record_outputs
-set_output_delay {*}$clk_arrival -min 0.0 $record_outputs
-set_input_delay {*}$clk_arrival -max 2.9 $record_ready
-set_input_delay {*}$clk_arrival -min 0.0 $record_ready
-
-# memory test, on the sample and record budgets, our choice
-set_input_delay {*}$clk_arrival -max 2.9 [get_ports bist_start]
-set_input_delay {*}$clk_arrival -min 0.0 [get_ports bist_start]
-set_output_delay {*}$clk_arrival -max 3.65 $bist_outputs
-set_output_delay {*}$clk_arrival -min 0.0 $bist_outputs
-
-# scan pins outside shift on the sample and record budgets, our choice; in the flow scan_en is timed too
-if {$mode eq "place"} {
-    set_input_delay {*}$clk_arrival -max 2.9 [get_ports scan_en]
-    set_input_delay {*}$clk_arrival -min 0.0 [get_ports scan_en]
-}
-set_input_delay {*}$clk_arrival -max 2.9 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_arrival -max 3.65 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_arrival -min 0.0 [get_ports {scan_out[*]}]
-
-# AHB-Lite on hclk
-set_input_delay {*}$hclk_arrival -max 9.0 $bus_inputs
-set_input_delay {*}$hclk_arrival -min 0.0 $bus_inputs
-set_output_delay {*}$hclk_arrival -max 9.0 $bus_outputs
-set_output_delay {*}$hclk_arrival -min 0.0 $bus_outputs
-
-# hresetn is released synchronously to hclk by the fabric, so recovery and removal are timed against hclk
-set_input_delay {*}$hclk_arrival -max 9.0 [get_ports hresetn]
-set_input_delay {*}$hclk_arrival -min 0.0 [get_ports hresetn]
-
-# hresetn also resets the clk-side synchronizer of the AHB reset state, an asynchronous path. It reaches the port 9 ns after hclk, and must then reach that synchronizer within one clk period.
-set_max_delay [expr {9.0 + $main_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
-# hresetn and clk have no phase relation, so a hold check on that path means nothing.
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
-
-# rst_n enters through the two-stage synchronizer. Its assertion is asynchronous, so the port gets a bound of one clk period instead of an input delay.
-set_max_delay $main_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no phase relation to clk, so a hold check on it means nothing.
-set_false_path -hold -from [get_ports rst_n]
-
-# Requests, acknowledges and held data cross between clk and hclk by a four-phase handshake. The held words are stable while the synchronized request travels, so one clk period bounds their skew.
-set_max_delay $main_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The same handshake in the other direction.
-set_max_delay $main_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# The two clocks are asynchronous, so hold between them has no meaning.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# The same for the other direction.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_checkpoint 3_place
+read_checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "3_place"}]
 if {[info exists ::env(PIN_ORDER)]} { set pin_order_file $::env(PIN_ORDER) }
 
 set block [ord::get_db_block]
@@ -17,11 +17,12 @@ proc box_um {box} {
     list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
 
-# utilization of cells and macros over the core
+# utilization of cells and macros over the core, fill left out
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} { lappend macros $inst }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -144,14 +145,14 @@ for {set k 0} {$k < 5 && [llength $taps] == 10} {incr k} {
 }
 verdict supply_pins $supply_ok "[llength $taps] taps on TopMetal1 along the south edge"
 
-# scan chains traced from scan_in to scan_out, through buffers
+# scan chains traced from scan_in to scan_out, through buffers, delay cells and inverter pairs
 proc loads_through_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[loads_through_buffers [$out getNet]] }
             }

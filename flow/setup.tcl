@@ -150,3 +150,127 @@ proc is_synchronizer_stage {inst} {
     set load [lindex $loads 0]
     expr {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in [dict values $::scan_twins]}
 }
+
+# Timing after the clock tree: slow 1.08 V 125 C with max RC and fast 1.32 V -40 C with min RC, in
+# the placement mode, and the fast corner in test mode for the hold of shift and capture paths.
+set fast_cell_lib [view lib sg13g2_stdcell sg13g2_stdcell_fast_1p32V_m40C.lib]
+set fast_macro_libs [lmap name $macro_names { view lib sg13g2_sram ${name}_fast_1p32V_m55C.lib }]
+set scenes {
+    slow       place slow
+    fast       place fast
+    shift_fast shift fast
+}
+# Extraction at the slow and fast corners sits about 11% above and below the nominal wire values.
+set rc_scale {slow 1.11 fast 0.89}
+
+proc read_scene_checkpoint {name} {
+    foreach lib [concat [list $::cell_lib] $::macro_libs [list $::fast_cell_lib] $::fast_macro_libs] { read_liberty $lib }
+    read_db $::results/$name.odb
+}
+
+proc read_scene_constraints {} {
+    foreach mode {place shift} {
+        set ::env(SDC_MODE) $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+    }
+    set libraries [dict create \
+        slow [concat [list $::cell_lib] $::macro_libs] \
+        fast [concat [list $::fast_cell_lib] $::fast_macro_libs]]
+    foreach {scene mode corner} $::scenes {
+        if {$scene ni [lmap known [sta::scenes] { $known name }]} {
+            define_scene $scene -mode $mode -liberty [dict get $libraries $corner]
+        }
+        set_corner_rc $scene [dict get $::rc_scale $corner]
+    }
+    foreach mode {place shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode place
+}
+
+# The platform's wire values, scaled for one scene
+proc set_corner_rc {scene scale} {
+    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+        set scaled {}
+        set previous ""
+        foreach word $arguments {
+            if {$previous in {-resistance -capacitance}} { set word [expr {$word * $scale}] }
+            lappend scaled $word
+            set previous $word
+        }
+        $command {*}$scaled -corner $scene
+    }
+    close $channel
+}
+
+# setup and hold of every scene, for the stage reports
+proc report_scenes {path} {
+    set channel [open $path a]
+    foreach {scene mode corner} $::scenes {
+        set setup [worst_slack -scene $scene -max]
+        set hold [worst_slack -scene $scene -min]
+        set tns [total_negative_slack -scene $scene -max]
+        puts $channel [format "%-11s setup %7.3f ns  tns %9.3f ns  hold %7.3f ns" $scene $setup $tns $hold]
+    }
+    close $channel
+}
+
+# Global routing capacity kept back per layer: Metal2 is crowded by the cells' pins and slows the
+# detailed router most, Metal1 holds the rails and the pins themselves.
+set layer_adjustments {
+    Metal1 0.8
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_diode sg13g2_antennanp
+
+proc set_global_routing {} {
+    set_routing_layers -signal $::signal_layers
+    foreach {layer share} $::layer_adjustments { set_global_routing_layer_adjustment $layer $share }
+}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Timing of the routed layout: parasitics extracted by the platform's rules, then each scene's setup
+# and hold, with the worst paths.
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+proc report_routed {summary paths} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    report_scenes $summary
+    report_clock_skew >> $summary
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+    report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $paths
+    report_checks -path_delay min -scenes slow -group_path_count 10 -format end >> $paths
+    report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $paths
+    report_checks -path_delay min -scenes shift_fast -group_path_count 10 -format end >> $paths
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $paths
+    report_checks -path_delay min -scenes slow -fields {slew cap fanout} -digits 3 >> $paths
+    report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $paths
+}
+
+# Chains of repair buffers, each driving only the next: repair_timing can string dozens on a side
+# path and then fail on it. Reports the longest chains, so that a stage can take them out.
+proc buffer_chains {} {
+    set chains {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} continue
+        set members [list $inst]
+        set current $inst
+        while 1 {
+            set output [lindex [lmap iterm [$current getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+            set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} break
+            set current [[lindex $loads 0] getInst]
+            lappend members $current
+        }
+        if {[llength $members] > 3} { lappend chains $members }
+    }
+    lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $chains
+}

@@ -1,10 +1,26 @@
 include = "signoff/recon.limits.toml"
 design = "design.json"
+name = "recon-$case"
+
+# The functional peak is the main run; the BIST peak is a second run with -D case=bist -D workload=test=bist.
+[vars]
+build = "build/recon"
+case = "func"
+workload = "test=workload"
 
 [files]
-synth = "build/recon/1_synth.v"
-def = "build/recon/6_final.def"
-gds = "build/recon/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
+
+# Power and drop at the workload's peak, fed only at the ten TopMetal1 taps (the block pins)
+[power]
+mode = "$case"
+workload = "$workload"
+
+# Over 10,000 cells the kit's extra rules run only at a release.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -84,3 +100,42 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizer is bypassed and rst_n is held inactive while shifting"
+
+# The AHB slave serves NONSEQ and SEQ alike, so htrans[1] alone decides a transfer.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ, which htrans[1] alone tells from IDLE and BUSY"
+
+# AHB transfers cross to clk by a four-phase handshake (architecture, Clocks, resets and modes).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_q", "u_regs.acknowledge_q"]
+modes = ["func", "bist"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.hold_write", "u_ahb.hold_wdata", "u_ahb.hold_address"]
+modes = ["func", "bist"]
+reason = "held in registers without reset while the synchronized request travels, and taken on it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_error_q", "u_regs.response_rdata_q"]
+modes = ["func", "bist"]
+reason = "held while the synchronized acknowledge travels back, and taken on it"
+
+# Each domain's reset state crosses to the other through a synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_regs.u_hreset_sync.sync_stage0", "u_regs.u_hreset_sync.sync_tail"]
+modes = ["func", "bist"]
+reason = "the AHB reset reaches the clk side only through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_clk.async_stage2"]
+modes = ["func", "bist"]
+reason = "the clk domain's reset state reaches the AHB side only through its synchronizer"

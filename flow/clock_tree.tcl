@@ -1,0 +1,143 @@
+source [file dirname [info script]]/setup.tcl
+read_scene_checkpoint 3_place
+read_scene_constraints
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# Liberty's fanout limit of 8 holds on clock nets too. With no skew on purpose the later repairs
+# keep the tree as built.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each macro's clock gate leads the registers around it, so the read path gains that much and the
+# macros' input hold (up to 1.05 ns slow) needs fewer delay cells. The tree builder balances the
+# gates with the registers, so each gate's clock pin moves to a tree net that is early enough at the
+# slow corner, keeps the rising edge and drives fewer than 8 pins. A second pass corrects for the
+# new wire.
+set macro_lead 0.6
+set lead_scene slow
+proc rising_arrival {pin} {
+    with_output_to_variable report [list report_arrival -scene $::lead_scene -digits 4 $pin]
+    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
+}
+
+set register_sum 0.0
+set register_count 0
+set sample 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] is_macro] || [incr sample] % 10} continue
+    set arrival [rising_arrival $pin]
+    if {$arrival eq ""} continue
+    set register_sum [expr {$register_sum + $arrival}]
+    incr register_count
+}
+set register_arrival [expr {$register_sum / $register_count}]
+
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { incr fanout }
+    }
+    if {$driver eq "" || $fanout >= 8} continue
+    if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    set arrival [rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {$arrival eq ""} continue
+    lappend taps [list $net $arrival {*}[[$driver getInst] getLocation]]
+}
+
+set gates {}
+foreach macro [find_macros *] {
+    set gate [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
+    while {[regexp {^sg13g2_(buf|inv)_} [[$gate getMaster] getName]]} {
+        set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set inside [expr {[rising_arrival [get_pins [$macro getName]/A_CLK]] - [rising_arrival [get_pins [$gate getName]/CLK]]}]
+    lappend gates [list $gate $macro [expr {$register_arrival - $macro_lead - $inside}]]
+}
+
+proc move_to_tap {gate target} {
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    foreach tap $::taps {
+        lassign $tap net arrival x y
+        if {[llength [$net getITerms]] > 8} continue
+        set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+        set cost [expr {abs($arrival - $target) + 0.0005 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+    }
+    lassign $best cost net arrival
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    return $arrival
+}
+
+# Each pass asks the tap for the target less the wire and load delay that the last tap showed.
+set wire_delays {}
+foreach entry $gates {
+    lassign $entry gate macro target
+    dict set wire_delays $gate 0.0
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach entry $gates {
+        lassign $entry gate macro target
+        if {$pass > 0} {
+            set error [expr {[rising_arrival [get_pins [$gate getName]/CLK]] - $target}]
+            if {abs($error) < 0.05} continue
+        }
+        dict set tap_arrivals $gate [move_to_tap $gate [expr {$target - [dict get $wire_delays $gate]}]]
+        incr moved
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+    foreach entry $gates {
+        lassign $entry gate macro target
+        dict set wire_delays $gate [expr {[rising_arrival [get_pins [$gate getName]/CLK]] - [dict get $tap_arrivals $gate]}]
+    }
+}
+
+set lead_report [open $reports/macro_clock_lead.txt w]
+puts $lead_report [format "register mean arrival %.3f ns at the slow corner" $register_arrival]
+foreach entry $gates {
+    lassign $entry gate macro target
+    set lead [expr {$register_arrival - [rising_arrival [get_pins [$macro getName]/A_CLK]]}]
+    puts $lead_report [format "%-36s lead %.3f ns  tap %s" [$macro getName] $lead [[[$gate findITerm CLK] getNet] getName]]
+}
+close $lead_report
+
+# Port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_scene_constraints
+estimate_parasitics -placement
+set summary $reports/clock_tree.txt
+file delete $summary
+report_scenes $summary
+
+# Setup at the slow corner, then hold at the fast one and in test mode. IHP's SRAMs want 0.1 ns of
+# hold in hand.
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+require_supply
+
+estimate_parasitics -placement
+report_scenes $summary
+report_clock_skew >> $summary
+report_clock_latency >> $summary
+report_design_area >> $summary
+set paths $reports/clock_tree_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $paths
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $paths
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -format end >> $paths
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $paths
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $paths
+
+write_db $results/4_cts.odb
