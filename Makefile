@@ -145,9 +145,11 @@ ci: signoff_sources place check_floorplan check_floorplan_bad equivalence early
 # power and drop, then our own checks. Every part runs; the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_BIST_OUT ?= build/signoff/$(DESIGN)_bist
+# SIGNOFF_FLAGS=--record writes the main run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -1 $(LOGS)/signoff.log; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D case=bist -D workload=test=bist --only power,ir \
 		--out $(SIGNOFF_BIST_OUT) > $(LOGS)/signoff_bist.log 2>&1 || status=1; \
