@@ -135,7 +135,7 @@ equivalence: $(BUILD)/3_place.odb
 
 # sign-off on the sources, and on the constraints and taps of the placed layout
 signoff_sources:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_sources
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff_sources
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff_early
 
