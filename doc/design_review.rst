@@ -26,9 +26,9 @@ R3   high     BIST started in mid-traffic switched           BIST entry drains t
               ``A_BIST_EN`` next to an access and put March  switches each macro with an idle cycle on      collar on the idle cycles
               patterns into records.                         each side. Table accesses end with ERROR
                                                              during BIST. A status bit asks for a reload.
-R4   medium   A 64-bit table word written as two halves was  64-bit staging register. Host pedestal writes  ``workload``, ``pedestal``
-              read half new by a fit. A host write into an   wait for an open read-modify-write. Update
-              open pedestal update was lost.                 bits flag records. Sums are recomputed after
+R4   medium   A 64-bit table word written as two halves was  64-bit staging register. Host pedestal writes  ``tables``, ``pedestal``,
+              read half new by a fit. A host write into an   wait for an open read-modify-write. Update     ``reset_clk`` (reset right after a
+              open pedestal update was lost.                 bits flag records. Sums are recomputed after   quiet frame, then readback)
                                                              ``rst_n``.
 R5   medium   Only highest-gain frames could be quiet, so    Quiet is judged per gain, with one threshold   ``pedestal``: quiet frames on each
               four of six pedestal macros never updated.     per gain, and updates only that gain's table.  gain with drifting pedestals
@@ -36,7 +36,8 @@ R6   medium   The latency budget gave the input stage two    Budget corrected to
               cycles where it needs three.                                                                  ``latency_cycles``
 R7   medium   Drop was judged on the functional workload     Drop judged on both workloads, with straps     Sign-off drop on ``workload`` and a
               alone, but BIST draws more in the north rows.  over the north macro rows sized for BIST.      second run on ``bist``
-R8   medium   The cell estimate was low.                     Estimate rebuilt from a register inventory.    First synthesis: counts by unit
+R8   medium   The cell estimate was low.                     Estimate rebuilt from a register inventory.    First synthesis: counts by unit in
+                                                                                                            the floorplan description (Size)
 ==== ======== ============================================== ============================================== ====================================
 
 Second review
@@ -49,8 +50,8 @@ S1   high     An asynchronous ``rst_n`` inside a macro's     Registers that driv
               input window could change its address or cut   clock-gate enables are reset synchronously     phases during traffic and host
               its clock and overwrite another word.          from the synchronized reset.                   writes, then every table word read
                                                                                                             back
-S2   medium   A fit that read half-updated tables could      The update flag is sticky over the fit's life, ``tables``
-              leave unflagged once the bit was cleared.      from header to record.
+S2   medium   A fit that read half-updated tables could      The update flag is sticky from the header to   ``pedestal``, ``tables``, and the
+              leave unflagged once the bit was cleared.      the formatting of the record.                  flag check of every run
 S3   medium   A quiet-frame update between the host's        The update bit suspends the tracker for its    ``pedestal``
               history and sum writes left a lasting          channel, and clearing it recomputes the
               pedestal error.                                channel's sums from the history.

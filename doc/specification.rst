@@ -48,7 +48,12 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 The record must be on ``rec_data`` at most 72 cycles after the last sample of
-its frame is accepted. The plan spends 70.
+its frame is accepted. The budget below spends 71. The accumulators are kept
+in carry-save form and added out in one extra cycle after the tenth sample,
+because a carry chain inside the accumulation loop did not fit the period.
+In the testbench's workload run, with both lanes saturated and contending for
+the record port, the largest latency seen is 67 cycles, since a fit rarely
+waits the full four cycles for a solver slot.
 
 ============================================================== ======
 Step                                                           Cycles
@@ -56,12 +61,12 @@ Step                                                           Cycles
 input register, flags, pedestal subtraction                    3
 gain weighting (two-stage multiply)                            2
 transfer to the fit region                                     1
-template product (two stages) and accumulation                 3
+template product (two stages), carry-save accumulation, add    4
 wait for a free solver slot                                    4
 forward and back substitution, ten steps of five cycles        50
 transfer, transparency multiply (two stages), rounding         4
 FIFO write, one lost arbitration round, output register        3
-total                                                          70
+total                                                          71
 ============================================================== ======
 
 The templates and Cholesky rows are read ahead of their use. The pedestal sums
@@ -174,8 +179,11 @@ cycle in which the read was requested.
 Access schedule
 ~~~~~~~~~~~~~~~
 
-The lane's accesses come first. The templates and Cholesky tables are read up
-to 10 times in 12 cycles, the pedestal tables once per frame and twice more
+The lane's accesses come first. The template table is read 10 times per
+frame, once for each sample. The Cholesky table is read 8 times per fit: rows
+0 to 4 on the way forward and rows 3, 2 and 1 on the way back, because row 4
+stays in the solver slot and the reciprocal diagonals are kept from the
+forward pass. The pedestal tables are read once per frame, and twice more
 with two writes on a quiet frame, and the transparency table once per frame.
 Host accesses take the free cycles and wait at most one frame slot (12
 cycles). A 64-bit host write is collected in the staging register and written
