@@ -152,27 +152,27 @@ previous one has ended.
 Register map
 ~~~~~~~~~~~~
 
-============ ============ ==== =============================================== =========
-Address      Name         Type Fields                                          Reset
-============ ============ ==== =============================================== =========
-``0x0000``   ``ID``       RO   ``[31:8]`` 0x524543, ``[7:0]`` fitted pulses 5    0x52454305
-``0x0004``   ``CTRL``     RW   ``[0]`` BIST start (writing 1 starts BIST, reads 0), 0
-                               ``[8]`` reload done (writing 1 clears ``STATUS[3]``, reads 0)
-``0x0008``   ``STATUS``   RO   ``[0]`` BIST busy, ``[1]`` BIST done,            0
-                               ``[2]`` BIST fail, ``[3]`` reload required,
-                               ``[4]`` pedestal sums being recomputed,
-                               ``[27:16]`` per-macro BIST fail flags
-``0x0010``   ``THRESH0``  RW   ``[11:0]`` quiet threshold of gain code 0         0
-``0x0014``   ``THRESH1``  RW   ``[11:0]`` quiet threshold of gain code 1         0
-``0x0018``   ``THRESH2``  RW   ``[11:0]`` quiet threshold of gain code 2         0
-``0x0020``   ``RATIO0``   RW   ``[15:0]`` weight of gain code 0                  0x1000
-``0x0024``   ``RATIO1``   RW   ``[15:0]`` weight of gain code 1                  0x2000
-``0x0028``   ``RATIO2``   RW   ``[15:0]`` weight of gain code 2                  0xC000
-``0x0030``   ``UPDATE0``  RW   ``[11:0]`` lane 0 per-channel update bits        0
-``0x0034``   ``UPDATE1``  RW   ``[11:0]`` lane 1 per-channel update bits        0
-``0x0040``   ``DISCARD0`` RO   ``[15:0]`` lane 0 discarded words, saturating     0
-``0x0044``   ``DISCARD1`` RO   ``[15:0]`` lane 1 discarded words, saturating     0
-============ ============ ==== =============================================== =========
+========== ============ ==== ============================================================= ==========
+Address    Name         Type Fields                                                        Reset
+========== ============ ==== ============================================================= ==========
+``0x0000`` ``ID``       RO   ``[31:8]`` 0x524543, ``[7:0]`` fitted pulses (5)              0x52454305
+``0x0004`` ``CTRL``     RW   ``[0]`` BIST start (writing 1 starts BIST, reads 0),          0
+                             ``[8]`` reload done (writing 1 clears ``STATUS[3]``, reads 0)
+``0x0008`` ``STATUS``   RO   ``[0]`` BIST busy, ``[1]`` BIST done,                         0
+                             ``[2]`` BIST fail, ``[3]`` reload required,
+                             ``[4]`` pedestal sums being recomputed,
+                             ``[27:16]`` per-macro BIST fail flags
+``0x0010`` ``THRESH0``  RW   ``[11:0]`` quiet threshold of gain code 0                     0
+``0x0014`` ``THRESH1``  RW   ``[11:0]`` quiet threshold of gain code 1                     0
+``0x0018`` ``THRESH2``  RW   ``[11:0]`` quiet threshold of gain code 2                     0
+``0x0020`` ``RATIO0``   RW   ``[15:0]`` weight of gain code 0                              0x1000
+``0x0024`` ``RATIO1``   RW   ``[15:0]`` weight of gain code 1                              0x2000
+``0x0028`` ``RATIO2``   RW   ``[15:0]`` weight of gain code 2                              0xC000
+``0x0030`` ``UPDATE0``  RW   ``[11:0]`` lane 0 per-channel update bits                     0
+``0x0034`` ``UPDATE1``  RW   ``[11:0]`` lane 1 per-channel update bits                     0
+``0x0040`` ``DISCARD0`` RO   ``[15:0]`` lane 0 discarded words, saturating                 0
+``0x0044`` ``DISCARD1`` RO   ``[15:0]`` lane 1 discarded words, saturating                 0
+========== ============ ==== ============================================================= ==========
 
 Unused bits read 0 and ignore writes. A threshold of 0 makes no frame quiet
 for that gain. The per-macro fail flags of ``STATUS[27:16]`` are, from bit 16

@@ -8,20 +8,22 @@ on the final layout; the others from our own estimates or extraction at the stag
 named. Overflow counts tracks over the global router's adjusted capacity. Area is
 the cells and macros without fill.
 
-=====  ==============================  ============  ============  ==========  =======  ==========  ====================  =================================
-Run    Stage reached                   WNS (ns)      TNS (ns)      Hold (ns)   Overflow DRC         Area (um2)            Record
-=====  ==============================  ============  ============  ==========  =======  ==========  ====================  =================================
-01     global route (failed)           +0.69 (tree)  0             +0.10       73,687   --          2,118,276             `01_grid_walls.rst`_
-02     global route (failed)           -1.02 (tree)  -127          +0.007      127,574  --          --                    `02_lane_regions.rst`_
-03     GDS                             +0.103 so     0 so          +0.032 so   2,567    38,682 [#]  2,170,262             `03_first_route.rst`_
-04     GDS, whole sign-off             +0.380 so     0 so          +0.084 so   2,589    22, 0 [#]   2,168,680             `04_narrow_straps.rst`_
-05     global route                    +0.129 (grt)  0             +0.078      2,444    --          2,197,068             `05_read_strips.rst`_
-=====  ==============================  ============  ============  ==========  =======  ==========  ====================  =================================
+===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
+Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2)  Record
+===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
+00c  detailed placement     +0.10 (dpl)   0         --         --        --          1,889,939   `00_placement.rst`_
+01   global route (failed)  +0.69 (tree)  0         +0.10      73,687    --          2,118,276   `01_grid_walls.rst`_
+02   global route (failed)  -1.02 (tree)  -127      +0.007     127,574   --          --          `02_lane_regions.rst`_
+03   GDS                    +0.103 so     0 so      +0.032 so  2,567     38,682 [#]  2,170,262   `03_first_route.rst`_
+04   GDS, whole sign-off    +0.380 so     0 so      +0.084 so  2,589     22, 0 [#]   2,168,680   `04_narrow_straps.rst`_
+05   global route           +0.129 (grt)  0         +0.078     2,444     --          2,197,068   `05_read_strips.rst`_
+===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
    vias, which sign-off's checker does not read. Run 04 left 22 Metal2 spacing markers
    at the grid's cut pads, cleared by its ECO list (``drop_cut``).
 
+.. _00_placement.rst: 00_placement.rst
 .. _01_grid_walls.rst: 01_grid_walls.rst
 .. _02_lane_regions.rst: 02_lane_regions.rst
 .. _03_first_route.rst: 03_first_route.rst
