@@ -112,3 +112,57 @@ stitched after global placement, by location, into eight chains of 1,469 or
 1,470 flip-flops. No chain ends on the first stage of a synchronizer.
 ``scan_en`` reaches the flip-flops and clock gates through a buffer tree with
 a fanout of at most eight.
+
+Power grid
+----------
+
+Each rail enters at five taps on TopMetal1 along the south edge, at
+x = (k + 0.5) W / 5, with VDD and VSS of each pair side by side. The block has
+no other supply pins and draws nothing on TopMetal2.
+
+================= ===================================================================
+Layer             Use
+================= ===================================================================
+Metal1            followpins on every row
+Metal5            a 1.38 um strap over every rail of its own net, cut down to it every
+                  5 um, and straps across each macro's Metal4 supply pins
+TopMetal1         twelve strap pairs of 12 um per tap pitch, with via stacks of six
+                  columns down to Metal1
+================= ===================================================================
+
+The Metal5 straps are narrower than 1.4 um, so each connection to the rail
+below needs a single cut only. The first grid joined wide Metal5 straps to the
+rails with via arrays along their whole length, whose pads walled off Metal2
+to Metal4 (run 01).
+
+We sized the grid for a vectorless estimate of 281 mW, at which the placed
+design dropped about 1.9% from the taps. The workloads draw far less: 43.5 mW
+on the functional workload and 45.4 mW during BIST (run 04), so BIST is the
+higher of the two peak cases. At that power sign-off measured 0.22% (2.6 mV) of
+static drop, against the specification's 1.6% at peak power. Our own check at
+1.25 times each case reads a worst drop of 3.4 mV against 24 mV, and a worst
+current density of 31% of the 70% bar on Metal5 and 7% on the vias. The grid is
+therefore larger than these workloads need, and thinning it would free Metal5
+for signals.
+
+Clock tree
+----------
+
+``clk`` drives 11,754 flip-flops and the twelve macros, and the AHB domain runs
+behind the test clock mux. The tree is built with clusters of at most eight
+sinks, because the library's fanout limit of eight holds on clock nets too.
+After the tree each macro's clock gate is moved onto an earlier tree net, so
+the macros are clocked 0.50 to 0.66 ns ahead of the mean register arrival at
+the slow corner. That gives the 5.2 ns read path the same margin and covers most
+of the macros' input hold.
+
+================ ========= ========= =========
+Figure           Slow      Typical   Fast
+================ ========= ========= =========
+Insertion delay  2.04 ns   1.33 ns   0.91 ns
+================ ========= ========= =========
+
+The tree has 2,641 buffers in up to 14 levels. Sign-off read a skew of 0.40 ns
+and a clock-pin slew of 107 ps at the typical corner (run 04). The constraints
+limit the slew on clock paths to 0.25 ns, and our own check reads at most
+0.120 ns at the slow corner.
