@@ -10,7 +10,7 @@ set summary $reports/eco.txt
 set channel [open $summary w]
 
 # Fixes that change cells or wires of signal nets need the router again; a dropped supply cut does not.
-set routed_kinds {buffer resize reroute}
+set routed_kinds {buffer resize reroute port_buffers}
 set needs_route 0
 foreach fix $eco_fixes {
     if {[lindex $fix 0] in $routed_kinds} { set needs_route 1 }
@@ -22,6 +22,7 @@ if {$needs_route} {
 
 set touched {}
 set resized {}
+set added {}
 set count 0
 foreach fix $eco_fixes {
     lassign $fix kind target cell
@@ -41,6 +42,19 @@ foreach fix $eco_fixes {
             lappend resized $target
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
+            }
+        }
+        port_buffers {
+            # a buffer between every signal port and its logic, as sign-off asks of a block's ports
+            set before [dict create]
+            foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+            buffer_ports -inputs -outputs -buffer_cell $target
+            foreach inst [$block getInsts] {
+                if {[dict exists $before [$inst getName]]} continue
+                lappend added [$inst getName]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
+                }
             }
         }
         reroute {
@@ -84,7 +98,7 @@ if {$needs_route} {
     # Only new and resized cells move.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] && [$inst getName] ni $resized} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] && [$inst getName] ni $resized && [$inst getName] ni $added} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -98,6 +112,15 @@ if {$needs_route} {
     }
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+    # rerouted nets can break antenna rules again
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
+        repair_antennas $antenna_diode -ratio_margin 10
+        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+        set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    }
+    puts $channel "antenna nets after repair $antennas"
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
@@ -105,6 +128,13 @@ if {$needs_route} {
     puts $channel "nets rerouted [llength [lsort -unique $touched]]"
 }
 if {![llength $eco_fixes]} { puts $channel "no fixes listed" }
+
+# The Metal1 blockages over the macros' halos only steered the router away from rule M1.e. They
+# draw nothing in the GDS, so they go before the last check, where cells at a halo's edge would
+# otherwise count as too close to them.
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal1"} { odb::dbObstruction_destroy $obstruction }
+}
 
 # Markers that the router left, for the next list of fixes
 detailed_route -check_only -output_drc $reports/eco_markers.rpt
