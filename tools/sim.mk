@@ -9,3 +9,7 @@ sim_run = poppy sim -f $(1) --top $(2) --threads 1 --build-threads $(SIM_THREADS
 # how a file list names defines and include folders
 sim_define = +define+$(1)
 sim_incdir = +incdir+$(1)
+
+# $(call sim_netlist,FILE_LIST,TOP,CACHE): a gate netlist in four states from X, its cells without timing
+sim_netlist = poppy sim -f $(1) --top $(2) --threads 1 --build-threads $(SIM_THREADS) --cache $(3) \
+	-nospecify --timescale 1ns/1ps --seed 1
