@@ -142,7 +142,7 @@ early: $(BUILD)/3_place.odb
 ci: signoff_sources place check_floorplan check_floorplan_bad equivalence early
 
 # Whole sign-off: the main run on the functional workload, a second one on the BIST workload for
-# power and drop, then our own checks. Every part runs; the target fails if any failed.
+# power and drop, then our own checks and the hand-off views. Every part runs; the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_BIST_OUT ?= build/signoff/$(DESIGN)_bist
 # SIGNOFF_FLAGS=--record writes the main run's figures to runs/signoff.csv
@@ -155,11 +155,12 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 		--out $(SIGNOFF_BIST_OUT) > $(LOGS)/signoff_bist.log 2>&1 || status=1; \
 	tail -1 $(LOGS)/signoff_bist.log; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # our own checks on the final layout, and each on a bad input that it must refuse
-own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_bad
-check_bad: check_floorplan_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad
+own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_scan check_xprop check_bad
+check_bad: check_floorplan_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -195,6 +196,103 @@ check_clock_slew_bad: $(BUILD)/6_final.odb
 		> $(LOGS)/check_clock_slew_bad.log 2>&1; then \
 		echo "check_clock_slew passed a limit that no tree meets"; false; \
 	else grep -h 'FAIL' $(LOGS)/check_clock_slew_bad.log | head -3; echo "check_clock_slew refused the tight limit, as it must"; fi
+
+.PHONY: check_scan check_scan_bad check_scan_swapped
+
+# Scan shift through every chain of the final netlist, in Verilator with cell models built from
+# the Liberty functions. The clock gate has none there, so it takes the bench's model.
+SCAN_DIR = $(BUILD)/check_scan
+SCAN_REPORT = $(BUILD)/reports/scan_chains.txt
+SCAN_SIM_FILES = tests/scan_tb.sv $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+$(SCAN_DIR)/cells.v: $(STD_LIB_SLOW)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $<; write_verilog -noattr $@"
+
+# $(call scan_shift,NETLIST,NAME): traces the chains against the stitching report, then shifts
+define scan_shift
+@mkdir -p $(SCAN_DIR) $(LOGS)
+@rm -f $(SCAN_DIR)/$(2).args; status=0; \
+$(PYTHON_EXE) flow/scan_chains.py $(1) $(SCAN_REPORT) --plusargs $(SCAN_DIR)/$(2).args > $(LOGS)/$(2).log 2>&1 || status=1; \
+cat $(LOGS)/$(2).log; \
+[ -s $(SCAN_DIR)/$(2).args ] || exit 1; \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-initial unique --x-assign unique \
+	+define+FUNCTIONAL --top-module scan_tb -j $(THREADS) --Mdir $(SCAN_DIR)/$(2) $(1) $(SCAN_SIM_FILES) \
+	> $(SCAN_DIR)/$(2).verilator.log 2>&1 || { tail -20 $(SCAN_DIR)/$(2).verilator.log; exit 1; }; \
+$(SCAN_DIR)/$(2)/Vscan_tb +verilator+rand+reset+2 $$(cat $(SCAN_DIR)/$(2).args) >> $(LOGS)/$(2).log 2>&1; \
+grep -h '^SCAN' $(LOGS)/$(2).log | tail -12; \
+grep -q '^SCAN PASS' $(LOGS)/$(2).log || status=1; \
+exit $$status
+endef
+
+check_scan: $(BUILD)/6_final.odb $(SCAN_DIR)/cells.v
+	$(call scan_shift,$(BUILD)/6_final.v,check_scan)
+
+# two flops of chains 0 and 5 trade scan inputs, so both chains end on the other's output
+check_scan_bad: $(BUILD)/6_final.odb $(SCAN_DIR)/cells.v
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON_EXE) tests/cases/scan/swap_links.py $(BUILD)/6_final.v $(SCAN_DIR)/swapped.v 0:100 5:700
+	@if $(MAKE) --no-print-directory check_scan_swapped > /dev/null 2>&1; then \
+		echo "check_scan passed a netlist with swapped chain links"; false; \
+	else grep -h 'FAIL' $(LOGS)/check_scan_bad.log | head -6; \
+		grep -q '^SCAN FAIL' $(LOGS)/check_scan_bad.log || { echo "check_scan_bad: the shift did not run"; false; }; \
+		echo "check_scan refused the swapped links, as it must"; fi
+check_scan_swapped:
+	$(call scan_shift,$(SCAN_DIR)/swapped.v,check_scan_bad)
+
+.PHONY: check_xprop check_xprop_bad
+
+# Control outputs after reset in a four-state run of the final netlist with the kit's cell models
+XPROP_DIR = $(BUILD)/check_xprop
+XPROP_CELLS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(call xprop_run,NETLIST,NAME)
+define xprop_run
+mkdir -p $(XPROP_DIR) $(LOGS) && \
+printf '%s\n' $(call sim_define,FUNCTIONAL) tests/xprop_tb.sv $(1) $(XPROP_CELLS) > $(XPROP_DIR)/$(2).f && \
+$(call sim_netlist,$(XPROP_DIR)/$(2).f,xprop_tb,$(XPROP_DIR)/cache) > $(LOGS)/$(2).log 2>&1 && \
+grep -q '^XPROP PASS' $(LOGS)/$(2).log
+endef
+
+check_xprop: $(BUILD)/6_final.odb
+	@{ $(call xprop_run,$(BUILD)/6_final.v,check_xprop) ; } || { cat $(LOGS)/check_xprop.log; false; }
+	@grep -h '^XPROP' $(LOGS)/check_xprop.log
+
+# the flop behind bist_done without its reset, so that it starts and stays unknown
+check_xprop_bad: $(BUILD)/6_final.odb
+	@mkdir -p $(XPROP_DIR)
+	$(PYTHON_EXE) tests/cases/xprop/drop_reset.py $(BUILD)/6_final.v $(XPROP_DIR)/no_reset.v bist_done
+	@if { $(call xprop_run,$(XPROP_DIR)/no_reset.v,check_xprop_bad) ; } ; then \
+		echo "check_xprop passed a netlist whose bist_done has no reset"; false; \
+	else grep -h 'FAIL' $(LOGS)/check_xprop_bad.log | head -3; \
+		grep -q '^XPROP FAIL at' $(LOGS)/check_xprop_bad.log || { echo "check_xprop_bad: the simulation did not run"; false; }; \
+		echo "check_xprop refused the missing reset, as it must"; fi
+
+.PHONY: views
+
+# Hand-off views: GDS, abstract, netlist, constraints of each mode, and timing models and
+# parasitics of each corner, every corner in a session of its own
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(foreach mode,func bist shift,$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef $(foreach mode,func bist shift,$(DESIGN)_$(mode)_$(corner).lib))
+
+$(VIEWS_DIR)/$(DESIGN)_func_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(LOGS); rm -f $@
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/views_$*.log; false; }
+	$(LAYOUT_LOG_CHECK) $(LOGS)/views_$*.log || { rm -f $@; false; }
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corner).lib) $(BUILD)/6_final.gds
+	cp $(BUILD)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	@missing=0; for file in $(VIEW_FILES); do \
+		[ -s $(VIEWS_DIR)/$$file ] || { echo "views: $$file is missing"; missing=1; }; done; \
+	grep -h '^views' $(foreach corner,$(VIEW_CORNERS),$(LOGS)/views_$(corner).log); \
+	exit $$missing
 
 clean:
 	rm -rf $(BUILD)

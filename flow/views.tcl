@@ -1,0 +1,66 @@
+# Timing models and parasitics of the final layout at one corner; abstract and constraints at typical
+source [file dirname [info script]]/setup.tcl
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+set corner_libraries [dict create \
+    slow [concat [list $cell_lib] $macro_libs] \
+    typ  [concat [list [view lib sg13g2_stdcell sg13g2_stdcell_typ_1p20V_25C.lib]] \
+        [lmap name $macro_names { view lib sg13g2_sram ${name}_typ_1p20V_25C.lib }]] \
+    fast [concat [list $fast_cell_lib] $fast_macro_libs]]
+if {![dict exists $corner_libraries $corner]} { error "views: no corner $corner" }
+
+# One corner a session: with several loaded, the fast model takes the slow clock-to-output.
+set libraries [dict get $corner_libraries $corner]
+foreach lib $libraries { read_liberty $lib }
+read_db $results/6_final.odb
+set design [[ord::get_db_block] getName]
+
+# The models are written without the SDC's driving cell, which would count into every arc.
+set channel [open $::env(SDC_FILE)]
+set text [read $channel]
+close $channel
+set model_sdc $views/model_constraints.$corner.sdc
+set channel [open $model_sdc w]
+foreach line [split $text \n] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} continue
+    puts $channel $line
+}
+close $channel
+
+set ::clock_tree_built 1
+set modes {func bist shift}
+foreach mode $modes {
+    set ::env(SDC_MODE) $mode
+    read_sdc -mode $mode $model_sdc
+    define_scene $mode -mode $mode -liberty $libraries
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+extract_parasitics -ext_model_file $extraction_rules
+set spef $views/${design}_$corner.spef
+write_spef $spef
+read_spef $spef
+
+foreach mode $modes {
+    set_mode $mode
+    write_timing_model -scene $mode -library_name ${design}_${mode}_$corner \
+        $views/${design}_${mode}_$corner.lib
+    puts [format "views %-5s %-4s setup %7.3f ns  hold %7.3f ns" $mode $corner \
+        [worst_slack -scene $mode -max] [worst_slack -scene $mode -min]]
+}
+
+# the abstract, and each mode's full constraints as the block was timed with them
+if {$corner eq "typ"} {
+    write_abstract_lef $views/$design.lef
+    foreach mode $modes {
+        set ::env(SDC_MODE) $mode
+        read_sdc -mode ${mode}_handoff $::env(SDC_FILE)
+        set_mode ${mode}_handoff
+        set_propagated_clock [all_clocks]
+        write_sdc -mode ${mode}_handoff $views/${design}_$mode.sdc
+    }
+}
+file delete $model_sdc
