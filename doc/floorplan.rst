@@ -137,11 +137,12 @@ to Metal4 (run 01).
 
 We sized the grid for a vectorless estimate of 281 mW, at which the placed
 design dropped about 1.9% from the taps. The workloads draw far less: 43.5 mW
-on the functional workload and 45.4 mW during BIST (run 04), so BIST is the
-higher of the two peak cases. At that power sign-off measured 0.22% (2.6 mV) of
-static drop, against the specification's 1.6% at peak power. Our own check at
-1.25 times each case reads a worst drop of 3.4 mV against 24 mV, and a worst
-current density of 31% of the 70% bar on Metal5 and 7% on the vias. The grid is
+on the functional workload and 45.4 mW during BIST in run 04, and 40.7 and
+42.4 mW in run 06, so BIST is the higher of the two peak cases. At that power
+sign-off measured 0.21% (2.5 mV) of static drop in run 06, against the
+specification's 1.6% at peak power. Our own check at 1.25 times each case
+reads a worst drop of 3.2 mV against 24 mV, and a worst current density of 27%
+of the 70% bar on Metal5 and 7% on the vias. The grid is
 therefore larger than these workloads need, and thinning it would free Metal5
 for signals.
 
@@ -152,17 +153,17 @@ Clock tree
 behind the test clock mux. The tree is built with clusters of at most eight
 sinks, because the library's fanout limit of eight holds on clock nets too.
 After the tree each macro's clock gate is moved onto an earlier tree net, so
-the macros are clocked 0.50 to 0.66 ns ahead of the mean register arrival at
-the slow corner. That gives the 5.2 ns read path the same margin and covers most
+the macros are clocked 0.52 to 0.93 ns ahead of the mean register arrival at
+the slow corner (run 06). That gives the 5.2 ns read path the same margin and covers most
 of the macros' input hold.
 
 ================ ========= ========= =========
 Figure           Slow      Typical   Fast
 ================ ========= ========= =========
-Insertion delay  2.04 ns   1.33 ns   0.91 ns
+Insertion delay  2.24 ns   1.43 ns   0.96 ns
 ================ ========= ========= =========
 
-The tree has 2,641 buffers in up to 14 levels. Sign-off read a skew of 0.40 ns
-and a clock-pin slew of 107 ps at the typical corner (run 04). The constraints
+The tree has about 2,600 buffers in up to 14 levels. Sign-off read a skew of
+0.43 ns and a clock-pin slew of 114 ps at the typical corner (run 06). The constraints
 limit the slew on clock paths to 0.25 ns, and our own check reads at most
 0.120 ns at the slow corner.

@@ -86,4 +86,8 @@ Deliverables
 ``make views`` writes the hand-off views into ``build/recon/views/``: the GDS,
 the LEF abstract, Liberty timing models for each mode at the slow, typical and
 fast corners, the final netlist, the SPEF of each corner and the constraints
-of each mode.
+of each mode. Each corner's model is written in a session of its own, from
+constraints without the input driving cells, so the top level adds its own
+drivers. The models leave out the block's exceptions with ``-through`` or
+``-to``, so they can be tighter than the block. The ``func`` and ``bist``
+models are equal, since the two modes are constrained alike.

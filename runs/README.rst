@@ -17,6 +17,7 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 03   GDS                    +0.103 so     0 so      +0.032 so  2,567     38,682 [#]  2,170,262   `03_first_route.rst`_
 04   GDS, whole sign-off    +0.380 so     0 so      +0.084 so  2,589     22, 0 [#]   2,168,680   `04_narrow_straps.rst`_
 05   global route           +0.129 (grt)  0         +0.078     2,444     --          2,197,068   `05_read_strips.rst`_
+06   GDS, sign-off, ECO     +0.582 so     0 so      +0.085 so  1,510     0 so        2,179,971   `06_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -29,3 +30,4 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _03_first_route.rst: 03_first_route.rst
 .. _04_narrow_straps.rst: 04_narrow_straps.rst
 .. _05_read_strips.rst: 05_read_strips.rst
+.. _06_release.rst: 06_release.rst
