@@ -34,7 +34,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan pins macros scan pdn global_place scan_stitch place picture \
-	check_floorplan check_floorplan_bad equivalence early signoff_sources ci clean FORCE \
+	check_floorplan check_floorplan_bad check_floorplan_outline_bad equivalence early signoff_sources ci clean FORCE \
 	cts global_route detail_route fill eco final gds final_picture route signoff own_checks \
 	check_grid check_grid_bad check_top_metal2 check_top_metal2_bad check_final_floorplan \
 	check_clock_slew check_clock_slew_bad check_bad
@@ -93,7 +93,8 @@ $(eval $(call backend_stage,cts,3_place.odb,4_cts.odb,clock_tree))
 $(eval $(call backend_stage,global_route,4_cts.odb,5_1_global_route.odb,global_route))
 $(eval $(call backend_stage,detail_route,5_1_global_route.odb,5_2_route.odb,detail_route))
 $(eval $(call backend_stage,fill,5_2_route.odb,5_3_fill.odb,fill))
-$(eval $(call backend_stage,eco,5_3_fill.odb,6_final.odb,eco,flow/eco_fixes.tcl))
+# ECO_FIXES=FILE names a list of fixes for a real change
+$(eval $(call backend_stage,eco,5_3_fill.odb,6_final.odb,eco,$(ECO_FIXES)))
 final: eco
 
 # GDS: the final DEF streamed with the cells' and macros' layouts
@@ -129,6 +130,15 @@ check_floorplan_bad: $(BUILD)/3_place.odb
 		echo "check_floorplan passed a swapped pin order"; false; \
 	else grep -h 'FAIL' $(LOGS)/check_floorplan_bad.log; echo "check_floorplan refused the swapped pin order, as it must"; fi
 
+# the placed layout on a die wider than the frozen outline, which the check must refuse
+check_floorplan_outline_bad: $(BUILD)/3_place.odb
+	$(LAYOUT) tests/cases/floorplan/wider_die.tcl > $(LOGS)/check_floorplan_outline_bad.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_outline_bad.log; false; }
+	@if CHECKPOINT=check_bad/wider_die $(LAYOUT) flow/check_floorplan.tcl >> $(LOGS)/check_floorplan_outline_bad.log 2>&1; then \
+		echo "check_floorplan passed a die of another size"; false; \
+	elif grep -h 'FAIL outline' $(LOGS)/check_floorplan_outline_bad.log; then \
+		echo "check_floorplan refused the wider die, as it must"; \
+	else echo "check_floorplan_outline_bad: the check failed on something else"; false; fi
+
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/3_place.odb
 	$(EQUIVALENCE) $(BUILD)/3_place_functional.v $(BUILD)/stages $(BUILD)/equivalence
@@ -139,7 +149,7 @@ signoff_sources:
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff_early
 
-ci: signoff_sources place check_floorplan check_floorplan_bad equivalence early
+ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad equivalence early
 
 # Whole sign-off: the main run on the functional workload, a second one on the BIST workload for
 # power and drop, then our own checks and the hand-off views. Every part runs; the target fails if any failed.
@@ -160,7 +170,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 
 # our own checks on the final layout, and each on a bad input that it must refuse
 own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_scan check_xprop check_bad
-check_bad: check_floorplan_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad
+check_bad: check_floorplan_bad check_floorplan_outline_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:

@@ -84,9 +84,11 @@ if {$mode eq "shift"} {
     set_output_delay {*}$clk_arrival -max 3.65 $bist_outputs
     set_output_delay {*}$clk_arrival -min 0.0 $bist_outputs
 
-    # scan pins outside shift on the sample and record budgets, our choice; in the flow scan_en is timed too
+    # scan pins outside shift on the sample and record budgets, our choice
+    # In the flow scan_en is timed too, within one clk period and without an outside budget: sign-off
+    # times it in the shift mode, where it has 40 ns, and the place mode only keeps its tree short.
     if {$mode eq "place"} {
-        set_input_delay {*}$clk_arrival -max 2.9 [get_ports scan_en]
+        set_input_delay {*}$clk_arrival -max 0.0 [get_ports scan_en]
         set_input_delay {*}$clk_arrival -min 0.0 [get_ports scan_en]
     }
     set_input_delay {*}$clk_arrival -max 2.9 [get_ports {scan_in[*]}]

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case. The second table holds cases from a later reading of the
-plan and the requirements. The "Covered by" column names the testbench run
-(``+test=NAME``) or the flow step that shows the case.
+plan and the requirements, and the third holds cases from a reading of the
+flow, the constraints and the run records of the first signed-off layout
+(run 06). The "Covered by" column names the testbench run (``+test=NAME``),
+the flow step or the run that shows the case.
 
 First review
 ------------
@@ -60,4 +62,31 @@ S4   medium   Scan capture paths between the two domains     The shift mode's co
                                                              shift and capture are both timed on ``clk``.
 S5   medium   Six record FIFO entries could not sustain one  Eight entries per lane.                        ``workload``: FIGURE
               fit per 12 cycles.                                                                            ``fit_interval_cycles``
+==== ======== ============================================== ============================================== ====================================
+
+Review of the first signed-off layout
+-------------------------------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+L1   medium   The floorplan stage sized the outline from     The outline is fixed at 4,813 sites by 470     Floorplan check (``outline``) and
+              the netlist it read, so another synthesis, a   rows in the flow's settings, and the           its refusal of a wider die;
+              resize or an ECO would have moved the die.     floorplan check refuses any other die or       sign-off goal ``die_area_um2``
+                                                             core.
+L2   high     The ECO stage of run 06 held a list of 26      A buffer at every signal port before           Run 08: the router's markers, DRC,
+              dropped supply cuts, three resized drivers,    placement; slew and load repaired with 20%     antenna and electrical checks of
+              five rerouted nets and the port buffers, all   margins; antenna repair to zero in the         sign-off, with no fix list
+              valid for that build only.                     routing stage; the rails' stacks on Metal2
+                                                             tracks and clear of cell pins; Metal1 guards
+                                                             round the macros only while routing.
+L3   medium   Chain 5 ended on an AHB register, so           Stitching ends every chain on a ``clk``        Floorplan check (chain ends and
+              ``scan_out[5]`` needed a crossing from         register that is no synchronizer stage, and    their clocks), the scan shift of
+              ``hclk`` listed under an instance name.        the crossing entry is gone.                    the final netlist, sign-off
+                                                                                                            crossings and shift-mode hold
+L4   medium   Power was judged on a workload with 35%        A bench run of the functional peak drives      ``peak`` as sign-off's power
+              large pulses and 15% quiet frames, so its      both lanes with gain-switching pulses at full  workload, ``bist`` as the second
+              40.7 mW could understate the functional peak,  rate while the host writes tables as fast as   run; our grid check at 1.25 times
+              and the claim that BIST is the higher case     the slave accepts. Power, drop and current     each
+              rested on it.                                  density are measured at both peaks.
 ==== ======== ============================================== ============================================== ====================================

@@ -33,18 +33,26 @@ total                    81,513    11,754  1,249,477
 
 The areas are of standard cells only. The twelve macros add 640,462 um2.
 
-The plan expected about 32,000 instances and 5,750 flops. The solver is the
-main difference: each of its five slots holds the partial sums, the solved
-values, the saved reciprocal diagonals and a read-ahead row (about 460 flops),
-and five 13 x 32 two-stage multipliers work beside the loop in each lane. The
-count is under the sign-off ceiling for the synthesized netlist (1.5 times the
-limit of 64,000 cells, buffers and ties aside).
+The plan expected about 32,000 instances and 5,750 flops. The frozen netlist
+(RTL of ``d8fb879``) has 81,646 cells, 77,087 of them without buffers and
+ties, and 11,755 flip-flops. The solver is the main difference, because each
+of its five slots holds the partial sums, the solved values, the saved
+reciprocal diagonals and a read-ahead row (about 460 flops), and five 13 x 32
+two-stage multipliers work beside the loop in each lane. The 77,087 cells are
+under the sign-off ceiling for the synthesized netlist, which is 1.5 times the
+limit of 64,000 cells with buffers and ties left out.
 
-We keep P = 5. At P = 4 the table words would pack four 16-bit coefficients,
-so every template and solver multiplier would grow by a third while the
-number of accumulators and slots falls by a fifth, which leaves the count
-about where it is. P = 6 does not fit the Cholesky table (288 words) or the
-latency bound (80 cycles).
+We keep P = 5 because the specified function has five multiply-accumulators,
+one for the in-time template and four for the out-of-time templates. Going to
+P = 4 would drop an out-of-time pulse from the fit, which changes the function
+and not only the size. We have not synthesized the block at P = 4. As an
+estimate, ``normal_vector`` and ``tri_solver`` hold 55,255 of the 81,646 cells
+of the frozen netlist (68%), and if both shrink in proportion to P the block
+would have about 70,600 cells at P = 4. That estimate keeps the 12-bit fields.
+Packing four 16-bit coefficients into each table word instead would widen
+every template and solver multiplier by a third and take back part of the
+saving. P = 6 does not fit the Cholesky table (288 words) or the latency bound
+(80 cycles).
 
 Outline
 -------
@@ -58,9 +66,17 @@ utilization of 53%:
 * core (1,533,696 + 640,462) / 0.53 = 4,102,000 um2, so 2,310.24 x 1,776.60 um
   at aspect 1.3 after snapping to whole sites and rows
 
-The die adds a 10.08 um margin on each side. Its width is kept to a multiple
-of 0.1 um so that the taps at fifths of the width lie on the manufacturing
-grid.
+The die adds a 10.08 um margin at the east and west edges and 11.34 um (three
+rows) at the south and north edges, which gives 2,330.40 x 1,799.28 um, or
+4,193,042 um2. Its width is kept to a multiple of 0.1 um so that the taps at
+fifths of the width lie on the manufacturing grid.
+
+These figures were derived once, from the netlist of the RTL freeze, and are
+now fixed in the flow's settings: the core is 4,813 sites by 470 rows. The
+floorplan stage builds exactly this outline whatever netlist it reads, so a
+later synthesis, a resize or an ECO must fit the same die, and the floorplan
+check fails on any other die or core. The stage still reports the utilization
+that its netlist gives (53.0% for the frozen netlist).
 
 Macro rows
 ----------

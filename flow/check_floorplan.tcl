@@ -34,6 +34,14 @@ verdict utilization [expr {abs($utilization - 100 * $target_utilization) <= $uti
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict aspect [expr {abs($aspect - $aspect_ratio) < 0.01}] [format "%.3f" $aspect]
 
+# the frozen outline, to the database unit
+set die_found [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_found [box_um $core]
+set outline_ok [expr {[lmap value $die_found { db_units $value }] eq [lmap value [list 0 0 {*}$die_size] { db_units $value }] &&
+    [lmap value $core_found { db_units $value }] eq [lmap value $core_box { db_units $value }]}]
+verdict outline $outline_ok [format "die %.2f x %.2f um, core from %.2f %.2f to %.2f %.2f" \
+    [microns [$die dx]] [microns [$die dy]] {*}$core_found]
+
 # macros: legal orientation, inside the core, no overlap, a keep-out of rows round each
 set rows [$block getRows]
 verdict macro_count [expr {[llength $macros] == 12}] "[llength $macros] macros"
@@ -190,8 +198,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend lengths $length
     incr chained $length
-    verdict chain_$chain [expr {$ending eq "scan_out\[$chain\]" && $last ne "" && ![is_synchronizer_stage $last]}] \
-        "$length flops, ends at $ending after [expr {$last eq "" ? "-" : [$last getName]}]"
+    set domain [expr {$last eq "" ? "" : [clock_root $last]}]
+    verdict chain_$chain [expr {$ending eq "scan_out\[$chain\]" && $last ne "" && ![is_synchronizer_stage $last] && $domain eq "clk"}] \
+        "$length flops, ends at $ending after [expr {$last eq "" ? "-" : [$last getName]}] on [expr {$domain eq "" ? "no clock" : $domain}]"
 }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict chain_balance [expr {$spread <= 1 && $chained == $total_flops}] "lengths $lengths, $chained of $total_flops flops"

@@ -121,7 +121,7 @@ report_scenes $summary
 
 # Setup at the slow corner, then hold at the fast one and in test mode. IHP's SRAMs want 0.1 ns of
 # hold in hand.
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement

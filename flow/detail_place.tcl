@@ -5,7 +5,7 @@ set_routing_layers -signal $signal_layers
 
 # Buffer trees for scan_en and the other wide nets, then legal rows
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_margins
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,4 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/eco_fixes.tcl
-if {[info exists ::env(ECO_FIXES)]} { source $::env(ECO_FIXES) }
 read_scene_checkpoint 5_3_fill
 set ::clock_tree_built 1
 read_scene_constraints
@@ -9,8 +7,44 @@ set block [ord::get_db_block]
 set summary $reports/eco.txt
 set channel [open $summary w]
 
+# A metal or cell change is a list of fixes in a file named by ECO_FIXES.
+#   buffer LOAD_PIN CELL {X Y}  a buffer or delay cell in front of one load pin, placed at X Y if given
+#   resize INSTANCE CELL        another size of the same function
+#   reroute NET                 the net's wires routed afresh
+#   drop_cut {X Y} NET          the rail's single-cut stack to Metal5 nearest the point, left out
+set eco_fixes {}
+if {[info exists ::env(ECO_FIXES)]} {
+    source $::env(ECO_FIXES)
+    puts $channel "fixes of $::env(ECO_FIXES): [llength $eco_fixes]"
+}
+
+# Markers that the router left on this layout add fixes of their own: a signal wire too close to a
+# rail's stack loses that stack, and any other marker routes its signal net again.
+detailed_route -check_only -output_drc $reports/eco_markers_before.rpt
+set marker_channel [open $reports/eco_markers_before.rpt]
+set marker_text [read $marker_channel]
+close $marker_channel
+set markers_before [regexp -all {violation type} $marker_text]
+puts $channel "router markers before: $markers_before"
+foreach marker [lrange [split [string map {"violation type:" \x01} $marker_text] \x01] 1 end] {
+    set nets [lmap source [regexp -all -inline {net:\S+} $marker] { string map {\\ ""} [string range $source 4 end] }]
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $marker -> x1 y1 x2 y2] || ![llength $nets]} {
+        error "eco: unreadable marker in $reports/eco_markers_before.rpt: [string range [string trim $marker] 0 120]"
+    }
+    set point [list [format %.3f [expr {($x1 + $x2) / 2}]] [format %.3f [expr {($y1 + $y2) / 2}]]]
+    set supplies [lmap net $nets { expr {$net in {VDD VSS} ? $net : [continue]} }]
+    set signals [lmap net $nets { expr {$net ni {VDD VSS} ? $net : [continue]} }]
+    if {[llength $supplies] && [llength $signals]} {
+        lappend eco_fixes [list drop_cut $point [lindex $supplies 0]]
+    } elseif {[llength $signals]} {
+        lappend eco_fixes [list reroute [lindex $signals 0]]
+    } else {
+        error "eco: a marker between supplies only at $point"
+    }
+}
+
 # Fixes that change cells or wires of signal nets need the router again; a dropped supply cut does not.
-set routed_kinds {buffer resize reroute port_buffers}
+set routed_kinds {buffer resize reroute}
 set needs_route 0
 foreach fix $eco_fixes {
     if {[lindex $fix 0] in $routed_kinds} { set needs_route 1 }
@@ -42,19 +76,6 @@ foreach fix $eco_fixes {
             lappend resized $target
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
-            }
-        }
-        port_buffers {
-            # a buffer between every signal port and its logic, as sign-off asks of a block's ports
-            set before [dict create]
-            foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-            buffer_ports -inputs -outputs -buffer_cell $target
-            foreach inst [$block getInsts] {
-                if {[dict exists $before [$inst getName]]} continue
-                lappend added [$inst getName]
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
-                }
             }
         }
         reroute {
@@ -111,32 +132,22 @@ if {$needs_route} {
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
+    add_macro_guards
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
     # rerouted nets can break antenna rules again
-    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-    for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
-        repair_antennas $antenna_diode -ratio_margin 10
-        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-        set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-    }
-    puts $channel "antenna nets after repair $antennas"
+    repair_routed_antennas $reports/eco_antennas.rpt
+    remove_macro_guards
+    puts $channel "antenna nets after repair [check_antennas -report_file $reports/eco_antennas.rpt]"
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
     require_supply
     puts $channel "nets rerouted [llength [lsort -unique $touched]]"
 }
-if {![llength $eco_fixes]} { puts $channel "no fixes listed" }
+if {![llength $eco_fixes]} { puts $channel "no fixes" }
 
-# The Metal1 blockages over the macros' halos only steered the router away from rule M1.e. They
-# draw nothing in the GDS, so they go before the last check, where cells at a halo's edge would
-# otherwise count as too close to them.
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal1"} { odb::dbObstruction_destroy $obstruction }
-}
-
-# Markers that the router left, for the next list of fixes
+# markers after the changes
 detailed_route -check_only -output_drc $reports/eco_markers.rpt
 set channel_markers [open $reports/eco_markers.rpt]
 puts $channel "router markers: [regexp -all {violation type} [read $channel_markers]]"

@@ -28,27 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Core of aspect 1.3, long side north, snapped to whole sites and rows.
-foreach lib [$db getLibs] {
-    if {[set found [$lib findSite CoreSite]] ne "NULL"} { set site $found }
-}
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
+# The outline is frozen: a later netlist, resize or ECO must fit the same die. The area sums above
+# only report what the netlist needs of it.
 set placed_area [expr {($cell_area + $scan_growth) * (1 + $layout_growth)}]
-set core_area [expr {($placed_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set margin_x [expr {$site_width * round($core_margin / $site_width)}]
-
-# The supply taps sit at fifths of the die width, so the width is kept to a multiple of 0.1 um
-# (sites = 3 mod 5 with 10.08 um margins), which puts every tap on the manufacturing grid.
-set sites [expr {int(5 * round(($core_height * $aspect_ratio / $site_width - 3) / 5.0) + 3)}]
-set margin_y [expr {$row_height * round($core_margin / $row_height)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site CoreSite -die_area [list 0 0 {*}$die_size] -core_area $core_box
 
 # Tracks on the cells' grid, none on TopMetal2
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -64,6 +47,7 @@ set summary [open $reports/floorplan.txt w]
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary [format "scan_growth_um2 %.0f" $scan_growth]
 puts $summary [format "macro_area_um2 %.0f" $macro_area]
+puts $summary [format "die_um %.2f x %.2f" {*}$die_size]
 puts $summary [format "core_um %.2f x %.2f" $width $height]
 puts $summary [format "placed_area_um2 %.0f" $placed_area]
 puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($placed_area + $macro_area) / ($width * $height)}]]

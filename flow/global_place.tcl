@@ -36,6 +36,10 @@ foreach macro [find_macros *] {
 }
 close $regions
 
+# A buffer at every signal port, so that placement, repair and the clock tree see it. Ports under
+# case analysis and the clocks are left out.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 require_constrained $reports/global_place_check_setup.txt 1

@@ -13,9 +13,10 @@ report_scenes $summary
 
 # Timing on routed estimates, then the cells that moved are routed again.
 global_route -start_incremental
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+repair_design {*}$design_margins
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

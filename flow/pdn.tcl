@@ -54,6 +54,11 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# stacks on the Metal2 tracks
+set stack_report [open $reports/pdn_stacks.txt w]
+foreach net {VDD VSS} { puts $stack_report [place_stacks_on_tracks $net] }
+close $stack_report
+
 # Supply pins: one VDD and one VSS tap on TopMetal1 at x = (k + 0.5) W / 5 on the south edge, nothing else
 set tap_layer [[ord::get_db_tech] findLayer TopMetal1]
 foreach net_name {VDD VSS} side {-1 1} {

@@ -28,6 +28,29 @@ proc output_net {inst} {
     return $net
 }
 
+proc chain_end_allowed {inst} {
+    expr {![is_synchronizer_stage $inst] && [clock_root $inst] eq "clk"}
+}
+
+# Buffers and ties left without loads once the scan output takes a chain
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads]} return
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} return
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            odb::dbInst_destroy $cell
+            return
+        }
+        if {![string match sg13g2_buf_* $master]} return
+        set net [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+    }
+}
+
 # Eight chains cut from the serpentine, lengths within one flop
 set count [llength $flops]
 set start 0
@@ -37,10 +60,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # A chain must not end on a synchronizer stage: the scan output would load its first flop.
+    # A chain ends on a clk register that is no synchronizer stage. The scan output is timed on clk,
+    # and a synchronizer's first flop must load nothing else.
     set last [expr {$length - 1}]
-    while {$last > 0 && [is_synchronizer_stage [lindex $members $last]]} { incr last -1 }
-    if {[is_synchronizer_stage [lindex $members $last]]} { error "chain $chain holds only synchronizer flops" }
+    while {$last > 0 && ![chain_end_allowed [lindex $members $last]]} { incr last -1 }
+    if {![chain_end_allowed [lindex $members $last]]} { error "chain $chain has no register that may end it" }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -61,7 +85,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set tie_net [[$driver findITerm A] getNet]
         [$driver findITerm A] disconnect
+        remove_unloaded $tie_net
     } else {
         if {$driver ne ""} {
             foreach iterm [$driver getITerms] { if {[$iterm getNet] eq $out_net} { $iterm disconnect } }
@@ -74,7 +100,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $driver setLocation [$box xMin] [$box yMin]
     $driver setPlacementStatus PLACED
 
-    puts $report [format "chain %d length %d first %s last %s" $chain $length [[lindex $members 0] getName] [[lindex $members end] getName]]
+    puts $report [format "chain %d length %d first %s last %s on %s" $chain $length [[lindex $members 0] getName] \
+        [[lindex $members end] getName] [clock_root [lindex $members end]]]
 }
 close $report
 

@@ -23,6 +23,9 @@ file mkdir $reports
 set target_utilization 0.53
 set aspect_ratio 1.3
 set core_margin 10.0
+# Outline frozen with the RTL: 4,813 sites by 470 rows, derived in the floorplan description
+set die_size {2330.40 1799.28}
+set core_box {10.08 11.34 2320.32 1787.94}
 set utilization_tolerance 1.5
 # buffers and sizes that placement and its repairs add to the synthesized cells
 set layout_growth 0.08
@@ -117,6 +120,23 @@ proc read_pin_order {path} {
     return $order
 }
 set pin_order_file [file dirname [info script]]/pin_order.txt
+
+# The clock port behind a register's clock pin, through the tree's buffers, inverters and clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach term [$net getBTerms] { return [$term getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} { set input [$cell findITerm A] }
+        if {$input eq "NULL"} { set input [$cell findITerm A0] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
 
 # flip-flops and their scan twins
 set scan_twins {
@@ -228,6 +248,165 @@ set layer_adjustments {
     Metal5 0.15
 }
 set antenna_diode sg13g2_antennanp
+
+# Metal1 keep-out round each macro while routing. The router ran Metal1 0.21 um from a macro's
+# Metal1 cover, which its own checker passes and the kit's rule M1.e (0.22 um beside wide metal)
+# does not. The guard ends well inside the halo, so no cell pin lies near it, and it is removed
+# once routing is done, because it draws nothing in the GDS.
+set macro_guard 1.0
+proc add_macro_guards {} {
+    foreach macro [find_macros *] {
+        set box [$macro getBBox]
+        create_obstruction -layer Metal1 -region [list \
+            [expr {[microns [$box xMin]] - $::macro_guard}] [expr {[microns [$box yMin]] - $::macro_guard}] \
+            [expr {[microns [$box xMax]] + $::macro_guard}] [expr {[microns [$box yMax]] + $::macro_guard}]]
+    }
+}
+proc remove_macro_guards {} {
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal1"} { odb::dbObstruction_destroy $obstruction }
+    }
+}
+
+# Antenna repair after a routing pass: diodes and another pass until no net breaks a rule. The stage
+# stops if some remain, because sign-off would fail them.
+proc repair_routed_antennas {report {rounds 6}} {
+    set antennas [check_antennas -report_file $report]
+    for {set round 0} {$antennas > 0 && $round < $rounds} {incr round} {
+        repair_antennas $::antenna_diode -ratio_margin 20
+        detailed_route -output_drc [file rootname $report]_drc.rpt -verbose 1
+        set antennas [check_antennas -report_file $report]
+    }
+    if {$antennas > 0} { error "$antennas nets still break an antenna rule after $rounds rounds; see $report" }
+}
+
+# The single-cut stacks from the rails to Metal5 stand every 5 um from where each rail starts, so
+# most of them and their minimum-area patches on Metal2 to Metal4 lie off the Metal2 tracks. The
+# router's pin access, fixed before routing, ran signal wires within 0.21 um of such patches, and
+# of patches on a track that a cell pin reaches within 0.2 um and 0.8 um of the rail. Each stack moves to the
+# nearest Metal2 track on which its Metal1 and Metal5 pads stay on the rail and the strap and, once
+# cells are placed, no signal pin ends that near; a stack with no such track within 1.44 um goes.
+proc place_stacks_on_tracks {net_name {avoid_pins 0}} {
+    set block [ord::get_db_block]
+    set pad [db_units 0.145]
+    set pitch [db_units 0.48]
+    set offset [db_units 0.24]
+    set window [db_units 0.8]
+    set reach [db_units 0.2]
+
+    # signal pin shapes on Metal1 by Metal2 track
+    set columns [dict create]
+    if {$avoid_pins} {
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] ne "CORE"} continue
+            set transform [$inst getTransform]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach geometry [$mpin getGeometry] {
+                        if {[[$geometry getTechLayer] getName] ne "Metal1"} continue
+                        set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+                        $transform apply $rect
+                        set first [expr {int(ceil(double([$rect xMin] - $reach - $offset) / $pitch))}]
+                        set last [expr {int(floor(double([$rect xMax] + $reach - $offset) / $pitch))}]
+                        for {set track $first} {$track <= $last} {incr track} {
+                            dict lappend columns $track [list [$rect yMin] [$rect yMax]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+
+    # stacks, their patches, and the rails and straps that they join
+    set net [$block findNet $net_name]
+    set segments [dict create]
+    set stacks [dict create]
+    set patches [dict create]
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                if {[$box getDX] > [db_units 0.5]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} continue
+                if {[[$via getBottomLayer] getName] ni {Metal1 Metal2 Metal3 Metal4}} continue
+                dict lappend stacks [$box getViaXY] $box
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer in {Metal2 Metal3 Metal4}} {
+                dict lappend patches [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
+            } elseif {$layer in {Metal1 Metal5}} {
+                dict lappend segments "$layer [expr {([$box yMin] + [$box yMax]) / 2}]" [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
+    set kept 0
+    set moved 0
+    set dropped 0
+    dict for {origin boxes} $stacks {
+        lassign $origin x y
+        set patch_boxes [expr {[dict exists $patches $origin] ? [dict get $patches $origin] : {}}]
+        dict unset patches $origin
+        set nearest [expr {int(round(double($x - $offset) / $pitch))}]
+        set side [expr {$x >= $offset + $pitch * $nearest ? 1 : -1}]
+        set target ""
+        foreach step [list 0 $side [expr {-$side}] [expr {2 * $side}] [expr {-2 * $side}] [expr {3 * $side}] [expr {-3 * $side}]] {
+            set track [expr {$nearest + $step}]
+            set candidate [expr {$offset + $pitch * $track}]
+            set fits 1
+            foreach layer {Metal1 Metal5} {
+                set inside 0
+                if {[dict exists $segments "$layer $y"]} {
+                    foreach span [dict get $segments "$layer $y"] {
+                        if {$candidate - $pad >= [lindex $span 0] && $candidate + $pad <= [lindex $span 1]} { set inside 1; break }
+                    }
+                }
+                if {!$inside} { set fits 0 }
+            }
+            if {$fits && [dict exists $columns $track]} {
+                foreach span [dict get $columns $track] {
+                    if {[lindex $span 0] < $y + $window && [lindex $span 1] > $y - $window} { set fits 0; break }
+                }
+            }
+            if {$fits} { set target $candidate; break }
+        }
+        if {$target eq ""} {
+            foreach box [concat $boxes $patch_boxes] { odb::dbSBox_destroy $box }
+            incr dropped
+            continue
+        }
+        if {$target == $x} { incr kept; continue }
+        set shift [expr {$target - $x}]
+        foreach box $patch_boxes {
+            set wire [$box getSWire]
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            set corners [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $wire $layer {*}$corners $shape
+        }
+        foreach box $boxes {
+            set via [$box getBlockVia]
+            set wire [$box getSWire]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $wire $via $target $y $shape
+        }
+        incr moved
+    }
+    set loose 0
+    dict for {centre boxes} $patches { incr loose [llength $boxes] }
+    if {$loose} { error "$loose patches of $net_name belong to no stack" }
+    format "stacks of %s: %d kept, %d moved, %d dropped" $net_name $kept $moved $dropped
+}
+
+# Limits of slew and capacitance are repaired with a margin, because sign-off's extraction reads
+# up to 8% more load than the flow's estimates and our own extraction.
+set design_margins {-slew_margin 20 -cap_margin 20}
 
 proc set_global_routing {} {
     set_routing_layers -signal $::signal_layers

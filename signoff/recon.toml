@@ -139,11 +139,3 @@ scheme = "reset"
 from = ["u_reset_clk.async_stage2"]
 modes = ["func", "bist"]
 reason = "the clk domain's reset state reaches the AHB side only through its synchronizer"
-
-# The scan chains end on whichever flop stitching put last, here an AHB-side one on chain 5.
-[[crossing]]
-scheme = "other"
-from = ["u_ahb.hrdata_q[26]"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "scan_out carries data only while shifting, where both domains run on clk; in functional use it is unused"
