@@ -15,7 +15,15 @@ arithmetic, the table layouts, clocking, resets and test.
 
 The fitted pulse count P is 5: one in-time pulse and four out-of-time pulses.
 It sets the number of multiply-accumulators, the solver's storage and the
-packing of the 64-bit table words into 12-bit fields.
+packing of the 64-bit table words into 12-bit fields. P is not reduced to save
+area, because the specified function has five multiply-accumulators, one for
+the in-time template (``T_0``) and four for the out-of-time templates (``T_1``
+to ``T_4``).
+
+The plan estimated the block at about 32,000 instances. The frozen netlist has
+81,646 cells (77,087 without buffers and ties) and 11,755 flip-flops. The
+solver accounts for most of the difference, because each of its five slots
+holds the state of one fit and further multipliers work beside its loop.
 
 Lane pipeline
 -------------
