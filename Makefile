@@ -120,6 +120,24 @@ $(BUILD)/place.png: $(BUILD)/3_place.odb
 		openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; false; }
 picture: $(BUILD)/place.png
 
+.PHONY: units_picture congestion_picture
+
+# Review pictures: the placement with the cells coloured by unit, and the gcells that the global
+# router reported congested in its last pass
+$(BUILD)/units.png: $(BUILD)/3_place.odb flow/picture_units.tcl
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ \
+		openroad -exit -no_init -threads $(THREADS) flow/picture_units.tcl > $(LOGS)/units_picture.log 2>&1 || { tail -20 $(LOGS)/units_picture.log; false; }
+	@sed -n '/^unit /,/^(no unit)/p' $(LOGS)/units_picture.log
+units_picture: $(BUILD)/units.png
+
+$(BUILD)/congestion.png: $(BUILD)/5_1_global_route.odb flow/picture_congestion.py
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/picture_congestion.py --report $(BUILD)/reports/congestion_repaired.rpt --def $(BUILD)/3_place.def \
+		--png $@ > $(LOGS)/congestion_picture.log 2>&1 || { cat $(LOGS)/congestion_picture.log; false; }
+	@cat $(LOGS)/congestion_picture.log
+congestion_picture: $(BUILD)/congestion.png
+
 # floorplan and scan targets on the placed design, and a wrong pin order that it must refuse
 check_floorplan: $(BUILD)/3_place.odb
 	$(LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { cat $(LOGS)/check_floorplan.log; false; }
@@ -170,7 +188,8 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 
 # our own checks on the final layout, and each on a bad input that it must refuse
 own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_scan check_xprop check_bad
-check_bad: check_floorplan_bad check_floorplan_outline_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad
+check_bad: check_floorplan_bad check_floorplan_outline_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
+	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread check_xprop_unsampled
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -184,6 +203,20 @@ check_grid_bad:
 		echo "check_grid passed an overloaded strap"; false; \
 	else grep -h 'FAIL' $(LOGS)/check_grid_bad.log; echo "check_grid refused the bad grid, as it must"; fi
 
+.PHONY: check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread
+
+# supply wiring and current segments that the check can't read or judge
+check_grid_unread:
+	@mkdir -p $(LOGS)
+	@if $(PYTHON_EXE) flow/check_grid.py --def tests/cases/grid/unread.def --lef $(TECH_LEF) \
+		--run tests/cases/grid/unread > $(LOGS)/check_grid_unread.log 2>&1; then \
+		echo "check_grid passed segments that it could not judge"; false; \
+	else grep -h 'FAIL' $(LOGS)/check_grid_unread.log; \
+		{ grep -q 'FAIL grid wiring: 1 supply' $(LOGS)/check_grid_unread.log && \
+			grep -q 'FAIL .* VDD unjudged: 5 of 8 segments' $(LOGS)/check_grid_unread.log; } || \
+			{ echo "check_grid_unread: the check failed on something else"; false; }; \
+		echo "check_grid refused what it could not read, as it must"; fi
+
 # nothing of the block on TopMetal2
 check_top_metal2: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) flow/check_top_metal2.py $(BUILD)/6_final.def $(BUILD)/6_final.gds
@@ -192,10 +225,31 @@ check_top_metal2_bad:
 		echo "check_top_metal2 passed a TopMetal2 strap"; false; \
 	else echo "check_top_metal2 refused the TopMetal2 strap, as it must"; fi
 
+# a DEF without its NETS section and with a via that neither it nor the LEF defines, and a GDS without shapes
+check_top_metal2_unread:
+	@mkdir -p $(LOGS) $(BUILD)/check_bad
+	@$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); layout.create_cell('empty'); layout.write('$(BUILD)/check_bad/empty.gds')"
+	@if $(PYTHON_EXE) flow/check_top_metal2.py tests/cases/top_metal2/unread.def $(BUILD)/check_bad/empty.gds \
+		> $(LOGS)/check_top_metal2_unread.log 2>&1; then \
+		echo "check_top_metal2 passed layouts that it could not read"; false; \
+	else cat $(LOGS)/check_top_metal2_unread.log; \
+		[ "$$(grep -c 'FAIL .* 0 shapes on TopMetal2, [1-9]' $(LOGS)/check_top_metal2_unread.log)" = 2 ] || \
+			{ echo "check_top_metal2_unread: the check failed on something else"; false; }; \
+		echo "check_top_metal2 refused what it could not read, as it must"; fi
+
 # pin order and floorplan targets on the final layout
 check_final_floorplan: $(BUILD)/6_final.odb
 	CHECKPOINT=6_final $(LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_final_floorplan.log 2>&1 || { cat $(LOGS)/check_final_floorplan.log; false; }
 	@grep -h '^check_floorplan' $(LOGS)/check_final_floorplan.log | grep -v '^check_floorplan ok' || true
+
+# the placed layout with a signal wire on TopMetal1, which the check must refuse
+check_floorplan_wiring_bad: $(BUILD)/3_place.odb
+	$(LAYOUT) tests/cases/floorplan/top_wire.tcl > $(LOGS)/check_floorplan_wiring_bad.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_wiring_bad.log; false; }
+	@if CHECKPOINT=check_bad/top_wire $(LAYOUT) flow/check_floorplan.tcl >> $(LOGS)/check_floorplan_wiring_bad.log 2>&1; then \
+		echo "check_floorplan passed a signal wire above Metal5"; false; \
+	elif grep -h 'FAIL signal_wiring' $(LOGS)/check_floorplan_wiring_bad.log; then \
+		echo "check_floorplan refused the wire above Metal5, as it must"; \
+	else echo "check_floorplan_wiring_bad: the check failed on something else"; false; fi
 
 # slew at every clock-tree pin in each mode and corner against the SDC's clock-path limit
 check_clock_slew: $(BUILD)/6_final.odb
@@ -206,6 +260,16 @@ check_clock_slew_bad: $(BUILD)/6_final.odb
 		> $(LOGS)/check_clock_slew_bad.log 2>&1; then \
 		echo "check_clock_slew passed a limit that no tree meets"; false; \
 	else grep -h 'FAIL' $(LOGS)/check_clock_slew_bad.log | head -3; echo "check_clock_slew refused the tight limit, as it must"; fi
+
+# pins that the timer can't find or report, which the check must count and refuse
+check_clock_slew_unread: $(BUILD)/6_final.odb
+	@if CLOCK_PINS=tests/cases/clock_slew/pins.txt $(LAYOUT_BACKEND) flow/check_clock_slew.tcl \
+		> $(LOGS)/check_clock_slew_unread.log 2>&1; then \
+		echo "check_clock_slew passed pins that it could not check"; false; \
+	else grep -h '^check_clock_slew FAIL func_slow' $(LOGS)/check_clock_slew_unread.log; \
+		grep -q '^check_clock_slew FAIL func_slow .* 2 not found, 1 not read$$' $(LOGS)/check_clock_slew_unread.log || \
+			{ echo "check_clock_slew_unread: the check failed on something else"; false; }; \
+		echo "check_clock_slew refused the pins that it could not check, as it must"; fi
 
 .PHONY: check_scan check_scan_bad check_scan_swapped
 
@@ -252,6 +316,17 @@ check_scan_bad: $(BUILD)/6_final.odb $(SCAN_DIR)/cells.v
 check_scan_swapped:
 	$(call scan_shift,$(SCAN_DIR)/swapped.v,check_scan_bad)
 
+# a netlist with a statement that the tracer can't read and a flop without a scan input
+check_scan_unread:
+	@mkdir -p $(LOGS)
+	@if $(PYTHON_EXE) flow/scan_chains.py tests/cases/scan/unread.v tests/cases/scan/unread_chains.txt --chains 1 \
+		> $(LOGS)/check_scan_unread.log 2>&1; then \
+		echo "scan_chains passed a netlist that it could not read"; false; \
+	else grep -h 'FAIL' $(LOGS)/check_scan_unread.log; \
+		grep -q 'FAIL .* 1 statements or connections not read, 1 flops without a scan input' $(LOGS)/check_scan_unread.log || \
+			{ echo "check_scan_unread: the check failed on something else"; false; }; \
+		echo "scan_chains refused the netlist that it could not read, as it must"; fi
+
 .PHONY: check_xprop check_xprop_bad
 
 # Control outputs after reset in a four-state run of the final netlist with the kit's cell models
@@ -282,6 +357,21 @@ check_xprop_bad: $(BUILD)/6_final.odb
 		grep -q '^XPROP FAIL at' $(LOGS)/check_xprop_bad.log || { echo "check_xprop_bad: the simulation did not run"; false; }; \
 		echo "check_xprop refused the missing reset, as it must"; fi
 
+.PHONY: check_xprop_unsampled
+
+# the bench with its sampling never switched on, against tied outputs, which must fail for lack of samples
+check_xprop_unsampled:
+	@mkdir -p $(XPROP_DIR) $(LOGS)
+	@sed 's/^    checking = 1;$$/    checking = 0;/' tests/xprop_tb.sv > $(XPROP_DIR)/unsampled_tb.sv
+	@printf '%s\n' $(call sim_define,FUNCTIONAL) $(XPROP_DIR)/unsampled_tb.sv tests/cases/xprop/tied_outputs.v > $(XPROP_DIR)/unsampled.f
+	@if $(call sim_netlist,$(XPROP_DIR)/unsampled.f,xprop_tb,$(XPROP_DIR)/unsampled_cache) > $(LOGS)/check_xprop_unsampled.log 2>&1 && \
+		grep -q '^XPROP PASS' $(LOGS)/check_xprop_unsampled.log; then \
+		echo "check_xprop passed a run without samples"; false; \
+	else grep -h '^XPROP' $(LOGS)/check_xprop_unsampled.log; \
+		grep -q '^XPROP FAIL no samples taken' $(LOGS)/check_xprop_unsampled.log || \
+			{ echo "check_xprop_unsampled: the run failed on something else"; false; }; \
+		echo "check_xprop refused the run without samples, as it must"; fi
+
 .PHONY: views
 
 # Hand-off views: GDS, abstract, netlist, constraints of each mode, and timing models and
@@ -296,13 +386,45 @@ $(VIEWS_DIR)/$(DESIGN)_func_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(LAYOUT_
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/views_$*.log; false; }
 	$(LAYOUT_LOG_CHECK) $(LOGS)/views_$*.log || { rm -f $@; false; }
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corner).lib) $(BUILD)/6_final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corner).lib) $(BUILD)/6_final.gds \
+	check_views_sdc check_views_sdc_bad
 	cp $(BUILD)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
 	@missing=0; for file in $(VIEW_FILES); do \
 		[ -s $(VIEWS_DIR)/$$file ] || { echo "views: $$file is missing"; missing=1; }; done; \
 	grep -h '^views' $(foreach corner,$(VIEW_CORNERS),$(LOGS)/views_$(corner).log); \
 	exit $$missing
+
+.PHONY: check_views_sdc check_views_sdc_bad
+
+# Each mode's hand-off SDC in a plain timing session with the typical views, with neither the
+# sign-off helper nor SDC_MODE, and an SDC that leans on both, which the check must refuse
+VIEW_LIBS_TYP = $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_typ_1p20V_25C.lib) \
+	$(foreach macro,$(MACROS),$(call view,lib,sg13g2_sram,$(macro)_typ_1p20V_25C.lib))
+# $(call views_sdc,SDC,LOG)
+views_sdc = env -u SDC_MODE VIEW_SDC=$(1) VIEW_LIBS="$(VIEW_LIBS_TYP)" VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	VIEW_TOP=$(DESIGN) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_typ.spef sta -no_init -exit -threads $(THREADS) \
+	flow/check_views_sdc.tcl > $(2) 2>&1
+
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.v $@
+
+check_views_sdc: $(VIEWS_DIR)/$(DESIGN)_func_typ.lib $(VIEWS_DIR)/$(DESIGN).v
+	@mkdir -p $(LOGS); status=0; \
+	for mode in func bist shift; do \
+		$(call views_sdc,$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc,$(LOGS)/check_views_sdc_$$mode.log) || status=1; \
+		grep -h '^check_views_sdc' $(LOGS)/check_views_sdc_$$mode.log || { echo "check_views_sdc: $$mode did not run"; status=1; }; \
+	done; exit $$status
+check_views_sdc_bad: $(VIEWS_DIR)/$(DESIGN)_func_typ.lib $(VIEWS_DIR)/$(DESIGN).v
+	@mkdir -p $(LOGS)
+	@if $(call views_sdc,tests/cases/views_sdc/recon_func.sdc,$(LOGS)/check_views_sdc_bad.log); then \
+		echo "check_views_sdc passed an SDC that needs the flow"; false; \
+	else grep -h '^check_views_sdc FAIL' $(LOGS)/check_views_sdc_bad.log; \
+		{ grep -q '^check_views_sdc FAIL standalone' $(LOGS)/check_views_sdc_bad.log && \
+			grep -q '^check_views_sdc FAIL read_sdc' $(LOGS)/check_views_sdc_bad.log; } || \
+			{ echo "check_views_sdc_bad: the check failed on something else"; false; }; \
+		echo "check_views_sdc refused the SDC that needs the flow, as it must"; fi
 
 clean:
 	rm -rf $(BUILD)

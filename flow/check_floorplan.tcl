@@ -89,18 +89,22 @@ set order [read_pin_order $pin_order_file]
 set placed {}
 set layers_ok 1
 set edge_ok 1
+set unplaced 0
 foreach term [$block getBTerms] {
     if {[[$term getNet] getSigType] in {POWER GROUND}} continue
     set pins [$term getBPins]
-    if {[llength $pins] != 1} { set edge_ok 0; continue }
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    if {[$box yMax] != [$die yMax]} { set edge_ok 0 }
-    set level [[$box getTechLayer] getRoutingLevel]
-    if {$level < 1 || $level > 5} { set layers_ok 0 }
+    set boxes [expr {[llength $pins] == 1 ? [[lindex $pins 0] getBoxes] : {}}]
+    if {![llength $boxes]} { incr unplaced; continue }
+    foreach box $boxes {
+        if {[$box yMax] != [$die yMax]} { set edge_ok 0 }
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level < 1 || $level > 5} { set layers_ok 0 }
+    }
+    set box [lindex $boxes 0]
     lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [$term getName]]
 }
 set west_to_east [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
-verdict pin_edge $edge_ok "[llength $placed] signal pins on the north edge"
+verdict pin_edge [expr {$edge_ok && !$unplaced}] "[llength $placed] signal pins on the north edge, $unplaced without a single placed pin"
 verdict pin_layers $layers_ok "signal pins on Metal1 to Metal5"
 set first_difference [lsearch -exact [lmap a $west_to_east b $order { expr {$a eq $b} }] 0]
 verdict pin_order [expr {$west_to_east eq $order}] \
@@ -128,6 +132,31 @@ foreach term [$block getBTerms] {
         foreach box [$pin getBoxes] { if {[[$box getTechLayer] getName] eq "TopMetal2"} { incr top_metal2 } }
     }
 }
+
+# signal wiring of a routed layout, each path and via by its top layer
+set routed 0
+set above_metal5 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $decoder begin $wire
+    for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } else {
+            continue
+        }
+        if {[$layer getRoutingLevel] > 5} { incr above_metal5 }
+        if {[$layer getName] eq "TopMetal2"} { incr top_metal2 }
+    }
+}
+verdict signal_wiring [expr {$above_metal5 == 0}] "$routed nets routed, $above_metal5 wire shapes above Metal5"
 verdict no_top_metal2 [expr {$top_metal2 == 0}] "$top_metal2 shapes"
 
 # supply pins: exactly the ten TopMetal1 taps, VDD west of VSS, centred on (k + 0.5) W / 5 of the south edge

@@ -6,6 +6,8 @@ import sys
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
+PLAIN_FLOP = re.compile(r"sg13g2_(df|dl[hl])\w*_\d+$")
+DECLARATIONS = ("module", "input", "output", "inout", "wire", "endmodule")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 
@@ -15,25 +17,34 @@ def net_name(text):
     return text[1:] if text.startswith("\\") else text
 
 
-def read_netlist(path):
-    """Instances as name: (cell, {pin: net}), and the loads of each net."""
+def read_netlist(path, unread=None):
+    """Instances as name: (cell, {pin: net}) and the loads of each net. Statements and connections
+    that could not be read are added to unread."""
     with open(path) as stream:
         text = stream.read()
     text = re.sub(r"//[^\n]*", "", text)
     instances = {}
     loads = {}
     aliases = {}
+    unread = [] if unread is None else unread
     for statement in text.split(";"):
         statement = statement.strip()
+        if not statement or statement.split(None, 1)[0] in DECLARATIONS:
+            continue
         if statement.startswith("assign"):
             target, source = statement[len("assign"):].split("=", 1)
             aliases.setdefault(net_name(source), []).append(net_name(target))
             continue
         match = INSTANCE.match(statement)
-        if not match or match.group(1) in ("module", "input", "output", "wire", "inout"):
+        if not match:
+            unread.append(" ".join(statement.split())[:80])
             continue
         cell, name, body = match.groups()
         pins = {pin: net_name(net) for pin, net in PIN.findall(body) if net}
+        # Bus pins of the macros are joined lists, which the chains never pass through.
+        if any(pattern.match(cell) for pattern in (SCAN_FLOP, BUFFER, INVERTER)):
+            if len(re.findall(r"\.\w+\s*\(", body)) != len(PIN.findall(body)):
+                unread.append(f"{cell} {net_name(name)}: {' '.join(body.split())[:60]}")
         instances[net_name(name)] = (cell, pins)
         for pin, net in pins.items():
             if pin not in ("Q", "X", "Y", "Q_N", "GCLK", "L_HI", "L_LO"):
@@ -98,14 +109,18 @@ def trace(chain, instances, loads, aliases):
 
 
 def read_report(path):
-    chains = {}
+    """Length, first and last flop of each chain, and the lines that could not be read."""
+    chains, unread = {}, []
     with open(path) as stream:
         for line in stream:
-            match = re.match(r"chain (\d+) length (\d+) first (\S+) last (\S+)", line)
-            if match:
-                chains[int(match.group(1))] = (int(match.group(2)), net_name(match.group(3)).replace("\\", ""),
-                                               net_name(match.group(4)).replace("\\", ""))
-    return chains
+            match = re.fullmatch(r"chain (\d+) length (\d+) first (\S+) last (\S+)", line.strip())
+            if not match or int(match.group(1)) in chains:
+                if line.strip():
+                    unread.append(line.strip()[:80])
+                continue
+            chains[int(match.group(1))] = (int(match.group(2)), net_name(match.group(3)).replace("\\", ""),
+                                           net_name(match.group(4)).replace("\\", ""))
+    return chains, unread
 
 
 def main():
@@ -116,15 +131,22 @@ def main():
     parser.add_argument("--plusargs", help="file for the testbench's lengths and inversions")
     options = parser.parse_args()
 
-    expected = read_report(options.report)
-    if sorted(expected) != list(range(options.chains)):
-        sys.exit(f"scan_chains FAIL {options.report} lists chains {sorted(expected)}, not 0 to {options.chains - 1}")
-    instances, loads, aliases = read_netlist(options.netlist)
+    expected, report_unread = read_report(options.report)
+    if sorted(expected) != list(range(options.chains)) or report_unread:
+        sys.exit(f"scan_chains FAIL {options.report} lists chains {sorted(expected)}, not 0 to {options.chains - 1}, "
+                 f"and {len(report_unread)} lines not read" + (f", first: {report_unread[0]}" if report_unread else ""))
+    unread = []
+    instances, loads, aliases = read_netlist(options.netlist, unread)
     scan_flops = sum(1 for cell, _ in instances.values() if SCAN_FLOP.match(cell))
     if not scan_flops:
         sys.exit(f"scan_chains FAIL no scan flops in {options.netlist}")
 
     failures = 0
+    plain_flops = [name for name, (cell, _) in instances.items() if PLAIN_FLOP.match(cell)]
+    print(f"scan_chains {'FAIL' if unread or plain_flops else 'ok  '} {len(instances)} instances read, "
+          f"{len(unread)} statements or connections not read, {len(plain_flops)} flops without a scan input"
+          + (f"; first not read: {unread[0]}" if unread else "") + (f"; first plain flop: {plain_flops[0]}" if plain_flops else ""))
+    failures += bool(unread or plain_flops)
     stitched = 0
     plusargs = []
     for chain in range(options.chains):

@@ -128,9 +128,11 @@ module xprop_tb;
     repeat (50) @(posedge clk);
     checking = 0;
     $display("XPROP %0d samples of 7 control outputs, %0d with X or Z; ID read 0x%h", samples, unknown, read_data);
-    if (unknown) begin
+    if (samples == 0)
+      $display("XPROP FAIL no samples taken");
+    if (unknown || samples == 0) begin
       $display("XPROP FAIL");
-      $error("control outputs unknown after reset");
+      $error("control outputs unknown after reset, or never sampled");
     end else begin
       $display("XPROP PASS");
     end
