@@ -113,7 +113,7 @@ def read_report(path):
     chains, unread = {}, []
     with open(path) as stream:
         for line in stream:
-            match = re.fullmatch(r"chain (\d+) length (\d+) first (\S+) last (\S+)", line.strip())
+            match = re.fullmatch(r"chain (\d+) length (\d+) first (\S+) last (\S+)(?: on \S+)?", line.strip())
             if not match or int(match.group(1)) in chains:
                 if line.strip():
                     unread.append(line.strip()[:80])

@@ -67,11 +67,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {![chain_end_allowed [lindex $members $last]]} { error "chain $chain has no register that may end it" }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
+    # The scan input reaches its chain through a buffer at the port, like every other input.
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $port connect $net
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $port_net
+    }
+    set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    } else {
+        if {[llength $loads]} { error "scan_in\[$chain\] already drives [llength $loads] pins" }
+        set input_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_in_buffer_$chain"]
+        [$input_buffer findITerm A] connect $port_net
+        set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$input_buffer findITerm X] connect $net
+        set pin [$port getBBox]
+        $input_buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMax] - [db_units 3.78]}]
+        $input_buffer setPlacementStatus PLACED
     }
     foreach inst $members {
         [$inst findITerm SCD] connect $net
