@@ -179,7 +179,8 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -1 $(LOGS)/signoff.log; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D case=bist -D workload=test=bist --only power,ir \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D case=bist -D workload=test=bist \
+		-D power_from=bist_from_ns -D power_to=bist_to_ns --only power,ir \
 		--out $(SIGNOFF_BIST_OUT) > $(LOGS)/signoff_bist.log 2>&1 || status=1; \
 	tail -1 $(LOGS)/signoff_bist.log; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \

@@ -71,6 +71,7 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=bist",
       "+test=reset_clk",
       "+test=reset_ahb",

@@ -2,21 +2,27 @@ include = "signoff/recon.limits.toml"
 design = "design.json"
 name = "recon-$case"
 
-# The functional peak is the main run; the BIST peak is a second run with -D case=bist -D workload=test=bist.
+# The main run takes its power from the functional peak run of the testbench, over the window in
+# which both lanes and the host run at full rate. The BIST peak is a second run with -D case=bist
+# -D workload=test=bist -D power_from=bist_from_ns -D power_to=bist_to_ns.
 [vars]
 build = "build/recon"
 case = "func"
-workload = "test=workload"
+workload = "test=peak"
+power_from = "saturated_from_ns"
+power_to = "saturated_to_ns"
 
 [files]
 synth = "$build/1_synth.v"
 def = "$build/6_final.def"
 gds = "$build/6_final.gds"
 
-# Power and drop at the workload's peak, fed only at the ten TopMetal1 taps (the block pins)
+# Power and drop at the peak case's window, fed only at the ten TopMetal1 taps (the block pins)
 [power]
 mode = "$case"
 workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Over 10,000 cells the kit's extra rules run only at a release.
 [decks]
