@@ -52,6 +52,33 @@ foreach mode $modes {
         [worst_slack -scene $mode -max] [worst_slack -scene $mode -min]]
 }
 
+# Clock insertion delay at the registers and the macros, in functional mode, for the top level's tree
+set_mode func
+proc rising_arrivals {pins} {
+    set found [dict create]
+    foreach pin $pins {
+        with_output_to_variable report { report_arrival -scene func -digits 4 $pin }
+        if {![regexp {\((\w+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> clock early late]} {
+            error "views: no rising clock arrival at [get_full_name $pin]"
+        }
+        dict lappend found $clock [list $early $late]
+    }
+    return $found
+}
+set latency [open $views/clock_latency_$corner.txt w]
+foreach {kind pins} [list registers [all_registers -clock_pins -edge_triggered] \
+        macros [lmap macro [find_macros *] { get_pins [$macro getName]/A_CLK }]] {
+    dict for {clock values} [rising_arrivals $pins] {
+        set early [lmap value $values { lindex $value 0 }]
+        set late [lmap value $values { lindex $value 1 }]
+        set line [format "views clock %-4s %-5s %-9s %5d pins  insertion %.3f to %.3f ns" $corner $clock $kind \
+            [llength $values] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+        puts $line
+        puts $latency $line
+    }
+}
+close $latency
+
 # the abstract, and each mode's full constraints as the block was timed with them
 if {$corner eq "typ"} {
     write_abstract_lef $views/$design.lef
