@@ -35,6 +35,21 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 set register_arrival [expr {$register_sum / $register_count}]
 
+# A tap must hang on the free clk tree, through buffers and inverters alone. One behind another
+# clock gate or the bus clock mux would gate the macro with that branch's enable or clock it from hclk.
+proc on_free_tree {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach term [$net getBTerms] { return [expr {[$term getName] eq "clk"}] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} { return 0 }
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
 set taps {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -45,6 +60,7 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || $fanout >= 8} continue
     if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    if {![on_free_tree $net]} continue
     set arrival [rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
     if {$arrival eq ""} continue
     lappend taps [list $net $arrival {*}[[$driver getInst] getLocation]]
@@ -106,6 +122,7 @@ set lead_report [open $reports/macro_clock_lead.txt w]
 puts $lead_report [format "register mean arrival %.3f ns at the slow corner" $register_arrival]
 foreach entry $gates {
     lassign $entry gate macro target
+    if {![on_free_tree [[$gate findITerm CLK] getNet]]} { error "clock gate [$gate getName] is off the free clk tree" }
     set lead [expr {$register_arrival - [rising_arrival [get_pins [$macro getName]/A_CLK]]}]
     puts $lead_report [format "%-36s lead %.3f ns  tap %s" [$macro getName] $lead [[[$gate findITerm CLK] getNet] getName]]
 }
