@@ -184,13 +184,14 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 		--out $(SIGNOFF_BIST_OUT) > $(LOGS)/signoff_bist.log 2>&1 || status=1; \
 	tail -1 $(LOGS)/signoff_bist.log; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views liberty_ports || status=1; \
 	exit $$status
 
 # our own checks on the final layout, and each on a bad input that it must refuse
 own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_scan check_xprop check_bad
 check_bad: check_floorplan_bad check_floorplan_outline_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
-	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread check_xprop_unsampled
+	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread \
+	liberty_ports_bad check_xprop_unsampled
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -426,6 +427,32 @@ check_views_sdc_bad: $(VIEWS_DIR)/$(DESIGN)_func_typ.lib $(VIEWS_DIR)/$(DESIGN).
 			grep -q '^check_views_sdc FAIL read_sdc' $(LOGS)/check_views_sdc_bad.log; } || \
 			{ echo "check_views_sdc_bad: the check failed on something else"; false; }; \
 		echo "check_views_sdc refused the SDC that needs the flow, as it must"; fi
+
+.PHONY: liberty_ports liberty_ports_bad
+
+# Worst port figures of the nine timing models for the integration notes. The models must
+# exist already, since a prerequisite on them would rerun the layout session.
+liberty_ports:
+	$(PYTHON_EXE) flow/liberty_ports.py --design $(DESIGN) $(VIEWS_DIR) > $(VIEWS_DIR)/ports.rst.tmp || \
+		{ rm -f $(VIEWS_DIR)/ports.rst.tmp; false; }
+	mv $(VIEWS_DIR)/ports.rst.tmp $(VIEWS_DIR)/ports.rst
+	@cat $(VIEWS_DIR)/ports.rst
+
+# a values table short of a row, an arc without its clock, and a model cut off inside a table
+LIBERTY_BAD = tests/cases/liberty/$(DESIGN)_func_slow.lib tests/cases/liberty/$(DESIGN)_func_typ.lib
+liberty_ports_bad:
+	@mkdir -p $(LOGS)
+	@if $(PYTHON_EXE) flow/liberty_ports.py --design $(DESIGN) $(LIBERTY_BAD) \
+		> $(LOGS)/liberty_ports_bad.rst 2> $(LOGS)/liberty_ports_bad.log; then \
+		echo "liberty_ports passed broken models"; false; \
+	else cat $(LOGS)/liberty_ports_bad.log; \
+		{ grep -q 'hold_rising arc of s0_valid has 1 row of 2' $(LOGS)/liberty_ports_bad.log && \
+			grep -q 'rising_edge arc of hresp has no related_pin' $(LOGS)/liberty_ports_bad.log && \
+			grep -q '_func_typ.lib:[0-9]*: file ends inside values' $(LOGS)/liberty_ports_bad.log && \
+			grep -q 'FAIL 3 problems in 2 Liberty files' $(LOGS)/liberty_ports_bad.log && \
+			[ ! -s $(LOGS)/liberty_ports_bad.rst ]; } || \
+			{ echo "liberty_ports_bad: the script failed on something else, or wrote a table"; false; }; \
+		echo "liberty_ports refused the broken models, as it must"; fi
 
 clean:
 	rm -rf $(BUILD)
