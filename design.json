@@ -80,7 +80,8 @@
       "+test=random +seed=2",
       "+test=pedestal",
       "+test=tables",
-      "+test=errors"
+      "+test=errors",
+      "+test=host_wait"
     ]
   },
   "spec": "doc/specification.rst",
