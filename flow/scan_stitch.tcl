@@ -87,6 +87,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $input_buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMax] - [db_units 3.78]}]
         $input_buffer setPlacementStatus PLACED
     }
+    # Timing repair takes out buffers that it did not put in itself, so both scan port buffers are kept.
+    [[$net getFirstOutput] getInst] setDoNotTouch 1
     foreach inst $members {
         [$inst findITerm SCD] connect $net
         set net [output_net $inst]
@@ -110,6 +112,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         [$driver findITerm X] connect $out_net
     }
     [$driver findITerm A] connect $net
+    $driver setDoNotTouch 1
     set box [[lindex $members end] getBBox]
     $driver setLocation [$box xMin] [$box yMin]
     $driver setPlacementStatus PLACED
