@@ -142,11 +142,55 @@ repair_design {*}$design_margins
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+
+# The tree meets the clock-path limit of the constraints (0.25 ns) where the tree builder placed
+# its buffers, but the repairs and legalization after it move the sinks. A tree buffer whose pins
+# see more than 0.2 ns at the slow corner takes the next size, since sign-off holds the typical
+# corner to 150 ps and 0.25 ns at the slow corner can be over that.
+set clock_slew_aim 0.2
+proc late_slew {pin} {
+    with_output_to_variable report [list report_slews -scenes slow -digits 4 $pin]
+    set number {\d+\.\d+}
+    if {![regexp "\\^ ($number):($number) v ($number):($number)" $report -> rise_early rise_late fall_early fall_late]} {
+        error "clock_tree: slew of [get_full_name $pin] not read"
+    }
+    expr {max($rise_late, $fall_late)}
+}
+set next_size {1 2 2 4 4 8 8 16}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set weak {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_buf_(1|2|4|8)$} [[$cell getMaster] getName] -> size]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[late_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] > $clock_slew_aim} {
+                lappend weak [list $cell $size]
+                break
+            }
+        }
+    }
+    if {![llength $weak]} break
+    foreach entry $weak {
+        lassign $entry cell size
+        $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_[dict get $next_size $size]]
+        incr upsized
+    }
+}
+if {$upsized} { detailed_placement }
 check_placement -verbose
 require_supply
 
 estimate_parasitics -placement
 report_scenes $summary
+set channel [open $summary a]
+puts $channel "tree buffers upsized for clock slew: $upsized"
+close $channel
 report_clock_skew >> $summary
 report_clock_latency >> $summary
 report_design_area >> $summary

@@ -108,13 +108,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$driver ne ""} {
             foreach iterm [$driver getITerms] { if {[$iterm getNet] eq $out_net} { $iterm disconnect } }
         }
-        set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+        set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_out_buffer_$chain"]
         [$driver findITerm X] connect $out_net
     }
     [$driver findITerm A] connect $net
+
+    # The output buffer stands under its pin, as the input buffer does, and drives the pin's short
+    # wire, so it can be kept as it is. The chain's last flop drives the long wire, which repair may
+    # buffer.
+    $driver swapMaster [$db findMaster sg13g2_buf_4]
     $driver setDoNotTouch 1
-    set box [[lindex $members end] getBBox]
-    $driver setLocation [$box xMin] [$box yMin]
+    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    $driver setLocation [$pin xMin] [expr {[[$block getCoreArea] yMax] - [db_units 3.78]}]
     $driver setPlacementStatus PLACED
 
     puts $report [format "chain %d length %d first %s last %s on %s" $chain $length [[lindex $members 0] getName] \
