@@ -25,7 +25,7 @@ foreach mode {func bist shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
-extract_parasitics -ext_model_file $extraction_rules
+read_extraction
 
 # every pin on a net of the clock network (buffers, gates, the test mux and the sinks), or the pins
 # that CLOCK_PINS lists
@@ -73,7 +73,8 @@ foreach mode {func bist shift} {
                 lappend unread "$name ($message)"
                 continue
             }
-            set lines [lsearch -all -inline -not [split [string trim $report] \n] ""]
+            # the timer's own notes may land between the lines of a report
+            set lines [lsearch -all -inline -not -regexp [split [string trim $report] \n] {^$|^\[(INFO|WARNING) [A-Z]+-[0-9]+\]}]
             set number {\d+\.\d+}
             if {[llength $lines] != 1 || ![regexp "^\\S+ \\^ ($number):($number) v ($number):($number)\$" \
                 [string trim [lindex $lines 0]] -> rise_early rise_late fall_early fall_late]} {

@@ -6,7 +6,13 @@ set block [ord::get_db_block]
 
 # Liberty's fanout limit of 8 holds on clock nets too. With no skew on purpose the later repairs
 # keep the tree as built.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0
+# No sg13g2_buf_1 in the tree: a routed leaf net carried twice the wire that placement estimated,
+# and a single-strength leaf then gave 180 ps of slew at the typical corner.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# A gated tree whose unit lies on both sides of a macro row routes its upper nets round the macros,
+# with up to 0.5 pF of wire on a buf_8, so long tree nets get buffers every 300 um.
+repair_clock_nets -max_wire_length 300
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -143,42 +149,16 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 
-# The tree meets the clock-path limit of the constraints (0.25 ns) where the tree builder placed
-# its buffers, but the repairs and legalization after it move the sinks. A tree buffer whose pins
-# see more than 0.2 ns at the slow corner takes the next size, since sign-off holds the typical
-# corner to 150 ps and 0.25 ns at the slow corner can be over that.
-set clock_slew_aim 0.2
-proc late_slew {pin} {
-    with_output_to_variable report [list report_slews -scenes slow -digits 4 $pin]
-    set number {\d+\.\d+}
-    if {![regexp "\\^ ($number):($number) v ($number):($number)" $report -> rise_early rise_late fall_early fall_late]} {
-        error "clock_tree: slew of [get_full_name $pin] not read"
-    }
-    expr {max($rise_late, $fall_late)}
-}
-set next_size {1 2 2 4 4 8 8 16}
+# The tree meets the clock-path limit where the tree builder placed its buffers, but the repairs
+# and legalization after it move the sinks, so tree buffers over the slew aim take the next size.
 set upsized 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
-    set weak {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set cell [$driver getInst]
-        if {![regexp {^sg13g2_buf_(1|2|4|8)$} [[$cell getMaster] getName] -> size]} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[late_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] > $clock_slew_aim} {
-                lappend weak [list $cell $size]
-                break
-            }
-        }
-    }
+    set weak [weak_clock_drivers]
     if {![llength $weak]} break
     foreach entry $weak {
-        lassign $entry cell size
-        $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_[dict get $next_size $size]]
+        lassign $entry cell master
+        $cell swapMaster [[ord::get_db] findMaster $master]
         incr upsized
     }
 }

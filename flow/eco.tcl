@@ -43,6 +43,14 @@ foreach marker [lrange [split [string map {"violation type:" \x01} $marker_text]
     }
 }
 
+# Clock pins over the slew aim with the wires as routed: the tree buffer that drives them takes the
+# next size.
+read_extraction
+foreach entry [weak_clock_drivers] {
+    lassign $entry cell master
+    lappend eco_fixes [list resize [$cell getName] $master]
+}
+
 # Fixes that change cells or wires of signal nets need the router again; a dropped supply cut does not.
 set routed_kinds {buffer resize reroute}
 set needs_route 0
@@ -75,7 +83,7 @@ foreach fix $eco_fixes {
             $inst swapMaster [[ord::get_db] findMaster $cell]
             lappend resized $target
             foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} { lappend touched [[$iterm getNet] getName] }
             }
         }
         reroute {

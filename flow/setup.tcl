@@ -404,6 +404,40 @@ proc place_stacks_on_tracks {net_name {avoid_pins 0}} {
     format "stacks of %s: %d kept, %d moved, %d dropped" $net_name $kept $moved $dropped
 }
 
+# Clock slew: the latest rise or fall slew of a pin at the slow corner, and the next size of a tree
+# buffer. The constraints limit clock paths to 0.25 ns; we aim at 0.2 ns, since sign-off holds the
+# registers' clock pins to 150 ps at the typical corner.
+set clock_slew_aim 0.2
+set next_buffer_size {1 2 2 4 4 8 8 16}
+proc late_slew {pin} {
+    with_output_to_variable report [list report_slews -scenes slow -digits 4 $pin]
+    set number {\d+\.\d+}
+    if {![regexp "\\^ ($number):($number) v ($number):($number)" $report -> rise_early rise_late fall_early fall_late]} {
+        error "slew of [get_full_name $pin] not read"
+    }
+    expr {max($rise_late, $fall_late)}
+}
+
+# Tree buffers with a pin over the aim
+proc weak_clock_drivers {} {
+    set weak {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_buf_(1|2|4|8)$} [[$cell getMaster] getName] -> size]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[late_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] > $::clock_slew_aim} {
+                lappend weak [list $cell sg13g2_buf_[dict get $::next_buffer_size $size]]
+                break
+            }
+        }
+    }
+    return $weak
+}
+
 # Limits of slew and capacitance are repaired with a margin, because sign-off's extraction reads
 # up to 8% more load than the flow's estimates and our own extraction.
 set design_margins {-slew_margin 20 -cap_margin 20}
@@ -414,11 +448,20 @@ proc set_global_routing {} {
 }
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Extracted parasitics reach the timer only through a SPEF file.
+proc read_extraction {} {
+    set spef [file join $::reports extracted.spef]
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}
+
 # Timing of the routed layout: parasitics extracted by the platform's rules, then each scene's setup
 # and hold, with the worst paths.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 proc report_routed {summary paths} {
-    extract_parasitics -ext_model_file $::extraction_rules
+    read_extraction
     report_scenes $summary
     report_clock_skew >> $summary
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
