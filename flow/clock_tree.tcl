@@ -8,11 +8,10 @@ set block [ord::get_db_block]
 # keep the tree as built.
 # No sg13g2_buf_1 in the tree: a routed leaf net carried twice the wire that placement estimated,
 # and a single-strength leaf then gave 180 ps of slew at the typical corner.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-
 # A gated tree whose unit lies on both sides of a macro row routes its upper nets round the macros,
-# with up to 0.5 pF of wire on a buf_8, so long tree nets get buffers every 300 um.
-repair_clock_nets -max_wire_length 300
+# with up to 0.5 pF of wire on a buf_8, so the tree has a cell at least every 300 um.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -distance_between_buffers 300
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

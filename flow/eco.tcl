@@ -43,6 +43,38 @@ foreach marker [lrange [split [string map {"violation type:" \x01} $marker_text]
     }
 }
 
+# Loads and slews as sign-off reads them at the slow corner, with 1.12 times the extracted
+# capacitance: a driver over its limit there takes the next size of its function.
+set nominal_spef $reports/eco_extracted.spef
+set slow_spef $reports/eco_extracted_slow.spef
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $nominal_spef
+puts $channel [exec python3 [file dirname [info script]]/scale_spef.py $nominal_spef $slow_spef 1.12]
+read_spef $slow_spef
+file delete $nominal_spef $slow_spef
+with_output_to_variable limits { report_check_types -max_capacitance -max_slew -violators -digits 4 }
+set over {}
+foreach line [split $limits \n] {
+    if {![regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> instance pin_name]} continue
+    set inst [$block findInst [string map {\\ ""} $instance]]
+    if {$inst eq "NULL"} { error "eco: no instance $instance in a limit report line: $line" }
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm isInputSignal]} { set inst [[[$iterm getNet] getFirstOutput] getInst] }
+    if {[lsearch -exact $over $inst] < 0} { lappend over $inst }
+}
+foreach inst $over {
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> function size]} {
+        error "eco: [$inst getName] ([[$inst getMaster] getName]) has no size to grow"
+    }
+    set larger ""
+    foreach step {2 4 8 16} {
+        if {$step > $size && [[ord::get_db] findMaster ${function}_$step] ne "NULL"} { set larger ${function}_$step; break }
+    }
+    if {$larger eq ""} { error "eco: no larger size of [$inst getName] ([[$inst getMaster] getName])" }
+    lappend eco_fixes [list resize [$inst getName] $larger]
+}
+
 # Clock pins over the slew aim with the wires as routed: the tree buffer that drives them takes the
 # next size.
 read_extraction
