@@ -120,7 +120,8 @@ $(BUILD)/place.png: $(BUILD)/3_place.odb
 		openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; false; }
 picture: $(BUILD)/place.png
 
-.PHONY: units_picture congestion_picture
+.PHONY: units_picture congestion_picture pictures
+pictures: units_picture congestion_picture
 
 # Review pictures: the placement with the cells coloured by unit, and the gcells that the global
 # router reported congested in its last pass
