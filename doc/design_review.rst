@@ -74,7 +74,7 @@ L1   medium   The floorplan stage sized the outline from     The outline is fixe
               the netlist it read, so another synthesis, a   rows in the flow's settings, and the           its refusal of a wider die;
               resize or an ECO would have moved the die.     floorplan check refuses any other die or       sign-off goal ``die_area_um2``
                                                              core.
-L2   high     The ECO stage of run 06 held a list of 26      A buffer at every signal port before           Run 08: the router's markers, DRC,
+L2   high     The ECO stage of run 06 held a list of 26      A buffer at every signal port before           Run 10: the router's markers, DRC,
               dropped supply cuts, three resized drivers,    placement; slew and load repaired with 20%     antenna and electrical checks of
               five rerouted nets and the port buffers, all   margins; antenna repair to zero in the         sign-off, with no fix list
               valid for that build only.                     routing stage; the rails' stacks on Metal2
@@ -89,4 +89,10 @@ L4   medium   Power was judged on a workload with 35%        A bench run of the 
               40.7 mW could understate the functional peak,  rate while the host writes tables as fast as   run; our grid check at 1.25 times
               and the claim that BIST is the higher case     the slave accepts. Power, drop and current     each
               rested on it.                                  density are measured at both peaks.
+L5   low      In the solver, ``need_phase0`` never rises     None in the frozen RTL. The terms cost a few   Coverage leaves ``tri_solver.v``
+              while fits arrive 11 or more cycles apart, so  gates and change no output, so they stay       lines 426 and 429 unreached;
+              the ``!need_phase0`` terms of the grants of    until the next RTL change.                     mutant 90 (``need_phase0`` stuck
+              phases 4 to 1 and the branches at lines 426                                                   at 0) survives; a reachability
+              and 429 are dead code.                                                                        search of the scheduling logic
+                                                                                                            (185,035 states), run once
 ==== ======== ============================================== ============================================== ====================================

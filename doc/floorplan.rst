@@ -151,35 +151,55 @@ below needs a single cut only. The first grid joined wide Metal5 straps to the
 rails with via arrays along their whole length, whose pads walled off Metal2
 to Metal4 (run 01).
 
+The grid generator places these single-cut stacks every 5 um from where each
+rail starts, so most of them, with their minimum-area patches on Metal2 to
+Metal4 (0.2 x 0.72 um on Metal2), stood off the Metal2 tracks. The router's pin
+access, which is fixed before routing, then left signal pads 0.125 um from a
+patch end (runs 04 and 06). The grid stage therefore moves every stack onto the
+nearest Metal2 track. Once the cells are placed, the routing stage moves each
+stack off any track that a signal pin reaches within 0.2 um and 0.8 um of the
+rail, by at most three tracks, and leaves out a stack that finds no free track.
+In the release layout (run 10) 33,555 of the 177,805 stacks moved and 569 were
+left out, and the router left no marker (runs 07 to 09 show the steps).
+
 We sized the grid for a vectorless estimate of 281 mW, at which the placed
-design dropped about 1.9% from the taps. The workloads draw far less: 43.5 mW
-on the functional workload and 45.4 mW during BIST in run 04, and 40.7 and
-42.4 mW in run 06, so BIST is the higher of the two peak cases. At that power
-sign-off measured 0.21% (2.5 mV) of static drop in run 06, against the
-specification's 1.6% at peak power. Our own check at 1.25 times each case
-reads a worst drop of 3.2 mV against 24 mV, and a worst current density of 27%
-of the 70% bar on Metal5 and 7% on the vias. The grid is
-therefore larger than these workloads need, and thinning it would free Metal5
-for signals.
+design dropped about 1.9% from the taps. The specification's two peak cases
+draw far less and almost the same: 124.3 mW at the functional peak (both lanes
+at full rate with a gain switch in every frame and the host writing tables back
+to back) and 124.3 mW during BIST, the functional peak higher by 0.06 mW (run
+10). The earlier figures of 40.7 and 42.4 mW (run 06) were averages over whole
+runs, most of them spent loading tables, so they understated both peaks and
+the conclusion that BIST is the higher case did not hold. At the peaks
+sign-off measured at most 0.53% (6.4 mV, VSS, BIST) of static drop, against
+the specification's 1.6%. Our own check at 1.25 times each case reads a worst
+drop of 8.0 mV against 24 mV, and a worst current density of 84% of the 70% bar
+(59% of the limit) on a Metal5 strap near the south taps, with the vias at most
+at 20% of the bar. The Metal5 straps near the taps therefore set the grid's
+margin at these peaks.
 
 Clock tree
 ----------
 
-``clk`` drives 11,754 flip-flops and the twelve macros, and the AHB domain runs
+``clk`` drives 11,755 flip-flops and the twelve macros, and the AHB domain runs
 behind the test clock mux. The tree is built with clusters of at most eight
-sinks, because the library's fanout limit of eight holds on clock nets too.
-After the tree each macro's clock gate is moved onto an earlier tree net, so
-the macros are clocked 0.52 to 0.93 ns ahead of the mean register arrival at
-the slow corner (run 06). That gives the 5.2 ns read path the same margin and covers most
-of the macros' input hold.
+sinks, because the library's fanout limit of eight holds on clock nets too. It
+uses no ``sg13g2_buf_1``, and it has a cell at least every 300 um, since the
+upper nets of a gated tree whose unit lies on both sides of a macro row route
+round the macros with twice their estimated wire. After the tree each macro's
+clock gate is moved onto an earlier net of the free ``clk`` tree (never behind
+another gate), so the macros are clocked 0.42 to 0.70 ns ahead of the mean
+register arrival at the slow corner (run 10). That gives the 5.2 ns read path
+the same margin and covers most of the macros' input hold.
 
-================ ========= ========= =========
-Figure           Slow      Typical   Fast
-================ ========= ========= =========
-Insertion delay  2.24 ns   1.43 ns   0.96 ns
-================ ========= ========= =========
+================================= ========= ========= =========
+Figure (sign-off, run 10)         Slow      Typical   Fast
+================================= ========= ========= =========
+Mean register clock arrival       3.37 ns   2.07 ns   1.34 ns
+================================= ========= ========= =========
 
-The tree has about 2,600 buffers in up to 14 levels. Sign-off read a skew of
-0.43 ns and a clock-pin slew of 114 ps at the typical corner (run 06). The constraints
-limit the slew on clock paths to 0.25 ns, and our own check reads at most
-0.120 ns at the slow corner.
+The tree has 2,541 buffers. Sign-off read a skew of 0.46 ns, 0.28 ns among the
+port registers, and a clock-pin slew of 113 ps at the typical corner (run 10).
+The constraints limit the slew on clock paths to 0.25 ns, and the flow aims at
+0.2 ns at the slow corner, first on the estimated wires after the tree stage
+and then on the routed ones in the ECO stage. Our own check, on the routed
+extraction, reads at most 0.196 ns at the slow corner over every clock pin.

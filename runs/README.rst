@@ -18,6 +18,10 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 04   GDS, whole sign-off    +0.380 so     0 so      +0.084 so  2,589     22, 0 [#]   2,168,680   `04_narrow_straps.rst`_
 05   global route           +0.129 (grt)  0         +0.078     2,444     --          2,197,068   `05_read_strips.rst`_
 06   GDS, sign-off, ECO     +0.582 so     0 so      +0.085 so  1,510     0 so        2,179,971   `06_release.rst`_
+07   detailed route         -0.448 (grt)  -91       +0.070     3,930     23          2,180,171   `07_closure.rst`_
+08   detailed route         -0.262 (grt)  -1.16     +0.074     2,727     32          2,175,519   `07_closure.rst`_
+09   GDS, sign-off in part  +0.358 so     0 so      +0.063 so  2,727     0 so        2,175,519   `07_closure.rst`_
+10   release, sign-off      +0.530 so     0 so      +0.083 so  2,704     0 so        2,186,309   `10_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -31,3 +35,5 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _04_narrow_straps.rst: 04_narrow_straps.rst
 .. _05_read_strips.rst: 05_read_strips.rst
 .. _06_release.rst: 06_release.rst
+.. _07_closure.rst: 07_closure.rst
+.. _10_release.rst: 10_release.rst
