@@ -168,6 +168,12 @@ signoff_sources:
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff_early
 
+# the same on the final netlist, which sign-off's own check proves only in part
+$(BUILD)/6_final_functional.v: $(BUILD)/6_final.odb flow/functional_netlist.py
+	$(PYTHON_EXE) flow/functional_netlist.py $(BUILD)/6_final.v $@
+equivalence_final: $(BUILD)/6_final_functional.v
+	$(EQUIVALENCE) $(BUILD)/6_final_functional.v $(BUILD)/stages $(BUILD)/equivalence_final
+
 ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad equivalence early
 
 # Whole sign-off: the main run on the functional workload, a second one on the BIST workload for
@@ -186,13 +192,14 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 	tail -1 $(LOGS)/signoff_bist.log; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	$(MAKE) --no-print-directory views liberty_ports || status=1; \
+	$(MAKE) --no-print-directory power_groups equivalence_final || status=1; \
 	exit $$status
 
 # our own checks on the final layout, and each on a bad input that it must refuse
 own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_scan check_xprop check_bad
 check_bad: check_floorplan_bad check_floorplan_outline_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
 	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread \
-	liberty_ports_bad check_xprop_unsampled
+	liberty_ports_bad check_xprop_unsampled power_groups_bad check_test_model_bad
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -374,6 +381,87 @@ check_xprop_unsampled:
 		grep -q '^XPROP FAIL no samples taken' $(LOGS)/check_xprop_unsampled.log || \
 			{ echo "check_xprop_unsampled: the run failed on something else"; false; }; \
 		echo "check_xprop refused the run without samples, as it must"; fi
+
+.PHONY: patterns patterns_short check_test_model_bad
+
+# Stuck-at test of the full-scan netlist: the test model with its collapsed fault list, then
+# random and SAT-generated patterns. The generator runs on a fixed thread count and seed, so a
+# rerun on the same netlist writes the same patterns.
+ATPG_DIR = $(BUILD)/atpg
+ATPG_THREADS := 8
+ATPG_SEED := 1
+ATPG = $(BUILD)/atpg_program/atpg
+ATPG_SOURCES = dft/atpg.cpp dft/circuit.cpp dft/simulate.cpp dft/sat_atpg.cpp
+
+$(ATPG): $(ATPG_SOURCES) $(wildcard dft/*.hpp)
+	@mkdir -p $(@D)
+	g++ -std=c++17 -O2 -pthread -Wall -o $@ $(ATPG_SOURCES) -lcadical
+
+# $(call test_model,NETLIST,MODEL,LOG)
+test_model = $(PYTHON_EXE) dft/test_model.py --netlist $(1) --liberty $(STD_LIB_SLOW) \
+	--macro-liberty $(MACRO_LIBS_SLOW) --out $(2) --stats $(2).stats > $(3) 2>&1 || { tail -20 $(3); false; }
+
+$(ATPG_DIR)/$(DESIGN).model: $(BUILD)/6_final.odb dft/test_model.py flow/scan_chains.py
+	@mkdir -p $(@D) $(LOGS)
+	$(call test_model,$(BUILD)/6_final.v,$@ --chain-report $(SCAN_REPORT),$(LOGS)/test_model.log)
+
+# $(call atpg_run,DIR,EXTRA): patterns, fault classes, summary and coverage tables
+define atpg_run
+$(ATPG) --model $(1)/$(DESIGN).model --patterns $(1)/$(DESIGN).patterns.tmp --faults $(1)/$(DESIGN).faults \
+	--summary $(1)/$(DESIGN).summary --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(2) \
+	> $(LOGS)/$(notdir $(1)).log 2>&1 || { rm -f $(1)/$(DESIGN).patterns.tmp; tail -20 $(LOGS)/$(notdir $(1)).log; false; }
+$(PYTHON_EXE) dft/fault_report.py --model $(1)/$(DESIGN).model --faults $(1)/$(DESIGN).faults > $(1)/coverage.rst
+mv $(1)/$(DESIGN).patterns.tmp $(1)/$(DESIGN).patterns
+@grep -E '^(faults_|fault_coverage|test_coverage|patterns|test_time)' $(1)/$(DESIGN).summary
+endef
+
+patterns: $(ATPG_DIR)/$(DESIGN).patterns
+$(ATPG_DIR)/$(DESIGN).patterns: $(ATPG_DIR)/$(DESIGN).model $(ATPG)
+	$(call atpg_run,$(ATPG_DIR),)
+
+# a short run on the placed netlist for CI
+ATPG_SHORT_DIR = $(BUILD)/atpg_short
+patterns_short: $(BUILD)/3_place.odb $(ATPG)
+	@mkdir -p $(ATPG_SHORT_DIR) $(LOGS)
+	$(call test_model,$(BUILD)/3_place.v,$(ATPG_SHORT_DIR)/$(DESIGN).model,$(LOGS)/test_model_short.log)
+	$(call atpg_run,$(ATPG_SHORT_DIR),--short)
+
+# netlists that the test model must refuse, each with the message that it must give
+check_test_model_bad:
+	@mkdir -p $(BUILD)/check_bad $(LOGS); status=0; \
+	while read -r netlist expected message; do \
+		case "$$netlist" in ''|'#'*) continue;; esac; \
+		$(PYTHON_EXE) dft/test_model.py --netlist tests/cases/atpg/$$netlist --liberty $(STD_LIB_SLOW) \
+			--macro-liberty $(word 3,$(MACRO_LIBS_SLOW)) --out $(BUILD)/check_bad/$$netlist.model \
+			> $(LOGS)/test_model_$$netlist.log 2>&1; result=$$?; \
+		if [ $$result -ne $$expected ] || ! grep -qF -- "$$message" $(LOGS)/test_model_$$netlist.log; then \
+			echo "check_test_model_bad: $$netlist gave exit $$result, expected $$expected with: $$message"; status=1; \
+		else echo "test model of $$netlist: exit $$result as expected"; fi; \
+	done < tests/cases/atpg/expected.txt; exit $$status
+
+.PHONY: power_groups power_groups_bad equivalence_final
+
+# Power of both sign-off cases by group, with the clock network traced in the final netlist. The
+# power runs must exist already, since a prerequisite on them would rerun the sign-off.
+power_groups:
+	$(PYTHON_EXE) flow/power_groups.py --netlist $(BUILD)/6_final.v $(foreach lib,$(VIEW_LIBS_TYP),--liberty $(lib)) \
+		$(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_BIST_OUT)/power/instances.tsv
+
+# a line that can't be read, an instance that the netlist lacks, and a run without its files
+power_groups_bad:
+	@mkdir -p $(LOGS)
+	@if $(PYTHON_EXE) flow/power_groups.py --netlist tests/cases/power_groups/recon.v \
+		--liberty $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_typ_1p20V_25C.lib) \
+		tests/cases/power_groups/run/power/instances.tsv tests/cases/power_groups/missing/power/instances.tsv \
+		> $(LOGS)/power_groups_bad.log 2>&1; then \
+		echo "power_groups passed tables that it could not read"; false; \
+	else cat $(LOGS)/power_groups_bad.log; \
+		{ grep -q 'instances.tsv:4: line not read' $(LOGS)/power_groups_bad.log && \
+			grep -q 'is not in the netlist' $(LOGS)/power_groups_bad.log && \
+			grep -q 'missing/power/instances.tsv: No such file' $(LOGS)/power_groups_bad.log && \
+			grep -q 'FAIL 4 problems in 2 power tables' $(LOGS)/power_groups_bad.log; } || \
+			{ echo "power_groups_bad: the script failed on something else"; false; }; \
+		echo "power_groups refused the bad tables, as it must"; fi
 
 .PHONY: views
 
