@@ -17,3 +17,7 @@ EQUIVALENCE = DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" STD_LIB=$(STD_LIB_SLOW) 
 
 # back-end stages: clock tree to final layout, on more threads and pinned to CPUS when given
 LAYOUT_BACKEND = $(if $(CPUS),taskset -c $(CPUS)) laypnr -exit -no_splash -threads $(BACKEND_THREADS)
+
+# simulation models without delays of the cells with a Liberty function, for netlist simulation
+# $(call cell_models,LIBERTY,OUT)
+cell_models = gatesyn models --lib $(1) -o $(2)
