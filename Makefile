@@ -283,17 +283,17 @@ check_clock_slew_unread: $(BUILD)/6_final.odb
 
 .PHONY: check_scan check_scan_bad check_scan_swapped
 
-# Scan shift through every chain of the final netlist, in Verilator with cell models built from
+# Scan shift through every chain of the final netlist, in the simulator with cell models built from
 # the Liberty functions. The clock gate has none there, so it takes the bench's model.
 SCAN_DIR = $(BUILD)/check_scan
 SCAN_REPORT = $(BUILD)/reports/scan_chains.txt
-SCAN_SIM_FILES = tests/scan_tb.sv $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v \
+NETLIST_SIM_FILES = $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 $(SCAN_DIR)/cells.v: $(STD_LIB_SLOW)
-	@mkdir -p $(@D)
-	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $<; write_verilog -noattr $@"
+	@mkdir -p $(@D) $(LOGS)
+	$(call cell_models,$<,$@) > $(LOGS)/cell_models.log 2>&1 || { tail -20 $(LOGS)/cell_models.log; false; }
 
 # $(call scan_shift,NETLIST,NAME): traces the chains against the stitching report, then shifts
 define scan_shift
@@ -302,10 +302,8 @@ define scan_shift
 $(PYTHON_EXE) flow/scan_chains.py $(1) $(SCAN_REPORT) --plusargs $(SCAN_DIR)/$(2).args > $(LOGS)/$(2).log 2>&1 || status=1; \
 cat $(LOGS)/$(2).log; \
 [ -s $(SCAN_DIR)/$(2).args ] || exit 1; \
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-initial unique --x-assign unique \
-	+define+FUNCTIONAL --top-module scan_tb -j $(THREADS) --Mdir $(SCAN_DIR)/$(2) $(1) $(SCAN_SIM_FILES) \
-	> $(SCAN_DIR)/$(2).verilator.log 2>&1 || { tail -20 $(SCAN_DIR)/$(2).verilator.log; exit 1; }; \
-$(SCAN_DIR)/$(2)/Vscan_tb +verilator+rand+reset+2 $$(cat $(SCAN_DIR)/$(2).args) >> $(LOGS)/$(2).log 2>&1; \
+printf '%s\n' $(call sim_define,FUNCTIONAL) tests/scan_tb.sv $(1) $(NETLIST_SIM_FILES) > $(SCAN_DIR)/$(2).f; \
+$(call sim_netlist,$(SCAN_DIR)/$(2).f,scan_tb,$(SCAN_DIR)/$(2)_cache) $$(cat $(SCAN_DIR)/$(2).args) >> $(LOGS)/$(2).log 2>&1; \
 grep -h '^SCAN' $(LOGS)/$(2).log | tail -12; \
 grep -q '^SCAN PASS' $(LOGS)/$(2).log || status=1; \
 exit $$status
@@ -391,7 +389,7 @@ ATPG_DIR = $(BUILD)/atpg
 ATPG_THREADS := 8
 ATPG_SEED := 1
 ATPG = $(BUILD)/atpg_program/atpg
-ATPG_SOURCES = dft/atpg.cpp dft/circuit.cpp dft/simulate.cpp dft/sat_atpg.cpp
+ATPG_SOURCES = $(wildcard dft/*.cpp)
 
 $(ATPG): $(ATPG_SOURCES) $(wildcard dft/*.hpp)
 	@mkdir -p $(@D)
