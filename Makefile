@@ -544,4 +544,7 @@ liberty_ports_bad:
 clean:
 	rm -rf $(BUILD)
 
+# checks of the stuck-at patterns on the final netlist
+include dft/dft.mk
+
 FORCE:

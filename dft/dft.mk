@@ -1,0 +1,133 @@
+# Gate-level checks of the stuck-at patterns, in the simulator on the final netlist
+
+.PHONY: check_patterns check_patterns_bad check_fault_sample check_patterns_shift check_patterns_unread \
+	check_patterns_empty
+
+# The generator's files are read, never made here: pattern_bench.py and plant_faults.py fail on a
+# missing one, and a check never starts the generator or the layout behind it.
+PATTERN_FILE ?= $(BUILD)/atpg/$(DESIGN).patterns
+FAULT_FILE ?= $(BUILD)/atpg/$(DESIGN).faults
+MODEL_FILE ?= $(BUILD)/atpg/$(DESIGN).model
+PATTERNS_DIR = $(BUILD)/check_patterns
+PLANT_DIR = $(PATTERNS_DIR)/planted
+FAULT_SAMPLE_SIZE := 50
+FAULT_SAMPLE_SEED := 14
+# patterns 0 to 4, which every pattern sample of pattern_bench.py applies
+SAMPLE_FIRST := 5
+
+# Each run is bounded, so that a bench that hangs fails instead of stalling the checks.
+PATTERN_TIMEOUT := 3600
+
+# The bench takes the cell models from the Liberty functions and the clock gate from tb/cells,
+# as check_scan does.
+PATTERN_SIM_FILES = tests/pattern_tb.sv $(NETLIST_SIM_FILES)
+
+# The fault sample takes the macros as black boxes with unknown outputs, as the generator does, so
+# that a value which the generator cannot know (a macro's word) decides no fault.
+FAULT_SIM_FILES = tests/pattern_tb.sv $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v tests/macro_black_box.v
+
+# $(call pattern_bench,NETLIST,DIR,FILES): a script that runs the bench on a netlist with the plusargs
+# that it is given. A first run without data builds the simulator's cache, so that the runs of
+# the fault sample can start side by side.
+define pattern_bench
+@mkdir -p $(2) $(LOGS)
+printf '%s\n' $(call sim_define,FUNCTIONAL) $(3) $(1) > $(2)/files.f
+printf '#!/bin/sh\n# written by dft/dft.mk\nexec %s "$$@"\n' \
+	'$(call sim_netlist,$(2)/files.f,pattern_tb,$(2)/cache)' > $(2)/run.new
+chmod +x $(2)/run.new
+$(2)/run.new > $(2)/build.log 2>&1; grep -q '^PATTERNS FAIL no +data' $(2)/build.log || { tail -20 $(2)/build.log; false; }
+mv $(2)/run.new $(2)/run
+endef
+
+$(PATTERNS_DIR)/final/run: $(BUILD)/6_final.v $(PATTERN_SIM_FILES)
+	$(call pattern_bench,$<,$(@D),$(PATTERN_SIM_FILES))
+
+$(PLANT_DIR)/run: $(PLANT_DIR)/$(DESIGN).v $(FAULT_SIM_FILES)
+	$(call pattern_bench,$<,$(@D),$(FAULT_SIM_FILES))
+
+# $(call apply_patterns,BENCH,PATTERNS,DATA,LOG,WRITE OPTIONS,RUN OPTIONS): writes the bench data
+# and runs the bench, as one shell command that fails unless the bench printed PATTERNS PASS
+define apply_patterns
+mkdir -p $(3) $(LOGS); \
+$(PYTHON_EXE) dft/pattern_bench.py write $(2) $(BUILD)/6_final.v $(3) $(5) > $(LOGS)/$(4).log 2>&1 && \
+timeout $(PATTERN_TIMEOUT) $(1) $$(cat $(3)/plusargs) $(6) >> $(LOGS)/$(4).log 2>&1; \
+grep -h -e '^pattern_bench' -e '^PATTERNS' $(LOGS)/$(4).log | head -n 24; \
+grep -q '^PATTERNS PASS' $(LOGS)/$(4).log
+endef
+
+# first, last and a fixed random sample of the patterns, applied in order
+check_patterns: $(PATTERNS_DIR)/final/run
+	@$(call apply_patterns,$<,$(PATTERN_FILE),$(PATTERNS_DIR)/sample,check_patterns)
+
+# reset patterns whose response the chains alone decide, on the final netlist
+check_patterns_shift: $(PATTERNS_DIR)/final/run
+	@mkdir -p $(PATTERNS_DIR)
+	$(PYTHON_EXE) tests/cases/patterns/synthetic.py $(BUILD)/6_final.v $(PATTERNS_DIR)/synthetic.patterns
+	@$(call apply_patterns,$<,$(PATTERNS_DIR)/synthetic.patterns,$(PATTERNS_DIR)/synthetic,check_patterns_shift)
+
+# A sample of the collapsed faults, planted in one copy of the netlist and turned on one at a time
+# by +fault=N. The sample always holds a fault that the first patterns detect, for check_patterns_bad.
+# The copy is written on every run and replaces the old one only when it differs, so the bench is
+# rebuilt only for a new sample.
+$(PLANT_DIR)/$(DESIGN).v: $(BUILD)/6_final.v dft/plant_faults.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) dft/plant_faults.py $< $(MODEL_FILE) $(FAULT_FILE) $@.new $(PLANT_DIR)/sample.txt \
+		--count $(FAULT_SAMPLE_SIZE) --seed $(FAULT_SAMPLE_SEED) --early $(SAMPLE_FIRST)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+check_fault_sample: $(PLANT_DIR)/run
+	@mkdir -p $(LOGS)
+	@$(PYTHON_EXE) dft/pattern_bench.py faults $(PATTERN_FILE) $(BUILD)/6_final.v $(PLANT_DIR)/sample.txt $< \
+		$(PATTERNS_DIR)/faults --jobs $(THREADS) > $(LOGS)/check_fault_sample.log 2>&1; \
+	status=$$?; cat $(LOGS)/check_fault_sample.log; \
+	[ $$status = 0 ] && grep -q '^FAULT SAMPLE PASS' $(LOGS)/check_fault_sample.log
+
+# the pattern check on the planted copy with the first sampled fault that the first patterns detect
+check_patterns_bad: $(PLANT_DIR)/run
+	@fault=$$(awk '$$3 == "detected" && $$5 == 0 && $$4 >= 0 && $$4 < $(SAMPLE_FIRST) { print $$1; exit }' \
+		$(PLANT_DIR)/sample.txt); \
+	if [ -z "$$fault" ]; then echo "check_patterns_bad: no planted fault that the first patterns detect"; exit 1; fi; \
+	awk -v select=$$fault '$$1 == select { print "check_patterns_bad: fault", $$2, $$7, "sa" $$6, "detected by pattern", $$4 }' \
+		$(PLANT_DIR)/sample.txt; \
+	if ( $(call apply_patterns,$<,$(PATTERN_FILE),$(PATTERNS_DIR)/bad,check_patterns_bad,,+fault=$$fault) ) \
+		> /dev/null 2>&1; then \
+		echo "check_patterns passed a netlist with a detected fault"; false; \
+	else grep -h '^PATTERNS MISMATCH' $(LOGS)/check_patterns_bad.log | head -5; \
+		grep -h '^PATTERNS FAIL' $(LOGS)/check_patterns_bad.log; \
+		grep -q '^PATTERNS FAIL [0-9]* of [0-9]* compared bits differ' $(LOGS)/check_patterns_bad.log || \
+			{ echo "check_patterns_bad: the check failed on something else"; false; }; \
+		echo "check_patterns refused the planted fault, as it must"; fi
+
+# a missing pattern file, and one with a bad load line and a record of no known kind
+check_patterns_unread:
+	@mkdir -p $(PATTERNS_DIR) $(LOGS)
+	@if $(PYTHON_EXE) dft/pattern_bench.py write $(PATTERNS_DIR)/missing.patterns $(BUILD)/6_final.v \
+		$(PATTERNS_DIR)/missing > $(LOGS)/check_patterns_unread.log 2>&1; then \
+		echo "pattern_bench passed a missing pattern file"; false; fi
+	@if $(PYTHON_EXE) dft/pattern_bench.py write tests/cases/patterns/unread.patterns $(BUILD)/6_final.v \
+		$(PATTERNS_DIR)/unread >> $(LOGS)/check_patterns_unread.log 2>&1; then \
+		echo "pattern_bench passed a pattern file that it could not read"; false; fi
+	@cat $(LOGS)/check_patterns_unread.log
+	@grep -q '^PATTERNS FAIL no pattern file' $(LOGS)/check_patterns_unread.log && \
+	grep -q '^PATTERNS FAIL .*: 2 lines or records not read, first: line 23' $(LOGS)/check_patterns_unread.log || \
+		{ echo "check_patterns_unread: pattern_bench failed on something else"; false; }
+	@echo "pattern_bench refused the missing and the unreadable pattern file, as it must"
+
+# bench data that end early, and a pattern file that leaves every bit unknown
+check_patterns_empty: $(PATTERNS_DIR)/final/run
+	@mkdir -p $(PATTERNS_DIR)
+	$(PYTHON_EXE) tests/cases/patterns/synthetic.py $(BUILD)/6_final.v $(PATTERNS_DIR)/unknown.patterns \
+		--patterns 2 --unknown
+	@if ( $(call apply_patterns,$<,$(PATTERNS_DIR)/unknown.patterns,$(PATTERNS_DIR)/unknown,check_patterns_unknown) ) \
+		> /dev/null 2>&1; then echo "the bench passed a run that compared no bits"; false; fi
+	@if ( $(PYTHON_EXE) dft/pattern_bench.py write $(PATTERNS_DIR)/unknown.patterns $(BUILD)/6_final.v \
+		$(PATTERNS_DIR)/short > $(LOGS)/check_patterns_short.log 2>&1 && \
+		sed -i '4000,$$d' $(PATTERNS_DIR)/short/shifts.hex && \
+		$< $$(cat $(PATTERNS_DIR)/short/plusargs) >> $(LOGS)/check_patterns_short.log 2>&1; \
+		grep -q '^PATTERNS PASS' $(LOGS)/check_patterns_short.log ); then \
+		echo "the bench passed data that end early"; false; fi
+	@grep -h '^PATTERNS FAIL' $(LOGS)/check_patterns_unknown.log $(LOGS)/check_patterns_short.log
+	@grep -q '^PATTERNS FAIL no bits compared' $(LOGS)/check_patterns_unknown.log && \
+	grep -q '^PATTERNS FAIL the data in .* end early' $(LOGS)/check_patterns_short.log || \
+		{ echo "check_patterns_empty: the bench failed on something else"; false; }
+	@echo "the bench refused the run without compared bits and the data that end early, as it must"

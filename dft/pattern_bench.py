@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+"""Stimulus for tests/pattern_tb.sv from a stuck-at pattern file, and the fault sample runs."""
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+HEADER = "recon-stuck-at-patterns 1"
+SHIFT_PERIOD_NS = 50
+HELD_INPUTS = {"clk", "hclk", "test_mode", "scan_en", "rst_n", "hresetn", "scan_in"}
+UNOBSERVED_OUTPUTS = {"scan_out"}
+SAMPLE_FIRST = 5
+SAMPLE_LAST = 5
+SAMPLE_RANDOM = 20
+SAMPLE_SEED = 14
+PORT = re.compile(r"\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;")
+
+
+class PatternError(Exception):
+    pass
+
+
+class Pattern:
+    def __init__(self, index, kind):
+        self.index = index
+        self.kind = kind
+        self.inputs = None
+        self.outputs = None
+        self.loads = {}
+        self.unloads = {}
+
+    def bits(self):
+        """Expected bits that the bench compares for this pattern."""
+        count = sum(text.count("0") + text.count("1") for text in self.unloads.values())
+        if self.kind == "capture":
+            count += self.outputs.count("0") + self.outputs.count("1")
+        return count
+
+
+class PatternFile:
+    """A pattern file read in full. Only the patterns that keep() accepts are stored, but every
+    line is checked and a line that can't be read is counted in unread."""
+
+    def __init__(self, path, keep=None):
+        self.path = path
+        self.chains = []
+        self.inputs = []
+        self.outputs = []
+        self.count = None
+        self.patterns = {}
+        self.bits = []
+        self.unread = []
+        with open(path) as stream:
+            self._read(stream, keep)
+
+    def _refuse(self, number, line, reason):
+        self.unread.append(f"line {number}: {reason}: {line.strip()[:60]}")
+
+    def _read(self, stream, keep):
+        lines = enumerate(stream, 1)
+
+        def record(key, count=None):
+            number, line = next(lines, (0, ""))
+            fields = line.split()
+            if not fields or fields[0] != key or (count is not None and len(fields) != count):
+                raise PatternError(f"line {number} is not '{key}': {line.strip()[:60]}")
+            return number, fields
+
+        def number_of(key):
+            number, fields = record(key, 2)
+            if not fields[1].isdigit():
+                raise PatternError(f"line {number}: {key} not read")
+            return int(fields[1])
+
+        _, fields = record(HEADER.split()[0], 2)
+        if " ".join(fields) != HEADER:
+            raise PatternError(f"not a pattern file of version 1: {' '.join(fields)}")
+        if number_of("shift_period_ns") != SHIFT_PERIOD_NS:
+            raise PatternError(f"the shift period is not the bench's {SHIFT_PERIOD_NS} ns")
+        for chain in range(number_of("chains")):
+            number, fields = record("chain", 5)
+            if fields[1] != str(chain) or not fields[2].isdigit():
+                raise PatternError(f"line {number} is not chain {chain}")
+            self.chains.append((int(fields[2]), fields[3], fields[4]))
+        self.inputs = record("inputs")[1][1:]
+        self.outputs = record("outputs")[1][1:]
+        record("held")
+        self.count = number_of("patterns")
+        self.selected = sorted(range(self.count) if keep is None else keep(self.count))
+        self.selected_set = set(self.selected)
+
+        current = None
+        ended = False
+        for number, line in lines:
+            fields = line.split()
+            if not fields:
+                continue
+            key = fields[0]
+            if ended:
+                self._refuse(number, line, "after end")
+            elif key == "pattern":
+                self._finish(current)
+                if len(fields) != 3 or fields[1] != str(len(self.bits)) or fields[2] not in ("capture", "reset"):
+                    self._refuse(number, line, f"not pattern {len(self.bits)}")
+                    current = None
+                    self.bits.append(0)
+                    continue
+                current = Pattern(int(fields[1]), fields[2])
+                self.bits.append(0)
+            elif key == "end" and len(fields) == 1:
+                self._finish(current)
+                current = None
+                ended = True
+            elif current is None:
+                self._refuse(number, line, "outside a pattern")
+            elif key == "in" and len(fields) == 2 and current.inputs is None:
+                if len(fields[1]) != len(self.inputs) or fields[1].strip("01"):
+                    self._refuse(number, line, f"not {len(self.inputs)} input bits")
+                current.inputs = fields[1]
+            elif key == "out" and len(fields) == 2 and current.outputs is None:
+                if len(fields[1]) != len(self.outputs) or fields[1].strip("01X") or \
+                        (current.kind == "reset" and fields[1].strip("X")):
+                    self._refuse(number, line, f"not {len(self.outputs)} output bits")
+                current.outputs = fields[1]
+            elif key in ("load", "unload") and len(fields) == 3 and fields[1].isdigit() and \
+                    int(fields[1]) < len(self.chains):
+                chain = int(fields[1])
+                table = current.loads if key == "load" else current.unloads
+                allowed = "01" if key == "load" else "01X"
+                if chain in table or len(fields[2]) != self.chains[chain][0] or fields[2].strip(allowed):
+                    self._refuse(number, line, f"{key} of chain {chain} repeated or not {self.chains[chain][0]} bits")
+                table[chain] = fields[2]
+            else:
+                self._refuse(number, line, "not a pattern record")
+        if not ended:
+            self.unread.append("no 'end' line")
+        if len(self.bits) != self.count:
+            self.unread.append(f"{len(self.bits)} patterns where the header has {self.count}")
+
+    def _finish(self, pattern):
+        if pattern is None:
+            return
+        missing = [name for name, value in (("in", pattern.inputs), ("out", pattern.outputs)) if value is None]
+        missing += [f"{key} {chain}" for key, table in (("load", pattern.loads), ("unload", pattern.unloads))
+                    for chain in range(len(self.chains)) if chain not in table]
+        if missing:
+            self.unread.append(f"pattern {pattern.index} lacks {', '.join(missing[:4])}")
+            return
+        self.bits[pattern.index] = pattern.bits()
+        if pattern.index in self.selected_set:
+            self.patterns[pattern.index] = pattern
+
+    def longest(self):
+        return max(length for length, _, _ in self.chains)
+
+
+def netlist_ports(path):
+    """Input and output port bits of the top module, from the declarations ahead of the first wire."""
+    inputs, outputs = [], []
+    with open(path) as stream:
+        for line in stream:
+            if line.lstrip().startswith("wire"):
+                break
+            match = PORT.match(line)
+            if not match:
+                continue
+            direction, high, low, name = match.groups()
+            names = [name] if high is None else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
+            (inputs if direction == "input" else outputs).extend(names)
+    return inputs, outputs
+
+
+def check_ports(patterns, netlist):
+    """Differences between the pattern file's ports and the netlist's."""
+    inputs, outputs = netlist_ports(netlist)
+    if not inputs:
+        return [f"no ports read from {netlist}"]
+    problems = []
+    base = lambda name: name.split("[")[0]
+    free = {name for name in inputs if base(name) not in HELD_INPUTS}
+    observed = {name for name in outputs if base(name) not in UNOBSERVED_OUTPUTS}
+    for label, listed, expected in (("inputs", patterns.inputs, free), ("outputs", patterns.outputs, observed)):
+        if len(set(listed)) != len(listed):
+            problems.append(f"{label} names a port twice")
+        if set(listed) - expected:
+            problems.append(f"{label} names {sorted(set(listed) - expected)[0]}, not a free port of the netlist")
+        if expected - set(listed):
+            problems.append(f"{label} lacks {sorted(expected - set(listed))[0]} of the netlist")
+    for chain, (_, scan_in, scan_out) in enumerate(patterns.chains):
+        if scan_in != f"scan_in[{chain}]" or scan_out != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} runs from {scan_in} to {scan_out}")
+    return problems
+
+
+def sample(count):
+    """First and last patterns and a fixed random draw from the rest, in pattern order."""
+    if count <= SAMPLE_FIRST + SAMPLE_LAST + SAMPLE_RANDOM:
+        return set(range(count))
+    middle = range(SAMPLE_FIRST, count - SAMPLE_LAST)
+    chosen = set(range(SAMPLE_FIRST)) | set(range(count - SAMPLE_LAST, count))
+    return chosen | set(random.Random(SAMPLE_SEED).sample(middle, SAMPLE_RANDOM))
+
+
+def chain_tables(chains):
+    tables = {}
+    for chain in range(chains):
+        bit = chr(1 << chain)
+        tables[chain] = (str.maketrans({"0": "\0", "1": bit}),
+                         str.maketrans({"0": "\0", "1": bit, "X": "\0"}),
+                         str.maketrans({"0": bit, "1": bit, "X": "\0"}))
+    return tables
+
+
+def write_data(directory, patterns, indices):
+    """Writes the bench's data for the patterns indices, applied in that order, and returns the
+    number of bits the bench must compare."""
+    os.makedirs(directory, exist_ok=True)
+    longest = patterns.longest()
+    tables = chain_tables(len(patterns.chains))
+    with open(f"{directory}/inputs.txt", "w") as stream:
+        stream.write("\n".join(patterns.inputs) + "\n")
+    with open(f"{directory}/outputs.txt", "w") as stream:
+        stream.write("\n".join(patterns.outputs) + "\n")
+
+    with open(f"{directory}/captures.txt", "w") as stream:
+        for index in indices:
+            pattern = patterns.patterns[index]
+            stream.write(f"{index} {pattern.kind} {pattern.inputs} {pattern.outputs}\n")
+
+    # One line a shift cycle: scan_in byte, expected scan_out byte, compare mask byte.
+    def column(strings, table_index):
+        word = 0
+        for chain, text in strings.items():
+            word |= int.from_bytes(text.translate(tables[chain][table_index]).encode("latin-1"), "big")
+        return word.to_bytes(longest, "big")
+
+    zero = bytes(longest)
+    with open(f"{directory}/shifts.hex", "w") as stream:
+        previous = None
+        for block in range(len(indices) + 1):
+            load = zero
+            if block < len(indices):
+                pattern = patterns.patterns[indices[block]]
+                load = column({chain: "0" * (longest - len(text)) + text for chain, text in pattern.loads.items()}, 0)
+            value = care = zero
+            if previous is not None:
+                unloads = {chain: text + "X" * (longest - len(text)) for chain, text in previous.unloads.items()}
+                value, care = column(unloads, 1), column(unloads, 2)
+            words = bytearray(3 * longest)
+            words[0::3], words[1::3], words[2::3] = load, value, care
+            text = words.hex()
+            stream.write("\n".join(text[start:start + 6] for start in range(0, len(text), 6)) + "\n")
+            if block < len(indices):
+                previous = patterns.patterns[indices[block]]
+
+    bits = sum(patterns.bits[index] for index in indices)
+    with open(f"{directory}/plusargs", "w") as stream:
+        stream.write(f"+data={directory} +patterns={len(indices)} +longest={longest} +bits={bits}\n")
+    return bits
+
+
+def load_patterns(path, netlist, keep):
+    """The pattern file, or exits with a FAIL line naming what could not be read."""
+    if not os.path.isfile(path):
+        sys.exit(f"PATTERNS FAIL no pattern file {path}")
+    try:
+        patterns = PatternFile(path, keep)
+    except PatternError as error:
+        sys.exit(f"PATTERNS FAIL {path}: {error}")
+    if patterns.unread:
+        sys.exit(f"PATTERNS FAIL {path}: {len(patterns.unread)} lines or records not read, first: {patterns.unread[0]}")
+    problems = check_ports(patterns, netlist)
+    if problems:
+        sys.exit(f"PATTERNS FAIL {path} does not fit {netlist}: {'; '.join(problems[:3])}")
+    if patterns.count == 0:
+        sys.exit(f"PATTERNS FAIL {path} has no patterns")
+    return patterns
+
+
+def write_command(options):
+    if options.only is not None:
+        keep = lambda count: {options.only} if options.only < count else set()
+    elif options.all:
+        keep = None
+    else:
+        keep = sample
+    patterns = load_patterns(options.patterns, options.netlist, keep)
+    if not patterns.selected:
+        sys.exit(f"PATTERNS FAIL {options.patterns} has no pattern {options.only}")
+    started = time.time()
+    bits = write_data(options.directory, patterns, patterns.selected)
+    shown = " ".join(str(index) for index in patterns.selected[:40])
+    print(f"pattern_bench {patterns.count} patterns read, {len(patterns.selected)} applied "
+          f"({shown}{' ...' if len(patterns.selected) > 40 else ''}), {bits} bits to compare, "
+          f"data written in {time.time() - started:.1f} s")
+
+
+# fault sample
+
+def read_sample(path):
+    """Planted faults as (select, fault, class, pattern, shift, value, site)."""
+    faults = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 7 or not all(field.lstrip("-").isdigit() for field in fields[:2] + fields[3:6]):
+                sys.exit(f"FAULT SAMPLE FAIL {path}:{number} not read: {line.strip()[:60]}")
+            faults.append((int(fields[0]), int(fields[1]), fields[2], int(fields[3]), int(fields[4]),
+                           int(fields[5]), fields[6]))
+    if not faults:
+        sys.exit(f"FAULT SAMPLE FAIL {path} lists no faults")
+    return faults
+
+
+def simulate(simulator, plusargs, log, timeout):
+    """Runs the bench and returns its PATTERNS lines and the wall time."""
+    started = time.time()
+    command = [simulator] + plusargs
+    with open(log, "w") as stream:
+        try:
+            subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout, check=False)
+        except subprocess.TimeoutExpired:
+            stream.write(f"\nPATTERNS FAIL no end after {timeout} s\n")
+    with open(log) as stream:
+        lines = [line.strip() for line in stream if line.startswith("PATTERNS")]
+    return lines, time.time() - started
+
+
+def verdict(lines):
+    """PASS, MISMATCH (a compared bit differs), UNKNOWN (no bit differs, some are x) or BROKEN, with
+    the first mismatch or the reason."""
+    last = next((line for line in reversed(lines) if line.startswith(("PATTERNS PASS", "PATTERNS FAIL"))), None)
+    if last is None:
+        return "BROKEN", "no verdict from the bench"
+    if last.startswith("PATTERNS PASS"):
+        return "PASS", last[len("PATTERNS PASS "):]
+    first = next((line for line in lines if line.startswith("PATTERNS MISMATCH")), None)
+    if first is not None and re.match(r"PATTERNS FAIL \d+ of \d+ compared bits differ", last):
+        return "MISMATCH", first[len("PATTERNS MISMATCH "):]
+    first = next((line for line in lines if line.startswith("PATTERNS UNKNOWN")), None)
+    if first is not None and re.match(r"PATTERNS FAIL \d+ of \d+ compared bits unknown", last):
+        return "UNKNOWN", first[len("PATTERNS UNKNOWN "):]
+    return "BROKEN", last[len("PATTERNS FAIL "):]
+
+
+def faults_command(options):
+    faults = read_sample(options.sample)
+    needs_all = any(cls != "detected" or shift for _, _, cls, _, shift, _, _ in faults)
+    only = {pattern for _, _, cls, pattern, shift, _, _ in faults if cls == "detected" and not shift}
+    started = time.time()
+    patterns = load_patterns(options.patterns, options.netlist,
+                             lambda count: set(range(count)) if needs_all else sample(count) | only)
+    for _, fault, cls, pattern, _, _, site in faults:
+        if cls == "detected" and not 0 <= pattern < patterns.count:
+            sys.exit(f"FAULT SAMPLE FAIL fault {fault} {site} detected by pattern {pattern} of {patterns.count}")
+
+    directory = options.directory
+    os.makedirs(f"{directory}/logs", exist_ok=True)
+    plusargs = {}
+    plusargs["sample"] = [f"+data={directory}/sample", f"+patterns={len(sample(patterns.count))}",
+                          f"+longest={patterns.longest()}",
+                          f"+bits={write_data(f'{directory}/sample', patterns, sorted(sample(patterns.count)))}"]
+    if needs_all:
+        plusargs["all"] = [f"+data={directory}/all", f"+patterns={patterns.count}", f"+longest={patterns.longest()}",
+                           f"+bits={write_data(f'{directory}/all', patterns, list(range(patterns.count)))}"]
+    for pattern in sorted(only):
+        bits = write_data(f"{directory}/only_{pattern}", patterns, [pattern])
+        plusargs[pattern] = [f"+data={directory}/only_{pattern}", "+patterns=1",
+                             f"+longest={patterns.longest()}", f"+bits={bits}"]
+    print(f"FAULT SAMPLE {len(faults)} faults, {patterns.count} patterns, data written in "
+          f"{time.time() - started:.0f} s")
+
+    # Runs: the fault-free one over the pattern sample, then one a fault.
+    runs = [("none", 0, plusargs["sample"], len(sample(patterns.count)))]
+    for select, fault, cls, pattern, shift, value, site in faults:
+        if cls == "detected" and not shift:
+            run = plusargs[pattern] + ["+stop_after=1"]
+            applied = 1
+        elif cls == "detected":
+            prefix = sum(patterns.bits[:pattern + 1])
+            run = [argument for argument in plusargs["all"] if not argument.startswith("+bits=")]
+            run += [f"+apply={pattern + 1}", f"+bits={prefix}", "+stop_after=1"]
+            applied = pattern + 1
+        else:
+            run = plusargs["all"]
+            applied = patterns.count
+        runs.append((select, select, run, applied))
+
+    cycles_per_pattern = patterns.longest() + 1
+
+    def run_one(entry):
+        name, select, arguments, applied = entry
+        timeout = options.timeout_base + applied * cycles_per_pattern / options.slowest_speed
+        return simulate(options.simulator, arguments + [f"+fault={select}"],
+                        f"{directory}/logs/fault_{name}.log", timeout)
+
+    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        results = list(pool.map(run_one, runs))
+
+    agreed = 0
+    outcome, detail = verdict(results[0][0])
+    fault_free = outcome == "PASS"
+    print(f"FAULT SAMPLE none selected: {'PASS' if fault_free else 'FAIL'} {detail} ({results[0][1]:.0f} s)")
+    for (select, fault, cls, pattern, shift, value, site), (lines, seconds) in zip(faults, results[1:]):
+        outcome, detail = verdict(lines)
+        if cls == "detected":
+            agrees = outcome == "MISMATCH"
+            expected = f"detected by {pattern}{' shift' if shift else ''}"
+        else:
+            # An x where a known value is expected is no detection, as in the generator's simulation.
+            agrees = outcome in ("PASS", "UNKNOWN")
+            expected = cls
+        agreed += agrees
+        seen = {"PASS": "no difference", "MISMATCH": "differs at", "UNKNOWN": "no difference, x at",
+                "BROKEN": "run broken:"}[outcome]
+        # A difference ahead of the first detecting pattern is allowed: the generator's X can be
+        # a known value in the netlist.
+        first = re.match(r"pattern (\d+) ", detail)
+        if outcome == "MISMATCH" and cls == "detected" and first and int(first.group(1)) < pattern:
+            detail += ", ahead of the fault file's pattern"
+        print(f"FAULT {fault} {site} sa{value} {expected}: {seen} {detail} ({seconds:.0f} s) "
+              f"{'agrees' if agrees else 'DISAGREES'}")
+    total = time.time() - started
+    if agreed == len(faults) and fault_free:
+        print(f"FAULT SAMPLE PASS {agreed} of {len(faults)} agree, in {total:.0f} s")
+    else:
+        print(f"FAULT SAMPLE FAIL {agreed} of {len(faults)} agree"
+              f"{'' if fault_free else ', and the fault-free run failed'}, in {total:.0f} s")
+        sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    write = commands.add_parser("write", help="bench data for a selection of patterns")
+    write.add_argument("patterns")
+    write.add_argument("netlist")
+    write.add_argument("directory")
+    chosen = write.add_mutually_exclusive_group()
+    chosen.add_argument("--all", action="store_true", help="every pattern (default: the sample)")
+    chosen.add_argument("--only", type=int, help="this pattern alone")
+    faults = commands.add_parser("faults", help="runs the planted netlist for every fault of a sample")
+    faults.add_argument("patterns")
+    faults.add_argument("netlist")
+    faults.add_argument("sample", help="the list written by plant_faults.py")
+    faults.add_argument("simulator", help="the bench built on the planted netlist")
+    faults.add_argument("directory")
+    faults.add_argument("--jobs", type=int, default=4)
+    faults.add_argument("--timeout-base", type=float, default=300)
+    faults.add_argument("--slowest-speed", type=float, default=1000, help="cycles per second")
+    options = parser.parse_args()
+    if options.command == "write":
+        write_command(options)
+    else:
+        faults_command(options)
+
+
+if __name__ == "__main__":
+    main()
