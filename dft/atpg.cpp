@@ -1,0 +1,735 @@
+// Stuck-at test generation for a full-scan test model
+#include <algorithm>
+#include <chrono>
+#include <cstdio>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <sstream>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "circuit.hpp"
+#include "parallel.hpp"
+#include "patterns.hpp"
+#include "sat_atpg.hpp"
+#include "self_check.hpp"
+#include "shift.hpp"
+#include "simulate.hpp"
+
+namespace atpg {
+namespace {
+
+enum class Class { Undetected, Detected, Redundant, TiedOrHeld, MacroBlocked, NotDetected, Aborted };
+
+const char *class_name(Class value) {
+  switch (value) {
+    case Class::Detected: return "detected";
+    case Class::Redundant: return "redundant";
+    case Class::TiedOrHeld: return "tied_or_held";
+    case Class::MacroBlocked: return "macro_blocked";
+    case Class::Aborted: return "aborted";
+    case Class::Undetected:
+    case Class::NotDetected: return "not_detected";
+  }
+  return "not_detected";
+}
+
+struct Options {
+  std::string model, patterns, faults, summary;
+  int threads = 1;
+  uint64_t seed = 1;
+  int random_blocks = 1000;
+  int shift_patterns = 512;
+  int64_t conflicts = 10000;
+  bool short_run = false;
+  bool self_check = false;
+};
+
+// Random blocks go on while each detects at least this share of the faults left. Tests of
+// all the faults left are then searched in one round, since the search is fast and a large
+// round lets the cubes merge into few patterns.
+constexpr double kRandomYield = 0.2;
+constexpr int kShortSearchBatch = 1024;
+constexpr int kShortRandomBlocks = 8;
+constexpr int kShortSearches = 1500;
+constexpr int kShortShiftPatterns = 48;
+
+class Timer {
+ public:
+  double seconds() const {
+    return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count();
+  }
+
+ private:
+  std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
+};
+
+// What the test search concluded for one fault
+struct Verdict {
+  Outcome outcome = Outcome::Aborted;
+  Class untestable = Class::Undetected;
+  Cube cube;
+  int calls = 0;
+};
+
+// A pattern under construction from the cubes of one round
+struct Draft {
+  std::vector<int8_t> inputs;   // by free input, -1 unset
+  std::vector<int8_t> state;    // by flop
+  std::vector<int> targets;
+};
+
+class Generator {
+ public:
+  Generator(const Circuit &circuit, const Network &network, const Options &options)
+      : circuit_(circuit), network_(network), options_(options), random_(options.seed) {
+    for (int worker = 0; worker < options.threads; ++worker)
+      simulators_.push_back(std::make_unique<FaultSimulator>(network));
+    free_index_.assign(circuit.inputs.size(), -1);
+    for (size_t index = 0; index < network.free_inputs.size(); ++index)
+      free_index_[network.free_inputs[index]] = static_cast<int>(index);
+  }
+
+  void run(double read_seconds);
+
+ private:
+  std::vector<uint64_t> simulate(const Frame &frame, const std::vector<int> &faults);
+  std::vector<int> first_detectors(const std::vector<Pattern> &candidates, const std::vector<int> &faults);
+  int keep_detecting(std::vector<Pattern> &candidates, const std::vector<int> &faults, std::vector<int> *first = nullptr);
+  std::vector<int> faults_with(Class value) const;
+  Verdict search_fault(TestSearch &search, int fault);
+
+  void classify_shift();
+  void random_phase();
+  void deterministic_phase();
+  void compact();
+  void final_pass();
+  void shift_faults();
+  void write_outputs(double total_seconds);
+  void phase(const std::string &name, double seconds) {
+    times_.push_back({name, seconds});
+    std::fprintf(stderr, "atpg: %s done in %.1f s\n", name.c_str(), seconds);
+  }
+
+  const Circuit &circuit_;
+  const Network &network_;
+  const Options &options_;
+  Random random_;
+  std::vector<std::unique_ptr<FaultSimulator>> simulators_;
+  std::vector<int> free_index_;
+
+  std::vector<Class> status_;
+  std::vector<char> shift_;
+  std::vector<int> first_;
+  std::vector<Pattern> patterns_;
+  std::vector<Response> responses_;
+
+  int random_blocks_ = 0;
+  int random_kept_ = 0;
+  int deterministic_kept_ = 0;
+  int before_compaction_ = 0;
+  int64_t searches_ = 0;
+  int search_aborted_ = 0;
+  int sim_mismatch_ = 0;
+  int contradicted_ = 0;
+  int unsearched_ = 0;
+  int64_t drafts_ = 0;
+  ProcedureStats procedure_;
+  int shift_limit_ = 0;
+  std::vector<std::pair<std::string, double>> times_;
+};
+
+std::vector<uint64_t> Generator::simulate(const Frame &frame, const std::vector<int> &faults) {
+  std::vector<uint64_t> masks(faults.size(), 0);
+  const int chunk = 256;
+  const int count = static_cast<int>(faults.size());
+  parallel_for((count + chunk - 1) / chunk, options_.threads, [&](int item, int worker) {
+    FaultSimulator &simulator = *simulators_[worker];
+    for (int index = item * chunk; index < std::min(count, (item + 1) * chunk); ++index)
+      masks[index] = simulator.detect(circuit_.faults[faults[index]], frame);
+  });
+  return masks;
+}
+
+// Index of the first candidate detecting each fault, -1 if none, with blocks of up to 64
+// patterns of one kind simulated in order and detected faults dropped.
+std::vector<int> Generator::first_detectors(const std::vector<Pattern> &candidates, const std::vector<int> &faults) {
+  std::vector<int> first(faults.size(), -1);
+  std::vector<int> pending(faults.size());
+  for (size_t index = 0; index < faults.size(); ++index) pending[index] = static_cast<int>(index);
+  Frame frame;
+  size_t start = 0;
+  while (start < candidates.size() && !pending.empty()) {
+    size_t end = start + 1;
+    while (end < candidates.size() && end - start < 64 && candidates[end].reset == candidates[start].reset) ++end;
+    pattern_frame(network_, candidates, start, end - start, frame);
+    std::vector<int> ids;
+    for (int index : pending) ids.push_back(faults[index]);
+    std::vector<uint64_t> masks = simulate(frame, ids);
+    std::vector<int> still;
+    for (size_t item = 0; item < pending.size(); ++item) {
+      if (masks[item])
+        first[pending[item]] = static_cast<int>(start) + __builtin_ctzll(masks[item]);
+      else
+        still.push_back(pending[item]);
+    }
+    pending.swap(still);
+    start = end;
+  }
+  return first;
+}
+
+// Appends the candidates that first detect some fault of the list, marks those faults
+// detected and returns how many there were.
+int Generator::keep_detecting(std::vector<Pattern> &candidates, const std::vector<int> &faults, std::vector<int> *first) {
+  std::vector<int> found = first_detectors(candidates, faults);
+  std::vector<char> keep(candidates.size(), 0);
+  int detected = 0;
+  for (size_t index = 0; index < faults.size(); ++index)
+    if (found[index] >= 0) {
+      keep[found[index]] = 1;
+      status_[faults[index]] = Class::Detected;
+      ++detected;
+    }
+  for (size_t index = 0; index < candidates.size(); ++index)
+    if (keep[index]) patterns_.push_back(std::move(candidates[index]));
+  if (first) *first = found;
+  return detected;
+}
+
+std::vector<int> Generator::faults_with(Class value) const {
+  std::vector<int> list;
+  for (size_t index = 0; index < status_.size(); ++index)
+    if (!shift_[index] && status_[index] == value) list.push_back(static_cast<int>(index));
+  return list;
+}
+
+void Generator::classify_shift() {
+  Timer timer;
+  check_chains(network_);
+  shift_ = find_shift_affecting(network_, options_.threads);
+  status_.assign(circuit_.faults.size(), Class::Undetected);
+  first_.assign(circuit_.faults.size(), -1);
+  int count = static_cast<int>(std::count(shift_.begin(), shift_.end(), 1));
+  std::fprintf(stderr, "atpg: %d of %zu faults disturb the shift\n", count, circuit_.faults.size());
+  phase("shift_analysis", timer.seconds());
+}
+
+void Generator::random_phase() {
+  Timer timer;
+
+  // Two reset patterns first; one loads every flop with 1 so that a reset stuck inactive shows.
+  std::vector<Pattern> resets;
+  resets.push_back(random_pattern(network_, random_, true));
+  for (size_t flop = 0; flop < circuit_.flops.size(); ++flop) resets.back().set_flop(static_cast<int>(flop), 1);
+  resets.push_back(random_pattern(network_, random_, true));
+  keep_detecting(resets, faults_with(Class::Undetected));
+  random_kept_ = static_cast<int>(patterns_.size());
+
+  int blocks = options_.random_blocks;
+  if (options_.short_run) blocks = std::min(blocks, kShortRandomBlocks);
+  for (int block = 0; block < blocks; ++block) {
+    std::vector<int> remaining = faults_with(Class::Undetected);
+    if (remaining.empty()) break;
+    std::vector<Pattern> candidates;
+    for (int index = 0; index < 64; ++index) candidates.push_back(random_pattern(network_, random_, false));
+    size_t before = patterns_.size();
+    int detected = keep_detecting(candidates, remaining);
+    random_kept_ += static_cast<int>(patterns_.size() - before);
+    ++random_blocks_;
+    if (detected < std::max(1.0, kRandomYield * remaining.size())) break;
+  }
+  std::fprintf(stderr, "atpg: random phase kept %d patterns from %d blocks, %zu faults left\n", random_kept_,
+               random_blocks_, faults_with(Class::Undetected).size());
+  phase("random", timer.seconds());
+}
+
+Verdict Generator::search_fault(TestSearch &search, int fault) {
+  Verdict verdict;
+  const Search modes[] = {Search::Constrained, Search::MacrosOpen, Search::AllOpen};
+  for (int step = 0; step < 3; ++step) {
+    Cube cube;
+    Outcome outcome = search.search(fault, modes[step], options_.conflicts, &cube);
+    ++verdict.calls;
+    if (outcome == Outcome::Aborted) {
+      verdict.outcome = Outcome::Aborted;
+      return verdict;
+    }
+    if (outcome == Outcome::Test) {
+      verdict.outcome = step == 0 ? Outcome::Test : Outcome::Untestable;
+      verdict.untestable = step == 1 ? Class::MacroBlocked : Class::TiedOrHeld;
+      if (step == 0) verdict.cube = std::move(cube);
+      return verdict;
+    }
+  }
+  verdict.outcome = Outcome::Untestable;
+  verdict.untestable = Class::Redundant;
+  return verdict;
+}
+
+void Generator::deterministic_phase() {
+  Timer timer;
+  const int workers = options_.threads;
+  std::vector<std::unique_ptr<TestSearch>> searches;
+  for (int worker = 0; worker < workers; ++worker) searches.push_back(std::make_unique<TestSearch>(circuit_));
+
+  std::vector<int> targets = faults_with(Class::Undetected);
+  const int flops = static_cast<int>(circuit_.flops.size());
+  const int inputs = static_cast<int>(network_.free_inputs.size());
+  size_t cursor = 0;
+  int rounds = 0;
+  std::vector<int> position(circuit_.faults.size(), -1);
+  while (cursor < targets.size()) {
+    if (options_.short_run && searches_ >= kShortSearches) break;
+    std::vector<int> batch;
+    const size_t batch_size = options_.short_run ? kShortSearchBatch : targets.size();
+    while (cursor < targets.size() && batch.size() < batch_size) {
+      int fault = targets[cursor++];
+      if (status_[fault] == Class::Undetected) batch.push_back(fault);
+    }
+    if (batch.empty()) break;
+    ++rounds;
+
+    // Worker w searches batch items w, w + workers, ... with its own search object, so the
+    // verdicts do not depend on timing.
+    std::vector<Verdict> verdicts(batch.size());
+    parallel_for(workers, workers, [&](int slot, int) {
+      for (size_t item = slot; item < batch.size(); item += workers)
+        verdicts[item] = search_fault(*searches[slot], batch[item]);
+    });
+
+    // verdicts applied in fault order
+    std::vector<std::vector<std::pair<int, int>>> wanted_inputs(batch.size()), wanted_state(batch.size());
+    std::vector<size_t> tested;
+    for (size_t item = 0; item < batch.size(); ++item) {
+      Verdict &verdict = verdicts[item];
+      int fault = batch[item];
+      searches_ += verdict.calls;
+      if (verdict.outcome == Outcome::Aborted) {
+        status_[fault] = Class::Aborted;
+        ++search_aborted_;
+        continue;
+      }
+      if (verdict.outcome == Outcome::Untestable) {
+        status_[fault] = verdict.untestable;
+        continue;
+      }
+      for (const auto &value : verdict.cube.inputs) {
+        if (value.first < 0 || value.first >= static_cast<int>(free_index_.size()) || free_index_[value.first] < 0 ||
+            (value.second != 0 && value.second != 1))
+          throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) +
+                                   " sets input " + std::to_string(value.first) + ", which is not a free input");
+        wanted_inputs[item].push_back({free_index_[value.first], value.second});
+      }
+      for (const auto &value : verdict.cube.state) {
+        if (value.first < 0 || value.first >= static_cast<int>(circuit_.nodes.size()) ||
+            network_.flop_index[value.first] < 0 || (value.second != 0 && value.second != 1))
+          throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) +
+                                   " sets node " + std::to_string(value.first) + ", which is not a flop");
+        wanted_state[item].push_back({network_.flop_index[value.first], value.second});
+      }
+      for (auto *list : {&wanted_inputs[item], &wanted_state[item]}) {
+        std::sort(list->begin(), list->end());
+        for (size_t index = 1; index < list->size(); ++index)
+          if ((*list)[index].first == (*list)[index - 1].first && (*list)[index].second != (*list)[index - 1].second)
+            throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) +
+                                     " contradicts itself");
+      }
+      tested.push_back(item);
+    }
+
+    // Cubes are merged into patterns first fit, the largest cubes first.
+    std::stable_sort(tested.begin(), tested.end(), [&](size_t a, size_t b) {
+      return wanted_inputs[a].size() + wanted_state[a].size() > wanted_inputs[b].size() + wanted_state[b].size();
+    });
+    std::vector<Draft> drafts;
+    std::vector<int> draft_of(batch.size(), -1);
+    for (size_t item : tested) {
+      auto fits = [&](const Draft &draft) {
+        for (const auto &value : wanted_inputs[item])
+          if (draft.inputs[value.first] >= 0 && draft.inputs[value.first] != value.second) return false;
+        for (const auto &value : wanted_state[item])
+          if (draft.state[value.first] >= 0 && draft.state[value.first] != value.second) return false;
+        return true;
+      };
+      size_t chosen = 0;
+      while (chosen < drafts.size() && !fits(drafts[chosen])) ++chosen;
+      if (chosen == drafts.size())
+        drafts.push_back({std::vector<int8_t>(inputs, -1), std::vector<int8_t>(flops, -1), {}});
+      Draft &draft = drafts[chosen];
+      for (const auto &value : wanted_inputs[item]) draft.inputs[value.first] = static_cast<int8_t>(value.second);
+      for (const auto &value : wanted_state[item]) draft.state[value.first] = static_cast<int8_t>(value.second);
+      draft.targets.push_back(static_cast<int>(item));
+      draft_of[item] = static_cast<int>(chosen);
+    }
+    if (drafts.empty()) continue;
+
+    // random fill, then simulation against every fault still open
+    std::vector<Pattern> candidates;
+    for (const Draft &draft : drafts) {
+      Random fill(mix(options_.seed, static_cast<uint64_t>(drafts_++)));
+      Pattern pattern = random_pattern(network_, fill, false);
+      for (int input = 0; input < inputs; ++input)
+        if (draft.inputs[input] >= 0) pattern.set_input(input, draft.inputs[input]);
+      for (int flop = 0; flop < flops; ++flop)
+        if (draft.state[flop] >= 0) pattern.set_flop(flop, draft.state[flop]);
+      candidates.push_back(std::move(pattern));
+    }
+    std::vector<int> open = faults_with(Class::Undetected);
+    std::vector<int> aborted = faults_with(Class::Aborted);
+    open.insert(open.end(), aborted.begin(), aborted.end());
+    std::sort(open.begin(), open.end());
+
+    // Each target must be detected by its own pattern; a target first caught by an earlier
+    // pattern of the round is simulated against its own one as well.
+    std::vector<Pattern> copies = candidates;
+    std::vector<int> first;
+    size_t before = patterns_.size();
+    keep_detecting(candidates, open, &first);
+    deterministic_kept_ += static_cast<int>(patterns_.size() - before);
+    for (size_t index = 0; index < open.size(); ++index) position[open[index]] = static_cast<int>(index);
+    for (size_t item = 0; item < batch.size(); ++item) {
+      if (draft_of[item] < 0) continue;
+      int fault = batch[item];
+      if (position[fault] < 0) throw std::logic_error("a target is missing from the open faults");
+      int found = first[position[fault]];
+      bool own = found == draft_of[item];
+      if (!own) {
+        Frame frame;
+        pattern_frame(network_, copies, draft_of[item], 1, frame);
+        own = simulators_[0]->detect(circuit_.faults[fault], frame) != 0;
+      }
+      if (!own) {
+        ++sim_mismatch_;
+        std::fprintf(stderr, "atpg: the test found for %s does not detect it in simulation\n",
+                     circuit_.fault_label(circuit_.faults[fault]).c_str());
+        if (found < 0) status_[fault] = Class::Aborted;
+      }
+    }
+  }
+  for (int fault : faults_with(Class::Undetected)) {
+    status_[fault] = Class::NotDetected;
+    ++unsearched_;
+  }
+  std::fprintf(stderr, "atpg: %d search rounds, %lld searches, %d patterns kept, %d aborted, %d not searched\n",
+               rounds, static_cast<long long>(searches_), deterministic_kept_, search_aborted_, unsearched_);
+  phase("deterministic", timer.seconds());
+}
+
+// Reverse order fault simulation keeps the last pattern that detects each fault; a forward pass
+// then keeps the first. The passes alternate until the set stops shrinking.
+void Generator::compact() {
+  Timer timer;
+  before_compaction_ = static_cast<int>(patterns_.size());
+  const std::vector<int> detected = faults_with(Class::Detected);
+  for (int pass = 0; pass < 6; ++pass) {
+    const bool reverse = pass % 2 == 0;
+    std::vector<int> pending = detected;
+    std::vector<char> keep(patterns_.size(), 0);
+    Frame frame;
+    size_t done = 0;
+    while (done < patterns_.size() && !pending.empty()) {
+      size_t start, end;
+      if (reverse) {
+        end = patterns_.size() - done;
+        start = end - 1;
+        while (start > 0 && end - start < 64 && patterns_[start - 1].reset == patterns_[end - 1].reset) --start;
+      } else {
+        start = done;
+        end = start + 1;
+        while (end < patterns_.size() && end - start < 64 && patterns_[end].reset == patterns_[start].reset) ++end;
+      }
+      pattern_frame(network_, patterns_, start, end - start, frame);
+      std::vector<uint64_t> masks = simulate(frame, pending);
+      std::vector<int> still;
+      for (size_t index = 0; index < pending.size(); ++index) {
+        if (masks[index])
+          keep[start + (reverse ? 63 - __builtin_clzll(masks[index]) : __builtin_ctzll(masks[index]))] = 1;
+        else
+          still.push_back(pending[index]);
+      }
+      pending.swap(still);
+      done += end - start;
+    }
+    if (!pending.empty())
+      throw std::runtime_error(std::to_string(pending.size()) + " detected faults, among them " +
+                               circuit_.fault_label(circuit_.faults[pending[0]]) +
+                               ", are not detected by the pattern set");
+    std::vector<Pattern> kept;
+    for (size_t index = 0; index < patterns_.size(); ++index)
+      if (keep[index]) kept.push_back(std::move(patterns_[index]));
+    bool same_size = kept.size() == patterns_.size();
+    patterns_.swap(kept);
+    if (same_size && pass > 0) break;
+  }
+  std::fprintf(stderr, "atpg: compaction kept %zu of %d patterns\n", patterns_.size(), before_compaction_);
+  phase("compaction", timer.seconds());
+}
+
+// First detecting pattern of every capture model fault in the final order, and the expected
+// responses.
+void Generator::final_pass() {
+  Timer timer;
+  std::vector<int> pending;
+  for (size_t index = 0; index < status_.size(); ++index)
+    if (!shift_[index]) pending.push_back(static_cast<int>(index));
+  responses_.assign(patterns_.size(), Response());
+  Frame frame;
+  size_t start = 0;
+  while (start < patterns_.size()) {
+    size_t end = start + 1;
+    while (end < patterns_.size() && end - start < 64 && patterns_[end].reset == patterns_[start].reset) ++end;
+    pattern_frame(network_, patterns_, start, end - start, frame);
+    for (size_t index = start; index < end; ++index)
+      responses_[index] = response_of(network_, frame, static_cast<int>(index - start));
+    if (!pending.empty()) {
+      std::vector<uint64_t> masks = simulate(frame, pending);
+      std::vector<int> still;
+      for (size_t index = 0; index < pending.size(); ++index) {
+        if (masks[index])
+          first_[pending[index]] = static_cast<int>(start) + __builtin_ctzll(masks[index]);
+        else
+          still.push_back(pending[index]);
+      }
+      pending.swap(still);
+    }
+    start = end;
+  }
+
+  for (size_t index = 0; index < status_.size(); ++index) {
+    if (shift_[index]) continue;
+    Class &value = status_[index];
+    if (first_[index] >= 0) {
+      if (value == Class::Redundant || value == Class::TiedOrHeld || value == Class::MacroBlocked) {
+        ++contradicted_;
+        std::fprintf(stderr, "atpg: %s was found %s but a pattern detects it\n",
+                     circuit_.fault_label(circuit_.faults[index]).c_str(), class_name(value));
+      }
+      value = Class::Detected;
+    } else if (value == Class::Detected) {
+      throw std::runtime_error(circuit_.fault_label(circuit_.faults[index]) + " was lost from the pattern set");
+    } else if (value == Class::Undetected) {
+      value = Class::NotDetected;
+    }
+  }
+  phase("final_simulation", timer.seconds());
+}
+
+void Generator::shift_faults() {
+  Timer timer;
+  std::vector<int> faults;
+  for (size_t index = 0; index < shift_.size(); ++index)
+    if (shift_[index]) faults.push_back(static_cast<int>(index));
+  procedure_.progress = true;
+  shift_limit_ = options_.shift_patterns;
+  if (options_.short_run) shift_limit_ = shift_limit_ == 0 ? kShortShiftPatterns : std::min(shift_limit_, kShortShiftPatterns);
+  std::vector<int> first = simulate_procedure(network_, patterns_, responses_, faults, options_.threads, shift_limit_,
+                                              &procedure_);
+  int detected = 0;
+  for (size_t item = 0; item < faults.size(); ++item) {
+    first_[faults[item]] = first[item];
+    status_[faults[item]] = first[item] >= 0 ? Class::Detected : Class::NotDetected;
+    detected += first[item] >= 0;
+  }
+  std::fprintf(stderr,
+               "atpg: %d of %zu shift faults detected, %d never known, %d with a frozen flop, %d stopped, "
+               "%lld group patterns, %d regroupings\n",
+               detected, faults.size(), procedure_.never_known, procedure_.frozen, procedure_.stopped,
+               static_cast<long long>(procedure_.group_rounds), procedure_.repacks);
+  phase("shift_faults", timer.seconds());
+}
+
+void write_or_fail(const std::string &path, const std::string &text) {
+  std::string temporary = path + ".part";
+  {
+    std::ofstream stream(temporary, std::ios::binary);
+    stream << text;
+    stream.flush();
+    if (!stream) throw std::runtime_error(temporary + ": can't write");
+  }
+  if (std::rename(temporary.c_str(), path.c_str()) != 0) throw std::runtime_error(path + ": can't rename");
+}
+
+std::string fixed(double value) {
+  char text[32];
+  std::snprintf(text, sizeof text, "%.2f", value);
+  return text;
+}
+
+std::string percent(double part, double whole) { return fixed(whole > 0 ? 100.0 * part / whole : 0.0); }
+
+void Generator::write_outputs(double total_seconds) {
+  Timer timer;
+  std::ostringstream patterns;
+  write_patterns(patterns, network_, patterns_, responses_);
+
+  std::ostringstream faults;
+  faults << "recon-stuck-at-faults 1\n";
+  for (size_t index = 0; index < status_.size(); ++index) {
+    Class value = status_[index];
+    if (value == Class::Undetected) throw std::logic_error("fault " + std::to_string(index) + " left unclassified");
+    if ((value == Class::Detected) != (first_[index] >= 0))
+      throw std::logic_error("fault " + std::to_string(index) + " has a class that disagrees with its pattern");
+    faults << "fault " << index << " " << class_name(value) << " " << first_[index] << " " << int(shift_[index]) << "\n";
+  }
+  faults << "end\n";
+
+  std::map<std::string, int> count;
+  std::map<std::string, int64_t> weight;
+  int64_t uncollapsed = 0;
+  for (size_t index = 0; index < status_.size(); ++index) {
+    count[class_name(status_[index])] += 1;
+    weight[class_name(status_[index])] += circuit_.faults[index].equivalents;
+    uncollapsed += circuit_.faults[index].equivalents;
+  }
+  const int64_t collapsed = static_cast<int64_t>(status_.size());
+  auto testable = [&](auto &table, int64_t all) {
+    return static_cast<double>(all - table["redundant"] - table["tied_or_held"] - table["macro_blocked"]);
+  };
+  int resets = 0, shift_count = 0, shift_detected = 0;
+  for (const Pattern &pattern : patterns_) resets += pattern.reset;
+  for (size_t index = 0; index < shift_.size(); ++index)
+    if (shift_[index]) {
+      ++shift_count;
+      shift_detected += status_[index] == Class::Detected;
+    }
+  const int64_t length = shift_length(circuit_);
+  const int64_t cycles = static_cast<int64_t>(patterns_.size()) * (length + 1) + length;
+
+  std::ostringstream summary;
+  summary << "recon-stuck-at-summary 1\n"
+          << "generator dft/atpg\n"
+          << "model " << options_.model << "\n"
+          << "faults_uncollapsed " << uncollapsed << "\n"
+          << "faults_collapsed " << collapsed << "\n";
+  for (const char *name : {"detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "aborted"})
+    summary << "class " << name << " " << count[name] << "\n";
+  summary << "shift_affecting " << shift_count << "\n"
+          << "shift_affecting_detected " << shift_detected << "\n"
+          << "shift_affecting_never_known " << procedure_.never_known << "\n"
+          << "shift_affecting_frozen " << procedure_.frozen << "\n"
+          << "shift_affecting_stopped " << procedure_.stopped << "\n"
+          << "shift_patterns_limit " << shift_limit_ << "\n"
+          << "shift_irregular_flops " << procedure_.irregular_flops << "\n"
+          << "fault_coverage_percent " << percent(count["detected"], collapsed) << "\n"
+          << "test_coverage_percent " << percent(count["detected"], testable(count, collapsed)) << "\n"
+          << "fault_coverage_uncollapsed_percent " << percent(weight["detected"], uncollapsed) << "\n"
+          << "test_coverage_uncollapsed_percent " << percent(weight["detected"], testable(weight, uncollapsed)) << "\n"
+          << "patterns " << patterns_.size() << "\n"
+          << "reset_patterns " << resets << "\n"
+          << "patterns_before_compaction " << before_compaction_ << "\n"
+          << "longest_chain " << length << "\n"
+          << "test_cycles " << cycles << "\n"
+          << "test_time_ms " << fixed(cycles * 50e-6) << "\n"
+          << "tester_bits_per_chain " << static_cast<int64_t>(patterns_.size()) * length << "\n"
+          << "random_blocks " << random_blocks_ << "\n"
+          << "random_patterns_kept " << random_kept_ << "\n"
+          << "deterministic_patterns_kept " << deterministic_kept_ << "\n"
+          << "searches " << searches_ << "\n"
+          << "search_aborted " << search_aborted_ << "\n"
+          << "not_searched " << unsearched_ << "\n"
+          << "sim_mismatch " << sim_mismatch_ + contradicted_ << "\n"
+          << "procedure_group_patterns " << procedure_.group_rounds << "\n";
+  for (const auto &time : times_) summary << "time_" << time.first << "_s " << fixed(time.second) << "\n";
+  summary << "time_total_s " << fixed(total_seconds + timer.seconds()) << "\n"
+          << "threads " << options_.threads << "\n"
+          << "seed " << options_.seed << "\n"
+          << "short " << (options_.short_run ? 1 : 0) << "\n"
+          << "end\n";
+
+  write_or_fail(options_.patterns, patterns.str());
+  write_or_fail(options_.faults, faults.str());
+  write_or_fail(options_.summary, summary.str());
+}
+
+void Generator::run(double read_seconds) {
+  Timer total;
+  times_.push_back({"read", read_seconds});
+  classify_shift();
+  random_phase();
+  deterministic_phase();
+  compact();
+  final_pass();
+
+  int64_t bound = 10 + searches_ / 1000;
+  if (sim_mismatch_ + contradicted_ > bound)
+    throw std::runtime_error("simulation contradicts " + std::to_string(sim_mismatch_ + contradicted_) +
+                             " search results, more than the limit of " + std::to_string(bound));
+
+  shift_faults();
+  write_outputs(read_seconds + total.seconds());
+  std::fprintf(stderr, "atpg: %zu patterns written, %.1f s in all\n", patterns_.size(), read_seconds + total.seconds());
+}
+
+int to_number(const std::string &option, const std::string &text) {
+  size_t used = 0;
+  long long value = 0;
+  try {
+    value = std::stoll(text, &used);
+  } catch (const std::exception &) {
+    used = 0;
+  }
+  if (used == 0 || used != text.size() || value < 0) throw std::runtime_error(option + " needs a number, not '" + text + "'");
+  return static_cast<int>(std::min<long long>(value, 1ll << 30));
+}
+
+Options parse(int argc, char **argv) {
+  Options options;
+  for (int index = 1; index < argc; ++index) {
+    std::string option = argv[index];
+    auto value = [&]() -> std::string {
+      if (index + 1 >= argc) throw std::runtime_error(option + " needs a value");
+      return argv[++index];
+    };
+    if (option == "--model") options.model = value();
+    else if (option == "--patterns") options.patterns = value();
+    else if (option == "--faults") options.faults = value();
+    else if (option == "--summary") options.summary = value();
+    else if (option == "--threads") options.threads = to_number(option, value());
+    else if (option == "--seed") options.seed = static_cast<uint64_t>(to_number(option, value()));
+    else if (option == "--random-blocks") options.random_blocks = to_number(option, value());
+    else if (option == "--conflicts") options.conflicts = to_number(option, value());
+    else if (option == "--shift-patterns") options.shift_patterns = to_number(option, value());
+    else if (option == "--short") options.short_run = true;
+    else if (option == "--self-check") options.self_check = true;
+    else throw std::runtime_error("unknown option " + option);
+  }
+  if (options.model.empty()) throw std::runtime_error("--model is required");
+  if (!options.self_check && (options.patterns.empty() || options.faults.empty() || options.summary.empty()))
+    throw std::runtime_error("--patterns, --faults and --summary are required");
+  if (options.threads < 1 || options.threads > 64) throw std::runtime_error("--threads must be 1 to 64");
+  return options;
+}
+
+}  // namespace
+}  // namespace atpg
+
+int main(int argc, char **argv) {
+  using namespace atpg;
+  try {
+    Options options = parse(argc, argv);
+    Timer timer;
+    Circuit circuit = read_model(options.model);
+    Network network(circuit);
+    std::fprintf(stderr, "atpg: %zu nodes, %zu gates in %d levels, %zu flops, %zu chains, %zu faults, read in %.1f s\n",
+                 circuit.nodes.size(), network.order.size(), network.depth, circuit.flops.size(),
+                 circuit.chains.size(), circuit.faults.size(), timer.seconds());
+    if (options.self_check) {
+      int failures = self_check(network, options.seed, options.threads);
+      if (failures) {
+        std::fprintf(stderr, "atpg: self-check FAILED with %d disagreements\n", failures);
+        return 1;
+      }
+      std::fprintf(stderr, "atpg: self-check passed\n");
+      return 0;
+    }
+    Generator generator(circuit, network, options);
+    generator.run(timer.seconds());
+  } catch (const std::exception &error) {
+    std::fprintf(stderr, "atpg: error: %s\n", error.what());
+    return 1;
+  }
+  return 0;
+}

@@ -1,0 +1,37 @@
+// Test search for one stuck-at fault of the capture model, by SAT
+#pragma once
+
+#include <cstdint>
+#include <memory>
+#include <utility>
+#include <vector>
+
+#include "circuit.hpp"
+
+namespace atpg {
+
+// What the search may use: the test constraints as they stand, the macros opened (outputs
+// settable, inputs observed), or the macros, held inputs and tie cells all opened.
+enum class Search { Constrained, MacrosOpen, AllOpen };
+
+enum class Outcome { Test, Untestable, Aborted };
+
+// Values a test needs; every value not named is free.
+struct Cube {
+  std::vector<std::pair<int, int>> inputs;  // (input port index, value), free inputs only
+  std::vector<std::pair<int, int>> state;   // (flop node, loaded Q value)
+};
+
+class TestSearch {
+ public:
+  explicit TestSearch(const Circuit &circuit);
+  ~TestSearch();
+  // cube is filled only for Outcome::Test
+  Outcome search(int fault, Search mode, int64_t conflict_limit, Cube *cube);
+
+ private:
+  struct Impl;
+  std::unique_ptr<Impl> impl_;
+};
+
+}  // namespace atpg
