@@ -174,7 +174,8 @@ $(BUILD)/6_final_functional.v: $(BUILD)/6_final.odb flow/functional_netlist.py
 equivalence_final: $(BUILD)/6_final_functional.v
 	$(EQUIVALENCE) $(BUILD)/6_final_functional.v $(BUILD)/stages $(BUILD)/equivalence_final
 
-ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad equivalence early
+ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad equivalence early \
+	check_test_model_bad check_atpg patterns_short
 
 # Whole sign-off: the main run on the functional workload, a second one on the BIST workload for
 # power and drop, then our own checks and the hand-off views. Every part runs; the target fails if any failed.
@@ -196,10 +197,12 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 	exit $$status
 
 # our own checks on the final layout, and each on a bad input that it must refuse
-own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_scan check_xprop check_bad
+own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_scan check_xprop \
+	patterns check_patterns check_fault_sample check_bad
 check_bad: check_floorplan_bad check_floorplan_outline_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
 	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread \
-	liberty_ports_bad check_xprop_unsampled power_groups_bad check_test_model_bad
+	liberty_ports_bad check_xprop_unsampled power_groups_bad check_test_model_bad \
+	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -380,7 +383,7 @@ check_xprop_unsampled:
 			{ echo "check_xprop_unsampled: the run failed on something else"; false; }; \
 		echo "check_xprop refused the run without samples, as it must"; fi
 
-.PHONY: patterns patterns_short check_test_model_bad
+.PHONY: patterns patterns_short check_test_model_bad check_atpg
 
 # Stuck-at test of the full-scan netlist: the test model with its collapsed fault list, then
 # random and SAT-generated patterns. The generator runs on a fixed thread count and seed, so a
@@ -395,20 +398,21 @@ $(ATPG): $(ATPG_SOURCES) $(wildcard dft/*.hpp)
 	@mkdir -p $(@D)
 	g++ -std=c++17 -O2 -pthread -Wall -o $@ $(ATPG_SOURCES) -lcadical
 
-# $(call test_model,NETLIST,MODEL,LOG)
+# $(call test_model,NETLIST,MODEL,LOG,OPTIONS)
 test_model = $(PYTHON_EXE) dft/test_model.py --netlist $(1) --liberty $(STD_LIB_SLOW) \
-	--macro-liberty $(MACRO_LIBS_SLOW) --out $(2) --stats $(2).stats > $(3) 2>&1 || { tail -20 $(3); false; }
+	--macro-liberty $(MACRO_LIBS_SLOW) --out $(2) --stats $(2).stats $(4) > $(3) 2>&1 || { tail -20 $(3); false; }
 
 $(ATPG_DIR)/$(DESIGN).model: $(BUILD)/6_final.odb dft/test_model.py flow/scan_chains.py
 	@mkdir -p $(@D) $(LOGS)
-	$(call test_model,$(BUILD)/6_final.v,$@ --chain-report $(SCAN_REPORT),$(LOGS)/test_model.log)
+	$(call test_model,$(BUILD)/6_final.v,$@,$(LOGS)/test_model.log,--chain-report $(SCAN_REPORT))
 
-# $(call atpg_run,DIR,EXTRA): patterns, fault classes, summary and coverage tables
+# $(call atpg_run,DIR,EXTRA): patterns, fault classes, summary, coverage tables and chain order
 define atpg_run
 $(ATPG) --model $(1)/$(DESIGN).model --patterns $(1)/$(DESIGN).patterns.tmp --faults $(1)/$(DESIGN).faults \
 	--summary $(1)/$(DESIGN).summary --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(2) \
 	> $(LOGS)/$(notdir $(1)).log 2>&1 || { rm -f $(1)/$(DESIGN).patterns.tmp; tail -20 $(LOGS)/$(notdir $(1)).log; false; }
 $(PYTHON_EXE) dft/fault_report.py --model $(1)/$(DESIGN).model --faults $(1)/$(DESIGN).faults > $(1)/coverage.rst
+$(PYTHON_EXE) dft/chain_order.py $(1)/$(DESIGN).model $(1)/$(DESIGN).chains
 mv $(1)/$(DESIGN).patterns.tmp $(1)/$(DESIGN).patterns
 @grep -E '^(faults_|fault_coverage|test_coverage|patterns|test_time)' $(1)/$(DESIGN).summary
 endef
@@ -423,6 +427,21 @@ patterns_short: $(BUILD)/3_place.odb $(ATPG)
 	@mkdir -p $(ATPG_SHORT_DIR) $(LOGS)
 	$(call test_model,$(BUILD)/3_place.v,$(ATPG_SHORT_DIR)/$(DESIGN).model,$(LOGS)/test_model_short.log)
 	$(call atpg_run,$(ATPG_SHORT_DIR),--short)
+
+# The generator against a naive evaluation of every pattern and fault of a small model, and two
+# models that it must refuse: a chain out of order and a combinational loop.
+check_atpg: $(ATPG)
+	@mkdir -p $(LOGS)
+	$(ATPG) --model tests/cases/atpg/small.model --self-check --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
+		> $(LOGS)/check_atpg.log 2>&1 || { tail -20 $(LOGS)/check_atpg.log; false; }
+	@tail -1 $(LOGS)/check_atpg.log
+	@status=0; for model in small_bad_chain small_loop; do \
+		if $(ATPG) --model tests/cases/atpg/$$model.model --patterns $(BUILD)/check_bad/$$model.patterns \
+			--faults $(BUILD)/check_bad/$$model.faults --summary $(BUILD)/check_bad/$$model.summary \
+			> $(LOGS)/check_atpg_$$model.log 2>&1; then \
+			echo "check_atpg: the generator took $$model"; status=1; \
+		else echo "the generator refused $$model, as it must: $$(tail -1 $(LOGS)/check_atpg_$$model.log)"; fi; \
+	done; exit $$status
 
 # netlists that the test model must refuse, each with the message that it must give
 check_test_model_bad:

@@ -12,6 +12,7 @@ PATTERNS_DIR = $(BUILD)/check_patterns
 PLANT_DIR = $(PATTERNS_DIR)/planted
 FAULT_SAMPLE_SIZE := 50
 FAULT_SAMPLE_SEED := 14
+FAULT_SAMPLE_JOBS := 8
 # patterns 0 to 4, which every pattern sample of pattern_bench.py applies
 SAMPLE_FIRST := 5
 
@@ -24,7 +25,15 @@ PATTERN_SIM_FILES = tests/pattern_tb.sv $(NETLIST_SIM_FILES)
 
 # The fault sample takes the macros as black boxes with unknown outputs, as the generator does, so
 # that a value which the generator cannot know (a macro's word) decides no fault.
-FAULT_SIM_FILES = tests/pattern_tb.sv $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v tests/macro_black_box.v
+# Its flops may also power up all at 0 or all at 1 (+power_up_zero, +power_up_one): the generator
+# counts a fault that stops an unreset flop's clock as detected only if it shows from either value.
+FAULT_SIM_FILES = tests/pattern_tb.sv $(PLANT_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v tests/macro_black_box.v
+
+$(PLANT_DIR)/cells.v: $(SCAN_DIR)/cells.v
+	@mkdir -p $(@D)
+	sed 's/^  reg IQ;$$/  reg IQ;\n  initial if ($$test$$plusargs("power_up_one")) IQ = 1'"'"'b1; else if ($$test$$plusargs("power_up_zero")) IQ = 1'"'"'b0;/' $< > $@.new
+	@[ $$(grep -c power_up_one $@.new) -gt 0 ] || { echo "no flop model with a state IQ in $<"; false; }
+	mv $@.new $@
 
 # $(call pattern_bench,NETLIST,DIR,FILES): a script that runs the bench on a netlist with the plusargs
 # that it is given. A first run without data builds the simulator's cache, so that the runs of
@@ -78,7 +87,7 @@ $(PLANT_DIR)/$(DESIGN).v: $(BUILD)/6_final.v dft/plant_faults.py FORCE
 check_fault_sample: $(PLANT_DIR)/run
 	@mkdir -p $(LOGS)
 	@$(PYTHON_EXE) dft/pattern_bench.py faults $(PATTERN_FILE) $(BUILD)/6_final.v $(PLANT_DIR)/sample.txt $< \
-		$(PATTERNS_DIR)/faults --jobs $(THREADS) > $(LOGS)/check_fault_sample.log 2>&1; \
+		$(PATTERNS_DIR)/faults --jobs $(FAULT_SAMPLE_JOBS) > $(LOGS)/check_fault_sample.log 2>&1; \
 	status=$$?; cat $(LOGS)/check_fault_sample.log; \
 	[ $$status = 0 ] && grep -q '^FAULT SAMPLE PASS' $(LOGS)/check_fault_sample.log
 

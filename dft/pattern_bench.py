@@ -387,6 +387,9 @@ def faults_command(options):
             run = [argument for argument in plusargs["all"] if not argument.startswith("+bits=")]
             run += [f"+apply={pattern + 1}", f"+bits={prefix}", "+stop_after=1"]
             applied = pattern + 1
+            # A shift fault must show whether the flops power up at 0 or at 1.
+            runs.append((f"{select}_zero", select, run + ["+power_up_zero"], applied))
+            run = run + ["+power_up_one"]
         else:
             run = plusargs["all"]
             applied = patterns.count
@@ -407,8 +410,15 @@ def faults_command(options):
     outcome, detail = verdict(results[0][0])
     fault_free = outcome == "PASS"
     print(f"FAULT SAMPLE none selected: {'PASS' if fault_free else 'FAIL'} {detail} ({results[0][1]:.0f} s)")
-    for (select, fault, cls, pattern, shift, value, site), (lines, seconds) in zip(faults, results[1:]):
+    by_run = {name: result for (name, _, _, _), result in zip(runs, results)}
+    for select, fault, cls, pattern, shift, value, site in faults:
+        lines, seconds = by_run[select]
         outcome, detail = verdict(lines)
+        if f"{select}_zero" in by_run:
+            zero_outcome, zero_detail = verdict(by_run[f"{select}_zero"][0])
+            seconds += by_run[f"{select}_zero"][1]
+            if zero_outcome != "MISMATCH":
+                outcome, detail = zero_outcome, zero_detail + " (flops powered up at 0)"
         if cls == "detected":
             agrees = outcome == "MISMATCH"
             expected = f"detected by {pattern}{' shift' if shift else ''}"
