@@ -281,9 +281,35 @@ Sign-off's power runs in run 10 read 124.3 mW at the typical corner in both:
 the functional peak (``+test=peak``, both lanes at full rate with a gain
 switch in every frame and the host writing tables back to back, over its
 29.2 us window) and BIST (all twelve macros, from the busy status to
-``bist_done``, 18.0 us). The functional peak is higher by 0.06 mW. BIST puts
-48.1 mW into the macros against 12.2 mW in the functional case, so its drop is
-slightly larger.
+``bist_done``, 18.0 us). The functional peak is higher by 0.06 mW.
+
+The two cases agree by a balance of different mixes, as the power by group
+shows (``make power_groups`` on the same two sign-off runs of run 10). The
+clock network is traced in the final netlist from ``clk`` and ``hclk`` to
+every register and macro clock pin: 2,539 tree buffers, the 217 clock gates
+and the test clock multiplexer. Registers are the 11,755 scan flops, and
+combinational logic is every other standard cell.
+
+===================== ================= =================
+Group                 Functional peak   BIST
+===================== ================= =================
+clock network         16.32 mW, 13.1%   12.20 mW, 9.8%
+registers             52.71 mW, 42.4%   34.96 mW, 28.1%
+combinational logic   43.06 mW, 34.6%   28.99 mW, 23.3%
+macros                12.24 mW, 9.8%    48.12 mW, 38.7%
+total                 124.33 mW         124.27 mW
+of it leakage         0.021 mW          0.021 mW
+===================== ================= =================
+
+At the functional peak both lanes run at full rate, and their registers,
+logic and clock draw 112.1 mW against 12.2 mW in the macros. During BIST all
+twelve macros are accessed every cycle and draw 35.9 mW more. The
+normal-vector units fall quiet in that window (19.7 mW less), and the other
+registers, logic and clock tree give up 16.2 mW, although the solvers keep
+working on the traffic that the testbench runs beside BIST. Because BIST
+loads the macros, its drop is slightly larger. Power recovery should start
+with the registers and the combinational logic of the functional case,
+which draw three quarters of it.
 
 ========================== ============== ================ ================
 Figure                     Rail           Functional peak  BIST
@@ -310,3 +336,138 @@ Memory BIST passes in simulation on the final netlist: sign-off's gate-level
 runs of ``+test=bist`` on the routed netlist of run 10 pass from three random
 start states and from all ones, with ``bist_done`` high and ``bist_fail`` low
 on good macros, as the RTL runs do.
+
+Stuck-at test
+-------------
+
+The block is full scan. Every one of its 11,755 flip-flops is a scan flop on
+one of eight chains of 1,469 or 1,470, and the twelve SRAMs are tested by the
+memory BIST alone. ``make patterns`` writes the stuck-at test of the final
+netlist into ``build/recon/atpg/``: the patterns (``recon.patterns``), the
+chain order (``recon.chains``), the class of every fault (``recon.faults``),
+a summary and the coverage tables. The generator runs on 8 threads with seed 1
+and writes the same files on any thread count.
+
+The test runs in scan mode. The tester holds these pins for the whole test:
+
+================ ======================================================
+Pin              Held at
+================ ======================================================
+``test_mode``    1, so ``hclk``'s registers run on ``clk`` through the
+                 test clock multiplexer and both reset synchronizers
+                 are bypassed
+``hclk``         0
+``rst_n``,       1, except low for two periods before the first load
+``hresetn``      and during the reset cycle of a reset pattern
+``scan_en``      1 while shifting, 0 in the capture or reset cycle
+``scan_in``      0 outside the shift
+other inputs     0 while shifting, the pattern's values in its capture
+================ ======================================================
+
+The resets are held inactive in capture because they clear registers
+asynchronously, so a reset that changed during the capture edge would race
+it. They are tested instead by a reset pattern, in which the clock stays low
+for one period while both resets are low.
+
+Each pattern is applied in four steps, all at the 20 MHz shift clock
+(50 ns): 1,470 shift cycles with ``scan_en`` high load all eight chains (a
+chain of 1,469 takes one padding bit first), and unload the previous
+pattern's response at the same time. Inputs change at the falling edge and
+outputs are strobed just before the rising edge. In the capture cycle
+``scan_en`` is low and the inputs take the pattern's values. The outputs are
+strobed, and the rising edge captures. A last unload follows the last
+pattern. The pattern file is plain text. Its header gives each chain's
+length and pins, the order of the free inputs and of the strobed outputs
+(every output but ``scan_out``) and the held pins. Each pattern then gives
+its kind (``capture`` or ``reset``), the input bits, the expected outputs, and
+per chain the bits for ``scan_in`` in shift order and the expected
+``scan_out`` bits in unload order, where ``X`` is not compared.
+``recon.chains`` names the flop at every chain position. No chain
+inverts.
+
+======================================== ==============================
+Figure (release run 11)                  Value
+======================================== ==============================
+patterns                                 511 (one of them a reset
+                                         pattern)
+test cycles                              753,151 (511 x 1,471 + 1,470)
+test time at 20 MHz                      37.7 ms
+tester memory per chain                  751,170 bits in, as many
+                                         expected and masked bits out
+======================================== ==============================
+
+Coverage
+~~~~~~~~
+
+The fault list has stuck-at-0 and stuck-at-1 on every input and output pin
+of every standard cell with a logic function and on every macro pin bit,
+676,350 faults. Fill cells and the nine antenna diodes have no logic
+function and are left out. Equivalence collapsing joins the faults of a
+fanout-free connection (a driver's output with the one pin it drives), the
+controlling-value faults of AND, NAND, OR, NOR, buffer and inverter cells
+with the matching output fault, and stuck-at-0 with stuck-at-1 on every pin
+of the clock network, where either stops the clock. That leaves 498,597
+collapsed faults. No fault is dropped by dominance.
+
+The test model takes every flop's output as a pseudo-input and its next
+state as a pseudo-output of one capture cycle. Clock gates act as the cells
+do, so a gated register holds its value when its enable is low. The
+macros are black boxes whose outputs are unknown and whose inputs are not
+seen. Random patterns come first, then a SAT search for each fault left,
+which either finds a test or proves that none exists with the test's
+constraints (test mode, held pins, tie cells, black-box macros), with the
+macros opened, or with everything opened. Faults that disturb the shift
+(on the chains' links, the scan enable, the clock network and the resets)
+are simulated cycle by cycle through load, capture and unload.
+
+====================================== ========= ===========
+Class                                  Collapsed Uncollapsed
+====================================== ========= ===========
+detected                               473,185   632,158
+redundant (proved untestable)          1,294     2,071
+untestable: tie cells and held pins    13,500    16,349
+untestable: blocked by a macro         6,918     14,828
+not detected                           3,700     10,944
+all                                    498,597   676,350
+====================================== ========= ===========
+
+Test coverage (detected over all but the three untestable classes) is
+99.22% of the collapsed faults and 98.30% of the uncollapsed ones. Fault
+coverage (detected over all) is 94.90% and 93.47%. No search was aborted,
+and no fault is counted untestable without a proof.
+
+Most of the untestable faults are inherent in the design's test mode. Of the
+11,755 registers, 10,610 have no reset, and their reset pin is tied high, so
+its stuck-at-1 fault can't be seen (10,592 collapsed faults, most of the tied
+class). The
+cones that feed only macro inputs and the read registers behind the macro
+outputs are blocked by the macros: 4,954 of the 6,918 such faults lie in the
+two lanes' table units. Of the 3,700 faults not detected, 2,046 are on
+clock-tree buffers and 184 on clock-gate clock pins. They stop the clock of
+a group of registers that hold no known value at power-up, so the generator
+can't tell what the chains would unload. 1,074 are scan enables stuck at 0 on
+registers whose functional input is unknown during the shift (416 of them
+the read registers behind the macros), and 15 were cut off after 32 patterns in
+the cycle-by-cycle simulation. The full tables by unit are in
+``coverage.rst``.
+
+A test-mode bypass of the macros (each read register loading the macro's
+inputs in test mode) would recover most of the macro class. It is not made,
+because the test coverage meets the usual 98% bar without it.
+
+Transition (at-speed) faults are not covered. The patterns test stuck-at
+faults at the shift clock only.
+
+Checks of the patterns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patterns are checked in the simulator on the final netlist, shifted
+through the real chains at 20 MHz with the kit's SRAM models: the first five
+patterns, the last five and 20 drawn at random, 349,301 compared bits in
+all, pass with no difference and no unknown bit (``check_patterns``). A
+sample of 53 faults is planted in one copy of the netlist, with the macros as
+black boxes. Each fault the generator calls detected must change the
+unloaded response, from both a power-up at 0 and at 1 for the faults that
+disturb the shift. Each fault it calls anything else must leave every
+compared bit unchanged over all 511 patterns (``check_fault_sample``). The
+check fails on a netlist with one planted fault (``check_patterns_bad``).
