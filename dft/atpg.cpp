@@ -21,7 +21,7 @@
 namespace atpg {
 namespace {
 
-enum class Class { Undetected, Detected, Redundant, TiedOrHeld, MacroBlocked, NotDetected, Aborted };
+enum class Class { Undetected, Detected, Redundant, TiedOrHeld, MacroBlocked, NotDetected, PossiblyDetected, Aborted };
 
 const char *class_name(Class value) {
   switch (value) {
@@ -30,6 +30,7 @@ const char *class_name(Class value) {
     case Class::TiedOrHeld: return "tied_or_held";
     case Class::MacroBlocked: return "macro_blocked";
     case Class::Aborted: return "aborted";
+    case Class::PossiblyDetected: return "possibly_detected";
     case Class::Undetected:
     case Class::NotDetected: return "not_detected";
   }
@@ -530,7 +531,9 @@ void Generator::shift_faults() {
   int detected = 0;
   for (size_t item = 0; item < faults.size(); ++item) {
     first_[faults[item]] = first[item];
-    status_[faults[item]] = first[item] >= 0 ? Class::Detected : Class::NotDetected;
+    status_[faults[item]] = first[item] >= 0 ? Class::Detected
+                            : procedure_.unknown_only.count(faults[item]) ? Class::PossiblyDetected
+                                                                        : Class::NotDetected;
     detected += first[item] >= 0;
   }
   std::fprintf(stderr,
@@ -604,7 +607,8 @@ void Generator::write_outputs(double total_seconds) {
           << "model " << options_.model << "\n"
           << "faults_uncollapsed " << uncollapsed << "\n"
           << "faults_collapsed " << collapsed << "\n";
-  for (const char *name : {"detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "aborted"})
+  for (const char *name : {"detected", "redundant", "tied_or_held", "macro_blocked", "not_detected",
+                           "possibly_detected", "aborted"})
     summary << "class " << name << " " << count[name] << "\n";
   summary << "shift_affecting " << shift_count << "\n"
           << "shift_affecting_detected " << shift_detected << "\n"

@@ -25,15 +25,9 @@ PATTERN_SIM_FILES = tests/pattern_tb.sv $(NETLIST_SIM_FILES)
 
 # The fault sample takes the macros as black boxes with unknown outputs, as the generator does, so
 # that a value which the generator cannot know (a macro's word) decides no fault.
-# Its flops may also power up all at 0 or all at 1 (+power_up_zero, +power_up_one): the generator
-# counts a fault that stops an unreset flop's clock as detected only if it shows from either value.
-FAULT_SIM_FILES = tests/pattern_tb.sv $(PLANT_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v tests/macro_black_box.v
-
-$(PLANT_DIR)/cells.v: $(SCAN_DIR)/cells.v
-	@mkdir -p $(@D)
-	sed 's/^  reg IQ;$$/  reg IQ;\n  initial if ($$test$$plusargs("power_up_one")) IQ = 1'"'"'b1; else if ($$test$$plusargs("power_up_zero")) IQ = 1'"'"'b0;/' $< > $@.new
-	@[ $$(grep -c power_up_one $@.new) -gt 0 ] || { echo "no flop model with a state IQ in $<"; false; }
-	mv $@.new $@
+# A flop whose clock a planted fault stops may power up at 0 or at 1 (+power_up_zero, +power_up_one):
+# the generator counts such a fault detected only if it shows from either value.
+FAULT_SIM_FILES = tests/pattern_tb.sv $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v tests/macro_black_box.v
 
 # $(call pattern_bench,NETLIST,DIR,FILES): a script that runs the bench on a netlist with the plusargs
 # that it is given. A first run without data builds the simulator's cache, so that the runs of

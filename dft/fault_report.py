@@ -4,7 +4,8 @@ import collections
 import re
 import sys
 
-CLASSES = ("detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "aborted")
+CLASSES = ("detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "possibly_detected",
+           "aborted")
 UNTESTABLE = ("redundant", "tied_or_held", "macro_blocked")
 CLASS_TITLES = {
     "detected": "detected",
@@ -12,6 +13,7 @@ CLASS_TITLES = {
     "tied_or_held": "untestable: tie cells and held inputs",
     "macro_blocked": "untestable: blocked by a macro",
     "not_detected": "not detected",
+    "possibly_detected": "not detected: an x hides the difference",
     "aborted": "not detected: search aborted",
 }
 
@@ -145,7 +147,7 @@ def main():
     print()
 
     def left(counts):
-        return counts["not_detected"] + counts["aborted"]
+        return counts["not_detected"] + counts["possibly_detected"] + counts["aborted"]
 
     units = sorted(by_unit, key=lambda unit: (-(left(by_unit[unit]) + sum(by_unit[unit][name] for name in UNTESTABLE)), unit))
     rows = []

@@ -422,6 +422,11 @@ def faults_command(options):
         if cls == "detected":
             agrees = outcome == "MISMATCH"
             expected = f"detected by {pattern}{' shift' if shift else ''}"
+        elif cls == "possibly_detected":
+            # The generator shows only an x against the good value, and the simulator's models
+            # may resolve that x either way, so either outcome agrees; a broken run does not.
+            agrees = outcome in ("PASS", "UNKNOWN", "MISMATCH")
+            expected = cls
         else:
             # An x where a known value is expected is no detection, as in the generator's simulation.
             agrees = outcome in ("PASS", "UNKNOWN")

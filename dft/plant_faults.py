@@ -5,7 +5,8 @@ import random
 import re
 import sys
 
-CLASSES = ("detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "aborted")
+CLASSES = ("detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "possibly_detected",
+           "aborted")
 FLOP_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
 CLOCK_GATE_PINS = ("GATE", "SCE", "CLK")
 CELL_OUTPUTS = ("X", "Y", "Q", "GCLK", "L_HI", "L_LO")
@@ -87,6 +88,62 @@ class Model:
         return instance, pin_name, pin < 0, net, label
 
 
+def node_pins(node):
+    """Output net and input nets of a node of the model."""
+    kind = node[0]
+    if kind == "gate":
+        return int(node[3]), [int(net) for net in node[4:]]
+    if kind == "flop":
+        return int(node[3]), [int(net) for net in node[4:9]]
+    if kind == "clockgate":
+        return int(node[3]), [int(net) for net in node[4:7]]
+    if kind == "macro_out":
+        return int(node[3]), []
+    if kind == "macro_in":
+        return -1, [int(node[3])]
+    return int(node[2]), []
+
+
+def frozen_flops(model, faults):
+    """For each fault that stops the clock of exactly one flop, that flop's instance: the generator
+    counts such a fault detected only if it shows whether the flop powers up at 0 or at 1."""
+    loads = {}
+    for index, node in enumerate(model.nodes):
+        for pin, net in enumerate(node_pins(node)[1]):
+            loads.setdefault(net, []).append((index, pin))
+    frozen = {}
+    for fault in faults:
+        node_index, pin, _ = model.faults[fault]
+        node = model.nodes[node_index]
+        output, inputs = node_pins(node)
+        if node[0] == "flop":
+            if pin == 3:
+                frozen[fault] = node[2]
+            continue
+        if node[0] == "clockgate" and pin in (0, 1):
+            continue
+        pending = [output] if output >= 0 else []
+        seen, flops, clock = set(), set(), True
+        while pending and clock and len(seen) < 5000:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, load_pin in loads.get(net, []):
+                kind = model.nodes[load][0]
+                if kind == "flop":
+                    clock = clock and load_pin == 3
+                    flops.add(load)
+                elif kind == "clockgate":
+                    clock = clock and load_pin == 2
+                    pending.append(node_pins(model.nodes[load])[0])
+                elif kind == "gate":
+                    pending.append(node_pins(model.nodes[load])[0])
+        if clock and not pending and len(flops) == 1:
+            frozen[fault] = model.nodes[flops.pop()][2]
+    return frozen
+
+
 def read_classes(path, count):
     """Class, first detecting pattern and shift flag of each fault of the fault file."""
     classes = []
@@ -161,6 +218,7 @@ def render(cell, name, connections):
 
 def plant(text, model, faults):
     """The netlist text with each fault planted, selected by its position in faults (from 1)."""
+    frozen = frozen_flops(model, faults)
     wanted = {}
     for select, fault in enumerate(faults, 1):
         wanted.setdefault(model.site(fault)[0], []).append((select, fault))
@@ -224,8 +282,17 @@ def plant(text, model, faults):
     header_end = text.index(");", text.index("module ")) + 2
     closing = text.rindex("endmodule")
     declarations = "\n reg [31:0] planted_fault;\n" + "\n".join(wires) + "\n"
+    # The power-up value of a flop whose clock the fault stops, set in the cell model's state IQ
+    power_up = []
+    for select, fault in enumerate(faults, 1):
+        if fault in frozen:
+            flop = "\\" + frozen[fault] + " "
+            power_up.append(f"  if (planted_fault == {select} && $test$plusargs(\"power_up_one\")) {flop}.IQ = 1'b1;")
+            power_up.append(f"  if (planted_fault == {select} && $test$plusargs(\"power_up_zero\")) {flop}.IQ = 1'b0;")
     selection = ("\n // +fault=N turns on fault N of the list; none or 0 leaves the netlist fault-free\n"
-                 " initial if (!$value$plusargs(\"fault=%d\", planted_fault)) planted_fault = 0;\n"
+                 " initial begin\n"
+                 "  if (!$value$plusargs(\"fault=%d\", planted_fault)) planted_fault = 0;\n"
+                 + "".join(line + "\n" for line in power_up) + " end\n"
                  + "\n".join(assigns) + "\n")
     return text[:header_end] + declarations + text[header_end:closing] + selection + text[closing:]
 

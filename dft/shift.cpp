@@ -203,6 +203,7 @@ class Procedure {
   void full_cycle(Group &group, Cycle cycle, const Pattern *pattern, const Response *strobe, int index,
                   Scratch &scratch, std::vector<int> &first);
   void record(Group &group, uint64_t detected, int pattern, std::vector<int> &first);
+  void mark_possible(const Group &group, uint64_t unknown);
   [[noreturn]] void report_disagreement(Value value, int expected, int pattern, const std::string &where) const;
 
   // machine state
@@ -243,6 +244,7 @@ class Procedure {
   std::vector<int> loose_flops_;
   int irregular_ = 0;                   // chain flops that do not simply shift
   std::vector<std::vector<int>> *every_ = nullptr;
+  std::vector<char> possible_;  // by machine: an X met a known expected bit
 };
 
 Procedure::Procedure(const Network &network, const std::vector<Pattern> &patterns,
@@ -687,6 +689,12 @@ void Procedure::record(Group &group, uint64_t detected, int pattern, std::vector
   if (!every_) group.alive &= ~detected;
 }
 
+void Procedure::mark_possible(const Group &group, uint64_t unknown) {
+  unknown &= group.alive;
+  for (size_t bit = 0; bit < group.members.size(); ++bit)
+    if ((unknown >> bit) & 1) possible_[group.members[bit]] = 1;
+}
+
 void Procedure::report_disagreement(Value value, int expected, int pattern, const std::string &where) const {
   int zero = (value.zero >> kGoodBit) & 1, one = (value.one >> kGoodBit) & 1;
   throw std::runtime_error("the good machine shows " + std::string(zero && one ? "X" : one ? "1" : "0") +
@@ -705,7 +713,7 @@ void Procedure::full_cycle(Group &group, Cycle cycle, const Pattern *pattern, co
   for (int node : network_.order) evaluate(node, scratch);
 
   if (strobe) {
-    uint64_t detected = 0;
+    uint64_t detected = 0, unknown = 0;
     for (size_t output = 0; output < network_.strobed_outputs.size(); ++output) {
       int expected = strobe->outputs[output];
       if (expected == 2) continue;
@@ -713,7 +721,9 @@ void Procedure::full_cycle(Group &group, Cycle cycle, const Pattern *pattern, co
       Value value = scratch.nets[port.net];
       if (!good_agrees(value, expected)) report_disagreement(value, expected, index, port.name + " at the capture strobe");
       detected |= differs(constant(expected), value);
+      unknown |= ~known(value);
     }
+    mark_possible(group, unknown);
     record(group, detected, index, first);
   }
 
@@ -773,7 +783,7 @@ void Procedure::round(Group &group, int index, Scratch &scratch, std::vector<int
       slots[step.output] = force(force(result, output_zero, 0), output_one, 1);
     }
     if (previous) {
-      uint64_t detected = 0;
+      uint64_t detected = 0, unknown = 0;
       for (int chain = 0; chain < chains; ++chain) {
         int expected = unload_bit(network_, *previous, chain, cycle);
         if (expected == 2) continue;
@@ -782,7 +792,9 @@ void Procedure::round(Group &group, int index, Scratch &scratch, std::vector<int
           report_disagreement(value, expected, index - 1,
                               circuit_.chains[chain].scan_out + " at unload cycle " + std::to_string(cycle));
         detected |= differs(constant(expected), value);
+        unknown |= ~known(value);
       }
+      if (unknown) mark_possible(group, unknown);
       if (detected) record(group, detected, index - 1, first);
     }
     for (size_t item = 0; item < program.flops.size(); ++item) {
@@ -915,6 +927,7 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
   if (stats) {
     for (size_t item = 0; item < faults.size(); ++item) {
       stats->never_known += skip[item] && frozen[item] < 0;
+      if (skip[item] && frozen[item] < 0) stats->unknown_only.insert(faults[item]);
       stats->frozen += skip[item] && frozen[item] >= 0;
     }
     stats->irregular_flops = irregular_;
@@ -922,6 +935,7 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
 
   const size_t machines = machine_fault.size();
   std::vector<int> first(machines, -1);
+  possible_.assign(machines, 0);
   std::vector<std::vector<int>> lists;
   every_ = every ? &lists : nullptr;
   if (every) lists.assign(machines, {});
@@ -1028,6 +1042,11 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
   }
 
   // A fault with two machines is detected once both are, whatever the frozen flop holds.
+  // An undetected fault is possibly detected where one of its machines met an X against a known
+  // expected bit, or was detected alone.
+  std::vector<char> possible(faults.size(), 0);
+  for (size_t machine = 0; machine < machines; ++machine)
+    if (possible_[machine] || first[machine] >= 0) possible[machine_item[machine]] = 1;
   std::vector<int> result(faults.size(), -1);
   std::vector<int> seen(faults.size(), 0);
   if (every) every->assign(faults.size(), {});
@@ -1052,6 +1071,9 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
       }
     }
   }
+  if (stats)
+    for (size_t item = 0; item < faults.size(); ++item)
+      if (result[item] < 0 && possible[item]) stats->unknown_only.insert(faults[item]);
   return result;
 }
 

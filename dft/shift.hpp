@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <set>
 #include <vector>
 
 #include "patterns.hpp"
@@ -32,6 +33,7 @@ struct ProcedureStats {
   int never_known = 0;          // faults shown undetectable before simulation
   int frozen = 0;               // faults simulated with a frozen flop at 0 and at 1
   int stopped = 0;              // faults whose simulation ended early, left undetected
+  std::set<int> unknown_only;   // undetected faults that met an X against a known expected bit
 };
 
 // Applies the patterns cycle by cycle as the tester does (start, loads overlapping the

@@ -317,6 +317,13 @@ def analyse_cell(name, group, types, macro):
         if unknown:
             raise Failure(f"test_model FAIL {name}: function reads {unknown[0]}, not an input pin")
         cell.shape = shape_of(cell.program, inputs)
+        # A 2:1 multiplexer gets its consensus term, so that an unknown select between two equal
+        # inputs gives their value, as the cell (and its simulation model) does.
+        if sorted(inputs) == ["A0", "A1", "S"]:
+            consensus = ["S", "~", "A0", "&", "S", "A1", "&", "|", "A0", "A1", "&", "|"]
+            if truth_table(consensus, inputs) != truth_table(cell.program, inputs):
+                raise Failure(f"test_model FAIL {name}: pins of a multiplexer, but not its function")
+            cell.program = consensus
     cell.widths = {pin: len(indices) if indices else 1 for pin, _, indices, _ in pins}
     return cell
 
