@@ -427,7 +427,9 @@ detected                               473,185   632,158
 redundant (proved untestable)          1,294     2,071
 untestable: tie cells and held pins    13,500    16,349
 untestable: blocked by a macro         6,918     14,828
-not detected                           3,700     10,944
+not detected                           26        26
+not detected, an x hides the           3,674     10,918
+difference
 all                                    498,597   676,350
 ====================================== ========= ===========
 
@@ -442,14 +444,17 @@ its stuck-at-1 fault can't be seen (10,592 collapsed faults, most of the tied
 class). The
 cones that feed only macro inputs and the read registers behind the macro
 outputs are blocked by the macros: 4,954 of the 6,918 such faults lie in the
-two lanes' table units. Of the 3,700 faults not detected, 2,046 are on
-clock-tree buffers and 184 on clock-gate clock pins. They stop the clock of
-a group of registers that hold no known value at power-up, so the generator
-can't tell what the chains would unload. 1,074 are scan enables stuck at 0 on
-registers whose functional input is unknown during the shift (416 of them
-the read registers behind the macros), and 15 were cut off after 32 patterns in
-the cycle-by-cycle simulation. The full tables by unit are in
-``coverage.rst``.
+two lanes' table units. All 3,700 faults not detected disturb the shift, and
+3,674 of them turn a known response bit into an unknown one somewhere in the
+generator's three-valued simulation, so it can't decide them. Most (2,046)
+are on clock-tree buffers and 184 on clock-gate clock pins: they stop the
+clock of a group of registers that hold no known value at power-up. Another
+1,048 are scan enables stuck at 0, so the register shifts in its functional
+input, which is unknown wherever it depends on a macro output or on those
+registers (416 of them are the read registers behind the macros). The other
+26 are scan enables stuck at 0 that no pattern showed. Fifteen faults had
+their cycle-by-cycle simulation cut off after 32 patterns because it was too
+slow. The full tables by unit are in ``coverage.rst``.
 
 A test-mode bypass of the macros (each read register loading the macro's
 inputs in test mode) would recover most of the macro class. It is not made,
@@ -469,5 +474,8 @@ sample of 53 faults is planted in one copy of the netlist, with the macros as
 black boxes. Each fault the generator calls detected must change the
 unloaded response, from both a power-up at 0 and at 1 for the faults that
 disturb the shift. Each fault it calls anything else must leave every
-compared bit unchanged over all 511 patterns (``check_fault_sample``). The
-check fails on a netlist with one planted fault (``check_patterns_bad``).
+compared bit unchanged over all 511 patterns, except a fault whose difference
+an x hides, which may go either way because the simulator's cell models
+resolve some unknown values that the generator keeps unknown
+(``check_fault_sample``). The check fails on a netlist with one planted fault
+(``check_patterns_bad``).
