@@ -22,6 +22,7 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 08   detailed route         -0.262 (grt)  -1.16     +0.074     2,727     32          2,175,519   `07_closure.rst`_
 09   GDS, sign-off in part  +0.358 so     0 so      +0.063 so  2,727     0 so        2,175,519   `07_closure.rst`_
 10   release, sign-off      +0.530 so     0 so      +0.083 so  2,704     0 so        2,186,309   `10_release.rst`_
+11   release 1.1, sign-off  +0.530 so     0 so      +0.083 so  2,704     0 so        2,186,309   `11_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -37,3 +38,4 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _06_release.rst: 06_release.rst
 .. _07_closure.rst: 07_closure.rst
 .. _10_release.rst: 10_release.rst
+.. _11_release.rst: 11_release.rst
