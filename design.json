@@ -5,6 +5,7 @@
     "rtl/clock_mux.v",
     "rtl/sync_bit.v",
     "rtl/reset_sync.v",
+    "rtl/test_observer.v",
     "rtl/sram_256x64.v",
     "rtl/sram_256x32.v",
     "rtl/sram_256x16.v",

@@ -6,6 +6,7 @@ module fit_lane #(
   input clk,
   input reset_n,
   input reset_sync_n,
+  input test_mode,
   input scan_en,
 
   input [15:0] s_data,
@@ -222,6 +223,7 @@ module fit_lane #(
     .clk(clk),
     .reset_n(reset_n),
     .reset_sync_n(reset_sync_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .tmpl_rd(tmpl_rd),
     .tmpl_addr(tmpl_addr),

@@ -3,6 +3,7 @@ module sram_256x16 (
   input         clk,
   input         reset_n,
   input         reset_sync_n,
+  input         test_mode,
   input         scan_en,
   input         read,
   input         write,
@@ -14,6 +15,8 @@ module sram_256x16 (
 );
 
   wire        macro_clk;
+  wire        access;
+  wire        clock_enable;
   wire        register_clk;
   wire [15:0] macro_data;
   wire        bist_enable;
@@ -25,17 +28,20 @@ module sram_256x16 (
   reg         read_pending;
   reg  [15:0] read_register;
 
+  assign access = read | write;
+  assign clock_enable = access | bist_select;
+
   // one gate for both macro clocks
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (read | write | bist_select),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
     .A_CLK       (macro_clk),
-    .A_MEN       (read | write),
+    .A_MEN       (access),
     .A_WEN       (write),
     .A_REN       (read),
     .A_ADDR      (address),
@@ -79,7 +85,7 @@ module sram_256x16 (
     .reset_sync_n      (reset_sync_n),
     .scan_en           (scan_en),
     .command           (bist_command),
-    .functional_access (read | write),
+    .functional_access (access),
     .read_ones         (&read_register),
     .read_zeros        (~|read_register),
     .bist_enable       (bist_enable),
@@ -89,6 +95,19 @@ module sram_256x16 (
     .bist_address      (bist_address),
     .bist_data         (bist_data),
     .fail              (bist_fail)
+  );
+
+  // macro inputs, seen in test mode
+  test_observer #(
+    .INPUTS (41),
+    .WIDTH  (8)
+  ) u_observer (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .observed  ({clock_enable, access, write, read, address, write_data,
+                 bist_enable, bist_select, bist_write, bist_read, bist_address, bist_data})
   );
 
 endmodule
