@@ -383,7 +383,7 @@ check_xprop_unsampled:
 			{ echo "check_xprop_unsampled: the run failed on something else"; false; }; \
 		echo "check_xprop refused the run without samples, as it must"; fi
 
-.PHONY: patterns patterns_short check_test_model_bad check_atpg
+.PHONY: patterns patterns_short check_test_model_bad check_atpg check_atpg_classes_bad
 
 # Stuck-at test of the full-scan netlist: the test model with its collapsed fault list, then
 # random and SAT-generated patterns. The generator runs on a fixed thread count and seed, so a
@@ -414,7 +414,7 @@ $(ATPG) --model $(1)/$(DESIGN).model --patterns $(1)/$(DESIGN).patterns.tmp --fa
 $(PYTHON_EXE) dft/fault_report.py --model $(1)/$(DESIGN).model --faults $(1)/$(DESIGN).faults > $(1)/coverage.rst
 $(PYTHON_EXE) dft/chain_order.py $(1)/$(DESIGN).model $(1)/$(DESIGN).chains
 mv $(1)/$(DESIGN).patterns.tmp $(1)/$(DESIGN).patterns
-@grep -E '^(faults_|fault_coverage|test_coverage|patterns|test_time)' $(1)/$(DESIGN).summary
+@grep -E '^(faults_|fault_coverage|test_coverage|chain_test|patterns|test_time)' $(1)/$(DESIGN).summary
 endef
 
 patterns: $(ATPG_DIR)/$(DESIGN).patterns
@@ -428,13 +428,27 @@ patterns_short: $(BUILD)/3_place.odb $(ATPG)
 	$(call test_model,$(BUILD)/3_place.v,$(ATPG_SHORT_DIR)/$(DESIGN).model,$(LOGS)/test_model_short.log)
 	$(call atpg_run,$(ATPG_SHORT_DIR),--short)
 
-# The generator against a naive evaluation of every pattern and fault of a small model, and two
+# The generator against a naive evaluation of every pattern and fault of a small model, the
+# classes and first patterns of its own run on that model against the same evaluation, and two
 # models that it must refuse: a chain out of order and a combinational loop.
-check_atpg: $(ATPG)
-	@mkdir -p $(LOGS)
+CHECK_ATPG_DIR = $(BUILD)/check_atpg
+
+$(CHECK_ATPG_DIR)/small.faults: tests/cases/atpg/small.model $(ATPG)
+	@mkdir -p $(@D) $(LOGS)
+	$(ATPG) --model $< --patterns $(@D)/small.patterns --faults $@.tmp --summary $(@D)/small.summary \
+		--threads $(ATPG_THREADS) --seed $(ATPG_SEED) > $(LOGS)/check_atpg_small.log 2>&1 || \
+		{ rm -f $@.tmp; tail -20 $(LOGS)/check_atpg_small.log; false; }
+	mv $@.tmp $@
+
+check_atpg: $(ATPG) $(CHECK_ATPG_DIR)/small.faults check_atpg_classes_bad
+	@mkdir -p $(LOGS) $(BUILD)/check_bad
 	$(ATPG) --model tests/cases/atpg/small.model --self-check --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
 		> $(LOGS)/check_atpg.log 2>&1 || { tail -20 $(LOGS)/check_atpg.log; false; }
 	@tail -1 $(LOGS)/check_atpg.log
+	$(ATPG) --model tests/cases/atpg/small.model --self-check --faults $(CHECK_ATPG_DIR)/small.faults \
+		--patterns $(CHECK_ATPG_DIR)/small.patterns > $(LOGS)/check_atpg_classes.log 2>&1 || \
+		{ tail -20 $(LOGS)/check_atpg_classes.log; false; }
+	@tail -2 $(LOGS)/check_atpg_classes.log
 	@status=0; for model in small_bad_chain small_loop; do \
 		if $(ATPG) --model tests/cases/atpg/$$model.model --patterns $(BUILD)/check_bad/$$model.patterns \
 			--faults $(BUILD)/check_bad/$$model.faults --summary $(BUILD)/check_bad/$$model.summary \
@@ -442,6 +456,22 @@ check_atpg: $(ATPG)
 			echo "check_atpg: the generator took $$model"; status=1; \
 		else echo "the generator refused $$model, as it must: $$(tail -1 $(LOGS)/check_atpg_$$model.log)"; fi; \
 	done; exit $$status
+
+# the class check on fault files with one wrong class planted in each
+check_atpg_classes_bad: $(CHECK_ATPG_DIR)/small.faults
+	@status=0; while read -r from to pattern message; do \
+		case "$$from" in ''|'#'*) continue;; esac; \
+		bad=$(CHECK_ATPG_DIR)/bad_$${from}_$$to; \
+		if ! awk -v from=$$from -v to=$$to -v pattern=$$pattern \
+			'!done && $$1 == "fault" && $$3 == from { $$3 = to; $$4 = pattern; done = 1 } { print } END { exit !done }' \
+			$< > $$bad.faults; then echo "check_atpg_classes_bad: no $$from fault to change"; status=1; continue; fi; \
+		if $(ATPG) --model tests/cases/atpg/small.model --self-check --faults $$bad.faults \
+			--patterns $(CHECK_ATPG_DIR)/small.patterns > $$bad.log 2>&1; then \
+			echo "check_atpg_classes_bad: the class check took a $$from fault claimed $$to"; status=1; \
+		elif ! grep -qF -- "$$message" $$bad.log; then \
+			echo "check_atpg_classes_bad: $$from claimed $$to failed otherwise:"; tail -3 $$bad.log; status=1; \
+		else echo "the class check refused a $$from fault claimed $$to, as it must"; fi; \
+	done < tests/cases/atpg/bad_classes.txt; exit $$status
 
 # netlists that the test model must refuse, each with the message that it must give
 check_test_model_bad:

@@ -21,20 +21,152 @@
 namespace atpg {
 namespace {
 
-enum class Class { Undetected, Detected, Redundant, TiedOrHeld, MacroBlocked, NotDetected, PossiblyDetected, Aborted };
+enum class Class {
+  Undetected, Detected, PossiblyDetected, Unused, Tied, Blocked, Redundant, UntestableHeld, UntestableMacro,
+  NotDetected, Aborted
+};
+
+const Class kClasses[] = {Class::Detected, Class::PossiblyDetected, Class::Unused, Class::Tied, Class::Blocked,
+                          Class::Redundant, Class::UntestableHeld, Class::UntestableMacro, Class::NotDetected,
+                          Class::Aborted};
 
 const char *class_name(Class value) {
   switch (value) {
     case Class::Detected: return "detected";
-    case Class::Redundant: return "redundant";
-    case Class::TiedOrHeld: return "tied_or_held";
-    case Class::MacroBlocked: return "macro_blocked";
-    case Class::Aborted: return "aborted";
     case Class::PossiblyDetected: return "possibly_detected";
+    case Class::Unused: return "unused";
+    case Class::Tied: return "tied";
+    case Class::Blocked: return "blocked";
+    case Class::Redundant: return "redundant";
+    case Class::UntestableHeld: return "untestable_held";
+    case Class::UntestableMacro: return "untestable_macro";
+    case Class::Aborted: return "aborted";
     case Class::Undetected:
     case Class::NotDetected: return "not_detected";
   }
   return "not_detected";
+}
+
+// undetectable in any mode, so out of the test coverage denominator
+bool undetectable(Class value) {
+  return value == Class::Unused || value == Class::Tied || value == Class::Blocked || value == Class::Redundant;
+}
+
+bool structural(Class value) { return value == Class::Unused || value == Class::Tied || value == Class::Blocked; }
+
+// Tie cells alone fix these values: every input, flop and macro output is X.
+std::vector<Value> tie_values(const Network &network) {
+  const Circuit &circuit = network.circuit;
+  std::vector<Value> nets(network.nets(), kUnknown);
+  for (const Node &node : circuit.nodes)
+    if (node.kind == Kind::Const) nets[node.output] = constant(node.value);
+  for (int node : network.order) nets[network.output_net[node]] = evaluate_node(network, node, nets.data());
+  return nets;
+}
+
+// Whether some values of the other inputs that the tie cells leave free let this pin change
+// what the node passes on: its output, or a flop's next state with Q free. The free inputs
+// are enumerated, one bit of the word for each combination.
+bool pin_passes(const Network &network, const std::vector<Value> &ties, int node, int pin) {
+  const Node &item = network.circuit.nodes[node];
+  if (item.kind == Kind::MacroIn) return true;
+  const int *inputs = network.inputs_of(node);
+  const int count = network.input_count(node);
+  Value values[16];
+  int free = 0;
+  for (int other = 0; other < count + (item.kind == Kind::Flop); ++other) {
+    Value value = other < count ? ties[inputs[other]] : kUnknown;
+    if (other != pin && known(value) != ~0ull) {
+      if (free == 6) return true;
+      uint64_t mask = 0;
+      for (int bit = 0; bit < 64; ++bit)
+        if ((bit >> free) & 1) mask |= 1ull << bit;
+      value = {~mask, mask};
+      ++free;
+    }
+    values[other] = value;
+  }
+  Value result[2];
+  for (int forced = 0; forced < 2; ++forced) {
+    values[pin] = constant(forced);
+    result[forced] = item.kind == Kind::Flop ? next_state(values[FlopD], values[FlopScd], values[FlopSce],
+                                                          values[FlopClk], values[FlopResetB], values[count])
+                                             : evaluate_inputs(network, node, values);
+  }
+  return differs(result[0], result[1]) != 0;
+}
+
+// Classes that the structure and the tie cells decide, before any pattern: unused (no path to
+// an output, a flop or a macro input), tied (the site holds the stuck value) and blocked
+// (every path passes a pin that the tie cells block). Flops off the chains pass on to their
+// Q. Blocked is only claimed where the site itself is X, so that the fault cannot change a
+// value the tie cells fix further on.
+std::vector<Class> structural_classes(const Network &network) {
+  const Circuit &circuit = network.circuit;
+  const std::vector<Value> ties = tie_values(network);
+  auto passes_on = [&](int node) {
+    Kind kind = circuit.nodes[node].kind;
+    return kind == Kind::Gate || kind == Kind::ClockGate ||
+           (kind == Kind::Flop && network.circuit.chain_of_flop[node] < 0);
+  };
+  auto observed_node = [&](int node) {
+    Kind kind = circuit.nodes[node].kind;
+    return kind == Kind::MacroIn || (kind == Kind::Flop && circuit.chain_of_flop[node] >= 0);
+  };
+
+  // nets with any path, then nets with an unblocked path, to an observation point
+  std::vector<char> used(network.nets(), 0), observable(network.nets(), 0);
+  for (int pass = 0; pass < 2; ++pass) {
+    std::vector<char> &mark = pass == 0 ? used : observable;
+    std::vector<int> pending;
+    auto reach = [&](int net) {
+      if (!mark[net]) {
+        mark[net] = 1;
+        pending.push_back(net);
+      }
+    };
+    for (const Port &port : circuit.outputs) reach(port.net);
+    for (size_t node = 0; node < circuit.nodes.size(); ++node)
+      if (observed_node(static_cast<int>(node)))
+        for (size_t pin = 0; pin < circuit.nodes[node].inputs.size(); ++pin)
+          if (pass == 0 || pin_passes(network, ties, static_cast<int>(node), static_cast<int>(pin)))
+            reach(circuit.nodes[node].inputs[pin]);
+    while (!pending.empty()) {
+      int net = pending.back();
+      pending.pop_back();
+      int driver = circuit.driver[net];
+      if (driver < 0 || !passes_on(driver)) continue;
+      const Node &item = circuit.nodes[driver];
+      for (size_t pin = 0; pin < item.inputs.size(); ++pin)
+        if (pass == 0 || pin_passes(network, ties, driver, static_cast<int>(pin))) reach(item.inputs[pin]);
+    }
+  }
+
+  std::vector<Class> classes(circuit.faults.size(), Class::Undetected);
+  for (size_t index = 0; index < circuit.faults.size(); ++index) {
+    const Fault &fault = circuit.faults[index];
+    const Node &node = circuit.nodes[fault.node];
+    int net = fault.pin < 0 ? node.output : node.inputs[fault.pin];
+    bool reaches, unblocked;
+    if (fault.pin < 0) {
+      reaches = used[net];
+      unblocked = observable[net];
+    } else if (observed_node(fault.node)) {
+      reaches = true;
+      unblocked = pin_passes(network, ties, fault.node, fault.pin);
+    } else {
+      reaches = used[node.output];
+      unblocked = observable[node.output] && pin_passes(network, ties, fault.node, fault.pin);
+    }
+    Value site = ties[net];
+    if (!reaches)
+      classes[index] = Class::Unused;
+    else if (same(site, constant(fault.value)))
+      classes[index] = Class::Tied;
+    else if (!unblocked && known(site) != ~0ull)
+      classes[index] = Class::Blocked;
+  }
+  return classes;
 }
 
 struct Options {
@@ -107,6 +239,7 @@ class Generator {
   void deterministic_phase();
   void compact();
   void final_pass();
+  void add_chain_test();
   void shift_faults();
   void write_outputs(double total_seconds);
   void phase(const std::string &name, double seconds) {
@@ -211,10 +344,12 @@ void Generator::classify_shift() {
   Timer timer;
   check_chains(network_);
   shift_ = find_shift_affecting(network_, options_.threads);
-  status_.assign(circuit_.faults.size(), Class::Undetected);
+  status_ = structural_classes(network_);
   first_.assign(circuit_.faults.size(), -1);
   int count = static_cast<int>(std::count(shift_.begin(), shift_.end(), 1));
   std::fprintf(stderr, "atpg: %d of %zu faults disturb the shift\n", count, circuit_.faults.size());
+  for (Class value : {Class::Unused, Class::Tied, Class::Blocked})
+    std::fprintf(stderr, "atpg: %zd faults %s\n", std::count(status_.begin(), status_.end(), value), class_name(value));
   phase("shift_analysis", timer.seconds());
 }
 
@@ -249,7 +384,7 @@ void Generator::random_phase() {
 
 Verdict Generator::search_fault(TestSearch &search, int fault) {
   Verdict verdict;
-  const Search modes[] = {Search::Constrained, Search::MacrosOpen, Search::AllOpen};
+  const Search modes[] = {Search::Constrained, Search::MacrosOpen, Search::Relaxed};
   for (int step = 0; step < 3; ++step) {
     Cube cube;
     Outcome outcome = search.search(fault, modes[step], options_.conflicts, &cube);
@@ -260,7 +395,7 @@ Verdict Generator::search_fault(TestSearch &search, int fault) {
     }
     if (outcome == Outcome::Test) {
       verdict.outcome = step == 0 ? Outcome::Test : Outcome::Untestable;
-      verdict.untestable = step == 1 ? Class::MacroBlocked : Class::TiedOrHeld;
+      verdict.untestable = step == 1 ? Class::UntestableMacro : Class::UntestableHeld;
       if (step == 0) verdict.cube = std::move(cube);
       return verdict;
     }
@@ -503,7 +638,10 @@ void Generator::final_pass() {
     if (shift_[index]) continue;
     Class &value = status_[index];
     if (first_[index] >= 0) {
-      if (value == Class::Redundant || value == Class::TiedOrHeld || value == Class::MacroBlocked) {
+      if (structural(value))
+        throw std::logic_error(circuit_.fault_label(circuit_.faults[index]) + " was found " + class_name(value) +
+                               " but a pattern detects it");
+      if (value == Class::Redundant || value == Class::UntestableHeld || value == Class::UntestableMacro) {
         ++contradicted_;
         std::fprintf(stderr, "atpg: %s was found %s but a pattern detects it\n",
                      circuit_.fault_label(circuit_.faults[index]).c_str(), class_name(value));
@@ -518,6 +656,16 @@ void Generator::final_pass() {
   phase("final_simulation", timer.seconds());
 }
 
+// The chain test goes first. It leaves the capture model's faults alone, since they keep the
+// shift exact, so their first patterns move up by one.
+void Generator::add_chain_test() {
+  Pattern pattern = chain_pattern(network_);
+  responses_.insert(responses_.begin(), chain_response(network_, pattern));
+  patterns_.insert(patterns_.begin(), std::move(pattern));
+  for (size_t index = 0; index < first_.size(); ++index)
+    if (!shift_[index] && first_[index] >= 0) ++first_[index];
+}
+
 void Generator::shift_faults() {
   Timer timer;
   std::vector<int> faults;
@@ -530,10 +678,17 @@ void Generator::shift_faults() {
                                               &procedure_);
   int detected = 0;
   for (size_t item = 0; item < faults.size(); ++item) {
+    Class &value = status_[faults[item]];
+    if (structural(value)) {
+      if (first[item] >= 0)
+        throw std::logic_error(circuit_.fault_label(circuit_.faults[faults[item]]) + " was found " +
+                               class_name(value) + " but pattern " + std::to_string(first[item]) + " detects it");
+      continue;
+    }
     first_[faults[item]] = first[item];
-    status_[faults[item]] = first[item] >= 0 ? Class::Detected
-                            : procedure_.unknown_only.count(faults[item]) ? Class::PossiblyDetected
-                                                                        : Class::NotDetected;
+    value = first[item] >= 0 ? Class::Detected
+            : procedure_.unknown_only.count(faults[item]) ? Class::PossiblyDetected
+                                                        : Class::NotDetected;
     detected += first[item] >= 0;
   }
   std::fprintf(stderr,
@@ -579,27 +734,39 @@ void Generator::write_outputs(double total_seconds) {
   }
   faults << "end\n";
 
-  std::map<std::string, int> count;
-  std::map<std::string, int64_t> weight;
+  std::map<std::string, int64_t> count, weight;
   int64_t uncollapsed = 0;
+  int chain_detected = 0;
   for (size_t index = 0; index < status_.size(); ++index) {
     count[class_name(status_[index])] += 1;
     weight[class_name(status_[index])] += circuit_.faults[index].equivalents;
     uncollapsed += circuit_.faults[index].equivalents;
+    chain_detected += status_[index] == Class::Detected && first_[index] == 0;
   }
   const int64_t collapsed = static_cast<int64_t>(status_.size());
-  auto testable = [&](auto &table, int64_t all) {
-    return static_cast<double>(all - table["redundant"] - table["tied_or_held"] - table["macro_blocked"]);
+  auto testable = [&](std::map<std::string, int64_t> &table, int64_t all) {
+    int64_t rest = all;
+    for (Class value : kClasses)
+      if (undetectable(value)) rest -= table[class_name(value)];
+    return static_cast<double>(rest);
   };
-  int resets = 0, shift_count = 0, shift_detected = 0;
-  for (const Pattern &pattern : patterns_) resets += pattern.reset;
+  auto credited = [&](std::map<std::string, int64_t> &table) {
+    return table["detected"] + 0.5 * table["possibly_detected"];
+  };
+  int resets = 0, chain_tests = 0, shift_count = 0, shift_detected = 0;
+  for (const Pattern &pattern : patterns_) {
+    resets += pattern.reset;
+    chain_tests += pattern.chain;
+  }
   for (size_t index = 0; index < shift_.size(); ++index)
     if (shift_[index]) {
       ++shift_count;
       shift_detected += status_[index] == Class::Detected;
     }
+
+  // A chain test has no capture cycle; the last unload follows the last pattern.
   const int64_t length = shift_length(circuit_);
-  const int64_t cycles = static_cast<int64_t>(patterns_.size()) * (length + 1) + length;
+  const int64_t cycles = static_cast<int64_t>(patterns_.size()) * (length + 1) - chain_tests + length;
 
   std::ostringstream summary;
   summary << "recon-stuck-at-summary 1\n"
@@ -607,10 +774,11 @@ void Generator::write_outputs(double total_seconds) {
           << "model " << options_.model << "\n"
           << "faults_uncollapsed " << uncollapsed << "\n"
           << "faults_collapsed " << collapsed << "\n";
-  for (const char *name : {"detected", "redundant", "tied_or_held", "macro_blocked", "not_detected",
-                           "possibly_detected", "aborted"})
-    summary << "class " << name << " " << count[name] << "\n";
-  summary << "shift_affecting " << shift_count << "\n"
+  for (Class value : kClasses) summary << "class " << class_name(value) << " " << count[class_name(value)] << "\n";
+  for (Class value : kClasses)
+    summary << "class_uncollapsed " << class_name(value) << " " << weight[class_name(value)] << "\n";
+  summary << "chain_test_detected " << chain_detected << "\n"
+          << "shift_affecting " << shift_count << "\n"
           << "shift_affecting_detected " << shift_detected << "\n"
           << "shift_affecting_never_known " << procedure_.never_known << "\n"
           << "shift_affecting_frozen " << procedure_.frozen << "\n"
@@ -619,9 +787,13 @@ void Generator::write_outputs(double total_seconds) {
           << "shift_irregular_flops " << procedure_.irregular_flops << "\n"
           << "fault_coverage_percent " << percent(count["detected"], collapsed) << "\n"
           << "test_coverage_percent " << percent(count["detected"], testable(count, collapsed)) << "\n"
+          << "test_coverage_pd50_percent " << percent(credited(count), testable(count, collapsed)) << "\n"
           << "fault_coverage_uncollapsed_percent " << percent(weight["detected"], uncollapsed) << "\n"
           << "test_coverage_uncollapsed_percent " << percent(weight["detected"], testable(weight, uncollapsed)) << "\n"
+          << "test_coverage_pd50_uncollapsed_percent " << percent(credited(weight), testable(weight, uncollapsed))
+          << "\n"
           << "patterns " << patterns_.size() << "\n"
+          << "chain_patterns " << chain_tests << "\n"
           << "reset_patterns " << resets << "\n"
           << "patterns_before_compaction " << before_compaction_ << "\n"
           << "longest_chain " << length << "\n"
@@ -662,6 +834,7 @@ void Generator::run(double read_seconds) {
     throw std::runtime_error("simulation contradicts " + std::to_string(sim_mismatch_ + contradicted_) +
                              " search results, more than the limit of " + std::to_string(bound));
 
+  add_chain_test();
   shift_faults();
   write_outputs(read_seconds + total.seconds());
   std::fprintf(stderr, "atpg: %zu patterns written, %.1f s in all\n", patterns_.size(), read_seconds + total.seconds());
@@ -703,6 +876,8 @@ Options parse(int argc, char **argv) {
   if (options.model.empty()) throw std::runtime_error("--model is required");
   if (!options.self_check && (options.patterns.empty() || options.faults.empty() || options.summary.empty()))
     throw std::runtime_error("--patterns, --faults and --summary are required");
+  if (options.self_check && options.faults.empty() != options.patterns.empty())
+    throw std::runtime_error("--self-check reads --faults and --patterns together");
   if (options.threads < 1 || options.threads > 64) throw std::runtime_error("--threads must be 1 to 64");
   return options;
 }
@@ -721,7 +896,8 @@ int main(int argc, char **argv) {
                  circuit.nodes.size(), network.order.size(), network.depth, circuit.flops.size(),
                  circuit.chains.size(), circuit.faults.size(), timer.seconds());
     if (options.self_check) {
-      int failures = self_check(network, options.seed, options.threads);
+      int failures = options.faults.empty() ? self_check(network, options.seed, options.threads)
+                                            : check_classes(network, options.faults, options.patterns);
       if (failures) {
         std::fprintf(stderr, "atpg: self-check FAILED with %d disagreements\n", failures);
         return 1;

@@ -4,18 +4,55 @@ import collections
 import re
 import sys
 
-CLASSES = ("detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "possibly_detected",
-           "aborted")
-UNTESTABLE = ("redundant", "tied_or_held", "macro_blocked")
+CLASSES = ("detected", "possibly_detected", "unused", "tied", "blocked", "redundant", "untestable_held",
+           "untestable_macro", "not_detected", "aborted")
+UNDETECTABLE = ("unused", "tied", "blocked", "redundant")
 CLASS_TITLES = {
     "detected": "detected",
-    "redundant": "redundant (proved untestable)",
-    "tied_or_held": "untestable: tie cells and held inputs",
-    "macro_blocked": "untestable: blocked by a macro",
+    "possibly_detected": "possibly detected",
+    "unused": "unused",
+    "tied": "tied",
+    "blocked": "blocked",
+    "redundant": "redundant",
+    "untestable_held": "untestable: held pins",
+    "untestable_macro": "untestable: macros",
     "not_detected": "not detected",
-    "possibly_detected": "not detected: an x hides the difference",
-    "aborted": "not detected: search aborted",
+    "aborted": "aborted",
 }
+SHORT_TITLES = {
+    "detected": "DT", "possibly_detected": "PD", "unused": "UU", "tied": "TI", "blocked": "BL",
+    "redundant": "RE", "untestable_held": "UH", "untestable_macro": "UM", "not_detected": "ND", "aborted": "AB",
+}
+
+INTRODUCTION = """\
+Stuck-at coverage
+=================
+
+Test coverage is the share of detected faults among all faults but those that no test can
+detect in any mode (unused, tied, blocked and redundant). Possibly detected faults get no
+credit in it, and the comparison figure gives them half. Fault coverage is the share of
+detected faults among all.
+
+The classes are decided as follows. Unused, tied and blocked come from the structure and
+the values that the tie cells alone fix, not from a search: an unused site has no path to an
+output, a scan flop or a macro input, a tied site holds the stuck value, and every path from
+a blocked site passes a pin that a tie value blocks. Redundant faults are proved untestable
+by the SAT search with the held pins (``hclk``, ``test_mode``, ``rst_n``, ``hresetn``,
+``scan_en``) and ``scan_in`` free, the macro outputs free and the macro inputs observed.
+The two untestable classes stay in the denominator. Their faults are proved untestable
+under the test set-up, and a test exists once the held pins are freed (``untestable_held``,
+which also takes a fault that needs both) or once the macros are opened
+(``untestable_macro``). Aborted faults are those whose search stopped undecided. A possibly
+detected fault only ever showed an unknown response bit where a known one was expected.
+
+The chain test (pattern 0) shifts 0011 through every chain and unloads it. A fault that
+holds the clock of some scan flops at 0 freezes them at their unknown power-up value, which
+hides the scan data behind them. Such a fault is simulated twice, with the frozen flop
+nearest ``scan_out`` starting at 0 and at 1 and every other flop unknown, and a pattern is
+credited only if it detects the fault in both runs. Every power-up state falls under one of
+the two runs, and the three-valued simulation never turns a value that all these states
+share into the wrong one, so the credit holds for any power-up state.
+"""
 
 
 def fail(message):
@@ -108,11 +145,23 @@ def percent(part, whole):
     return f"{100.0 * part / whole:.2f}" if whole else "n/a"
 
 
+def coverage(counts, whole):
+    """Fault coverage, headline test coverage and the comparison with half credit, in percent."""
+    testable = whole - sum(counts[name] for name in UNDETECTABLE)
+    detected = counts["detected"]
+    return (percent(detected, whole), percent(detected, testable),
+            percent(detected + 0.5 * counts["possibly_detected"], testable))
+
+
+def lost(counts):
+    return sum(counts[name] for name in CLASSES if name != "detected")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True)
     parser.add_argument("--faults", required=True)
-    parser.add_argument("--units", type=int, default=12, help="units listed by faults left")
+    parser.add_argument("--units", type=int, default=15, help="units listed by faults lost")
     options = parser.parse_args()
 
     instances, faults = read_model(options.model)
@@ -122,49 +171,59 @@ def main():
 
     collapsed = collections.Counter(entry[0] for entry in classes)
     uncollapsed = collections.Counter()
-    by_unit = collections.defaultdict(collections.Counter)
-    for (node, _pin, _value, equivalents), (name, _pattern, _shift) in zip(faults, classes):
+    unit_collapsed = collections.defaultdict(collections.Counter)
+    unit_uncollapsed = collections.defaultdict(collections.Counter)
+    chain_test = 0
+    for (node, _pin, _value, equivalents), (name, pattern, _shift) in zip(faults, classes):
         uncollapsed[name] += equivalents
-        by_unit[unit_of(instances[node])][name] += 1
+        unit = unit_of(instances[node])
+        unit_collapsed[unit][name] += 1
+        unit_uncollapsed[unit][name] += equivalents
+        chain_test += name == "detected" and pattern == 0
 
     total = len(faults)
     total_uncollapsed = sum(uncollapsed.values())
+    print(INTRODUCTION)
+    print("Classes")
+    print("-------")
+    print()
     rows = [[CLASS_TITLES[name], collapsed[name], uncollapsed[name]] for name in CLASSES]
     rows.append(["all", total, total_uncollapsed])
     print(table(["class", "collapsed", "uncollapsed"], rows))
     print()
+    print(f"The chain test is the first detecting pattern of {chain_test} collapsed faults.")
+    print()
 
-    def coverage(counts, whole):
-        untestable = sum(counts[name] for name in UNTESTABLE)
-        return percent(counts["detected"], whole), percent(counts["detected"], whole - untestable)
-
-    fault_cov, test_cov = coverage(collapsed, total)
-    fault_cov_u, test_cov_u = coverage(uncollapsed, total_uncollapsed)
+    fault_cov, test_cov, test_half = coverage(collapsed, total)
+    fault_cov_u, test_cov_u, test_half_u = coverage(uncollapsed, total_uncollapsed)
     print(table(["figure", "collapsed", "uncollapsed"], [
-        ["fault coverage (%)", fault_cov, fault_cov_u],
         ["test coverage (%)", test_cov, test_cov_u],
+        ["test coverage, half credit for possibly detected (%), for comparison", test_half, test_half_u],
+        ["fault coverage (%)", fault_cov, fault_cov_u],
     ]))
     print()
 
-    def left(counts):
-        return counts["not_detected"] + counts["possibly_detected"] + counts["aborted"]
-
-    units = sorted(by_unit, key=lambda unit: (-(left(by_unit[unit]) + sum(by_unit[unit][name] for name in UNTESTABLE)), unit))
-    rows = []
-    for unit in units[:options.units]:
-        counts = by_unit[unit]
-        unit_total = sum(counts.values())
-        rows.append([unit, unit_total, counts["detected"], left(counts), counts["macro_blocked"],
-                     counts["tied_or_held"], counts["redundant"], coverage(counts, unit_total)[1]])
-    rest = collections.Counter()
-    for unit in units[options.units:]:
-        rest.update(by_unit[unit])
-    if rest:
-        rest_total = sum(rest.values())
-        rows.append([f"{len(units) - options.units} other units", rest_total, rest["detected"], left(rest),
-                     rest["macro_blocked"], rest["tied_or_held"], rest["redundant"], coverage(rest, rest_total)[1]])
-    print(table(["unit", "faults", "detected", "not detected", "macro", "tied or held", "redundant",
-                 "test coverage (%)"], rows))
+    print("By unit")
+    print("-------")
+    print()
+    print(f"Units are listed by collapsed faults not detected, the {options.units} largest first, with the "
+          "class abbreviations DT, PD, UU, TI, BL, RE, UH, UM, ND and AB in the order of the class table.")
+    units = sorted(unit_collapsed, key=lambda unit: (-lost(unit_collapsed[unit]), unit))
+    for title, by_unit in (("Collapsed", unit_collapsed), ("Uncollapsed", unit_uncollapsed)):
+        rows = []
+        groups = [(unit, by_unit[unit]) for unit in units[:options.units]]
+        rest = collections.Counter()
+        for unit in units[options.units:]:
+            rest.update(by_unit[unit])
+        if rest:
+            groups.append((f"{len(units) - options.units} other units", rest))
+        for unit, counts in groups:
+            whole = sum(counts.values())
+            rows.append([unit, whole] + [counts[name] for name in CLASSES] + [coverage(counts, whole)[1]])
+        print()
+        print(f"{title} faults:")
+        print()
+        print(table(["unit", "faults"] + [SHORT_TITLES[name] for name in CLASSES] + ["test coverage (%)"], rows))
 
 
 if __name__ == "__main__":

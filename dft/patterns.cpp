@@ -21,11 +21,28 @@ Pattern random_pattern(const Network &network, Random &random, bool reset) {
   return pattern;
 }
 
+Pattern chain_pattern(const Network &network) {
+  const Circuit &circuit = network.circuit;
+  Pattern pattern = empty_pattern(network);
+  pattern.chain = true;
+  for (size_t chain = 0; chain < circuit.chains.size(); ++chain) {
+    const Chain &item = circuit.chains[chain];
+    for (int cycle = 0; cycle < item.length; ++cycle) {
+      const Link &link = item.links[item.length - 1 - cycle];
+      int bit = ((cycle + static_cast<int>(chain)) & 3) >> 1;
+      pattern.set_flop(network.flop_index[link.flop], bit ^ link.load_invert);
+    }
+  }
+  return pattern;
+}
+
 void pattern_frame(const Network &network, const std::vector<Pattern> &patterns, size_t first,
                    size_t count, Frame &frame) {
   const Circuit &circuit = network.circuit;
   if (count == 0 || count > 64) throw std::logic_error("pattern block of " + std::to_string(count));
   bool reset = patterns[first].reset;
+  for (size_t bit = 0; bit < count; ++bit)
+    if (patterns[first + bit].chain) throw std::logic_error("the chain test has no capture frame");
   auto column = [&](auto bit_of, int index) {
     uint64_t ones = 0;
     for (size_t bit = 0; bit < count; ++bit)
@@ -66,6 +83,16 @@ Response response_of(const Network &network, const Frame &frame, int bit) {
   return response;
 }
 
+Response chain_response(const Network &network, const Pattern &pattern) {
+  const Circuit &circuit = network.circuit;
+  Response response;
+  response.outputs.assign(network.strobed_outputs.size(), 2);
+  response.next.resize(circuit.flops.size());
+  for (size_t index = 0; index < circuit.flops.size(); ++index)
+    response.next[index] = network.on_chain[index] ? pattern.flop(static_cast<int>(index)) : 2;
+  return response;
+}
+
 int shift_length(const Circuit &circuit) {
   int length = 0;
   for (const Chain &chain : circuit.chains) length = std::max(length, chain.length);
@@ -93,7 +120,7 @@ void write_patterns(std::ostream &stream, const Network &network, const std::vec
   const Circuit &circuit = network.circuit;
   const int length = shift_length(circuit);
   const char symbol[] = {'0', '1', 'X'};
-  stream << "recon-stuck-at-patterns 1\n"
+  stream << "recon-stuck-at-patterns 2\n"
          << "shift_period_ns 50\n"
          << "chains " << circuit.chains.size() << "\n";
   for (size_t chain = 0; chain < circuit.chains.size(); ++chain) {
@@ -114,7 +141,7 @@ void write_patterns(std::ostream &stream, const Network &network, const std::vec
   for (size_t index = 0; index < patterns.size(); ++index) {
     const Pattern &pattern = patterns[index];
     const Response &response = responses[index];
-    stream << "pattern " << index << (pattern.reset ? " reset" : " capture") << "\nin ";
+    stream << "pattern " << index << (pattern.chain ? " chain" : pattern.reset ? " reset" : " capture") << "\nin ";
     text.clear();
     for (size_t input = 0; input < network.free_inputs.size(); ++input) text += symbol[pattern.input(static_cast<int>(input))];
     stream << text << "\nout ";

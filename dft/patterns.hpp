@@ -28,6 +28,7 @@ inline uint64_t mix(uint64_t a, uint64_t b) { return Random(a * 0x2545f4914f6cdd
 
 struct Pattern {
   bool reset = false;
+  bool chain = false;            // shift only: no capture between load and unload
   std::vector<uint64_t> inputs;  // a bit per free input
   std::vector<uint64_t> state;   // a bit per flop, loaded Q
 
@@ -46,6 +47,9 @@ struct Pattern {
 Pattern random_pattern(const Network &network, Random &random, bool reset);
 Pattern empty_pattern(const Network &network);
 
+// The chain test: 0011 repeated on every chain's scan_in, the phase moved by one per chain
+Pattern chain_pattern(const Network &network);
+
 // Good responses: 0, 1, or 2 for X
 struct Response {
   std::vector<uint8_t> outputs;  // by strobed output (reset patterns: all 2)
@@ -56,6 +60,9 @@ struct Response {
 void pattern_frame(const Network &network, const std::vector<Pattern> &patterns, size_t first,
                    size_t count, Frame &frame);
 Response response_of(const Network &network, const Frame &frame, int bit);
+
+// The chain test unloads what it loaded; nothing is strobed.
+Response chain_response(const Network &network, const Pattern &pattern);
 
 int shift_length(const Circuit &circuit);
 

@@ -404,10 +404,10 @@ void TestSearch::Impl::analyse_constants() {
         case Role::Free: held = kVariable; break;
         case Role::Clock: held = kOne; break;
         case Role::ScanEnable:
-        case Role::ScanIn: held = kZero; break;
-        case Role::Hold0: held = search == Search::AllOpen ? kVariable : kZero; break;
+        case Role::ScanIn:
+        case Role::Hold0: held = search == Search::Relaxed ? kVariable : kZero; break;
         case Role::Hold1:
-        case Role::Reset: held = search == Search::AllOpen ? kVariable : kOne; break;
+        case Role::Reset: held = search == Search::Relaxed ? kVariable : kOne; break;
       }
       value[port.net] = held;
     }
@@ -418,10 +418,6 @@ void TestSearch::Impl::analyse_constants() {
     std::vector<int8_t> stack;
     for (int node_index : order) {
       const Node &node = circuit.nodes[node_index];
-      if (node.kind == Kind::Gate && node.inputs.empty() && search == Search::AllOpen) {
-        value[node.output] = kVariable;
-        continue;
-      }
       const Function &function = functions[function_of(node_index)];
       stack.clear();
       for (const Instruction &instruction : function.program) {

@@ -11,8 +11,9 @@
 namespace atpg {
 
 // What the search may use: the test constraints as they stand, the macros opened (outputs
-// settable, inputs observed), or the macros, held inputs and tie cells all opened.
-enum class Search { Constrained, MacrosOpen, AllOpen };
+// settable, inputs observed), or the macros opened and the held inputs, resets and scan_en
+// free. Tie cells and the capture clock stay as they are in every mode.
+enum class Search { Constrained, MacrosOpen, Relaxed };
 
 enum class Outcome { Test, Untestable, Aborted };
 

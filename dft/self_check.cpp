@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cstdio>
+#include <fstream>
 #include <iterator>
 #include <map>
 #include <sstream>
@@ -9,6 +10,7 @@
 #include <vector>
 
 #include "patterns.hpp"
+#include "sat_atpg.hpp"
 #include "shift.hpp"
 
 namespace atpg {
@@ -74,7 +76,9 @@ struct Machine {
     return nets[circuit.nodes[node].inputs[index]];
   }
 
-  void settle(const std::vector<Trit> &ports, const std::vector<Trit> &state) {
+  // Macro outputs are X unless given, by node.
+  void settle(const std::vector<Trit> &ports, const std::vector<Trit> &state,
+              const std::map<int, Trit> &macro_outputs = {}) {
     nets.assign(circuit.net_names.size(), X);
     for (size_t port = 0; port < circuit.inputs.size(); ++port) nets[circuit.inputs[port].net] = ports[port];
     int flop = 0;
@@ -82,6 +86,8 @@ struct Machine {
       const Node &item = circuit.nodes[node];
       if (item.kind == Kind::Flop) nets[item.output] = state[flop++];
       if (item.kind == Kind::Const) nets[item.output] = item.value;
+      auto given = macro_outputs.find(static_cast<int>(node));
+      if (given != macro_outputs.end()) nets[item.output] = given->second;
     }
     if (fault && fault->pin < 0) nets[circuit.nodes[fault->node].output] = fault->value;
     for (bool changed = true; changed;) {
@@ -124,6 +130,11 @@ class Checker {
     capture_model();
     shift_rule();
     procedure();
+    return failures_;
+  }
+
+  int check_files(const std::string &faults_path, const std::string &patterns_path) {
+    classes(faults_path, patterns_path);
     return failures_;
   }
 
@@ -297,6 +308,7 @@ class Checker {
   void procedure() {
     Random random(seed_ ^ 0x5eedull);
     std::vector<Pattern> patterns;
+    patterns.push_back(chain_pattern(network_));
     Pattern ones = random_pattern(network_, random, true);
     for (size_t flop = 0; flop < circuit_.flops.size(); ++flop) ones.set_flop(static_cast<int>(flop), 1);
     patterns.push_back(ones);
@@ -306,50 +318,25 @@ class Checker {
     std::vector<Response> responses;
     Frame frame;
     for (size_t index = 0; index < patterns.size(); ++index) {
+      if (patterns[index].chain) {
+        responses.push_back(chain_response(network_, patterns[index]));
+        continue;
+      }
       pattern_frame(network_, patterns, index, 1, frame);
       responses.push_back(response_of(network_, frame, 0));
     }
     std::ostringstream text;
     write_patterns(text, network_, patterns, responses);
-    struct Applied {
-      bool reset = false;
-      std::string in, out;
-      std::map<int, std::string> load, unload;
-    };
-    std::vector<Applied> applied;
-    std::vector<std::string> output_names;
-    std::istringstream lines(text.str());
-    std::string line;
-    while (std::getline(lines, line)) {
-      std::istringstream fields(line);
-      std::string key;
-      fields >> key;
-      if (key == "outputs") {
-        std::string name;
-        while (fields >> name) output_names.push_back(name);
-      } else if (key == "pattern") {
-        int index;
-        std::string kind;
-        fields >> index >> kind;
-        applied.push_back({});
-        applied.back().reset = kind == "reset";
-      } else if (key == "in") {
-        fields >> applied.back().in;
-      } else if (key == "out") {
-        fields >> applied.back().out;
-      } else if (key == "load" || key == "unload") {
-        int chain;
-        std::string bits;
-        fields >> chain >> bits;
-        (key == "load" ? applied.back().load : applied.back().unload)[chain] = bits;
-      }
-    }
+    std::vector<Applied> applied = read_applied(text.str());
+    std::vector<std::string> output_names = output_names_;
     if (applied.size() != patterns.size()) fail("the PATTERN text holds " + std::to_string(applied.size()) + " patterns");
+    if (applied.empty() || !applied[0].chain) fail("the PATTERN text does not begin with the chain test");
 
     // every detecting pattern, from the capture model and from the procedure simulation
     FaultSimulator simulator(network_);
     std::vector<std::vector<int>> fast(circuit_.faults.size());
     for (size_t index = 0; index < patterns.size(); ++index) {
+      if (patterns[index].chain) continue;
       pattern_frame(network_, patterns, index, 1, frame);
       for (size_t fault = 0; fault < circuit_.faults.size(); ++fault)
         if (simulator.detect(circuit_.faults[fault], frame)) fast[fault].push_back(static_cast<int>(index));
@@ -377,72 +364,15 @@ class Checker {
         fail(circuit_.fault_label(circuit_.faults[shift_list[item]]) + ": simulated alone, detected by other patterns");
     }
 
-    const int length = shift_length(circuit_);
-    auto run = [&](const Fault *fault, int frozen, Trit start) {
-      Machine machine(circuit_, fault);
-      std::vector<Trit> state(circuit_.flops.size(), X);
-      if (frozen >= 0) state[frozen] = start;
-      auto clock = [&]() {
-        for (size_t flop = 0; flop < state.size(); ++flop) state[flop] = machine.next(circuit_.flops[flop], state[flop]);
-      };
-      std::vector<int> found;
-      auto seen = [&](Trit value, char expected, int pattern) {
-        if (expected == 'X') return;
-        Trit want = expected - '0';
-        if (!fault && value != want)
-          fail("the good machine shows " + std::to_string(value) + " where pattern " + std::to_string(pattern) +
-               " expects " + expected);
-        if (value != X && value != want && (found.empty() || found.back() != pattern)) found.push_back(pattern);
-      };
-      for (int cycle = 0; cycle < 2; ++cycle) {
-        machine.settle(ports(Cycle::Start, nullptr, {}), state);
-        clock();
-      }
-      for (size_t index = 0; index <= applied.size(); ++index) {
-        for (int cycle = 0; cycle < length; ++cycle) {
-          std::vector<Trit> scan(circuit_.chains.size(), 0);
-          for (size_t chain = 0; chain < scan.size(); ++chain) {
-            int pad = length - circuit_.chains[chain].length;
-            if (index < applied.size() && cycle >= pad) scan[chain] = applied[index].load[chain][cycle - pad] - '0';
-          }
-          machine.settle(ports(Cycle::Shift, nullptr, scan), state);
-          if (index > 0)
-            for (size_t chain = 0; chain < scan.size(); ++chain)
-              if (cycle < circuit_.chains[chain].length)
-                seen(machine.nets[circuit_.outputs[network_.scan_out_port[chain]].net],
-                     applied[index - 1].unload[static_cast<int>(chain)][cycle], static_cast<int>(index) - 1);
-          clock();
-        }
-        if (index == applied.size()) break;
-        Pattern inputs = empty_pattern(network_);
-        for (size_t input = 0; input < applied[index].in.size(); ++input)
-          inputs.set_input(static_cast<int>(input), applied[index].in[input] - '0');
-        machine.settle(ports(applied[index].reset ? Cycle::Reset : Cycle::Capture, &inputs, {}), state);
-        if (!applied[index].reset)
-          for (size_t output = 0; output < output_names.size(); ++output)
-            for (const Port &port : circuit_.outputs)
-              if (port.name == output_names[output])
-                seen(machine.nets[port.net], applied[index].out[output], static_cast<int>(index));
-        clock();
-      }
-      return found;
-    };
-
     auto show = [](const std::vector<int> &list) {
       std::string text;
       for (int pattern : list) text += " " + std::to_string(pattern);
       return text.empty() ? std::string(" none") : text;
     };
-    if (!run(nullptr, -1, X).empty()) fail("the good machine detects itself");
+    if (!bench(applied, output_names, nullptr, -1, X).empty()) fail("the good machine detects itself");
     int detected = 0;
     for (size_t index = 0; index < circuit_.faults.size(); ++index) {
-      int flop = frozen_flop(circuit_.faults[index]);
-      std::vector<int> expected = run(&circuit_.faults[index], flop, 0);
-      if (flop >= 0) {
-        std::vector<int> other = run(&circuit_.faults[index], flop, 1), both;
-        std::set_intersection(expected.begin(), expected.end(), other.begin(), other.end(), std::back_inserter(both));
-        expected = both;
-      }
+      std::vector<int> expected = detecting(applied, output_names, circuit_.faults[index]);
       detected += !expected.empty();
       if (expected != fast[index])
         fail(circuit_.fault_label(circuit_.faults[index]) + (affecting[index] ? " (shift)" : "") +
@@ -452,10 +382,396 @@ class Checker {
                  patterns.size(), detected, circuit_.faults.size(), shift_list.size());
   }
 
-  // The flop whose clock alone the fault stops in every cycle, if it is never reset: its start
-  // value stays unknown but fixed, so the bench is run with it at 0 and at 1.
+
+  // Classes of a fault file against a plain evaluation of each: the tie cells' values, paths
+  // to observation points, every source combination of the one-cycle model in each mode, and
+  // the tester's procedure on the pattern file.
+  void classes(const std::string &faults_path, const std::string &patterns_path) {
+    std::ifstream pattern_stream(patterns_path);
+    std::stringstream pattern_text;
+    pattern_text << pattern_stream.rdbuf();
+    std::string header;
+    std::getline(pattern_text, header);
+    if (!pattern_stream || header != "recon-stuck-at-patterns 2") {
+      fail(patterns_path + " is not a pattern file of version 2");
+      return;
+    }
+    std::vector<Applied> applied = read_applied(pattern_text.str());
+    std::vector<std::string> output_names = output_names_;
+    if (applied.empty() || !applied[0].chain) fail(patterns_path + " does not begin with the chain test");
+
+    std::ifstream stream(faults_path);
+    std::string line;
+    std::getline(stream, line);
+    if (!stream || line != "recon-stuck-at-faults 1") {
+      fail(faults_path + " is not a fault file");
+      return;
+    }
+    std::vector<std::pair<std::string, int>> claimed(circuit_.faults.size(), {"", -2});
+    bool ended = false;
+    while (std::getline(stream, line)) {
+      std::istringstream fields(line);
+      std::string key, name;
+      int index = -1, pattern = -2, flag = -1;
+      fields >> key;
+      if (key == "end") {
+        ended = true;
+        continue;
+      }
+      fields >> index >> name >> pattern >> flag;
+      if (key != "fault" || !fields || index < 0 || index >= static_cast<int>(claimed.size()) ||
+          !claimed[index].first.empty()) {
+        fail(faults_path + ": can't read '" + line + "'");
+        continue;
+      }
+      claimed[index] = {name, pattern};
+    }
+    if (!ended) fail(faults_path + " ends without 'end'");
+
+    Machine ties(circuit_);
+    ties.settle(std::vector<Trit>(circuit_.inputs.size(), X), std::vector<Trit>(circuit_.flops.size(), X));
+    std::map<std::string, int> seen;
+    for (size_t index = 0; index < circuit_.faults.size(); ++index) {
+      const Fault &fault = circuit_.faults[index];
+      const std::string &name = claimed[index].first;
+      const int pattern = claimed[index].second;
+      const std::string label = circuit_.fault_label(fault);
+      if (name.empty()) {
+        fail(label + " has no class");
+        continue;
+      }
+      ++seen[name];
+
+      const Node &site = circuit_.nodes[fault.node];
+      Trit site_value = ties.nets[fault.pin < 0 ? site.output : site.inputs[fault.pin]];
+      std::string expected;
+      if (!reaches_observation(fault))
+        expected = "unused";
+      else if (site_value == fault.value)
+        expected = "tied";
+      else if (site_value == X && !difference_observed(fault, ties))
+        expected = "blocked";
+      if ((name == "unused" || name == "tied" || name == "blocked" || !expected.empty()) && name != expected)
+        fail(label + " is claimed " + name + ", the plain evaluation makes it " +
+             (expected.empty() ? std::string("neither unused, tied nor blocked") : expected));
+
+      std::vector<int> found = detecting(applied, output_names, fault);
+      if (name == "detected" && (found.empty() || found[0] != pattern))
+        fail(label + " is claimed detected by pattern " + std::to_string(pattern) + ", the bench finds it by" +
+             (found.empty() ? std::string(" none") : " pattern " + std::to_string(found[0])));
+      if (name != "detected" && (!found.empty() || pattern != -1))
+        fail(label + " is claimed " + name + " but the bench detects it by pattern " +
+             (found.empty() ? std::string("none") : std::to_string(found[0])));
+
+      if (name == "redundant" || name == "untestable_held" || name == "untestable_macro") {
+        bool constrained = has_test(fault, Search::Constrained);
+        bool opened = has_test(fault, Search::MacrosOpen);
+        bool relaxed = has_test(fault, Search::Relaxed);
+        std::string plain = constrained ? "testable" : opened ? "untestable_macro" : relaxed ? "untestable_held"
+                                                                                         : "redundant";
+        if (plain != name) fail(label + " is claimed " + name + ", every source combination makes it " + plain);
+      }
+    }
+    std::string counts;
+    for (const auto &entry : seen) counts += " " + entry.first + " " + std::to_string(entry.second);
+    std::fprintf(stderr, "self-check: classes of %s and detection by %s, %zu faults:%s\n", faults_path.c_str(),
+                 patterns_path.c_str(), circuit_.faults.size(), counts.c_str());
+  }
+
+  bool observation_node(int node) const {
+    const Node &item = circuit_.nodes[node];
+    return item.kind == Kind::MacroIn || (item.kind == Kind::Flop && circuit_.chain_of_flop[node] >= 0);
+  }
+
+  // Any path from the site to an output, a chain flop or a macro input; flops off the chains
+  // lead on to their Q.
+  bool reaches_observation(const Fault &fault) const {
+    std::vector<char> seen(circuit_.net_names.size(), 0);
+    std::vector<int> nets;
+    const Node &site = circuit_.nodes[fault.node];
+    if (fault.pin >= 0) {
+      if (observation_node(fault.node)) return true;
+      nets.push_back(site.output);
+    } else {
+      nets.push_back(site.output);
+    }
+    while (!nets.empty()) {
+      int net = nets.back();
+      nets.pop_back();
+      if (net < 0 || seen[net]) continue;
+      seen[net] = 1;
+      for (const Port &port : circuit_.outputs)
+        if (port.net == net) return true;
+      for (const auto &load : circuit_.loads[net]) {
+        if (observation_node(load.first)) return true;
+        nets.push_back(circuit_.nodes[load.first].output);
+      }
+    }
+    return false;
+  }
+
+  // Whether a difference can reach an observation point with the tie cells' values in place.
+  // A node's output may differ where two input combinations, the first agreeing with the tie
+  // values and the second equal to it on every input that cannot differ, give other outputs.
+  bool difference_observed(const Fault &fault, const Machine &ties) const {
+    std::vector<char> differs(circuit_.net_names.size(), 0);
+    std::vector<int> nodes;
+    auto pin_differs = [&](int node, int pin) {
+      return (node == fault.node && pin == fault.pin) || differs[circuit_.nodes[node].inputs[pin]];
+    };
+    auto mark = [&](int net) {
+      if (differs[net]) return;
+      differs[net] = 1;
+      for (const auto &load : circuit_.loads[net]) nodes.push_back(load.first);
+    };
+    if (fault.pin < 0)
+      mark(circuit_.nodes[fault.node].output);
+    else
+      nodes.push_back(fault.node);
+    while (!nodes.empty()) {
+      int node = nodes.back();
+      nodes.pop_back();
+      const Node &item = circuit_.nodes[node];
+      if (item.kind == Kind::MacroIn) return true;
+      const int count = static_cast<int>(item.inputs.size()) + (item.kind == Kind::Flop);
+      auto function = [&](const std::vector<Trit> &in) -> Trit {
+        if (item.kind == Kind::Flop) {
+          Trit data = in[FlopSce] ? in[FlopScd] : in[FlopD];
+          return in[FlopResetB] == 0 ? 0 : in[FlopClk] ? data : in[5];
+        }
+        if (item.kind == Kind::ClockGate) return trit_and(in[2], trit_or(in[0], in[1]));
+        return run_program(circuit_.types[item.type], in);
+      };
+      bool changes = false;
+      std::vector<Trit> first(count), second(count);
+      for (int a = 0; a < (1 << count) && !changes; ++a) {
+        bool agrees = true;
+        for (int pin = 0; pin < count; ++pin) {
+          first[pin] = (a >> pin) & 1;
+          Trit tie = pin < static_cast<int>(item.inputs.size()) ? ties.nets[item.inputs[pin]] : X;
+          agrees = agrees && (tie == X || tie == first[pin]);
+        }
+        if (!agrees) continue;
+        for (int b = 0; b < (1 << count) && !changes; ++b) {
+          bool allowed = true;
+          for (int pin = 0; pin < count; ++pin) {
+            second[pin] = (b >> pin) & 1;
+            bool free = pin < static_cast<int>(item.inputs.size()) && pin_differs(node, pin);
+            allowed = allowed && (free || second[pin] == first[pin]);
+          }
+          changes = allowed && function(first) != function(second);
+        }
+      }
+      if (!changes) continue;
+      if (observation_node(node)) return true;
+      mark(item.output);
+    }
+    for (const Port &port : circuit_.outputs)
+      if (differs[port.net]) return true;
+    return false;
+  }
+
+  // Whether some combination of the one-cycle model's sources detects the fault: in every mode
+  // the clock is 1; the held pins, resets, scan_en and scan_in keep their capture values but
+  // in the relaxed mode; the macro outputs are X but where the macros are opened, and then
+  // their inputs count as observed. Sources that can't reach the fault's cone stay at 0.
+  bool has_test(const Fault &fault, Search mode) {
+    const bool open = mode != Search::Constrained;
+    std::vector<char> cone(circuit_.net_names.size(), 0), support(circuit_.net_names.size(), 0);
+    std::vector<int> nets, inputs;
+    const Node &site = circuit_.nodes[fault.node];
+    if (site.output >= 0) nets.push_back(site.output);
+    for (int input : site.inputs) inputs.push_back(input);
+    if (site.kind == Kind::Flop) inputs.push_back(site.output);
+    while (!nets.empty()) {
+      int net = nets.back();
+      nets.pop_back();
+      if (cone[net]) continue;
+      cone[net] = 1;
+      for (const auto &load : circuit_.loads[net]) {
+        const Node &item = circuit_.nodes[load.first];
+        for (int input : item.inputs) inputs.push_back(input);
+        if (item.kind == Kind::Flop) inputs.push_back(item.output);
+        if (item.kind == Kind::Gate || item.kind == Kind::ClockGate) nets.push_back(item.output);
+      }
+    }
+    std::vector<int> sources;
+    while (!inputs.empty()) {
+      int net = inputs.back();
+      inputs.pop_back();
+      if (support[net]) continue;
+      support[net] = 1;
+      int driver = circuit_.driver[net];
+      if (driver >= 0 && (circuit_.nodes[driver].kind == Kind::Gate || circuit_.nodes[driver].kind == Kind::ClockGate)) {
+        for (int input : circuit_.nodes[driver].inputs) inputs.push_back(input);
+        continue;
+      }
+      if (driver < 0) {
+        Role role = circuit_.inputs[circuit_.input_port_of_net[net]].role;
+        if (role == Role::Free || (mode == Search::Relaxed && role != Role::Clock)) sources.push_back(net);
+      } else if (circuit_.nodes[driver].kind == Kind::Flop || (open && circuit_.nodes[driver].kind == Kind::MacroOut)) {
+        sources.push_back(net);
+      }
+    }
+    std::sort(sources.begin(), sources.end());
+    if (sources.size() > 22) {
+      fail(circuit_.fault_label(fault) + ": " + std::to_string(sources.size()) + " sources, too many to enumerate");
+      return true;
+    }
+
+    std::vector<Trit> port_values(circuit_.inputs.size());
+    for (size_t port = 0; port < circuit_.inputs.size(); ++port)
+      port_values[port] = port_value(circuit_.inputs[port].role, Cycle::Capture, 0, 0);
+    std::vector<Trit> state(circuit_.flops.size(), 0);
+    std::map<int, Trit> macro_outputs;
+    for (size_t node = 0; node < circuit_.nodes.size(); ++node)
+      if (open && circuit_.nodes[node].kind == Kind::MacroOut) macro_outputs[static_cast<int>(node)] = 0;
+    Machine good(circuit_), bad(circuit_, &fault);
+    for (uint32_t combination = 0; combination < (1u << sources.size()); ++combination) {
+      for (size_t bit = 0; bit < sources.size(); ++bit) {
+        Trit value = (combination >> bit) & 1;
+        int net = sources[bit];
+        int driver = circuit_.driver[net];
+        if (driver < 0)
+          port_values[circuit_.input_port_of_net[net]] = value;
+        else if (circuit_.nodes[driver].kind == Kind::Flop)
+          state[std::find(circuit_.flops.begin(), circuit_.flops.end(), driver) - circuit_.flops.begin()] = value;
+        else
+          macro_outputs[driver] = value;
+      }
+      good.settle(port_values, state, macro_outputs);
+      bad.settle(port_values, state, macro_outputs);
+      auto differ = [](Trit a, Trit b) { return a != X && b != X && a != b; };
+      for (int port : network_.strobed_outputs)
+        if (differ(good.nets[circuit_.outputs[port].net], bad.nets[circuit_.outputs[port].net])) return true;
+      for (size_t flop = 0; flop < circuit_.flops.size(); ++flop) {
+        int node = circuit_.flops[flop];
+        if (circuit_.chain_of_flop[node] >= 0 && differ(good.next(node, state[flop]), bad.next(node, state[flop])))
+          return true;
+      }
+      if (open)
+        for (size_t node = 0; node < circuit_.nodes.size(); ++node)
+          if (circuit_.nodes[node].kind == Kind::MacroIn &&
+              differ(good.pin(static_cast<int>(node), 0), bad.pin(static_cast<int>(node), 0)))
+            return true;
+    }
+    return false;
+  }
+
+  struct Applied {
+    bool reset = false;
+    bool chain = false;
+    std::string in, out;
+    std::map<int, std::string> load, unload;
+  };
+
+  std::vector<Applied> read_applied(const std::string &text) {
+    std::vector<Applied> applied;
+    std::istringstream lines(text);
+    std::string line;
+    output_names_.clear();
+    while (std::getline(lines, line)) {
+      std::istringstream fields(line);
+      std::string key;
+      fields >> key;
+      if (key == "outputs") {
+        std::string name;
+        while (fields >> name) output_names_.push_back(name);
+      } else if (key == "pattern") {
+        int index;
+        std::string kind;
+        fields >> index >> kind;
+        if (kind != "capture" && kind != "reset" && kind != "chain") fail("pattern kind " + kind);
+        applied.push_back({});
+        applied.back().reset = kind == "reset";
+        applied.back().chain = kind == "chain";
+      } else if (key == "in" && !applied.empty()) {
+        fields >> applied.back().in;
+      } else if (key == "out" && !applied.empty()) {
+        fields >> applied.back().out;
+      } else if ((key == "load" || key == "unload") && !applied.empty()) {
+        int chain;
+        std::string bits;
+        fields >> chain >> bits;
+        (key == "load" ? applied.back().load : applied.back().unload)[chain] = bits;
+      }
+    }
+    return applied;
+  }
+
+  // The tester's procedure, cycle by cycle: start, loads overlapping unloads, and a capture or
+  // reset cycle after each load but the chain test's. Returns the patterns that show a known
+  // difference.
+  std::vector<int> bench(const std::vector<Applied> &applied, const std::vector<std::string> &output_names,
+                         const Fault *fault, int frozen, Trit start) {
+    const int length = shift_length(circuit_);
+    Machine machine(circuit_, fault);
+    std::vector<Trit> state(circuit_.flops.size(), X);
+    if (frozen >= 0) state[frozen] = start;
+    auto clock = [&]() {
+      std::vector<Trit> next(state.size());
+      for (size_t flop = 0; flop < state.size(); ++flop) next[flop] = machine.next(circuit_.flops[flop], state[flop]);
+      state = next;
+    };
+    std::vector<int> found;
+    auto seen = [&](Trit value, char expected, int pattern) {
+      if (expected == 'X') return;
+      Trit want = expected - '0';
+      if (!fault && value != want)
+        fail("the good machine shows " + std::to_string(value) + " where pattern " + std::to_string(pattern) +
+             " expects " + expected);
+      if (value != X && value != want && (found.empty() || found.back() != pattern)) found.push_back(pattern);
+    };
+    for (int cycle = 0; cycle < 2; ++cycle) {
+      machine.settle(ports(Cycle::Start, nullptr, {}), state);
+      clock();
+    }
+    for (size_t index = 0; index <= applied.size(); ++index) {
+      for (int cycle = 0; cycle < length; ++cycle) {
+        std::vector<Trit> scan(circuit_.chains.size(), 0);
+        for (size_t chain = 0; chain < scan.size(); ++chain) {
+          int pad = length - circuit_.chains[chain].length;
+          if (index < applied.size() && cycle >= pad) scan[chain] = applied[index].load.at(chain).at(cycle - pad) - '0';
+        }
+        machine.settle(ports(Cycle::Shift, nullptr, scan), state);
+        if (index > 0)
+          for (size_t chain = 0; chain < scan.size(); ++chain)
+            if (cycle < circuit_.chains[chain].length)
+              seen(machine.nets[circuit_.outputs[network_.scan_out_port[chain]].net],
+                   applied[index - 1].unload.at(static_cast<int>(chain)).at(cycle), static_cast<int>(index) - 1);
+        clock();
+      }
+      if (index == applied.size()) break;
+      if (applied[index].chain) continue;
+      Pattern inputs = empty_pattern(network_);
+      for (size_t input = 0; input < applied[index].in.size(); ++input)
+        inputs.set_input(static_cast<int>(input), applied[index].in[input] - '0');
+      machine.settle(ports(applied[index].reset ? Cycle::Reset : Cycle::Capture, &inputs, {}), state);
+      if (!applied[index].reset)
+        for (size_t output = 0; output < output_names.size(); ++output)
+          for (const Port &port : circuit_.outputs)
+            if (port.name == output_names[output])
+              seen(machine.nets[port.net], applied[index].out[output], static_cast<int>(index));
+      clock();
+    }
+    return found;
+  }
+
+  // Patterns that detect the fault whatever the flops start at: with a frozen flop, those that
+  // do so from both of its start values.
+  std::vector<int> detecting(const std::vector<Applied> &applied, const std::vector<std::string> &output_names,
+                             const Fault &fault) {
+    int flop = frozen_flop(fault);
+    std::vector<int> found = bench(applied, output_names, &fault, flop, 0);
+    if (flop < 0) return found;
+    std::vector<int> other = bench(applied, output_names, &fault, flop, 1), both;
+    std::set_intersection(found.begin(), found.end(), other.begin(), other.end(), std::back_inserter(both));
+    return both;
+  }
+
+  // Of the chain flops whose clock the fault holds at 0 in every kind of cycle, the one with
+  // the fewest flops between it and scan_out (the lower flop index on a tie), else -1.
   int frozen_flop(const Fault &fault) const {
-    if (fault.value != 0) return -1;
     std::vector<char> seen(circuit_.net_names.size(), 0);
     std::vector<int> nets;
     std::vector<std::pair<int, int>> pins;
@@ -463,40 +779,44 @@ class Checker {
       nets.push_back(circuit_.nodes[fault.node].output);
     else
       pins.push_back({fault.node, fault.pin});
-    int found = -1;
+    std::vector<int> clocked;
     while (!nets.empty() || !pins.empty()) {
       if (!nets.empty()) {
         int net = nets.back();
         nets.pop_back();
         if (seen[net]) continue;
         seen[net] = 1;
-        for (const Port &port : circuit_.outputs)
-          if (port.net == net) return -1;
         for (const auto &load : circuit_.loads[net]) pins.push_back(load);
         continue;
       }
       auto [node, pin] = pins.back();
       pins.pop_back();
       const Node &item = circuit_.nodes[node];
-      if (item.kind == Kind::Gate || item.kind == Kind::ClockGate) {
+      if (item.kind == Kind::Gate || item.kind == Kind::ClockGate)
         nets.push_back(item.output);
-      } else if (item.kind == Kind::Flop) {
-        if (pin != FlopClk || (found >= 0 && found != node)) return -1;
-        found = node;
+      else if (item.kind == Kind::Flop && pin == FlopClk && circuit_.chain_of_flop[node] >= 0)
+        clocked.push_back(node);
+    }
+    int best = -1, best_distance = 0;
+    for (int flop = 0; flop < static_cast<int>(circuit_.flops.size()); ++flop) {
+      int node = circuit_.flops[flop];
+      if (std::find(clocked.begin(), clocked.end(), node) == clocked.end()) continue;
+      bool stopped = true;
+      for (Cycle cycle : {Cycle::Start, Cycle::Shift, Cycle::Capture, Cycle::Reset}) {
+        std::vector<Trit> values(circuit_.inputs.size());
+        for (size_t port = 0; port < circuit_.inputs.size(); ++port)
+          values[port] = port_value(circuit_.inputs[port].role, cycle, X, X);
+        Machine machine(circuit_, &fault);
+        machine.settle(values, std::vector<Trit>(circuit_.flops.size(), X));
+        stopped = stopped && machine.pin(node, FlopClk) == 0;
+      }
+      int distance = circuit_.chains[circuit_.chain_of_flop[node]].length - 1 - circuit_.position_of_flop[node];
+      if (stopped && (best < 0 || distance < best_distance)) {
+        best = flop;
+        best_distance = distance;
       }
     }
-    if (found < 0) return -1;
-    for (Cycle cycle : {Cycle::Start, Cycle::Shift, Cycle::Capture, Cycle::Reset}) {
-      std::vector<Trit> values(circuit_.inputs.size());
-      for (size_t port = 0; port < circuit_.inputs.size(); ++port)
-        values[port] = port_value(circuit_.inputs[port].role, cycle, X, X);
-      Machine machine(circuit_, &fault);
-      machine.settle(values, std::vector<Trit>(circuit_.flops.size(), X));
-      if (machine.pin(found, FlopResetB) != 1 || machine.pin(found, FlopClk) != 0) return -1;
-    }
-    int index = 0;
-    while (circuit_.flops[index] != found) ++index;
-    return index;
+    return best;
   }
 
   const Network &network_;
@@ -504,6 +824,7 @@ class Checker {
   uint64_t seed_;
   int threads_;
   int failures_ = 0;
+  std::vector<std::string> output_names_;
 };
 
 }  // namespace
@@ -511,6 +832,11 @@ class Checker {
 int self_check(const Network &network, uint64_t seed, int threads) {
   Checker checker(network, seed, threads);
   return checker.run();
+}
+
+int check_classes(const Network &network, const std::string &faults, const std::string &patterns) {
+  Checker checker(network, 1, 1);
+  return checker.check_files(faults, patterns);
 }
 
 }  // namespace atpg

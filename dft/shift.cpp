@@ -223,7 +223,8 @@ class Procedure {
   Value flop_next(const Group &group, int flop, Scratch &scratch) const;
   void prepare(Group &group, const std::vector<int> &faults, Scratch &scratch) const;
   std::pair<int, int> trace_back(int net) const;
-  bool never_known(const Fault &fault, FaultSimulator &simulator, int *frozen) const;
+  bool never_known(const Fault &fault, FaultSimulator &simulator) const;
+  int frozen_flop(const Fault &fault, FaultSimulator &simulator) const;
   bool from_macro(int net) const;
   std::vector<Group> repack(std::vector<Group> &groups, const std::vector<int> &weight, int workers) const;
 
@@ -385,13 +386,9 @@ bool Procedure::from_macro(int net) const {
 //   then keep their unknown start value;
 // - a fault that only reaches SCE pins of flops whose D is a macro output, since SCE then
 //   chooses between the good value and X.
-// Where the clock of a single flop is stopped, that flop is returned in frozen: its start
-// value, though unknown, stays the same, so the fault is simulated for either start value.
-bool Procedure::never_known(const Fault &fault, FaultSimulator &simulator, int *frozen) const {
-  *frozen = -1;
+bool Procedure::never_known(const Fault &fault, FaultSimulator &simulator) const {
   const Node &site = circuit_.nodes[fault.node];
   std::vector<std::pair<int, int>> clocks;
-  bool seen_sce = false;
   std::vector<int> pending;
   std::vector<char> seen;
   auto reach = [&](int net) {
@@ -404,10 +401,7 @@ bool Procedure::never_known(const Fault &fault, FaultSimulator &simulator, int *
   auto reach_pin = [&](int node, int pin) {
     const Node &item = circuit_.nodes[node];
     if (item.kind == Kind::Flop) {
-      if (pin == FlopSce && from_macro(network_.inputs_of(node)[FlopD])) {
-        seen_sce = true;
-        return true;
-      }
+      if (pin == FlopSce && from_macro(network_.inputs_of(node)[FlopD])) return true;
       if (pin != FlopClk) return false;
       clocks.push_back({node, pin});
     } else if (combinational(item)) {
@@ -436,8 +430,60 @@ bool Procedure::never_known(const Fault &fault, FaultSimulator &simulator, int *
     for (Value value : simulator.pin_values(fault, *frame, clocks))
       if (!same(value, kZero)) return false;
   }
-  if (clocks.size() == 1 && !seen_sce) *frozen = network_.flop_index[clocks[0].first];
   return true;
+}
+
+// A fault that holds the clock of some chain flops at 0 in every cycle freezes them at their
+// start value, which X hides, so the scan data behind them is X at scan_out. The machine is
+// then simulated twice, with the frozen flop nearest scan_out started at 0 and at 1 and every
+// other flop at X, and a pattern detects the fault only if it does so in both. This is exact
+// for any start state: every start state is covered by one of the two runs, and three-valued
+// simulation only ever turns a value that all covered states share into X, never into the
+// wrong value. With that flop frozen at v, the chain test unloads v through the flops after
+// it, against 0011 in the good machine, so both runs show a known difference.
+int Procedure::frozen_flop(const Fault &fault, FaultSimulator &simulator) const {
+  std::vector<std::pair<int, int>> clocks;
+  std::vector<int> pending;
+  std::vector<char> seen(network_.nets(), 0);
+  auto reach_pin = [&](int node, int pin) {
+    const Node &item = circuit_.nodes[node];
+    if (item.kind == Kind::Flop && pin == FlopClk && refs_[network_.flop_index[node]].chain >= 0) {
+      clocks.push_back({node, pin});
+    } else if (combinational(item) && !seen[item.output]) {
+      seen[item.output] = 1;
+      pending.push_back(item.output);
+    }
+  };
+  if (fault.pin >= 0) {
+    reach_pin(fault.node, fault.pin);
+  } else {
+    seen[circuit_.nodes[fault.node].output] = 1;
+    pending.push_back(circuit_.nodes[fault.node].output);
+  }
+  while (!pending.empty()) {
+    int net = pending.back();
+    pending.pop_back();
+    for (const auto &load : circuit_.loads[net]) reach_pin(load.first, load.second);
+  }
+  if (clocks.empty()) return -1;
+  std::vector<char> stopped(clocks.size(), 1);
+  for (const Frame *frame : {&shift_, &other_frames_[0], &other_frames_[1], &other_frames_[2]}) {
+    std::vector<Value> values = simulator.pin_values(fault, *frame, clocks);
+    for (size_t item = 0; item < clocks.size(); ++item)
+      if (!same(values[item], kZero)) stopped[item] = 0;
+  }
+  int best = -1, best_distance = 0;
+  for (size_t item = 0; item < clocks.size(); ++item) {
+    if (!stopped[item]) continue;
+    int flop = network_.flop_index[clocks[item].first];
+    const FlopRef &ref = refs_[flop];
+    int distance = circuit_.chains[ref.chain].length - 1 - ref.position;
+    if (best < 0 || distance < best_distance || (distance == best_distance && flop < best)) {
+      best = flop;
+      best_distance = distance;
+    }
+  }
+  return best;
 }
 
 Value Procedure::stored(const Group &group, int flop) const {
@@ -818,7 +864,7 @@ void Procedure::round(Group &group, int index, Scratch &scratch, std::vector<int
     for (size_t item = 0; item < program.flops.size(); ++item) store(group, program.flops[item].flop, scratch.next[item]);
   }
 
-  if (pattern && group.alive) {
+  if (pattern && group.alive && !pattern->chain) {
     full_cycle(group, pattern->reset ? Cycle::Reset : Cycle::Capture, pattern,
                pattern->reset ? nullptr : &responses_[index], index, scratch, first);
   }
@@ -835,8 +881,9 @@ std::vector<Group> Procedure::repack(std::vector<Group> &groups, const std::vect
   };
   std::vector<Member> members;
   const Group *good = nullptr;
+  // A group whose machines were all detected stopped mid-load, so its good machine is stale.
   for (const Group &group : groups) {
-    if (!good) good = &group;
+    if (!good && group.alive) good = &group;
     for (size_t bit = 0; bit < group.members.size(); ++bit)
       if ((group.alive >> bit) & 1) members.push_back({group.members[bit], &group, static_cast<int>(bit)});
   }
@@ -903,7 +950,7 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
     item.slot_of.assign(network_.nets(), -1);
   }
 
-  // Machines: one per fault, two for a fault that freezes a flop (started at 0 and at 1),
+  // Machines: two for a fault that freezes a chain flop (started at 0 and at 1), else one, and
   // none for a fault that can never show a known difference.
   std::vector<int> frozen(faults.size(), -1);
   std::vector<char> skip(faults.size(), 0);
@@ -911,24 +958,26 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
     std::vector<std::unique_ptr<FaultSimulator>> simulators;
     for (int worker = 0; worker < workers; ++worker) simulators.push_back(std::make_unique<FaultSimulator>(network_));
     parallel_for(static_cast<int>(faults.size()), workers, [&](int item, int worker) {
-      skip[item] = never_known(circuit_.faults[faults[item]], *simulators[worker], &frozen[item]);
+      const Fault &fault = circuit_.faults[faults[item]];
+      frozen[item] = frozen_flop(fault, *simulators[worker]);
+      skip[item] = frozen[item] < 0 && never_known(fault, *simulators[worker]);
     });
   }
   std::vector<int> machine_fault, machine_item;
   std::vector<std::pair<int, int>> preset;  // (flop, start value) by machine
   for (size_t item = 0; item < faults.size(); ++item) {
-    if (skip[item] && frozen[item] < 0) continue;
-    for (int value = 0; value < (skip[item] ? 2 : 1); ++value) {
+    if (skip[item]) continue;
+    for (int value = 0; value < (frozen[item] >= 0 ? 2 : 1); ++value) {
       machine_fault.push_back(faults[item]);
       machine_item.push_back(static_cast<int>(item));
-      preset.push_back({skip[item] ? frozen[item] : -1, value});
+      preset.push_back({frozen[item], value});
     }
   }
   if (stats) {
     for (size_t item = 0; item < faults.size(); ++item) {
-      stats->never_known += skip[item] && frozen[item] < 0;
-      if (skip[item] && frozen[item] < 0) stats->unknown_only.insert(faults[item]);
-      stats->frozen += skip[item] && frozen[item] >= 0;
+      stats->never_known += skip[item];
+      if (skip[item]) stats->unknown_only.insert(faults[item]);
+      stats->frozen += frozen[item] >= 0;
     }
     stats->irregular_flops = irregular_;
   }
