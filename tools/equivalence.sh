@@ -1,7 +1,11 @@
 #!/bin/bash
 # Proves a layout netlist equal to the RTL, with scan held off and the scan outputs left out.
-# Usage: equivalence.sh NETLIST STAGES_DIR WORK_DIR
+# Usage: equivalence.sh NETLIST STAGES_DIR WORK_DIR, or equivalence.sh --rtl FROZEN_DIR NEW_DIR WORK_DIR
 set -euo pipefail
+if [ "${1:-}" = --rtl ]; then
+    shift
+    exec "$(dirname "$0")/equivalence_rtl.sh" "$@"
+fi
 netlist=$1
 stages=$2
 work=$(realpath -m "$3")
