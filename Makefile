@@ -174,6 +174,35 @@ $(BUILD)/6_final_functional.v: $(BUILD)/6_final.odb flow/functional_netlist.py
 equivalence_final: $(BUILD)/6_final_functional.v
 	$(EQUIVALENCE) $(BUILD)/6_final_functional.v $(BUILD)/stages $(BUILD)/equivalence_final
 
+# The RTL against the RTL of the frozen layout, read from git, with test mode and scan off. The
+# registers that test mode adds have no counterpart there and must reach no output or macro pin.
+equivalence_frozen equivalence_frozen_bad: FROZEN_COMMIT = d8fb879
+equivalence_frozen:
+	@rm -rf $(BUILD)/frozen_rtl && mkdir -p $(BUILD)/frozen_rtl
+	@git archive -o $(BUILD)/frozen_rtl.tar $(FROZEN_COMMIT) rtl design.json \
+		|| { echo "equivalence_frozen: the frozen RTL of commit $(FROZEN_COMMIT) can't be read from git"; false; }
+	tar -xf $(BUILD)/frozen_rtl.tar -C $(BUILD)/frozen_rtl
+	$(EQUIVALENCE) --rtl $(BUILD)/frozen_rtl . $(BUILD)/equivalence_frozen
+
+# the new RTL with the write strobe inverted in the memory enable of one macro, which the proof must refuse
+equivalence_frozen_bad:
+	@rm -rf $(BUILD)/frozen_rtl $(BUILD)/bad_rtl && mkdir -p $(BUILD)/frozen_rtl $(BUILD)/bad_rtl $(LOGS)
+	@git archive -o $(BUILD)/frozen_rtl.tar $(FROZEN_COMMIT) rtl design.json \
+		|| { echo "equivalence_frozen_bad: the frozen RTL of commit $(FROZEN_COMMIT) can't be read from git"; false; }
+	tar -xf $(BUILD)/frozen_rtl.tar -C $(BUILD)/frozen_rtl
+	cp -r rtl design.json $(BUILD)/bad_rtl/
+	patch -s -p1 -d $(BUILD)/bad_rtl < tests/cases/equivalence/inverted_write.patch
+	@if $(EQUIVALENCE) --rtl $(BUILD)/frozen_rtl $(BUILD)/bad_rtl $(BUILD)/equivalence_frozen_bad \
+		> $(LOGS)/equivalence_frozen_bad.log 2>&1; then \
+		echo "equivalence_frozen passed an inverted write strobe"; false; \
+	elif grep -q 'against the new RTL: proved' $(LOGS)/equivalence_frozen_bad.log \
+		&& grep -q 'against the frozen RTL, test_mode 0: not equal (exit 1)' $(LOGS)/equivalence_frozen_bad.log \
+		&& grep -q 'differs at' $(LOGS)/equivalence_frozen_bad.log \
+		&& ! grep 'differs at' $(LOGS)/equivalence_frozen_bad.log | grep -v 'u_xpt\.u_macro'; then \
+		grep -h 'differs at\|not equal' $(LOGS)/equivalence_frozen_bad.log; \
+		echo "equivalence_frozen refused the inverted write strobe, as it must"; \
+	else tail -20 $(LOGS)/equivalence_frozen_bad.log; echo "equivalence_frozen_bad: the proof failed on something else"; false; fi
+
 ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad equivalence early \
 	check_test_model_bad check_atpg patterns_short
 
@@ -193,7 +222,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 	tail -1 $(LOGS)/signoff_bist.log; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	$(MAKE) --no-print-directory views liberty_ports || status=1; \
-	$(MAKE) --no-print-directory power_groups equivalence_final || status=1; \
+	$(MAKE) --no-print-directory power_groups equivalence_final equivalence_frozen || status=1; \
 	exit $$status
 
 # our own checks on the final layout, and each on a bad input that it must refuse
@@ -202,7 +231,7 @@ own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew c
 check_bad: check_floorplan_bad check_floorplan_outline_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
 	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread \
 	liberty_ports_bad check_xprop_unsampled power_groups_bad check_test_model_bad \
-	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty
+	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty equivalence_frozen_bad
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -486,7 +515,7 @@ check_test_model_bad:
 		else echo "test model of $$netlist: exit $$result as expected"; fi; \
 	done < tests/cases/atpg/expected.txt; exit $$status
 
-.PHONY: power_groups power_groups_bad equivalence_final
+.PHONY: power_groups power_groups_bad equivalence_final equivalence_frozen equivalence_frozen_bad
 
 # Power of both sign-off cases by group, with the clock network traced in the final netlist. The
 # power runs must exist already, since a prerequisite on them would rerun the sign-off.
