@@ -18,6 +18,8 @@ SAMPLE_FIRST := 5
 
 # Each run is bounded, so that a bench that hangs fails instead of stalling the checks.
 PATTERN_TIMEOUT := 3600
+# ranges of the pattern set simulated side by side, one thread each
+PATTERN_JOBS := 8
 
 # The bench takes the cell models from the Liberty functions and the clock gate from tb/cells,
 # as check_scan does.
@@ -48,25 +50,25 @@ $(PATTERNS_DIR)/final/run: $(BUILD)/6_final.v $(PATTERN_SIM_FILES)
 $(PLANT_DIR)/run: $(PLANT_DIR)/$(DESIGN).v $(FAULT_SIM_FILES)
 	$(call pattern_bench,$<,$(@D),$(FAULT_SIM_FILES))
 
-# $(call apply_patterns,BENCH,PATTERNS,DATA,LOG,WRITE OPTIONS,RUN OPTIONS): writes the bench data
-# and runs the bench, as one shell command that fails unless the bench printed PATTERNS PASS
-define apply_patterns
+# $(call run_patterns,BENCH,PATTERNS,DIR,LOG,OPTIONS): every pattern, in ranges of the pattern set run
+# side by side, as one shell command that fails unless the sum over the ranges is PATTERNS PASS
+define run_patterns
 mkdir -p $(3) $(LOGS); \
-$(PYTHON_EXE) dft/pattern_bench.py write $(2) $(BUILD)/6_final.v $(3) $(5) > $(LOGS)/$(4).log 2>&1 && \
-timeout $(PATTERN_TIMEOUT) $(1) $$(cat $(3)/plusargs) $(6) >> $(LOGS)/$(4).log 2>&1; \
-grep -h -e '^pattern_bench' -e '^PATTERNS' $(LOGS)/$(4).log | head -n 24; \
+$(PYTHON_EXE) dft/pattern_bench.py run $(2) $(BUILD)/6_final.v $(1) $(3) --jobs $(PATTERN_JOBS) \
+	--timeout $(PATTERN_TIMEOUT) $(5) > $(LOGS)/$(4).log 2>&1; \
+grep -h -e '^pattern_bench' -e '^PATTERNS' $(LOGS)/$(4).log; \
 grep -q '^PATTERNS PASS' $(LOGS)/$(4).log
 endef
 
-# first, last and a fixed random sample of the patterns, applied in order
+# every pattern, shifted through the chains
 check_patterns: $(PATTERNS_DIR)/final/run
-	@$(call apply_patterns,$<,$(PATTERN_FILE),$(PATTERNS_DIR)/sample,check_patterns)
+	@$(call run_patterns,$<,$(PATTERN_FILE),$(PATTERNS_DIR)/all,check_patterns)
 
-# reset patterns whose response the chains alone decide, on the final netlist
+# the chain test and reset patterns, whose response the chains alone decide, on the final netlist
 check_patterns_shift: $(PATTERNS_DIR)/final/run
 	@mkdir -p $(PATTERNS_DIR)
 	$(PYTHON_EXE) tests/cases/patterns/synthetic.py $(BUILD)/6_final.v $(PATTERNS_DIR)/synthetic.patterns
-	@$(call apply_patterns,$<,$(PATTERNS_DIR)/synthetic.patterns,$(PATTERNS_DIR)/synthetic,check_patterns_shift)
+	@$(call run_patterns,$<,$(PATTERNS_DIR)/synthetic.patterns,$(PATTERNS_DIR)/synthetic,check_patterns_shift)
 
 # A sample of the collapsed faults, planted in one copy of the netlist and turned on one at a time
 # by +fault=N. The sample always holds a fault that the first patterns detect, for check_patterns_bad.
@@ -85,14 +87,15 @@ check_fault_sample: $(PLANT_DIR)/run
 	status=$$?; cat $(LOGS)/check_fault_sample.log; \
 	[ $$status = 0 ] && grep -q '^FAULT SAMPLE PASS' $(LOGS)/check_fault_sample.log
 
-# the pattern check on the planted copy with the first sampled fault that the first patterns detect
-check_patterns_bad: $(PLANT_DIR)/run
+# The pattern check on the planted copy with the first sampled fault that the first patterns detect,
+# and on the final netlist with one expected bit of the chain test inverted
+check_patterns_bad: $(PLANT_DIR)/run $(PATTERNS_DIR)/final/run
 	@fault=$$(awk '$$3 == "detected" && $$5 == 0 && $$4 >= 0 && $$4 < $(SAMPLE_FIRST) { print $$1; exit }' \
 		$(PLANT_DIR)/sample.txt); \
 	if [ -z "$$fault" ]; then echo "check_patterns_bad: no planted fault that the first patterns detect"; exit 1; fi; \
 	awk -v select=$$fault '$$1 == select { print "check_patterns_bad: fault", $$2, $$7, "sa" $$6, "detected by pattern", $$4 }' \
 		$(PLANT_DIR)/sample.txt; \
-	if ( $(call apply_patterns,$<,$(PATTERN_FILE),$(PATTERNS_DIR)/bad,check_patterns_bad,,+fault=$$fault) ) \
+	if ( $(call run_patterns,$<,$(PATTERN_FILE),$(PATTERNS_DIR)/bad,check_patterns_bad,--plusarg +fault=$$fault) ) \
 		> /dev/null 2>&1; then \
 		echo "check_patterns passed a netlist with a detected fault"; false; \
 	else grep -h '^PATTERNS MISMATCH' $(LOGS)/check_patterns_bad.log | head -5; \
@@ -100,28 +103,53 @@ check_patterns_bad: $(PLANT_DIR)/run
 		grep -q '^PATTERNS FAIL [0-9]* of [0-9]* compared bits differ' $(LOGS)/check_patterns_bad.log || \
 			{ echo "check_patterns_bad: the check failed on something else"; false; }; \
 		echo "check_patterns refused the planted fault, as it must"; fi
+	$(PYTHON_EXE) tests/cases/patterns/synthetic.py $(BUILD)/6_final.v $(PATTERNS_DIR)/chain_flipped.patterns \
+		--patterns 2 --flip 3:700
+	@if ( $(call run_patterns,$(word 2,$^),$(PATTERNS_DIR)/chain_flipped.patterns,$(PATTERNS_DIR)/chain_flipped,check_patterns_chain_bad) ) \
+		> /dev/null 2>&1; then \
+		echo "check_patterns passed a chain test whose unload differs"; false; \
+	else grep -h -e '^PATTERNS RANGE' -e '^PATTERNS FAIL' $(LOGS)/check_patterns_chain_bad.log; \
+		grep -q '^PATTERNS MISMATCH pattern 0 chain 3 cycle 700: ' $(LOGS)/check_patterns_chain_bad.log && \
+		grep -q '^PATTERNS FAIL 1 of [0-9]* compared bits differ' $(LOGS)/check_patterns_chain_bad.log || \
+			{ echo "check_patterns_bad: the chain test failed on something else"; false; }; \
+		echo "check_patterns refused the chain test with an inverted bit, as it must"; fi
 
-# a missing pattern file, and one with a bad load line and a record of no known kind
+# a missing pattern file, one with a bad load line and a record of no known kind, one of an unknown
+# version, one with a pattern of an unknown kind, one with the chain test late, and a fault sample
+# with a class of no known kind
 check_patterns_unread:
 	@mkdir -p $(PATTERNS_DIR) $(LOGS)
 	@if $(PYTHON_EXE) dft/pattern_bench.py write $(PATTERNS_DIR)/missing.patterns $(BUILD)/6_final.v \
 		$(PATTERNS_DIR)/missing > $(LOGS)/check_patterns_unread.log 2>&1; then \
 		echo "pattern_bench passed a missing pattern file"; false; fi
-	@if $(PYTHON_EXE) dft/pattern_bench.py write tests/cases/patterns/unread.patterns $(BUILD)/6_final.v \
-		$(PATTERNS_DIR)/unread >> $(LOGS)/check_patterns_unread.log 2>&1; then \
-		echo "pattern_bench passed a pattern file that it could not read"; false; fi
+	@for name in unread version kind chain_late; do \
+		if $(PYTHON_EXE) dft/pattern_bench.py write tests/cases/patterns/$$name.patterns $(BUILD)/6_final.v \
+			$(PATTERNS_DIR)/$$name >> $(LOGS)/check_patterns_unread.log 2>&1; then \
+			echo "pattern_bench passed tests/cases/patterns/$$name.patterns"; exit 1; fi; \
+	done
+	@if $(PYTHON_EXE) dft/pattern_bench.py faults tests/cases/patterns/kind.patterns $(BUILD)/6_final.v \
+		tests/cases/patterns/unknown_class.sample true $(PATTERNS_DIR)/unknown_class \
+		>> $(LOGS)/check_patterns_unread.log 2>&1; then \
+		echo "pattern_bench passed a fault sample with an unknown class"; false; fi
 	@cat $(LOGS)/check_patterns_unread.log
 	@grep -q '^PATTERNS FAIL no pattern file' $(LOGS)/check_patterns_unread.log && \
-	grep -q '^PATTERNS FAIL .*: 2 lines or records not read, first: line 23' $(LOGS)/check_patterns_unread.log || \
+	grep -q '^PATTERNS FAIL .*unread.patterns: 2 lines or records not read, first: line 23' $(LOGS)/check_patterns_unread.log && \
+	grep -q '^PATTERNS FAIL .*version.patterns: pattern file version 3 not known' $(LOGS)/check_patterns_unread.log && \
+	grep -q '^PATTERNS FAIL .*kind.patterns: [0-9]* lines or records not read, first: line 35: pattern kind scan not known in version 2' \
+		$(LOGS)/check_patterns_unread.log && \
+	grep -q '^PATTERNS FAIL .*chain_late.patterns: [0-9]* lines or records not read, first: line 16: the chain test is pattern 0' \
+		$(LOGS)/check_patterns_unread.log && \
+	grep -q '^FAULT SAMPLE FAIL .*unknown_class.sample:3 class held not known' $(LOGS)/check_patterns_unread.log || \
 		{ echo "check_patterns_unread: pattern_bench failed on something else"; false; }
-	@echo "pattern_bench refused the missing and the unreadable pattern file, as it must"
+	@echo "pattern_bench refused each pattern file and the fault sample that it could not take, as it must"
 
-# bench data that end early, and a pattern file that leaves every bit unknown
+# bench data that end early or hold a pattern of a kind the bench does not apply, a pattern file that
+# leaves every bit unknown, and ranges whose simulator gives no verdict
 check_patterns_empty: $(PATTERNS_DIR)/final/run
 	@mkdir -p $(PATTERNS_DIR)
 	$(PYTHON_EXE) tests/cases/patterns/synthetic.py $(BUILD)/6_final.v $(PATTERNS_DIR)/unknown.patterns \
 		--patterns 2 --unknown
-	@if ( $(call apply_patterns,$<,$(PATTERNS_DIR)/unknown.patterns,$(PATTERNS_DIR)/unknown,check_patterns_unknown) ) \
+	@if ( $(call run_patterns,$<,$(PATTERNS_DIR)/unknown.patterns,$(PATTERNS_DIR)/unknown,check_patterns_unknown) ) \
 		> /dev/null 2>&1; then echo "the bench passed a run that compared no bits"; false; fi
 	@if ( $(PYTHON_EXE) dft/pattern_bench.py write $(PATTERNS_DIR)/unknown.patterns $(BUILD)/6_final.v \
 		$(PATTERNS_DIR)/short > $(LOGS)/check_patterns_short.log 2>&1 && \
@@ -129,8 +157,21 @@ check_patterns_empty: $(PATTERNS_DIR)/final/run
 		$< $$(cat $(PATTERNS_DIR)/short/plusargs) >> $(LOGS)/check_patterns_short.log 2>&1; \
 		grep -q '^PATTERNS PASS' $(LOGS)/check_patterns_short.log ); then \
 		echo "the bench passed data that end early"; false; fi
-	@grep -h '^PATTERNS FAIL' $(LOGS)/check_patterns_unknown.log $(LOGS)/check_patterns_short.log
+	@if ( $(PYTHON_EXE) dft/pattern_bench.py write $(PATTERNS_DIR)/unknown.patterns $(BUILD)/6_final.v \
+		$(PATTERNS_DIR)/kind > $(LOGS)/check_patterns_kind.log 2>&1 && \
+		sed -i 's/^1 reset /1 scan /' $(PATTERNS_DIR)/kind/captures.txt && \
+		$< $$(cat $(PATTERNS_DIR)/kind/plusargs) >> $(LOGS)/check_patterns_kind.log 2>&1; \
+		grep -q '^PATTERNS PASS' $(LOGS)/check_patterns_kind.log ); then \
+		echo "the bench passed data with a pattern of an unknown kind"; false; fi
+	@if ( $(call run_patterns,true,$(PATTERNS_DIR)/unknown.patterns,$(PATTERNS_DIR)/silent,check_patterns_silent) ) \
+		> /dev/null 2>&1; then echo "pattern_bench passed ranges without a verdict"; false; fi
+	@grep -h '^PATTERNS FAIL' $(LOGS)/check_patterns_unknown.log $(LOGS)/check_patterns_short.log \
+		$(LOGS)/check_patterns_kind.log $(LOGS)/check_patterns_silent.log
 	@grep -q '^PATTERNS FAIL no bits compared' $(LOGS)/check_patterns_unknown.log && \
-	grep -q '^PATTERNS FAIL the data in .* end early' $(LOGS)/check_patterns_short.log || \
+	grep -q '^PATTERNS FAIL the data in .* end early' $(LOGS)/check_patterns_short.log && \
+	grep -q '^PATTERNS FAIL pattern 1 is of kind scan' $(LOGS)/check_patterns_kind.log && \
+	grep -q '^PATTERNS FAIL 2 of 2 ranges broken, first: range 0 (pattern 0): no verdict from the bench' \
+		$(LOGS)/check_patterns_silent.log || \
 		{ echo "check_patterns_empty: the bench failed on something else"; false; }
-	@echo "the bench refused the run without compared bits and the data that end early, as it must"
+	@echo "the bench refused the run without compared bits, the data that end early, the unknown kind and the" \
+		"ranges without a verdict, as it must"

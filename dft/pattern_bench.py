@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Stimulus for tests/pattern_tb.sv from a stuck-at pattern file, and the fault sample runs."""
+"""Stimulus for tests/pattern_tb.sv from a stuck-at pattern file, the runs of every pattern in ranges and
+the fault sample runs."""
 import argparse
 import os
 import random
@@ -9,7 +10,9 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-HEADER = "recon-stuck-at-patterns 1"
+HEADER = "recon-stuck-at-patterns"
+# pattern kinds of each version of the pattern file
+KINDS = {1: ("capture", "reset"), 2: ("chain", "reset", "capture")}
 SHIFT_PERIOD_NS = 50
 HELD_INPUTS = {"clk", "hclk", "test_mode", "scan_en", "rst_n", "hresetn", "scan_in"}
 UNOBSERVED_OUTPUTS = {"scan_out"}
@@ -47,11 +50,13 @@ class PatternFile:
 
     def __init__(self, path, keep=None):
         self.path = path
+        self.version = None
         self.chains = []
         self.inputs = []
         self.outputs = []
         self.count = None
         self.patterns = {}
+        self.kinds = []
         self.bits = []
         self.unread = []
         with open(path) as stream:
@@ -76,9 +81,11 @@ class PatternFile:
                 raise PatternError(f"line {number}: {key} not read")
             return int(fields[1])
 
-        _, fields = record(HEADER.split()[0], 2)
-        if " ".join(fields) != HEADER:
-            raise PatternError(f"not a pattern file of version 1: {' '.join(fields)}")
+        _, fields = record(HEADER, 2)
+        if not fields[1].isdigit() or int(fields[1]) not in KINDS:
+            raise PatternError(f"pattern file version {fields[1]} not known (known: {', '.join(map(str, KINDS))})")
+        self.version = int(fields[1])
+        kinds = KINDS[self.version]
         if number_of("shift_period_ns") != SHIFT_PERIOD_NS:
             raise PatternError(f"the shift period is not the bench's {SHIFT_PERIOD_NS} ns")
         for chain in range(number_of("chains")):
@@ -104,13 +111,21 @@ class PatternFile:
                 self._refuse(number, line, "after end")
             elif key == "pattern":
                 self._finish(current)
-                if len(fields) != 3 or fields[1] != str(len(self.bits)) or fields[2] not in ("capture", "reset"):
-                    self._refuse(number, line, f"not pattern {len(self.bits)}")
+                if len(fields) != 3 or fields[1] != str(len(self.bits)) or fields[2] not in kinds:
+                    if len(fields) == 3 and fields[1] == str(len(self.bits)):
+                        self._refuse(number, line, f"pattern kind {fields[2]} not known in version {self.version}")
+                    else:
+                        self._refuse(number, line, f"not pattern {len(self.bits)}")
                     current = None
                     self.bits.append(0)
+                    self.kinds.append(None)
                     continue
+                # Version 2 puts the chain test first and nowhere else.
+                if self.version >= 2 and (fields[2] == "chain") != (fields[1] == "0"):
+                    self._refuse(number, line, "the chain test is pattern 0 and pattern 0 alone")
                 current = Pattern(int(fields[1]), fields[2])
                 self.bits.append(0)
+                self.kinds.append(fields[2])
             elif key == "end" and len(fields) == 1:
                 self._finish(current)
                 current = None
@@ -123,7 +138,7 @@ class PatternFile:
                 current.inputs = fields[1]
             elif key == "out" and len(fields) == 2 and current.outputs is None:
                 if len(fields[1]) != len(self.outputs) or fields[1].strip("01X") or \
-                        (current.kind == "reset" and fields[1].strip("X")):
+                        (current.kind != "capture" and fields[1].strip("X")):
                     self._refuse(number, line, f"not {len(self.outputs)} output bits")
                 current.outputs = fields[1]
             elif key in ("load", "unload") and len(fields) == 3 and fields[1].isdigit() and \
@@ -301,6 +316,12 @@ def write_command(options):
 
 # fault sample
 
+# classes whose faults must leave every compared bit unchanged: undetectable in any mode, untestable
+# under the test set-up, and not detected by the patterns (an aborted search counts as not detected)
+NO_DIFFERENCE = ("unused", "tied", "blocked", "redundant", "untestable_held", "untestable_macro", "not_detected",
+                 "aborted", "tied_or_held", "macro_blocked")
+
+
 def read_sample(path):
     """Planted faults as (select, fault, class, pattern, shift, value, site)."""
     faults = []
@@ -311,6 +332,8 @@ def read_sample(path):
             fields = line.split()
             if len(fields) != 7 or not all(field.lstrip("-").isdigit() for field in fields[:2] + fields[3:6]):
                 sys.exit(f"FAULT SAMPLE FAIL {path}:{number} not read: {line.strip()[:60]}")
+            if fields[2] not in ("detected", "possibly_detected") + NO_DIFFERENCE:
+                sys.exit(f"FAULT SAMPLE FAIL {path}:{number} class {fields[2]} not known")
             faults.append((int(fields[0]), int(fields[1]), fields[2], int(fields[3]), int(fields[4]),
                            int(fields[5]), fields[6]))
     if not faults:
@@ -349,6 +372,99 @@ def verdict(lines):
     return "BROKEN", last[len("PATTERNS FAIL "):]
 
 
+def split(indices, jobs):
+    """Contiguous ranges of nearly equal length, at most jobs of them."""
+    count = min(jobs, len(indices))
+    return [indices[len(indices) * part // count:len(indices) * (part + 1) // count] for part in range(count)]
+
+
+def span(indices):
+    if indices == list(range(indices[0], indices[-1] + 1)):
+        return f"pattern {indices[0]}" if len(indices) == 1 else f"patterns {indices[0]} to {indices[-1]}"
+    return "patterns " + " ".join(map(str, indices))
+
+
+def run_command(options):
+    """Every pattern, in ranges run side by side. Patterns are independent once loaded, so each
+    range starts from the bench's reset and compares only the unloads after its own loads."""
+    started = time.time()
+    patterns = load_patterns(options.patterns, options.netlist, None)
+    parts = split(patterns.selected, options.jobs)
+    os.makedirs(f"{options.directory}/logs", exist_ok=True)
+    runs = []
+    for part, indices in enumerate(parts):
+        data = f"{options.directory}/range_{part}"
+        bits = write_data(data, patterns, indices)
+        runs.append((indices, bits, [f"+data={data}", f"+patterns={len(indices)}", f"+longest={patterns.longest()}",
+                                     f"+bits={bits}"] + options.plusarg))
+    total = sum(bits for _, bits, _ in runs)
+    print(f"pattern_bench {patterns.count} patterns of version {patterns.version} read, all applied in "
+          f"{len(parts)} ranges ({', '.join(span(indices) for indices, _, _ in runs)}), {total} bits to compare")
+
+    def run_one(part):
+        return simulate(options.simulator, runs[part][2], f"{options.directory}/logs/range_{part}.log", options.timeout)
+
+    with ThreadPoolExecutor(max_workers=len(runs)) as pool:
+        results = list(pool.map(run_one, range(len(runs))))
+
+    lines, reports = sum_ranges([(indices, bits) for indices, bits, _ in runs], results)
+    for line in lines[:-1][:20] + reports:
+        print(line)
+    busy = sum(seconds for _, seconds in results)
+    print(f"pattern_bench {time.time() - started:.0f} s wall on {len(runs)} jobs, "
+          f"{busy / len(patterns.selected):.2f} s of the simulator a pattern")
+    print(lines[-1])
+    if not lines[-1].startswith("PATTERNS PASS"):
+        sys.exit(1)
+
+
+def sum_ranges(ranges, results):
+    """The lines of one run over all the ranges (their MISMATCH and UNKNOWN lines and a verdict that
+    sums the bench's own counts) and a report line a range. A range without a verdict of the bench is
+    broken, except that one without bits to compare passes on the bench's refusal of an empty run."""
+    compared = wrong = unknown = 0
+    lines, reports, broken = [], [], []
+    for part, ((indices, bits), (output, seconds)) in enumerate(zip(ranges, results)):
+        lines += [line for line in output if line.startswith(("PATTERNS MISMATCH", "PATTERNS UNKNOWN"))]
+        outcome, detail = verdict(output)
+        last = output[-1] if output else ""
+        passed = re.fullmatch(r"PATTERNS PASS (\d+) patterns \((\d+) to (\d+)\), (\d+) bits compared", last)
+        differ = re.match(r"PATTERNS FAIL (\d+) of (\d+) compared bits differ in \d+ patterns, (\d+) unknown", last)
+        unseen = re.match(r"PATTERNS FAIL (\d+) of (\d+) compared bits unknown", last)
+        if outcome == "PASS" and passed and [int(value) for value in passed.groups()] == \
+                [len(indices), indices[0], indices[-1], bits]:
+            compared += bits
+        elif outcome == "BROKEN" and detail == "no bits compared" and bits == 0:
+            outcome, detail = "PASS", "no bits to compare"
+        elif outcome == "MISMATCH" and differ:
+            wrong += int(differ.group(1))
+            compared += int(differ.group(2))
+            unknown += int(differ.group(3))
+        elif outcome == "UNKNOWN" and unseen:
+            unknown += int(unseen.group(1))
+            compared += int(unseen.group(2))
+        else:
+            broken.append(f"range {part} ({span(indices)}): {detail if outcome == 'BROKEN' else last}")
+            outcome = "BROKEN"
+        reports.append(f"PATTERNS RANGE {part} {span(indices)}: {outcome} {detail} ({seconds:.0f} s)")
+
+    count = sum(len(indices) for indices, _ in ranges)
+    total = sum(bits for _, bits in ranges)
+    if broken:
+        lines.append(f"PATTERNS FAIL {len(broken)} of {len(ranges)} ranges broken, first: {broken[0]}")
+    elif wrong:
+        lines.append(f"PATTERNS FAIL {wrong} of {compared} compared bits differ in {count} patterns, {unknown} unknown")
+    elif unknown:
+        lines.append(f"PATTERNS FAIL {unknown} of {compared} compared bits unknown in {count} patterns")
+    elif compared == 0:
+        lines.append("PATTERNS FAIL no bits compared")
+    elif compared != total:
+        lines.append(f"PATTERNS FAIL {compared} bits compared where the pattern file has {total}")
+    else:
+        lines.append(f"PATTERNS PASS {count} patterns in {len(ranges)} ranges, {compared} bits compared")
+    return lines, reports
+
+
 def faults_command(options):
     faults = read_sample(options.sample)
     needs_all = any(cls != "detected" or shift for _, _, cls, _, shift, _, _ in faults)
@@ -362,22 +478,29 @@ def faults_command(options):
 
     directory = options.directory
     os.makedirs(f"{directory}/logs", exist_ok=True)
-    plusargs = {}
-    plusargs["sample"] = [f"+data={directory}/sample", f"+patterns={len(sample(patterns.count))}",
-                          f"+longest={patterns.longest()}",
-                          f"+bits={write_data(f'{directory}/sample', patterns, sorted(sample(patterns.count)))}"]
-    if needs_all:
-        plusargs["all"] = [f"+data={directory}/all", f"+patterns={patterns.count}", f"+longest={patterns.longest()}",
-                           f"+bits={write_data(f'{directory}/all', patterns, list(range(patterns.count)))}"]
+
+    def data(name, indices):
+        bits = write_data(f"{directory}/{name}", patterns, indices)
+        return [f"+data={directory}/{name}", f"+patterns={len(indices)}", f"+longest={patterns.longest()}",
+                f"+bits={bits}"], bits
+
+    plusargs = {"sample": data("sample", sorted(sample(patterns.count)))[0]}
+    if any(cls == "detected" and shift for _, _, cls, _, shift, _, _ in faults):
+        plusargs["all"] = data("all", list(range(patterns.count)))[0]
     for pattern in sorted(only):
-        bits = write_data(f"{directory}/only_{pattern}", patterns, [pattern])
-        plusargs[pattern] = [f"+data={directory}/only_{pattern}", "+patterns=1",
-                             f"+longest={patterns.longest()}", f"+bits={bits}"]
+        plusargs[pattern] = data(f"only_{pattern}", [pattern])[0]
+    # A fault that must show no difference over every pattern runs as ranges side by side, as
+    # check_patterns does, so that a few such faults don't hold up the sample.
+    ranges = []
+    if any(cls != "detected" for _, _, cls, _, _, _, _ in faults):
+        for part, indices in enumerate(split(list(range(patterns.count)), options.jobs)):
+            arguments, bits = data(f"range_{part}", indices)
+            ranges.append((indices, bits, arguments))
     print(f"FAULT SAMPLE {len(faults)} faults, {patterns.count} patterns, data written in "
           f"{time.time() - started:.0f} s")
 
-    # Runs: the fault-free one over the pattern sample, then one a fault.
-    runs = [("none", 0, plusargs["sample"], len(sample(patterns.count)))]
+    # Runs: the fault-free one over the pattern sample, then those of each fault, the longest first.
+    runs = []
     for select, fault, cls, pattern, shift, value, site in faults:
         if cls == "detected" and not shift:
             run = plusargs[pattern] + ["+stop_after=1"]
@@ -387,13 +510,17 @@ def faults_command(options):
             run = [argument for argument in plusargs["all"] if not argument.startswith("+bits=")]
             run += [f"+apply={pattern + 1}", f"+bits={prefix}", "+stop_after=1"]
             applied = pattern + 1
-            # A shift fault must show whether the flops power up at 0 or at 1.
+        else:
+            for part, (indices, _, arguments) in enumerate(ranges):
+                runs.append((f"{select}_range_{part}", select, arguments, len(indices)))
+            continue
+        # A shift fault, or one that the chain test detects, must show whether the flops power up at 0 or at 1.
+        if shift or patterns.kinds[pattern] == "chain":
             runs.append((f"{select}_zero", select, run + ["+power_up_zero"], applied))
             run = run + ["+power_up_one"]
-        else:
-            run = plusargs["all"]
-            applied = patterns.count
         runs.append((select, select, run, applied))
+    runs = [("none", 0, plusargs["sample"], len(sample(patterns.count)))] + \
+        sorted(runs, key=lambda entry: -entry[3])
 
     cycles_per_pattern = patterns.longest() + 1
 
@@ -412,7 +539,12 @@ def faults_command(options):
     print(f"FAULT SAMPLE none selected: {'PASS' if fault_free else 'FAIL'} {detail} ({results[0][1]:.0f} s)")
     by_run = {name: result for (name, _, _, _), result in zip(runs, results)}
     for select, fault, cls, pattern, shift, value, site in faults:
-        lines, seconds = by_run[select]
+        if cls == "detected":
+            lines, seconds = by_run[select]
+        else:
+            parts = [by_run[f"{select}_range_{part}"] for part in range(len(ranges))]
+            lines = sum_ranges([(indices, bits) for indices, bits, _ in ranges], parts)[0]
+            seconds = max(part_seconds for _, part_seconds in parts)
         outcome, detail = verdict(lines)
         if f"{select}_zero" in by_run:
             zero_outcome, zero_detail = verdict(by_run[f"{select}_zero"][0])
@@ -421,12 +553,13 @@ def faults_command(options):
                 outcome, detail = zero_outcome, zero_detail + " (flops powered up at 0)"
         if cls == "detected":
             agrees = outcome == "MISMATCH"
-            expected = f"detected by {pattern}{' shift' if shift else ''}"
+            expected = f"detected by {pattern}{' (chain test)' if patterns.kinds[pattern] == 'chain' else ''}" \
+                f"{' shift' if shift else ''}"
         elif cls == "possibly_detected":
             # The generator shows only an x against the good value, and the simulator's models
             # may resolve that x either way, so either outcome agrees; a broken run does not.
             agrees = outcome in ("PASS", "UNKNOWN", "MISMATCH")
-            expected = cls
+            expected = f"{cls} (either outcome)"
         else:
             # An x where a known value is expected is no detection, as in the generator's simulation.
             agrees = outcome in ("PASS", "UNKNOWN")
@@ -468,12 +601,17 @@ def main():
     faults.add_argument("directory")
     faults.add_argument("--jobs", type=int, default=4)
     faults.add_argument("--timeout-base", type=float, default=300)
-    faults.add_argument("--slowest-speed", type=float, default=1000, help="cycles per second")
+    faults.add_argument("--slowest-speed", type=float, default=400, help="cycles per second")
+    run = commands.add_parser("run", help="every pattern, in ranges run side by side")
+    run.add_argument("patterns")
+    run.add_argument("netlist")
+    run.add_argument("simulator", help="the bench built on the netlist")
+    run.add_argument("directory")
+    run.add_argument("--jobs", type=int, default=8)
+    run.add_argument("--timeout", type=float, default=3600, help="seconds a range")
+    run.add_argument("--plusarg", action="append", default=[], help="passed to every run, such as +fault=3")
     options = parser.parse_args()
-    if options.command == "write":
-        write_command(options)
-    else:
-        faults_command(options)
+    {"write": write_command, "run": run_command, "faults": faults_command}[options.command](options)
 
 
 if __name__ == "__main__":

@@ -5,8 +5,11 @@ import random
 import re
 import sys
 
-CLASSES = ("detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "possibly_detected",
-           "aborted")
+# fault classes of the first fault files and of the current ones
+CLASSES_FIRST = ("detected", "redundant", "tied_or_held", "macro_blocked", "not_detected", "possibly_detected",
+                 "aborted")
+CLASSES = ("detected", "possibly_detected", "unused", "tied", "blocked", "redundant", "untestable_held",
+           "untestable_macro", "not_detected", "aborted")
 FLOP_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
 CLOCK_GATE_PINS = ("GATE", "SCE", "CLK")
 CELL_OUTPUTS = ("X", "Y", "Q", "GCLK", "L_HI", "L_LO")
@@ -145,15 +148,18 @@ def frozen_flops(model, faults):
 
 
 def read_classes(path, count):
-    """Class, first detecting pattern and shift flag of each fault of the fault file."""
+    """Class, first detecting pattern and shift flag of each fault of the fault file, and the set of
+    class names that the file keeps to."""
     classes = []
     unread = []
     with open(path) as stream:
         lines = [line.split() for line in stream if line.strip()]
-    if not lines or lines[0] != ["recon-stuck-at-faults", "1"] or lines[-1] != ["end"]:
-        raise PlantError(f"{path} is not a fault file with an end line")
+    if not lines or lines[0] not in (["recon-stuck-at-faults", "1"], ["recon-stuck-at-faults", "2"]) \
+            or lines[-1] != ["end"]:
+        raise PlantError(f"{path} is not a fault file of version 1 or 2 with an end line")
+    names = set(CLASSES_FIRST) | set(CLASSES)
     for fields in lines[1:-1]:
-        if len(fields) == 5 and fields[0] == "fault" and fields[1] == str(len(classes)) and fields[2] in CLASSES \
+        if len(fields) == 5 and fields[0] == "fault" and fields[1] == str(len(classes)) and fields[2] in names \
                 and re.fullmatch(r"-?\d+", fields[3]) and fields[4] in ("0", "1"):
             classes.append((fields[2], int(fields[3]), int(fields[4])))
         else:
@@ -162,23 +168,39 @@ def read_classes(path, count):
         raise PlantError(f"{path}: {len(unread)} lines not read, first: {unread[0]}")
     if len(classes) != count:
         raise PlantError(f"{path} classifies {len(classes)} faults, the model has {count}")
-    return classes
+
+    # One file must keep to one set of class names, and version 2 to the current set.
+    used = {entry[0] for entry in classes}
+    if lines[0][1] == "1" and used <= set(CLASSES_FIRST):
+        known = CLASSES_FIRST
+    elif used <= set(CLASSES):
+        known = CLASSES
+    else:
+        raise PlantError(f"{path} mixes the class names of both versions: {', '.join(sorted(used))}")
+    return classes, known
 
 
-def choose(classes, count, seed, early):
-    """A random sample, topped up so that it holds every class present, a detected shift fault and a
-    detected fault of the other kind found by one of the first patterns."""
+def choose(classes, known, count, seed, early):
+    """A random sample, topped up so that it holds a member of every class, a detected shift fault, a
+    detected fault of the other kind found by one of the first patterns and, with the current classes,
+    a fault that the chain test (pattern 0) detects first. A group without members is noted."""
     generator = random.Random(seed)
     chosen = set(generator.sample(range(len(classes)), min(count, len(classes))))
-    wanted = [lambda entry, name=name: entry[0] == name for name in CLASSES]
-    wanted.append(lambda entry: entry[0] == "detected" and entry[2] == 1)
-    wanted.append(lambda entry: entry[0] == "detected" and entry[2] == 0 and entry[1] < early)
-    for test in wanted:
+    wanted = [(f"class {name}", lambda entry, name=name: entry[0] == name) for name in known]
+    wanted.append(("detected by a shift fault", lambda entry: entry[0] == "detected" and entry[2] == 1))
+    wanted.append((f"detected by patterns 0 to {early - 1} without a shift fault",
+                   lambda entry: entry[0] == "detected" and entry[2] == 0 and entry[1] < early))
+    if known == CLASSES:
+        wanted.append(("detected first by the chain test", lambda entry: entry[0] == "detected" and entry[1] == 0))
+    notes = []
+    for label, test in wanted:
         if not any(test(classes[fault]) for fault in chosen):
             candidates = [fault for fault, entry in enumerate(classes) if test(entry)]
             if candidates:
                 chosen.add(generator.choice(candidates))
-    return sorted(chosen)
+            else:
+                notes.append(f"plant_faults: no fault {label}, skipped")
+    return sorted(chosen), notes
 
 
 def tokens_to_connections(body):
@@ -312,13 +334,14 @@ def main():
 
     try:
         model = Model(options.model)
-        classes = read_classes(options.faults, len(model.faults))
+        classes, known = read_classes(options.faults, len(model.faults))
+        notes = []
         if options.only:
             chosen = sorted({int(fault) for fault in options.only.split(",")})
             if chosen[0] < 0 or chosen[-1] >= len(classes):
                 raise PlantError(f"fault numbers run from 0 to {len(classes) - 1}")
         else:
-            chosen = choose(classes, options.count, options.seed, options.early)
+            chosen, notes = choose(classes, known, options.count, options.seed, options.early)
         with open(options.netlist) as stream:
             text = stream.read()
         if text.count("endmodule") != 1:
@@ -335,6 +358,8 @@ def main():
         for select, fault in enumerate(chosen, 1):
             cls, pattern, shift = classes[fault]
             stream.write(f"{select} {fault} {cls} {pattern} {shift} {model.faults[fault][2]} {model.site(fault)[4]}\n")
+    for note in notes:
+        print(note)
     counts = {}
     for fault in chosen:
         counts[classes[fault][0]] = counts.get(classes[fault][0], 0) + 1

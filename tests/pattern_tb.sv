@@ -78,6 +78,7 @@ module pattern_tb;
   int          compared;
   int          wrong;
   int          unknown;
+  int          first_pattern = -1;
   bit          ended_early;
 
   // The pattern file names bus bits as name[i]; a plain name has index -1.
@@ -216,11 +217,12 @@ module pattern_tb;
     for (int block = 0; block <= applied; block++) begin
       if (block < applied)
         if ($fscanf(captures, "%d %s %s %s", pattern, kind, in_bits, out_bits) != 4 ||
-            in_bits.len() != input_base.size() || out_bits.len() != output_base.size() ||
-            (kind != "capture" && kind != "reset")) begin
+            in_bits.len() != input_base.size() || out_bits.len() != output_base.size()) begin
           ended_early = 1;
           break;
-        end
+        end else if (kind != "capture" && kind != "reset" && kind != "chain")
+          give_up($sformatf("pattern %0d is of kind %s, which the bench does not apply", pattern, kind));
+      if (block == 0) first_pattern = pattern;
 
       for (int cycle = 0; cycle < longest; cycle++) begin
         if ($fscanf(shifts, "%h", word) != 1) begin
@@ -242,6 +244,12 @@ module pattern_tb;
         if (stop_after > 0 && wrong >= stop_after) break;
       end
       if (ended_early || block == applied || (stop_after > 0 && wrong >= stop_after)) break;
+
+      // The chain test keeps scan_en high and gives no clock between its load and its unload.
+      if (kind == "chain") begin
+        previous = pattern;
+        continue;
+      end
 
       // capture or reset cycle
       scan_en = 0;
@@ -292,7 +300,7 @@ module pattern_tb;
     else if (compared != expected_bits)
       $display("PATTERNS FAIL %0d bits compared where the pattern file has %0d", compared, expected_bits);
     else
-      $display("PATTERNS PASS %0d patterns, %0d bits compared", applied, compared);
+      $display("PATTERNS PASS %0d patterns (%0d to %0d), %0d bits compared", applied, first_pattern, previous, compared);
     $finish;
   end
 

@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--unknown", action="store_true")
+    parser.add_argument("--flip", metavar="CHAIN:BIT", help="inverts this expected bit of the chain test")
     options = parser.parse_args()
 
     instances, loads, aliases = read_netlist(options.netlist)
@@ -83,26 +84,33 @@ def main():
             net = pins["A"]
         return False
 
-    # A reset pattern unloads the loaded bit of a flop whose RESET_B is tied high and 0 from every
-    # other flop. Capture patterns expect nothing, and --unknown leaves every bit X.
+    # The chain test unloads what it loads, through each chain's own inversion. A reset
+    # pattern unloads the loaded bit of a flop whose RESET_B is tied high and 0 from every other flop.
+    # Capture patterns expect nothing, and --unknown leaves every bit X.
     generator = random.Random(options.seed)
-    lines = ["recon-stuck-at-patterns 1", "shift_period_ns 50", "chains 8"]
+    lines = ["recon-stuck-at-patterns 2", "shift_period_ns 50", "chains 8"]
     lines += [f"chain {index} {len(chain)} scan_in[{index}] scan_out[{index}]" for index, chain in enumerate(traced)]
     lines += ["inputs " + " ".join(inputs), "outputs " + " ".join(outputs), "held test_mode=1 hclk=0",
               f"patterns {options.patterns}"]
     for index in range(options.patterns):
-        kind = "capture" if index % 3 == 1 else "reset"
+        kind = "chain" if index == 0 else "capture" if index % 3 == 2 else "reset"
         lines.append(f"pattern {index} {kind}")
         lines.append("in " + "".join(generator.choice("01") for _ in inputs))
         lines.append("out " + "X" * len(outputs))
         for chain, flops in enumerate(traced):
             length = len(flops)
-            load = [generator.choice("01") for _ in range(length)]
+            if kind == "chain":
+                load = list(("0011" * (length // 4 + 2))[chain % 4:chain % 4 + length])
+            else:
+                load = [generator.choice("01") for _ in range(length)]
             unload = ["X"] * length
-            if kind == "reset" and not options.unknown:
+            if kind != "capture" and not options.unknown:
                 for position, (name, ahead, behind) in enumerate(flops):
-                    state = int(load[length - 1 - position]) ^ ahead if kept(name) else 0
+                    state = int(load[length - 1 - position]) ^ ahead if kind == "chain" or kept(name) else 0
                     unload[length - 1 - position] = str(state ^ behind)
+            if kind == "chain" and options.flip and int(options.flip.split(":")[0]) == chain:
+                bit = int(options.flip.split(":")[1])
+                unload[bit] = {"0": "1", "1": "0"}[unload[bit]]
             lines.append(f"load {chain} {''.join(load)}")
             lines.append(f"unload {chain} {''.join(unload)}")
     lines.append("end")
