@@ -286,6 +286,18 @@ In test mode the reset synchronizers are bypassed and the AHB domain runs on
 latch. The eight scan chains are stitched after placement and balanced to
 within one flip-flop, since test time follows the longest chain.
 
+In a capture cycle the macros are black boxes, so the logic that only feeds
+their inputs could not be observed. Each macro therefore has a test observer
+(``test_observer``) in its wrapper. In test mode its address, write data,
+read, write and access enables, clock-gate enable and the BIST port's enable,
+select, write, read, address and data bit are folded by exclusive-or into an
+eight-bit signature register, input bit i into signature bit i mod 8, so the
+bits of one address or data word never share a signature bit. The register is
+clocked through its own clock gate, which only ``test_mode`` opens, so in
+functional and BIST mode it never toggles and nothing reads it. Its 96
+flip-flops in all are scan flops like the rest. The read path is not touched:
+the read data still go straight into the register beside the macro.
+
 Memory BIST
 -----------
 
