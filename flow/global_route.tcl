@@ -233,7 +233,7 @@ report_scenes $summary
 # Repeaters on detoured clock nets, then timing on routed estimates, and the cells that moved are
 # routed again.
 global_route -start_incremental
-set repeaters [add_clock_repeaters 450 sg13g2_buf_8]
+set repeaters [add_clock_repeaters 900 sg13g2_buf_8]
 set channel [open $summary a]
 puts $channel "clock repeaters: [llength [lsearch -all -inline $repeaters clock_repeater*]]"
 foreach line $repeaters { puts $channel "  $line" }
