@@ -44,11 +44,18 @@ foreach marker [lrange [split [string map {"violation type:" \x01} $marker_text]
 }
 
 # Loads and slews as sign-off reads them at the slow corner, with 1.12 times the extracted
-# capacitance: a driver over its limit there takes the next size of its function.
+# capacitance: a driver over its limit there takes the next size of its function. The wires come
+# from OpenROAD's extraction, which sign-off runs: the router's own gives long nets about half and
+# short ones about a sixth of that resistance, and a 1.5 mm net that it read at 1.67 ns of slew
+# was 2.59 ns at sign-off.
 set nominal_spef $reports/eco_extracted.spef
 set slow_spef $reports/eco_extracted_slow.spef
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $nominal_spef
+set check_def $reports/eco_check.def
+write_def $check_def
+exec env EXTRACT_TECH_LEF=$tech_lef EXTRACT_LEFS=[join [concat [list $cell_lef] $macro_lefs]] \
+    EXTRACT_DEF=$check_def EXTRACT_RULES=$extraction_rules EXTRACT_SPEF=$nominal_spef \
+    openroad -exit -no_init -no_splash [file dirname [info script]]/extract_open.tcl >& $reports/eco_extract_open.log
+file delete $check_def
 puts $channel [exec python3 [file dirname [info script]]/scale_spef.py $nominal_spef $slow_spef 1.12]
 read_spef $slow_spef
 file delete $nominal_spef $slow_spef
