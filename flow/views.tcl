@@ -54,11 +54,17 @@ foreach mode $modes {
 
 # Clock insertion delay at the registers and the macros, in functional mode, for the top level's tree
 set_mode func
+# The test observers' registers get no clock here, since test_mode holds their gate shut.
+set unclocked 0
 proc rising_arrivals {pins} {
     set found [dict create]
     foreach pin $pins {
         with_output_to_variable report { report_arrival -scene func -digits 4 $pin }
         if {![regexp {\((\w+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> clock early late]} {
+            if {[string match *.u_observer.signature* [get_full_name $pin]]} {
+                incr ::unclocked
+                continue
+            }
             error "views: no rising clock arrival at [get_full_name $pin]"
         }
         dict lappend found $clock [list $early $late]
@@ -77,6 +83,9 @@ foreach {kind pins} [list registers [all_registers -clock_pins -edge_triggered] 
         puts $latency $line
     }
 }
+set line [format "views clock %-4s test observer registers, unclocked in functional mode: %d" $corner $unclocked]
+puts $line
+puts $latency $line
 close $latency
 
 # the abstract, and each mode's full constraints as the block was timed with them
