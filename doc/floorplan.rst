@@ -40,7 +40,10 @@ of its five slots holds the partial sums, the solved values, the saved
 reciprocal diagonals and a read-ahead row (about 460 flops), and five 13 x 32
 two-stage multipliers work beside the loop in each lane. The 77,087 cells are
 under the sign-off ceiling for the synthesized netlist, which is 1.5 times the
-limit of 64,000 cells with buffers and ties left out.
+limit of 64,000 cells with buffers and ties left out. The test observers added
+after the freeze (commit ``a1efe5e``) bring 734 cells, 96 flip-flops and
+13,984 um2 more. The outline stays frozen, and the final utilization rises
+from 53.3% to 53.8%.
 
 We keep P = 5 because the specified function has five multiply-accumulators,
 one for the in-time template and four for the out-of-time templates. Going to
@@ -123,9 +126,9 @@ clock, test    93%          ``clk`` at 2126.92
 Scan
 ----
 
-All 11,754 flip-flops are swapped to scan flip-flops after the floorplan and
-stitched after global placement, by location, into eight chains of 1,469 or
-1,470 flip-flops. No chain ends on the first stage of a synchronizer.
+All 11,851 flip-flops, the 96 of the test observers included, are swapped to
+scan flip-flops after the floorplan and stitched after global placement, by
+location, into eight chains of 1,481 or 1,482 flip-flops. No chain ends on the first stage of a synchronizer.
 ``scan_en`` reaches the flip-flops and clock gates through a buffer tree with
 a fanout of at most eight.
 
@@ -159,47 +162,58 @@ patch end (runs 04 and 06). The grid stage therefore moves every stack onto the
 nearest Metal2 track. Once the cells are placed, the routing stage moves each
 stack off any track that a signal pin reaches within 0.2 um and 0.8 um of the
 rail, by at most three tracks, and leaves out a stack that finds no free track.
-In the release layout (run 10) 33,555 of the 177,805 stacks moved and 569 were
-left out, and the router left no marker (runs 07 to 09 show the steps).
+In the layout of release 1.2 (run 12) 34,509 of the 177,805 stacks moved and
+573 were left out, and the router left no marker (runs 07 to 09 show the
+steps).
 
 We sized the grid for a vectorless estimate of 281 mW, at which the placed
 design dropped about 1.9% from the taps. The specification's two peak cases
-draw far less and almost the same: 124.3 mW at the functional peak (both lanes
-at full rate with a gain switch in every frame and the host writing tables back
-to back) and 124.3 mW during BIST, the functional peak higher by 0.06 mW (run
-10). The earlier figures of 40.7 and 42.4 mW (run 06) were averages over whole
+draw far less: 128.7 mW at the functional peak (both lanes at full rate with a
+gain switch in every frame and the host writing tables back to back) and
+126.7 mW during BIST (run 12; 124.3 mW in both in run 10). The earlier figures of 40.7 and 42.4 mW (run 06) were averages over whole
 runs, most of them spent loading tables, so they understated both peaks and
 the conclusion that BIST is the higher case did not hold. At the peaks
-sign-off measured at most 0.53% (6.4 mV, VSS, BIST) of static drop, against
-the specification's 1.6%. Our own check at 1.25 times each case reads a worst
-drop of 8.0 mV against 24 mV, and a worst current density of 84% of the 70% bar
-(59% of the limit) on a Metal5 strap near the south taps, with the vias at most
-at 20% of the bar. The Metal5 straps near the taps therefore set the grid's
+sign-off measured at most 0.55% (6.7 mV, VSS, functional) of static drop,
+against the specification's 1.6%. Our own check at 1.25 times each case reads
+a worst drop of 8.3 mV against 24 mV, and a worst current density of 86% of the
+70% bar (60% of the limit) on a Metal5 strap near the south taps, with the vias
+at most at 21% of the bar. The Metal5 straps near the taps therefore set the grid's
 margin at these peaks.
 
 Clock tree
 ----------
 
-``clk`` drives 11,755 flip-flops and the twelve macros, and the AHB domain runs
+``clk`` drives 11,851 flip-flops and the twelve macros, and the AHB domain runs
 behind the test clock mux. The tree is built with clusters of at most eight
 sinks, because the library's fanout limit of eight holds on clock nets too. It
 uses no ``sg13g2_buf_1``, and it has a cell at least every 300 um, since the
 upper nets of a gated tree whose unit lies on both sides of a macro row route
 round the macros with twice their estimated wire. After the tree each macro's
 clock gate is moved onto an earlier net of the free ``clk`` tree (never behind
-another gate), so the macros are clocked 0.42 to 0.70 ns ahead of the mean
-register arrival at the slow corner (run 10). That gives the 5.2 ns read path
+another gate), so the macros are clocked 0.30 to 1.00 ns ahead of the mean
+register arrival at the slow corner (run 12). That gives the 5.2 ns read path
 the same margin and covers most of the macros' input hold.
 
+The tree builder spaces its cells by straight-line distance, but a net whose
+loads lie on both sides of a macro row is routed through the gap between two
+macros, up to 1.5 mm further. After global routing each clock load whose path
+along the guides is longer than 900 um therefore gets a chain of repeaters, one
+for each further 700 um, placed in the core clear of the macros (29 in run
+12). Nothing balances the tree again after them, so those branches arrive
+late: the latest registers, in the far half of lane 1's normal-vector unit,
+are clocked 1.37 ns after the mean at the slow corner.
+
 ================================= ========= ========= =========
-Figure (sign-off, run 10)         Slow      Typical   Fast
+Figure (sign-off, run 12)         Slow      Typical   Fast
 ================================= ========= ========= =========
-Mean register clock arrival       3.37 ns   2.07 ns   1.34 ns
+Mean register clock arrival       3.30 ns   2.05 ns   1.36 ns
 ================================= ========= ========= =========
 
-The tree has 2,541 buffers. Sign-off read a skew of 0.46 ns, 0.28 ns among the
-port registers, and a clock-pin slew of 113 ps at the typical corner (run 10).
+The tree has 2,619 buffers and repeaters. Sign-off read a skew of 1.55 ns,
+0.39 ns among the port registers of the functional modes (at most 0.5 ns) and
+1.37 ns in shift mode (at most 1.5 ns), and a clock-pin slew of 111 ps at the
+typical corner (run 12; 0.46 ns, 0.14 ns, 0.28 ns and 113 ps in run 10).
 The constraints limit the slew on clock paths to 0.25 ns, and the flow aims at
 0.2 ns at the slow corner, first on the estimated wires after the tree stage
 and then on the routed ones in the ECO stage. Our own check, on the routed
-extraction, reads at most 0.196 ns at the slow corner over every clock pin.
+extraction, reads at most 0.194 ns at the slow corner over every clock pin.

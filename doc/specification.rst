@@ -23,7 +23,10 @@ to ``T_4``).
 The plan estimated the block at about 32,000 instances. The frozen netlist has
 81,646 cells (77,087 without buffers and ties) and 11,755 flip-flops. The
 solver accounts for most of the difference, because each of its five slots
-holds the state of one fit and further multipliers work beside its loop.
+holds the state of one fit and further multipliers work beside its loop. The
+test observers of the macros (section Modes), added after the freeze, bring
+the netlist to 82,380 cells (77,888 without buffers and ties) and 11,851
+flip-flops.
 
 Lane pipeline
 -------------

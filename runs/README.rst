@@ -23,6 +23,10 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 09   GDS, sign-off in part  +0.358 so     0 so      +0.063 so  2,727     0 so        2,175,519   `07_closure.rst`_
 10   release, sign-off      +0.530 so     0 so      +0.083 so  2,704     0 so        2,186,309   `10_release.rst`_
 11   release 1.1, sign-off  +0.530 so     0 so      +0.083 so  2,704     0 so        2,186,309   `11_release.rst`_
+12a  ECO stage (stopped)    +0.339 (drt)  0         +0.101     4,347     9           --          `12_release.rst`_
+12b  GDS, sign-off in part  +0.089 so     0 so      +0.045 so  7,171     0 so        2,204,759   `12_release.rst`_
+12c  GDS, sign-off failed   +0.565 (eco)  0         +0.098     7,171     0           2,220,663   `12_release.rst`_
+12   release 1.2, sign-off  +0.205 so     0 so      +0.044 so  7,171     0 so        2,220,663   `12_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -39,3 +43,4 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _07_closure.rst: 07_closure.rst
 .. _10_release.rst: 10_release.rst
 .. _11_release.rst: 11_release.rst
+.. _12_release.rst: 12_release.rst
