@@ -1,5 +1,5 @@
 Run 11: release 1.1, the stuck-at test
-=====================================
+======================================
 
 Run 11 is the release run of release 1.1. It adds the stuck-at test of the
 full-scan netlist to release 1.0, and the layout is the same. A fresh clone of
