@@ -55,6 +55,46 @@ proc on_free_tree {net} {
     return 0
 }
 
+# Macro rows as y spans, rows that touch across their keep-outs taken as one. A tap must serve the
+# gate's own band, so that no tree net gains loads on both sides of a row.
+set row_spans {}
+foreach macro [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [find_macros *]] {
+    set box [$macro getBBox]
+    if {[llength $row_spans] && [$box yMin] <= [lindex $row_spans end 1] + [db_units [expr {2 * $macro_halo}]]} {
+        lset row_spans end 1 [expr {max([lindex $row_spans end 1], [$box yMax])}]
+        lset row_spans end 2 [concat [lindex $row_spans end 2] [list [list [$box xMin] [$box xMax]]]]
+    } else {
+        lappend row_spans [list [$box yMin] [$box yMax] [list [list [$box xMin] [$box xMax]]]]
+    }
+}
+proc band_of {y} {
+    set band 0
+    foreach span $::row_spans {
+        if {$y > [lindex $span 0]} { incr band }
+    }
+    return $band
+}
+proc net_bands {net} {
+    lsort -unique [lmap iterm [$net getITerms] { band_of [lindex [[$iterm getInst] getLocation] 1] }]
+}
+
+# A net whose loads lie below and above a row, with one of the row's macros between them in x
+proc crosses_row {net} {
+    set points [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getLocation] : [continue]} }]
+    if {![llength $points]} { return 0 }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] left right low high
+    foreach span $::row_spans {
+        lassign $span bottom top macros
+        if {$low >= $bottom || $high <= $top} continue
+        foreach macro $macros {
+            if {$left < [lindex $macro 1] && $right > [lindex $macro 0]} { return 1 }
+        }
+    }
+    return 0
+}
+
 set taps {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -71,6 +111,36 @@ foreach net [$block getNets] {
     lappend taps [list $net $arrival {*}[[$driver getInst] getLocation]]
 }
 
+# The tree builder clusters by distance, so a few nets of the free tree take loads on both sides of
+# a macro row and are routed round it. Each load outside its driver's band moves to a tap in its own
+# band whose arrival is nearest that of its net.
+set moved_loads 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![on_free_tree $net] || ![crosses_row $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set band [band_of [lindex [[$driver getInst] getLocation] 1]]
+    set arrival [rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set load_band [band_of $load_y]
+        if {$load_band == $band} continue
+        set best ""
+        foreach tap $taps {
+            lassign $tap tap_net tap_arrival x y
+            if {$tap_net eq $net || [llength [$tap_net getITerms]] > 8 || [net_bands $tap_net] ne [list $load_band]} continue
+            set cost [expr {abs($tap_arrival - $arrival) + 0.0005 * [microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap_net] }
+        }
+        if {$best eq ""} { error "clock_tree: no tap in band $load_band for [[$iterm getInst] getName]" }
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        incr moved_loads
+    }
+}
+estimate_parasitics -placement
+
 set gates {}
 foreach macro [find_macros *] {
     set gate [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
@@ -83,14 +153,17 @@ foreach macro [find_macros *] {
 
 proc move_to_tap {gate target} {
     lassign [$gate getLocation] gate_x gate_y
+    set band [band_of $gate_y]
     set best ""
     foreach tap $::taps {
         lassign $tap net arrival x y
         if {[llength [$net getITerms]] > 8} continue
+        if {[net_bands $net] ne [list $band]} continue
         set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
         set cost [expr {abs($arrival - $target) + 0.0005 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
     }
+    if {$best eq ""} { error "clock_tree: no tap in the band of [$gate getName]" }
     lassign $best cost net arrival
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
@@ -169,6 +242,7 @@ estimate_parasitics -placement
 report_scenes $summary
 set channel [open $summary a]
 puts $channel "tree buffers upsized for clock slew: $upsized"
+puts $channel "tree loads moved into their own band: $moved_loads"
 close $channel
 report_clock_skew >> $summary
 report_clock_latency >> $summary

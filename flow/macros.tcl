@@ -39,10 +39,12 @@ set transparency0 [one_macro *u_lane0*u_xpt*u_macro]
 set transparency1 [one_macro *u_lane1*u_xpt*u_macro]
 set macro_height [lindex [size_of $template0] 1]
 
-# Band heights: the logic height left between the four macro rows is split 450 : 120 : 250
-# between the fit, transparency and north bands.
+# Band heights: the logic height left between the four macro rows is split 500 : 120 : 200
+# between the fit, transparency and north bands. With the plan's 450 : 120 : 250 the fit band,
+# which holds both lanes' solvers and multiply-accumulators, was packed to 68% at placement and
+# the north band to about 35%.
 set logic_height [expr {$top - $bottom - 4 * $macro_height}]
-set fit_band [expr {$logic_height * 450.0 / 820.0}]
+set fit_band [expr {$logic_height * 500.0 / 820.0}]
 set transparency_band [expr {$logic_height * 120.0 / 820.0}]
 set north_band [expr {$logic_height - $fit_band - $transparency_band}]
 
