@@ -266,8 +266,10 @@ synchronizer.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable
 on ``scan_en``. They gate every register bank that has an enable: each solver
-slot's state, the accumulators, the record FIFOs, the configuration registers,
-the BIST collars and the macros. Each macro's ``A_CLK`` and ``A_BIST_CLK`` come
+slot's state, the accumulators, the pedestal tracker's replacement pointers,
+write data, recomputed sums and quiet-frame registers, the discard counters,
+the record FIFOs, the configuration registers, the BIST sequencer and collars
+and the macros. Each macro's ``A_CLK`` and ``A_BIST_CLK`` come
 from one gate that opens on any access. The macros are clocked about 0.6 ns
 ahead of the registers around them, which helps the read path and covers most
 of the macros' input hold requirement.

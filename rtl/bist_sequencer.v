@@ -6,6 +6,7 @@
 module bist_sequencer (
   input             clk,
   input             reset_n,
+  input             scan_en,
   input             bist_start,
   input             start_request,
   input             reload_done,
@@ -75,19 +76,11 @@ module bist_sequencer (
   assign op_command[DOWN] = op_down;
   assign op_command[CLEAR] = 1'b0;
 
+  // State, start edge and reload flag
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
-      count <= 4'd0;
-      element <= 3'd0;
-      word <= 8'd0;
-      phase <= 1'b0;
-      command <= 8'b0;
       start_q <= 1'b1;
-      hold_headers <= 1'b0;
-      busy <= 1'b0;
-      done <= 1'b0;
-      fail <= 1'b0;
       reload_required <= 1'b0;
     end else begin
       start_q <= bist_start;
@@ -98,19 +91,64 @@ module bist_sequencer (
         reload_required <= 1'b0;
 
       case (state)
-        IDLE: begin
-          if (start_event) begin
+        IDLE:
+          if (start_event)
             state <= CLEAN;
-            hold_headers <= 1'b1;
-            busy <= 1'b1;
-            done <= 1'b0;
-            fail <= 1'b0;
-            command <= 8'b1 << CLEAR;
-          end
+        CLEAN:
+          state <= DRAIN;
+        DRAIN:
+          if (count == DRAIN_CYCLES && quiet)
+            state <= ENTER;
+        ENTER:
+          if (count == ENTER_CYCLES - 4'd1)
+            state <= RUN;
+        RUN:
+          if (last_op)
+            state <= TAIL;
+        TAIL:
+          if (count == TAIL_CYCLES - 4'd1)
+            state <= LEAVE;
+        LEAVE:
+          if (count == LEAVE_CYCLES - 4'd1)
+            state <= IDLE;
+        default:
+          state <= IDLE;
+      endcase
+    end
+  end
+
+  // Counters, command and flags, which hold while idle
+  wire sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable((state != IDLE) | start_event),
+    .test_enable(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always @(posedge sequence_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      count <= 4'd0;
+      element <= 3'd0;
+      word <= 8'd0;
+      phase <= 1'b0;
+      command <= 8'b0;
+      hold_headers <= 1'b0;
+      busy <= 1'b0;
+      done <= 1'b0;
+      fail <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          hold_headers <= 1'b1;
+          busy <= 1'b1;
+          done <= 1'b0;
+          fail <= 1'b0;
+          command <= 8'b1 << CLEAR;
         end
 
         CLEAN: begin
-          state <= DRAIN;
           count <= 4'd0;
           command <= 8'b0;
         end
@@ -119,7 +157,6 @@ module bist_sequencer (
           if (count != DRAIN_CYCLES)
             count <= count + 4'd1;
           else if (quiet) begin
-            state <= ENTER;
             count <= 4'd0;
             command <= 8'b1 << ENABLE;
           end
@@ -128,7 +165,6 @@ module bist_sequencer (
         ENTER: begin
           count <= count + 4'd1;
           if (count == ENTER_CYCLES - 4'd1) begin
-            state <= RUN;
             element <= 3'd0;
             word <= 8'd0;
             phase <= 1'b0;
@@ -145,26 +181,21 @@ module bist_sequencer (
             if (word == 8'hff)
               element <= element + 3'd1;
           end
-          if (last_op) begin
-            state <= TAIL;
+          if (last_op)
             count <= 4'd0;
-          end
         end
 
         TAIL: begin
           command <= 8'b1 << ENABLE;
           count <= count + 4'd1;
-          if (count == TAIL_CYCLES - 4'd1) begin
-            state <= LEAVE;
+          if (count == TAIL_CYCLES - 4'd1)
             count <= 4'd0;
-          end
         end
 
         LEAVE: begin
           command <= 8'b0;
           count <= count + 4'd1;
           if (count == LEAVE_CYCLES - 4'd1) begin
-            state <= IDLE;
             hold_headers <= 1'b0;
             busy <= 1'b0;
             done <= 1'b1;
@@ -172,7 +203,7 @@ module bist_sequencer (
           end
         end
 
-        default: state <= IDLE;
+        default: ;
       endcase
     end
   end

@@ -75,10 +75,19 @@ module input_stage (
   end
 
   // Discarded words, saturating
-  always @(posedge clk or negedge reset_n) begin
+  wire discard_clk;
+
+  clock_gate u_discard_gate (
+    .clk(clk),
+    .enable(take_discard & (discard_q != 16'hFFFF)),
+    .test_enable(scan_en),
+    .gated_clk(discard_clk)
+  );
+
+  always @(posedge discard_clk or negedge reset_n) begin
     if (!reset_n)
       discard_q <= 16'd0;
-    else if (take_discard && discard_q != 16'hFFFF)
+    else
       discard_q <= discard_q + 16'd1;
   end
 

@@ -233,30 +233,52 @@ module pedestal_tracker (
 
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      quiet_gain <= 2'd0;
-      quiet_same <= 1'b0;
-      quiet_below <= 1'b0;
-      baseline_sum <= 15'd0;
-      quiet_channel <= 4'd0;
       quiet_blocked <= 1'b0;
       frame_done <= 1'b0;
     end else begin
       frame_done <= sample_last;
       if (sample_last)
         quiet_blocked <= update_prev_wide[sample_channel];
-      if (sample_valid) begin
-        quiet_channel <= sample_channel;
-        if (sample_first) begin
-          quiet_gain <= sample_gain;
-          quiet_same <= (sample_gain != 2'd3);
-          quiet_below <= sample_below;
-          baseline_sum <= 15'd0;
-        end else begin
-          quiet_same <= quiet_same & (sample_gain == quiet_gain);
-          quiet_below <= quiet_below & sample_below;
-          if (sample_index >= 4'd2)
-            baseline_sum <= baseline_sum + {3'd0, sample_code};
-        end
+    end
+  end
+
+  // Early read target, taken with the first sample
+  reg [1:0] ahead_gain;
+  reg [3:0] ahead_channel;
+
+  // Per-sample registers, clocked with each sample
+  wire sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always @(posedge sample_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_gain <= 2'd0;
+      quiet_same <= 1'b0;
+      quiet_below <= 1'b0;
+      baseline_sum <= 15'd0;
+      quiet_channel <= 4'd0;
+      ahead_gain <= 2'd0;
+      ahead_channel <= 4'd0;
+    end else begin
+      quiet_channel <= sample_channel;
+      if (sample_first) begin
+        quiet_gain <= sample_gain;
+        quiet_same <= (sample_gain != 2'd3);
+        quiet_below <= sample_below;
+        baseline_sum <= 15'd0;
+        ahead_gain <= sample_gain;
+        ahead_channel <= sample_channel;
+      end else begin
+        quiet_same <= quiet_same & (sample_gain == quiet_gain);
+        quiet_below <= quiet_below & sample_below;
+        if (sample_index >= 4'd2)
+          baseline_sum <= baseline_sum + {3'd0, sample_code};
       end
     end
   end
@@ -271,8 +293,6 @@ module pedestal_tracker (
   // the new sum is known when the frame ends and can be forwarded to a next
   // frame of the same channel whose header read comes before the sum write.
   reg ahead_pending;
-  reg [1:0] ahead_gain;
-  reg [3:0] ahead_channel;
   reg [11:0] ahead_history;
   wire [5:0] ahead_index = {ahead_channel, 1'b0} + {2'd0, ahead_channel} + {4'd0, ahead_gain};
   wire [2:0] ahead_table = (ahead_gain == 2'd0) ? 3'b001 : ((ahead_gain == 2'd1) ? 3'b010 : 3'b100);
@@ -301,54 +321,26 @@ module pedestal_tracker (
   wire [14:0] rmw_rdata = (rmw_gain == 2'd0) ? ped_rdata[14:0] : ((rmw_gain == 2'd1) ? ped_rdata[30:16] : ped_rdata[46:32]);
   wire [14:0] rmw_new_sum = rmw_sum - {3'd0, rmw_history} + {3'd0, rmw_baseline};
 
-  integer k;
-
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (k = 0; k < 36; k = k + 1)
-        pointer[k] <= 3'd0;
       rmw_step <= RMW_IDLE;
-      rmw_gain <= 2'd0;
-      rmw_channel <= 4'd0;
-      rmw_slot <= 3'd0;
-      rmw_baseline <= 12'd0;
       rmw_have_sum <= 1'b0;
       ahead_pending <= 1'b0;
-      ahead_gain <= 2'd0;
-      ahead_channel <= 4'd0;
-      fwd_valid <= 1'b0;
-      fwd_gain <= 2'd0;
-      fwd_channel <= 4'd0;
-      fwd_sum <= 15'd0;
       header_stale_wait <= 1'b0;
       header_stale_data <= 1'b0;
       header_channel_wait <= 4'd0;
       header_channel_data <= 4'd0;
     end else begin
-      if (sample_valid && sample_first) begin
+      if (sample_valid && sample_first)
         ahead_pending <= (sample_gain != 2'd3) & (sample_channel < 4'd12) & sample_below;
-        ahead_gain <= sample_gain;
-        ahead_channel <= sample_channel;
-      end else if (ahead_go) begin
+      else if (ahead_go)
         ahead_pending <= 1'b0;
-      end
-      if (frame_done) begin
-        fwd_valid <= rmw_begin;
-        fwd_gain <= quiet_gain;
-        fwd_channel <= quiet_channel;
-        fwd_sum <= quiet_sum - {3'd0, ahead_history} + {3'd0, baseline_sum[14:3]};
-      end
       header_stale_wait <= (tag_issue == TAG_HEADER) & (sample_last | stale_window);
       header_channel_wait <= ped_addr_q[7:4];
       header_stale_data <= header_stale_wait;
       header_channel_data <= header_channel_wait;
       if (rmw_begin) begin
         rmw_step <= RMW_READ_HISTORY;
-        rmw_gain <= quiet_gain;
-        rmw_channel <= quiet_channel;
-        rmw_slot <= pointer[pointer_index];
-        pointer[pointer_index] <= pointer[pointer_index] + 3'd1;
-        rmw_baseline <= baseline_sum[14:3];
         rmw_have_sum <= 1'b0;
       end else if (rmw_go) begin
         if (rmw_step == RMW_WRITE_SUM)
@@ -361,7 +353,69 @@ module pedestal_tracker (
     end
   end
 
-  always @(posedge clk) begin
+  // Forwarded sum, taken at each frame end
+  wire forward_clk;
+
+  clock_gate u_forward_gate (
+    .clk(clk),
+    .enable(frame_done),
+    .test_enable(scan_en),
+    .gated_clk(forward_clk)
+  );
+
+  always @(posedge forward_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fwd_valid <= 1'b0;
+      fwd_gain <= 2'd0;
+      fwd_channel <= 4'd0;
+      fwd_sum <= 15'd0;
+    end else begin
+      fwd_valid <= rmw_begin;
+      fwd_gain <= quiet_gain;
+      fwd_channel <= quiet_channel;
+      fwd_sum <= quiet_sum - {3'd0, ahead_history} + {3'd0, baseline_sum[14:3]};
+    end
+  end
+
+  // Pointers and the quiet frame's write, taken when its read-modify-write begins
+  wire rmw_clk;
+  integer k;
+
+  clock_gate u_rmw_gate (
+    .clk(clk),
+    .enable(rmw_begin),
+    .test_enable(scan_en),
+    .gated_clk(rmw_clk)
+  );
+
+  always @(posedge rmw_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (k = 0; k < 36; k = k + 1)
+        pointer[k] <= 3'd0;
+      rmw_gain <= 2'd0;
+      rmw_channel <= 4'd0;
+      rmw_slot <= 3'd0;
+      rmw_baseline <= 12'd0;
+    end else begin
+      rmw_gain <= quiet_gain;
+      rmw_channel <= quiet_channel;
+      rmw_slot <= pointer[pointer_index];
+      pointer[pointer_index] <= pointer[pointer_index] + 3'd1;
+      rmw_baseline <= baseline_sum[14:3];
+    end
+  end
+
+  // Read data of the quiet frame's reads
+  wire read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable((tag_data == TAG_HISTORY) | (tag_data == TAG_SUM) | (tag_data == TAG_AHEAD)),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always @(posedge read_clk) begin
     if (tag_data == TAG_HISTORY)
       rmw_history <= rmw_rdata[11:0];
     if (tag_data == TAG_SUM)
@@ -439,7 +493,17 @@ module pedestal_tracker (
     end
   end
 
-  always @(posedge clk) begin
+  // Recomputed sums
+  wire accumulate_clk;
+
+  clock_gate u_accumulate_gate (
+    .clk(clk),
+    .enable(rc_start | rc_data),
+    .test_enable(scan_en),
+    .gated_clk(accumulate_clk)
+  );
+
+  always @(posedge accumulate_clk) begin
     if (rc_start) begin
       rc_acc0 <= 15'd0;
       rc_acc1 <= 15'd0;
@@ -524,7 +588,6 @@ module pedestal_tracker (
       ped_rd_q <= 3'b000;
       ped_wr_q <= 3'b000;
       ped_addr_q <= 8'd0;
-      ped_wdata_q <= 48'd0;
       rmw_open_q <= 3'b000;
       rmw_closing <= 1'b0;
     end else if (header_take) begin
@@ -537,10 +600,27 @@ module pedestal_tracker (
       ped_rd_q <= other_rd;
       ped_wr_q <= other_wr;
       ped_addr_q <= other_addr;
-      ped_wdata_q <= other_wdata;
       rmw_open_q <= other_open;
       rmw_closing <= other_closing;
     end
+  end
+
+  // Write data, clocked for the two writers. The header read keeps the old
+  // word, but header_take is left out of the enable because it arrives late.
+  wire wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk(clk),
+    .enable(~reset_sync_n | rmw_writing | rc_write_want),
+    .test_enable(scan_en),
+    .gated_clk(wdata_clk)
+  );
+
+  always @(posedge wdata_clk) begin
+    if (!reset_sync_n)
+      ped_wdata_q <= 48'd0;
+    else if (!header_take)
+      ped_wdata_q <= other_wdata;
   end
 
   // Read tags. An abort drops the recomputation's reads in flight.
@@ -577,21 +657,37 @@ module pedestal_tracker (
   integer e;
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (e = 0; e < 8; e = e + 1)
-        entry_channel[e] <= 4'd0;
       entry_flag <= 8'd0;
-      entry_write <= 3'd0;
       entry_read <= 3'd0;
     end else begin
       for (e = 0; e < 8; e = e + 1)
         entry_flag[e] <= entry_flag[e] | channel_dirty[entry_channel[e]];
-      if (header_take) begin
-        entry_channel[entry_write] <= header_channel;
+      if (header_take)
         entry_flag[entry_write] <= channel_dirty[header_channel];
-        entry_write <= entry_write + 3'd1;
-      end
       if (record_format)
         entry_read <= entry_read + 3'd1;
+    end
+  end
+
+  // Entry channels, written at each header
+  wire entry_clk;
+  integer n;
+
+  clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(header_take),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always @(posedge entry_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (n = 0; n < 8; n = n + 1)
+        entry_channel[n] <= 4'd0;
+      entry_write <= 3'd0;
+    end else begin
+      entry_channel[entry_write] <= header_channel;
+      entry_write <= entry_write + 3'd1;
     end
   end
 

@@ -254,6 +254,7 @@ module recon (
   bist_sequencer u_bist (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .bist_start      (bist_start),
     .start_request   (bist_start_request),
     .reload_done     (reload_done),
