@@ -28,6 +28,10 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 # Clock edges at most 0.25 ns at every corner, our choice, so that the typical corner stays well under 150 ps; the tree is built to it at the slow corner.
 set_max_transition 0.25 -clock_path [all_clocks]
+# Data pins at most 1.0 ns at every corner, our choice. The slow library's delay and power tables step from 0.64 to 1.26 ns and then
+# only to their end at 2.51 ns, and a lightly loaded inverter's internal energy per edge at 1.0 ns is already 1.7 times that at 0.3 ns, so
+# the bound keeps edges in the finely characterised part of the tables and within a seventh of the 7.3 ns period.
+set_max_transition 1.0 [current_design]
 
 # test controls
 if {$mode eq "shift"} {

@@ -111,6 +111,19 @@ foreach net [$block getNets] {
     lappend taps [list $net $arrival {*}[[$driver getInst] getLocation]]
 }
 
+# Whether a tree net lies behind a cell, so that moving the cell onto it would close a loop
+proc behind {cell net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        if {[$driver getInst] eq $cell} { return 1 }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # The tree builder clusters by distance, so a few nets of the free tree take loads on both sides of
 # a macro row and are routed round it. Each load outside its driver's band moves to a tap in its own
 # band whose arrival is nearest that of its net.
@@ -130,6 +143,7 @@ foreach net [$block getNets] {
         foreach tap $taps {
             lassign $tap tap_net tap_arrival x y
             if {$tap_net eq $net || [llength [$tap_net getITerms]] > 8 || [net_bands $tap_net] ne [list $load_band]} continue
+            if {[behind [$iterm getInst] $tap_net]} continue
             set cost [expr {abs($tap_arrival - $arrival) + 0.0005 * [microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]}]
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap_net] }
         }

@@ -16,10 +16,92 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # The router's own antenna cure leaves cumulative-area faults on long nets.
 repair_routed_antennas $reports/antennas_first.rpt
 
-# Setup and hold on extracted wires: the estimates before routing missed the last hold at the
-# macros' inputs by up to 0.15 ns.
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.1 -extract_args [list -ext_model_file $extraction_rules] \
-    -design_args $design_margins
+# Each cell's master, place and nets, to find what a repair round changed
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getMTerm] getName] [$net getName] }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+proc changed_cells {before after} {
+    set changed {}
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} { lappend changed $name }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} { lappend changed $name }
+    }
+    return $changed
+}
+
+# Setup, hold and limits on sign-off's parasitics. A round repairs, places the new and resized cells
+# with all others locked, routes the nets of changed cells afresh and extracts again; the rounds end
+# when one changes nothing. The hold margin covers the estimates on the nets that a round reroutes:
+# before routing they missed the last hold at the macros' inputs by up to 0.15 ns.
+set block [ord::get_db_block]
+set rounds_report $reports/route_repair.txt
+file delete $rounds_report
+for {set round 1} {$round <= 4} {incr round} {
+    read_extraction
+    set channel [open $rounds_report a]
+    puts $channel "round $round before repair"
+    close $channel
+    report_scenes $rounds_report
+    report_slew_violators $rounds_report
+
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design {*}$design_margins
+    repair_timing -setup -setup_margin 0.45
+    repair_timing -hold -hold_margin 0.05
+    set changed [changed_cells $before [cell_states]]
+    if {![llength $changed]} {
+        global_route -end_incremental
+        break
+    }
+
+    set moving [dict create]
+    foreach name $changed { dict set moving $name 1 }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set after [cell_states]
+    set nets {}
+    foreach name [lsort -unique [concat $changed [changed_cells $before $after]]] {
+        foreach states [list $before $after] {
+            if {![dict exists $states $name]} continue
+            foreach {pin net} [lindex [dict get $states $name] 3] { dict set nets $net 1 }
+        }
+    }
+    set rerouted 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    set channel [open $rounds_report a]
+    puts $channel "round $round: [llength $changed] cells changed, $rerouted nets routed again"
+    close $channel
+
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    repair_routed_antennas $reports/antennas_round.rpt
+}
 
 # Small notches that the router's rounds leave on Metal2 are mended in place, then the nets that
 # the timing repair routed again get their antenna check.

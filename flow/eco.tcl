@@ -43,48 +43,73 @@ foreach marker [lrange [split [string map {"violation type:" \x01} $marker_text]
     }
 }
 
-# Loads and slews as sign-off reads them at the slow corner, with 1.12 times the extracted
-# capacitance: a driver over its limit there takes the next size of its function. The wires come
-# from OpenROAD's extraction, which sign-off runs: the router's own gives long nets about half and
-# short ones about a sixth of that resistance, and a 1.5 mm net that it read at 1.67 ns of slew
-# was 2.59 ns at sign-off.
-set nominal_spef $reports/eco_extracted.spef
-set slow_spef $reports/eco_extracted_slow.spef
-set check_def $reports/eco_check.def
-write_def $check_def
-exec env EXTRACT_TECH_LEF=$tech_lef EXTRACT_LEFS=[join [concat [list $cell_lef] $macro_lefs]] \
-    EXTRACT_DEF=$check_def EXTRACT_RULES=$extraction_rules EXTRACT_SPEF=$nominal_spef \
-    openroad -exit -no_init -no_splash [file dirname [info script]]/extract_open.tcl >& $reports/eco_extract_open.log
-file delete $check_def
-puts $channel [exec python3 [file dirname [info script]]/scale_spef.py $nominal_spef $slow_spef 1.12]
-read_spef $slow_spef
-file delete $nominal_spef $slow_spef
+# Loads and slews at every scene on sign-off's parasitics: a driver over its limit takes the next size
+# of its function. The router's own extraction read a 1.5 mm net at 1.67 ns of slew that sign-off
+# read at 2.59 ns.
+read_extraction 1
 with_output_to_variable limits { report_check_types -max_capacitance -max_slew -violators -digits 4 }
-set over {}
-foreach line [split $limits \n] {
-    if {![regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> instance pin_name]} continue
-    set inst [$block findInst [string map {\\ ""} $instance]]
+set over [dict create]
+proc add_over {line growth} {
+    if {![regexp {^(\S+)/(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> instance pin_name limit value]} return
+    set inst [$::block findInst [string map {\\ ""} $instance]]
     if {$inst eq "NULL"} { error "eco: no instance $instance in a limit report line: $line" }
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock]} return
     set iterm [$inst findITerm $pin_name]
     if {[$iterm isInputSignal]} { set inst [[[$iterm getNet] getFirstOutput] getInst] }
-    if {[lsearch -exact $over $inst] < 0} { lappend over $inst }
+    if {$growth && $limit > 0} { set growth [expr {$value / (0.8 * $limit)}] }
+    if {![dict exists $::over $inst] || [dict get $::over $inst] < $growth} { dict set ::over $inst $growth }
 }
-foreach inst $over {
+foreach line [split $limits \n] { add_over $line 0 }
+
+# The router's timer gives a net that case analysis or a tie cell holds constant no slew at its
+# driver, and its repairs and reports pass such nets by. OpenROAD's timer, which sign-off runs, does
+# not: its slews at the slow corner in each mode size those drivers up to 0.8 of the limit.
+foreach mode {func shift} {
+    set script $reports/eco_slew_$mode.tcl
+    set report $reports/eco_slew_$mode.rpt
+    set lines [list [list read_lef $tech_lef]]
+    foreach lef [concat [list $cell_lef] $macro_lefs] { lappend lines [list read_lef $lef] }
+    lappend lines [list read_def $reports/extracted.def]
+    foreach lib [concat [list $cell_lib] $macro_libs] { lappend lines [list read_liberty $lib] }
+    lappend lines {set ::clock_tree_built 1} [list set ::env(SDC_MODE) $mode] [list read_sdc $::env(SDC_FILE)] \
+        {set_propagated_clock [all_clocks]} [list read_spef $reports/extracted_slow.spef] \
+        [list report_check_types -max_slew -violators -digits 4 -no_line_splits > $report]
+    set script_channel [open $script w]
+    puts $script_channel [join $lines \n]
+    close $script_channel
+    file delete $report
+    exec openroad -exit -no_init -no_splash $script >& $reports/eco_slew_$mode.log
+    if {![file exists $report]} { error "eco: openroad wrote no $report; see $reports/eco_slew_$mode.log" }
+    set report_channel [open $report]
+    set text [read $report_channel]
+    close $report_channel
+    puts $channel "slew violators of OpenROAD's timer, $mode mode, slow corner: [regexp -all {\(VIOLATED\)} $text]"
+    foreach line [split $text \n] { add_over $line 1 }
+}
+file delete $reports/extracted.def {*}[glob -nocomplain $reports/extracted_*.spef]
+
+dict for {inst growth} $over {
     if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> function size]} {
         error "eco: [$inst getName] ([[$inst getMaster] getName]) has no size to grow"
     }
     set larger ""
     foreach step {2 4 8 16} {
-        if {$step > $size && [[ord::get_db] findMaster ${function}_$step] ne "NULL"} { set larger ${function}_$step; break }
+        if {$step > $size && $step >= $size * $growth && [[ord::get_db] findMaster ${function}_$step] ne "NULL"} {
+            set larger ${function}_$step
+            break
+        }
+    }
+    if {$larger eq ""} {
+        foreach step {16 8 4 2} {
+            if {$step > $size && [[ord::get_db] findMaster ${function}_$step] ne "NULL"} { set larger ${function}_$step; break }
+        }
     }
     if {$larger eq ""} { error "eco: no larger size of [$inst getName] ([[$inst getMaster] getName])" }
     lappend eco_fixes [list resize [$inst getName] $larger]
 }
 
-# Clock pins over the slew aim with the wires as routed: the tree buffer that drives them takes the
+# Clock pins over the slew aim on the same parasitics: the tree buffer that drives them takes the
 # next size.
-read_extraction
 foreach entry [weak_clock_drivers] {
     lassign $entry cell master
     lappend eco_fixes [list resize [$cell getName] $master]

@@ -448,23 +448,65 @@ proc set_global_routing {} {
 }
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Extracted parasitics reach the timer only through a SPEF file.
-proc read_extraction {} {
-    set spef [file join $::reports extracted.spef]
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $spef
-    read_spef $spef
+# Routed parasitics as sign-off reads them: OpenROAD's extraction, run in an openroad process of its
+# own with the kit's rules and cut resistances, written once and read for each scene with the
+# capacitance of its corner. Sign-off's corner files differ only in their C_UNIT (1.12 pF slow, 0.88
+# pF fast), so resistance is not scaled. The router's own extraction, with the platform's rules,
+# reads long nets at about half and short ones at about a sixth of that resistance.
+set flow_dir [file dirname [info script]]
+set signoff_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef_scale {slow 1.12 fast 0.88}
+
+proc extract_signoff {spef def} {
+    set log [file rootname $spef].log
     file delete $spef
+    write_def $def
+    exec env EXTRACT_TECH_LEF=$::tech_lef EXTRACT_LEFS=[join [concat [list $::cell_lef] $::macro_lefs]] \
+        EXTRACT_DEF=$def EXTRACT_RULES=$::signoff_rules EXTRACT_SPEF=$spef \
+        openroad -exit -no_init -no_splash [file join $::flow_dir extract_open.tcl] >& $log
+    if {![file exists $spef]} { error "extract_signoff: openroad wrote no $spef; see $log" }
 }
 
-# Timing of the routed layout: parasitics extracted by the platform's rules, then each scene's setup
-# and hold, with the worst paths.
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Each scene takes the corner that ends its name (slow, fast). With keep, the DEF and each corner's
+# SPEF stay in the reports folder as extracted.def and extracted_CORNER.spef.
+proc read_extraction {{keep 0}} {
+    set def [file join $::reports extracted.def]
+    set nominal [file join $::reports extracted.spef]
+    extract_signoff $nominal $def
+    set written {}
+    foreach scene [lmap one [sta::scenes] { $one name }] {
+        set corner [lindex [split $scene _] end]
+        if {![dict exists $::spef_scale $corner]} { error "read_extraction: scene $scene names no corner of [dict keys $::spef_scale]" }
+        set spef [file join $::reports extracted_$corner.spef]
+        if {$corner ni $written} {
+            exec python3 [file join $::flow_dir scale_spef.py] $nominal $spef [dict get $::spef_scale $corner]
+            lappend written $corner
+        }
+        read_spef -corner $scene $spef
+    }
+    file delete $nominal
+    if {!$keep} { file delete $def {*}[lmap corner $written { file join $::reports extracted_$corner.spef }] }
+}
+
+# Pins over their slew limit at each scene, as lines "slew_violators SCENE COUNT" with the pins below
+proc report_slew_violators {path} {
+    set channel [open $path a]
+    foreach scene [lmap one [sta::scenes] { $one name }] {
+        with_output_to_variable text [list report_check_types -max_slew -violators -scenes $scene -digits 3]
+        puts $channel "slew_violators $scene [regexp -all {\(VIOLATED\)} $text]"
+        puts $channel [string trim $text]
+    }
+    close $channel
+}
+
+# Timing of the routed layout on sign-off's parasitics: each scene's setup and hold, the limits and
+# the worst paths.
 proc report_routed {summary paths} {
     read_extraction
     report_scenes $summary
+    report_slew_violators $summary
     report_clock_skew >> $summary
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+    report_check_types -max_capacitance -max_fanout -violators >> $summary
     report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $paths
     report_checks -path_delay min -scenes slow -group_path_count 10 -format end >> $paths
     report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $paths

@@ -39,9 +39,17 @@ foreach mode $modes {
     set_propagated_clock [all_clocks]
 }
 
-extract_parasitics -ext_model_file $extraction_rules
+# The hand-off parasitics are sign-off's extraction at this corner.
 set spef $views/${design}_$corner.spef
-write_spef $spef
+set nominal $views/extracted_$corner.spef
+extract_signoff $nominal $views/extracted_$corner.def
+if {[dict exists $spef_scale $corner]} {
+    exec python3 [file join $flow_dir scale_spef.py] $nominal $spef [dict get $spef_scale $corner]
+    file delete $nominal
+} else {
+    file rename -force $nominal $spef
+}
+file delete $views/extracted_$corner.def $views/extracted_$corner.log
 read_spef $spef
 
 foreach mode $modes {
@@ -72,13 +80,18 @@ proc rising_arrivals {pins} {
     return $found
 }
 set latency [open $views/clock_latency_$corner.txt w]
-foreach {kind pins} [list registers [all_registers -clock_pins -edge_triggered] \
-        macros [lmap macro [find_macros *] { get_pins [$macro getName]/A_CLK }]] {
+# The macros are clocked early on purpose, so they are reported apart from the flip-flops. The
+# spread is that of the late arrivals, which carry one derate.
+set macro_pins [lmap macro [find_macros *] { get_pins [$macro getName]/A_CLK }]
+set macro_names [lmap pin $macro_pins { get_full_name $pin }]
+set flop_pins [lmap pin [all_registers -clock_pins -edge_triggered] { expr {[get_full_name $pin] in $macro_names ? [continue] : $pin} }]
+foreach {kind pins} [list flip-flops $flop_pins macros $macro_pins] {
     dict for {clock values} [rising_arrivals $pins] {
         set early [lmap value $values { lindex $value 0 }]
         set late [lmap value $values { lindex $value 1 }]
-        set line [format "views clock %-4s %-5s %-9s %5d pins  insertion %.3f to %.3f ns" $corner $clock $kind \
-            [llength $values] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+        set line [format "views clock %-4s %-5s %-10s %5d pins  insertion %.3f to %.3f ns  late spread %.3f ns" $corner $clock \
+            $kind [llength $values] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+            [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
         puts $line
         puts $latency $line
     }
