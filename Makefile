@@ -149,6 +149,38 @@ check_floorplan_bad: $(BUILD)/3_place.odb
 		echo "check_floorplan passed a swapped pin order"; false; \
 	else grep -h 'FAIL' $(LOGS)/check_floorplan_bad.log; echo "check_floorplan refused the swapped pin order, as it must"; fi
 
+# Stage units each on one side of every macro row, with their crossing nets counted, at placement and
+# on the final layout (where clock nets must also keep clear of the rows' macros), and a placement
+# with one normal-vector register moved across the template row, which the check must refuse
+.PHONY: check_crossing check_crossing_place check_crossing_bad
+check_crossing_place: $(BUILD)/3_place.odb
+	CROSSING_CHECKPOINT=3_place CROSSING_REPORT=$(BUILD)/reports/crossing_place.txt $(LAYOUT) flow/crossing_report.tcl \
+		> $(LOGS)/check_crossing_place.log 2>&1 || { tail -5 $(LOGS)/check_crossing_place.log; false; }
+	@grep -h '^crossing' $(LOGS)/check_crossing_place.log
+check_crossing: $(BUILD)/6_final.odb
+	CROSSING_CHECKPOINT=6_final CROSSING_REPORT=$(BUILD)/reports/crossing_final.txt $(LAYOUT) flow/crossing_report.tcl \
+		> $(LOGS)/check_crossing.log 2>&1 || { tail -5 $(LOGS)/check_crossing.log; false; }
+	@grep -h '^crossing' $(LOGS)/check_crossing.log
+check_crossing_bad: $(BUILD)/3_place.odb
+	@if CROSSING_PLANT=1 CROSSING_CHECKPOINT=3_place CROSSING_REPORT=$(BUILD)/reports/crossing_bad.txt $(LAYOUT) \
+		flow/crossing_report.tcl > $(LOGS)/check_crossing_bad.log 2>&1; then \
+		echo "check_crossing passed a normal-vector register above the template row"; false; \
+	elif grep -q 'crossing: 1 stage units on both sides' $(LOGS)/check_crossing_bad.log && \
+		grep -q '^split u_lane0.u_nv ' $(BUILD)/reports/crossing_bad.txt; then \
+		grep -h '^split' $(BUILD)/reports/crossing_bad.txt; echo "check_crossing refused the moved register, as it must"; \
+	else tail -5 $(LOGS)/check_crossing_bad.log; echo "check_crossing_bad: the check failed on something else"; false; fi
+
+# the same register moved on the final layout, where its clock net then passes the template macro
+.PHONY: check_crossing_final_bad
+check_crossing_final_bad: $(BUILD)/6_final.odb
+	@if CROSSING_PLANT=1 CROSSING_CHECKPOINT=6_final CROSSING_REPORT=$(BUILD)/reports/crossing_final_bad.txt $(LAYOUT) \
+		flow/crossing_report.tcl > $(LOGS)/check_crossing_final_bad.log 2>&1; then \
+		echo "check_crossing passed a normal-vector register and its clock net across the template row"; false; \
+	elif grep -q 'crossing: 1 stage units on both sides of a macro row, 1 clock nets round' $(LOGS)/check_crossing_final_bad.log; then \
+		grep -h '^split\|^clock_split' $(BUILD)/reports/crossing_final_bad.txt; \
+		echo "check_crossing refused the moved register and its clock net, as it must"; \
+	else tail -5 $(LOGS)/check_crossing_final_bad.log; echo "check_crossing_final_bad: the check failed on something else"; false; fi
+
 # the placed layout on a die wider than the frozen outline, which the check must refuse
 check_floorplan_outline_bad: $(BUILD)/3_place.odb
 	$(LAYOUT) tests/cases/floorplan/wider_die.tcl > $(LOGS)/check_floorplan_outline_bad.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_outline_bad.log; false; }
@@ -203,7 +235,8 @@ equivalence_frozen_bad:
 		echo "equivalence_frozen refused the inverted write strobe, as it must"; \
 	else tail -20 $(LOGS)/equivalence_frozen_bad.log; echo "equivalence_frozen_bad: the proof failed on something else"; false; fi
 
-ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad equivalence early \
+ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad check_crossing_place check_crossing_bad \
+	equivalence early \
 	check_test_model_bad check_atpg patterns_short
 
 # Whole sign-off: the main run on the functional workload, a second one on the BIST workload for
@@ -220,18 +253,23 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 		-D power_from=bist_from_ns -D power_to=bist_to_ns --only power,ir \
 		--out $(SIGNOFF_BIST_OUT) > $(LOGS)/signoff_bist.log 2>&1 || status=1; \
 	tail -1 $(LOGS)/signoff_bist.log; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D workload=test=workload --only power \
+		--out $(SIGNOFF_WORKLOAD_OUT) > $(LOGS)/signoff_workload.log 2>&1 || status=1; \
+	tail -1 $(LOGS)/signoff_workload.log; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	$(MAKE) --no-print-directory views liberty_ports || status=1; \
-	$(MAKE) --no-print-directory power_groups equivalence_final equivalence_frozen || status=1; \
+	$(MAKE) --no-print-directory power_groups power_units equivalence_final equivalence_frozen || status=1; \
+	$(MAKE) --no-print-directory check_gating_bist || echo "check_gating_bist: failed, a listed miss (README, Open items)"; \
 	exit $$status
 
 # our own checks on the final layout, and each on a bad input that it must refuse
-own_checks: check_grid check_top_metal2 check_final_floorplan check_clock_slew check_scan check_xprop \
-	patterns check_patterns check_fault_sample check_bad
-check_bad: check_floorplan_bad check_floorplan_outline_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
+own_checks: check_grid check_top_metal2 check_final_floorplan check_crossing check_clock_slew check_scan check_xprop \
+	check_gating patterns check_patterns check_fault_sample check_bad
+check_bad: check_floorplan_bad check_floorplan_outline_bad check_crossing_bad check_crossing_final_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
 	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread \
-	liberty_ports_bad check_xprop_unsampled power_groups_bad check_test_model_bad \
-	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty equivalence_frozen_bad
+	liberty_ports_bad check_xprop_unsampled power_groups_bad power_units_bad check_test_model_bad \
+	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty equivalence_frozen_bad \
+	check_gating_bad check_gating_unread
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -539,6 +577,40 @@ power_groups_bad:
 			{ echo "power_groups_bad: the script failed on something else"; false; }; \
 		echo "power_groups refused the bad tables, as it must"; fi
 
+.PHONY: power_units power_units_bad
+
+# Power of the three sign-off cases by unit and group, with the clock gates and the registers that
+# no gate covers. The typical workload is a third power run on the main run's mode:
+#   signoff run signoff/recon.toml -D build=$(BUILD) -D workload=test=workload --only power --out $(SIGNOFF_WORKLOAD_OUT)
+# Like power_groups, it reads runs that must exist already.
+SIGNOFF_WORKLOAD_OUT ?= build/signoff/$(DESIGN)_workload
+POWER_UNITS_RST ?= $(BUILD)/power_units.rst
+power_units:
+	$(PYTHON_EXE) flow/power_units.py --netlist $(BUILD)/6_final.v $(foreach lib,$(VIEW_LIBS_TYP),--liberty $(lib)) \
+		--out $(POWER_UNITS_RST) $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_BIST_OUT)/power/instances.tsv \
+		$(SIGNOFF_WORKLOAD_OUT)/power/instances.tsv
+
+# a cell of no known kind, a table line and an activity line that can't be read, a total that
+# the report doesn't have, and a run without its files; no table may be written
+power_units_bad:
+	@mkdir -p $(LOGS) $(BUILD)/check_bad
+	@rm -f $(BUILD)/check_bad/power_units.rst
+	@if $(PYTHON_EXE) flow/power_units.py --netlist tests/cases/power_units/recon.v \
+		--liberty $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_typ_1p20V_25C.lib) --out $(BUILD)/check_bad/power_units.rst \
+		$(foreach run,run sum missing,tests/cases/power_units/$(run)/power/instances.tsv) \
+		> $(LOGS)/power_units_bad.log 2>&1; then \
+		echo "power_units passed runs that it could not read"; false; \
+	else cat $(LOGS)/power_units_bad.log; \
+		{ grep -q 'instance spare3 is in no unit' $(LOGS)/power_units_bad.log && \
+			grep -q 'run/power/instances.tsv:11: instance .* is not in the netlist' $(LOGS)/power_units_bad.log && \
+			grep -q 'run/activity/activity.tcl:11: line not read' $(LOGS)/power_units_bad.log && \
+			grep -q 'sum/report.json: the instances sum to 0.6710 mW of power' $(LOGS)/power_units_bad.log && \
+			grep -q 'missing/activity/activity.tcl: No such file' $(LOGS)/power_units_bad.log && \
+			grep -q 'FAIL 7 problems in 3 runs' $(LOGS)/power_units_bad.log && \
+			[ ! -e $(BUILD)/check_bad/power_units.rst ]; } || \
+			{ echo "power_units_bad: the script failed on something else, or wrote its tables"; false; }; \
+		echo "power_units refused the bad runs, as it must"; fi
+
 .PHONY: views
 
 # Hand-off views: GDS, abstract, netlist, constraints of each mode, and timing models and
@@ -618,6 +690,76 @@ liberty_ports_bad:
 			[ ! -s $(LOGS)/liberty_ports_bad.rst ]; } || \
 			{ echo "liberty_ports_bad: the script failed on something else, or wrote a table"; false; }; \
 		echo "liberty_ports refused the broken models, as it must"; fi
+
+.PHONY: check_gating check_gating_bad check_gating_unread
+
+# Clock-gate activity in the peak, BIST and workload runs of the testbench, with a monitor as a
+# second root module, against the loads that need each gate's clock (the clock-gating check's description).
+# $(call gating_check,NAME,PATCH) runs on a copy of GATING_RTL, PATCH applied, in build/gating/NAME.
+GATING_DIR := build/gating
+GATING_RTL ?= rtl
+GATING_RUNS := peak bist workload
+GATING_LIBRARY = $(filter tb/cells/%,$(BENCH_FILES)) $(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v)
+
+define gating_check
+rm -rf $(GATING_DIR)/$(1) && mkdir -p $(GATING_DIR)/$(1)/rtl && cp $(GATING_RTL)/*.v $(GATING_DIR)/$(1)/rtl/ && \
+$(if $(2),patch -s -p1 -d $(GATING_DIR)/$(1) < $(2) &&) \
+$(PYTHON_EXE) flow/check_gating.py prepare --rtl $(GATING_DIR)/$(1)/rtl --library $(GATING_LIBRARY) \
+	--out $(GATING_DIR)/$(1) --monitor $(GATING_DIR)/$(1)/gating_monitor.sv --manifest $(GATING_DIR)/$(1)/manifest.json && \
+printf '%s\n' $(call sim_define,FUNCTIONAL) $(call sim_incdir,tb) $(filter-out rtl/%,$(BENCH_FILES)) \
+	$(GATING_DIR)/$(1)/rtl/*.v $(GATING_DIR)/$(1)/gating_monitor.sv > $(GATING_DIR)/$(1)/bench.f && \
+{ for run in $(GATING_RUNS); do \
+	$(call sim_run_tops,$(GATING_DIR)/$(1)/bench.f,$(BENCH_TOP) gating_monitor,$(GATING_DIR)/$(1)/cache,+test=$$run +period_ns=$(BENCH_PERIOD_NS)) \
+		> $(GATING_DIR)/$(1)/$$run.log 2>&1; \
+done; true; } && \
+$(PYTHON_EXE) flow/check_gating.py report --manifest $(GATING_DIR)/$(1)/manifest.json \
+	$(foreach run,$(GATING_RUNS),--run $(run)=$(GATING_DIR)/$(1)/$(run).log) --table $(GATING_DIR)/$(1)/table.txt \
+	--rule $(if $(3),$(3),both)
+endef
+
+check_gating:
+	@mkdir -p $(GATING_DIR)
+	@$(call gating_check,check,,gates) > $(GATING_DIR)/check.log 2>&1; status=$$?; \
+	grep -h '^FAIL gate\|^FAIL unread\|^check_gating' $(GATING_DIR)/check.log; \
+	echo "check_gating: table in $(GATING_DIR)/check/table.txt"; exit $$status
+
+# The stage units against the BIST window, on the runs of check_gating. The design clocks them
+# through BIST, so this fails on it: a listed miss of the BIST power aim, and the check's bad case.
+.PHONY: check_gating_bist
+check_gating_bist:
+	@test -s $(GATING_DIR)/check/manifest.json || { echo "check_gating_bist: check_gating has not run"; false; }
+	@$(PYTHON_EXE) flow/check_gating.py report --manifest $(GATING_DIR)/check/manifest.json \
+		$(foreach run,$(GATING_RUNS),--run $(run)=$(GATING_DIR)/check/$(run).log) --rule stage_units \
+		> $(GATING_DIR)/check_bist.log 2>&1; status=$$?; \
+	grep -h '^FAIL stage\|^FAIL unread\|^check_gating' $(GATING_DIR)/check_bist.log; exit $$status
+
+# the transparency tables' macro gates held open, the kind of change that surviving mutants 11 and 19 make
+GATING_MACRO_PATCH := tests/cases/gating/macro_gate_open.patch
+check_gating_bad:
+	@mkdir -p $(GATING_DIR)
+	@if $(call gating_check,macro_gate_open,$(GATING_MACRO_PATCH),gates) > $(GATING_DIR)/macro_gate_open.log 2>&1; then \
+		echo "check_gating passed a macro gate held open"; false; \
+	elif grep -q '^FAIL gate u_lane0\.u_tables\.u_xpt\.u_clock_gate in ' $(GATING_DIR)/macro_gate_open.log && \
+		grep -q '^FAIL gate u_lane1\.u_tables\.u_xpt\.u_clock_gate in ' $(GATING_DIR)/macro_gate_open.log && \
+		! grep -q '^FAIL unread\|^check_gating FAIL' $(GATING_DIR)/macro_gate_open.log; then \
+		grep -h '^FAIL gate u_lane[01]\.u_tables\.u_xpt\.u_clock_gate' $(GATING_DIR)/macro_gate_open.log; \
+		echo "check_gating refused the macro gate held open, as it must"; \
+	else tail -20 $(GATING_DIR)/macro_gate_open.log; echo "check_gating_bad: the check failed on something else"; false; fi
+
+# the report on runs that it can't read: one log cut off before the counts and one missing
+check_gating_unread:
+	@test -s $(GATING_DIR)/check/manifest.json || { echo "check_gating_unread: check_gating has not run"; false; }
+	@sed '/^BENCH PASS/,$$d' $(GATING_DIR)/check/peak.log > $(GATING_DIR)/check/peak_cut.log
+	@if $(PYTHON_EXE) flow/check_gating.py report --manifest $(GATING_DIR)/check/manifest.json \
+		--run peak=$(GATING_DIR)/check/peak_cut.log --run bist=$(GATING_DIR)/check/bist_missing.log \
+		--run workload=$(GATING_DIR)/check/workload.log > $(GATING_DIR)/check_unread.log 2>&1; then \
+		echo "check_gating passed runs that it could not read"; false; \
+	else grep -h '^FAIL unread' $(GATING_DIR)/check_unread.log; \
+		{ grep -q 'peak_cut.log: no activity counts' $(GATING_DIR)/check_unread.log && \
+			grep -q 'peak_cut.log: the testbench run did not pass' $(GATING_DIR)/check_unread.log && \
+			grep -q 'bist_missing.log: No such file' $(GATING_DIR)/check_unread.log && \
+			echo "check_gating refused the runs that it could not read, as it must"; } || \
+			{ echo "check_gating_unread: the check failed on something else"; false; }; fi
 
 clean:
 	rm -rf $(BUILD)

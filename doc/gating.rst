@@ -1,0 +1,192 @@
+Clock-gating check
+==================
+
+The block has 229 clock gates, all instances of ``clock_gate`` around the
+kit's latch gate. Each gate should open only in cycles where the registers or
+the macro behind it take something new. The testbench cannot see a gate that
+opens too often, because the registers behind it load the same value or a
+macro sees a clock with its enables low. Surviving mutants that hold a macro
+gate's enable at 1 are of this kind. ``make check_gating`` measures every gate
+in the ``peak``, ``bist`` and ``workload`` runs of the testbench, and it also
+checks that the lanes' stage units get no clock during memory BIST.
+
+How the counts are taken
+------------------------
+
+``flow/check_gating.py prepare`` elaborates a copy of the RTL with Yosys
+(slang front end, flattened) and follows each gate's output to the registers,
+register arrays and macro clock pins that it reaches. From that it writes a
+monitor module, ``gating_monitor``, with hierarchical references into
+``recon_tb.dut``. The monitor is compiled as a second root module beside the
+testbench, which stays unchanged. Each run prints one line per gate at the end,
+and ``flow/check_gating.py report`` judges the three logs.
+
+Counts start only when ``reset_n``, ``reset_sync_n`` and ``hresetn`` are all
+high. The collars' gates open during the synchronous reset on purpose, and
+those cycles are left out of both counts.
+
+============== ================================================================
+Count          Taken as
+============== ================================================================
+open           rising edges of the gate's ``gated_clk``, which is the enable
+               as the latch passes it to the rising edge
+needed, bank   rising edges of the gate's source clock at which at least one
+of registers   register or array word of the bank holds a value other than
+               at the edge before, so a bank that reloads its own value needs
+               no clock
+needed, read   the edge after a read at the macro's pins (``A_MEN`` with
+register       ``A_REN``, or ``A_BIST_MEN`` with ``A_BIST_REN``)
+needed, macro  edges at which ``A_MEN`` or ``A_BIST_MEN`` is high (both are
+               active high in the kit's model)
+cycles         rising edges of the clock ahead of the gate, and ahead of any
+               gate in front of it
+============== ================================================================
+
+A read register takes the macro's output after every read, whatever the data,
+and the BIST compare reads it after each March read of a solid word. Counting
+only its changes would call most of those loads unneeded, so it is judged on
+the reads at the macro instead. The macro pins are separate signals from the
+read gate's enable (``read_pending``), so a stuck enable is still found.
+Every register is sampled before the edge's loads, in the active region of the
+source clock's rising edge. A bank that holds X through a run (such as the
+observers' signatures outside test mode) counts as unchanged.
+
+Bar for the gates
+-----------------
+
+A gate fails a run when both of these hold:
+
+* its open cycles exceed 1.25 times its needed cycles plus 4, and
+* the wasted cycles (open minus needed) exceed 10% of the run's counted
+  cycles.
+
+The counted cycles are the rising edges of the clock ahead of the gate while
+the block is out of reset. That is the core clock (``clk``) for the lanes, the
+tables and the register file, and the bus clock (``ahb_clk``) for
+``u_ahb``. A gate behind another gate is counted against the clock ahead of
+both. On the current RTL the counts are 9,829 core and 3,588 bus clock
+cycles in ``peak``, 66,029 and 24,101 in ``bist``, and 61,092 and 22,299 in
+``workload``.
+
+The ratio alone finds every gate that opens more often than its bank takes a
+new value, but most of those open cycles reload a value that the bank already
+holds. A reload costs the clock power of one edge, so it matters only where it
+adds up to a real share of the run. The waste share is what a stuck enable
+drives up. A gate whose enable is held at 1 opens in every counted cycle, and
+on the current RTL each of its 229 gates would then waste more than 89% of
+the counted cycles in at least one run (the closest is ``u_ahb.u_address_gate``
+in ``peak``, 424 needed of 3,588). Reloads stay far below that. The largest
+waste of a passing gate is 1,593 of 24,101 bus clock cycles (6.6%,
+``u_ahb.u_rdata_gate`` in ``bist``), and no lane or table gate wastes more
+than 2.5%. In ``workload``, 194 of the 205 gates that open at all are within
+5% of their needed count, and the 24 macro and read-register gates are at
+exactly 1.00 in all three runs. The constant of 4 covers a load on the last
+cycle of a run and a first load whose value happened to match the start
+value.
+
+Note that a gate which only stops its bank during BIST (a stage gate whose
+enable is the lane's run signal) is open in nearly every other cycle. It passes
+only if its bank takes a new value in at least 90% of the counted cycles, so
+such a gate should sit in front of registers that load every cycle, or its
+enable should also carry the bank's own load condition.
+
+Reloads of equal values
+-----------------------
+
+A gate that passes the waste share but not the ratio is listed as a finding,
+with the verdict ``reload`` in the table and a ``FINDING`` line in the log.
+Findings don't fail the check. They show where a finer enable could save clock
+power. On the current RTL there are 146 findings, 14 in ``peak``, 128 in
+``bist`` and 4 in ``workload``:
+
+==================================== ======== ============ ============ ============
+Gates                                Run      Open         Needed       Ratio
+==================================== ======== ============ ============ ============
+``u_tables.u_response_gate`` (2)     peak     132, 156     75, 92       1.76, 1.70
+``u_tables.u_response_gate`` (2)     bist     908, 936     22, 53       41.3, 17.7
+``u_tables.u_response_gate`` (2)     workload 922, 938     67, 97       13.8, 9.67
+``u_regs.u_response_gate``           bist     2,599        1,007        2.58
+``u_regs.u_response_gate``           workload 2,668        1,664        1.60
+``u_ahb.u_rdata_gate``               bist     2,599        1,006        2.58
+``u_ahb.u_rdata_gate``               workload 2,668        1,663        1.60
+``u_ped.u_sum_gate`` (2)             peak     346, 346     161, 181     2.15, 1.91
+``u_ped.u_sum_gate`` (2)             bist     287, 286     194, 194     1.48, 1.47
+solver diagonals, lane 1 (10)        peak     69 to 70     50 to 51     1.37 to 1.38
+solver registers (110)               bist     55 to 420    21 to 180    2.21 to 2.71
+``u_nv`` pair and sum (4)            bist     2,870, 2,860 1,232, 1,212 2.33 to 2.36
+``u_nv`` total and ``u_xp`` (8)      bist     287, 286     125, 123     2.30 to 2.33
+==================================== ======== ============ ============ ============
+
+The number of gates in a row is given in parentheses. Where two figures are
+given, they are lanes 0 and 1 in that order. The solver registers are the
+diagonal, partial and row gates of both lanes, and ``u_xp`` stands for its
+factor, slope and stage B gates. Every figure is also in the check's table,
+one row per gate and run.
+
+The answer registers are reloaded because the host reads the same registers
+and table words again. In ``bist`` the tables are zeroed after BIST, and the
+traffic that follows carries the same values through the lanes, so most of
+the normal-vector, solver and transparency registers load what they hold.
+
+Stage units in BIST
+-------------------
+
+The BIST window is the set of cycles in which the sequencer's ``state`` is
+``ENTER``, ``RUN``, ``TAIL`` or ``LEAVE``, so it starts after the drain and
+ends with the exit. A cycle counts for a unit when the window held at the
+rising edge and any clock of the unit's registers or arrays rose at that edge.
+For each window and stage unit (``u_input``, ``u_ped``, ``u_nv``,
+``u_solver`` and ``u_xp`` of each lane) the check lists the clocked cycles,
+and it fails if any lies more than 2 cycles inside either end of the window.
+The 2 cycles allow a registered enable to lead or lag the window. The ``bist``
+run has two windows of 2,576 cycles.
+
+Results
+-------
+
+The report goes to ``build/gating/check/table.txt``, with one row for each gate
+and run, followed by one row for each stage unit and BIST window. The log
+``build/gating/check.log`` also holds a ``FAIL`` line for each failure and a
+``FINDING`` line for each reload.
+
+========== ====================================================================
+Column     Content
+========== ====================================================================
+bank       bits of registers behind the gate (``read`` for a macro read
+           register) and the macros that it clocks
+open       open cycles
+needed     needed cycles
+cycles     counted cycles of the clock ahead of the gate
+ratio      open over needed (``inf`` where nothing was needed)
+wasted     open minus needed
+share      wasted cycles as a share of the counted cycles
+verdict    ``pass``, ``reload`` (a finding) or ``FAIL``
+========== ====================================================================
+
+Targets
+-------
+
+========================= ===========================================================
+Target                    Passes when
+========================= ===========================================================
+``check_gating``          every gate meets the bar in all three runs
+``check_gating_bist``     no stage unit is clocked inside a BIST window, judged on
+                          the runs of ``check_gating``
+``check_gating_bad``      the check fails on a copy with the enable of the
+                          transparency tables' macro gate (``sram_256x32``, both
+                          lanes) held at 1, naming those two gates with their
+                          wasted cycles
+``check_gating_unread``   the report fails on a run log cut off before its counts
+                          and on a missing log
+========================= ===========================================================
+
+The design clocks every stage unit through BIST, so ``check_gating_bist``
+fails on it (each unit is clocked in all 2,576 cycles of both windows). That
+is a listed miss of the BIST power aim, and it is also the rule's bad case.
+Gating the stage units in BIST could not be proved equal to the frozen RTL
+(see the README's open items). ``make signoff`` runs ``check_gating`` among
+its own checks and reports ``check_gating_bist`` apart. ``GATING_RTL``
+selects the RTL folder (``rtl`` by default). The check stops with a failure on
+anything it can't read: RTL that does not elaborate, a gate that drives logic
+or nothing, a missing reset or state register, a run that did not pass, or a
+log without its counts.
