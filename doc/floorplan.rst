@@ -90,18 +90,50 @@ From south to north, with the origin at the core's lower left corner:
 Row               Lane 0           Lane 1           y (um)      Pins face
 ================= ================ ================ =========== ==================
 Cholesky          MX, x 10.08      R180, x 1535.52  11.34       north (fit band)
-templates         R0, x 10.08      MY, x 1535.52    842.94      south (fit band)
-transparency      R0, x 10.08      MY, x 1903.68    1152.90     south
-pedestals 0, 1, 2 MX, x 10.08,     R180, x 2083.20, 1273.86     north
+templates         R0, x 10.08      MY, x 1535.52    922.32      south (fit band)
+transparency      R0, x 10.08      MY, x 1903.68    1232.28     south
+pedestals 0, 1, 2 MX, x 10.08,     R180, x 2083.20, 1353.24     north
                   266.88, 523.68   1826.40, 1569.60
 ================= ================ ================ =========== ==================
 
-The logic between the rows is split 450 : 120 : 250 as in the plan, which
-gives a fit band of 714 um, a transparency band of 190 um and a north band of
-397 um. The fit band holds each lane's solver above its Cholesky macro and its
-multiply-accumulators below its template macro, so the 64-bit words of both
-tables stay inside it. Only the weighted samples, the amplitudes, the records,
-the table access bus and the BIST bus cross a macro row.
+The logic between the rows is split 500 : 120 : 200, which gives a fit band of
+794 um, a transparency band of 190 um and a north band of 317 um. The plan's
+450 : 120 : 250 left the fit band packed to 68% once both lanes' solvers and
+multiply-accumulators were held in it, against about 35% in the north band
+(release 1.3). The fit band holds each lane's solver above its Cholesky macro
+and its multiply-accumulators below its template macro, so the 64-bit words of
+both tables stay inside it. Only the weighted samples, the amplitudes, the
+records, the table access bus and the BIST bus cross a macro row.
+
+Units
+-----
+
+Each of the five stage units of a lane is placed whole in one band, so that
+no unit has cells on both sides of a macro row:
+
+===================== ============================================================
+Unit                  Place
+===================== ============================================================
+``normal_vector``     the top 210 um of the lane's half of the fit band, under
+                      its template macro and beside the template's read strip
+``tri_solver``        the rest of the lane's half of the fit band, above its
+                      Cholesky macro and beside the Cholesky's read strip
+``transparency``      the lane's half of the transparency band, under and beside
+                      its transparency macro
+``input_stage``,      the north band above the pedestal macros' read strips
+``pedestal_tracker``
+===================== ============================================================
+
+Global placement holds each unit in its region, and each macro's read
+registers in a 40 um strip along its pin edge. The unit regions are removed
+once global placement ends, because the legalizer and the repairs keep every
+cell that is not a member out of a region, and a buffer on a net inside a unit
+would otherwise land outside it. Legalization then moves the unit cells only
+locally. The table wrappers' read registers, collars and observers stay
+beside their own macros, and the other units (record FIFOs, register file,
+AHB slave, BIST sequencer) fill the channels between the macros.
+``make check_crossing`` counts the stage units' cells on each side of every
+row and fails on any unit that has cells on both sides.
 
 Every macro has a 10 um keep-out, and the pedestal macros stand 20 um apart.
 Orientations are R0, MX, MY and R180 only, so the macros' Metal4 supply pins

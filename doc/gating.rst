@@ -1,8 +1,9 @@
 Clock-gating check
 ==================
 
-The block has 229 clock gates, all instances of ``clock_gate`` around the
-kit's latch gate. Each gate should open only in cycles where the registers or
+The block has 246 clock gates, all instances of ``clock_gate`` around the
+kit's latch gate (229 up to release 1.2, and 17 more on banks that hold their
+value when their load enable is low, in release 1.3). Each gate should open only in cycles where the registers or
 the macro behind it take something new. The testbench cannot see a gate that
 opens too often, because the registers behind it load the same value or a
 macro sees a clock with its enables low. Surviving mutants that hold a macro
@@ -64,17 +65,17 @@ The counted cycles are the rising edges of the clock ahead of the gate while
 the block is out of reset. That is the core clock (``clk``) for the lanes, the
 tables and the register file, and the bus clock (``ahb_clk``) for
 ``u_ahb``. A gate behind another gate is counted against the clock ahead of
-both. On the current RTL the counts are 9,829 core and 3,588 bus clock
+both. The counts are 9,829 core and 3,588 bus clock
 cycles in ``peak``, 66,029 and 24,101 in ``bist``, and 61,092 and 22,299 in
-``workload``.
+``workload``, for the RTL of release 1.2 and of release 1.3 alike.
 
 The ratio alone finds every gate that opens more often than its bank takes a
 new value, but most of those open cycles reload a value that the bank already
 holds. A reload costs the clock power of one edge, so it matters only where it
 adds up to a real share of the run. The waste share is what a stuck enable
 drives up. A gate whose enable is held at 1 opens in every counted cycle, and
-on the current RTL each of its 229 gates would then waste more than 89% of
-the counted cycles in at least one run (the closest is ``u_ahb.u_address_gate``
+on the RTL of release 1.2 each of its 229 gates would then waste more than 89%
+of the counted cycles in at least one run (the closest is ``u_ahb.u_address_gate``
 in ``peak``, 424 needed of 3,588). Reloads stay far below that. The largest
 waste of a passing gate is 1,593 of 24,101 bus clock cycles (6.6%,
 ``u_ahb.u_rdata_gate`` in ``bist``), and no lane or table gate wastes more
@@ -96,8 +97,15 @@ Reloads of equal values
 A gate that passes the waste share but not the ratio is listed as a finding,
 with the verdict ``reload`` in the table and a ``FINDING`` line in the log.
 Findings don't fail the check. They show where a finer enable could save clock
-power. On the current RTL there are 146 findings, 14 in ``peak``, 128 in
-``bist`` and 4 in ``workload``:
+power. On the RTL of release 1.2 there were 146 findings, 14 in ``peak``, 128
+in ``bist`` and 4 in ``workload``, listed below. The RTL of release 1.3 adds
+16 from its new gates (162 in all: 22, 134 and 6), each wasting at most 3.0%
+of the cycles: the pedestal trackers' accumulate gates (ratio 3.1 to 4.7),
+read gates (271 and 292 open with none needed in ``peak``, ratio 2.3 in
+``bist``), forward gates (ratio 1.9 and 2.2 in ``peak``) and write-data gates
+(12 open, 1 needed in ``peak``). Their enables cover more cycles than the
+registers' own load conditions, which were left as they are so that no
+register changes in any cycle.
 
 ==================================== ======== ============ ============ ============
 Gates                                Run      Open         Needed       Ratio
@@ -148,6 +156,9 @@ The report goes to ``build/gating/check/table.txt``, with one row for each gate
 and run, followed by one row for each stage unit and BIST window. The log
 ``build/gating/check.log`` also holds a ``FAIL`` line for each failure and a
 ``FINDING`` line for each reload.
+
+On the RTL of release 1.3 no gate fails in any of the three runs, and each of
+the ten stage units is clocked in all 2,576 cycles of both BIST windows.
 
 ========== ====================================================================
 Column     Content
