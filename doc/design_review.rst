@@ -6,7 +6,9 @@ and were given only the requirements and the plan. Each finding below came
 with a failing case. The second table holds cases from a later reading of the
 plan and the requirements, and the third holds cases from a reading of the
 flow, the constraints and the run records of the first signed-off layout
-(run 06). The "Covered by" column names the testbench run (``+test=NAME``),
+(run 06). The fourth holds the review of the power and clock recovery plan for
+release 1.3, and the fifth the findings on release 1.2's layout that this
+release took up. The "Covered by" column names the testbench run (``+test=NAME``),
 the flow step or the run that shows the case.
 
 First review
@@ -96,3 +98,66 @@ L5   low      In the solver, ``need_phase0`` never rises     None in the frozen 
               and 429 are dead code.                                                                        search of the scheduling logic
                                                                                                             (185,035 states), run once
 ==== ======== ============================================== ============================================== ====================================
+
+Review of the power and clock recovery plan
+-------------------------------------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+P1   high     Gating the lanes for the whole BIST window     Only the five stage units would be gated,      Open. Every variant of the stage
+              stops the drain that BIST entry waits for, and from the sequencer's entry to the end of its   gating (four, the smallest one
+              gating a whole lane also stops the BIST bus    exit; the BIST bus registers, collars, read    gating only the input stages'
+              registers, collars and read registers inside   registers and macro gates keep their clock.    still registers) passed the
+              it.                                                                                           testbench but ended undecided in
+                                                                                                            the proof against the frozen RTL,
+                                                                                                            so none landed;
+                                                                                                            ``check_gating_bist`` fails on the
+                                                                                                            design and lists it
+P2   high     A gating check that counts a gate's open       Open cycles are counted against the cycles     ``check_gating`` (no gate fails in
+              cycles against its own enable passes a macro   the bank needs the clock, from register        the three runs);
+              gate whose enable is held at 1.                changes or a macro's ``A_MEN`` and             ``check_gating_bad`` (a macro gate
+                                                             ``A_BIST_MEN``, failing above 1.25 times       held open wastes 91.5% to 99.1% of
+                                                             needed plus 4 where the waste exceeds 10%.     the cycles); ``check_gating_bist``
+                                                                                                            fails on the stage units
+P3   high     Comparing macro inputs only in accessed        The proof keeps every output and every macro   ``make equivalence_frozen`` on the
+              cycles would pass a change that moves an       input in every cycle. No condition on          RTL of release 1.3: 2,738 points
+              ``A_BIST_EN`` edge or adds macro clock pulses. address or write data was needed.              (111 outputs, 1,976 macro input
+                                                                                                            bits, 651 cell pins) from reset
+P4   medium   Uncollapsed stuck-at coverage was 259 faults   Each change's fault count is taken at          Stuck-at run of release 1.3
+              over 98%, and each new clock gate brings       synthesis and placement, the observers' taps   (run 13): 98.67% collapsed,
+              scan-enable faults that end possibly           stay on the macro input nets, and lost
+              detected.                                      margin would be recovered by a test change.    98.20% uncollapsed
+P5   medium   "No unit on both sides of a macro row" cannot  The rule covers the five stage units. Wrapper  ``check_crossing`` at placement
+              hold for the table wrappers, whose registers   registers stay beside their macros, crossing-  (CI) and on the final layout; unit
+              sit beside macros in all four rows.            bus registers at the channel ends.             picture of run 13
+==== ======== ============================================== ============================================== ====================================
+
+Findings on release 1.2's layout
+--------------------------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+F1   high     Each normal-vector unit lay in two parts       Placement regions hold each stage unit in one  Run 13: no unit on both sides of a
+              across its template row, and the clock and     band during global placement; the fit band     row, no clock net round a row's
+              data nets between them went round the macro    grows to 500 of 820 parts; tree loads and      macros, no repeater; sign-off
+              row, with 29 repeaters the tree did not        macro taps keep to their own band.             clock skew 0.477 ns (1.555)    
+              balance (clock skew 1.555 ns).
+F2   high     The flow repaired timing on the router's own   The routed repair and reports read OpenROAD's  Run 13: flow and sign-off slacks
+              extraction, which reads a fraction of          extraction with the kit's rules and cut        side by side in the run record
+              sign-off's resistance (flow +0.565 ns,         resistances, scaled as sign-off scales it.
+              sign-off +0.205 ns).
+F3   medium   Data-path transitions were bounded only by     1.0 ns on every data pin in the constraints,   Sign-off's slew check applies it
+              the library's 2.507 ns.                        met by the routed repair and the ECO stage.    ("at most 1") and passes in run 13
+F4   medium   873 register bits that hold their value in     17 clock gates on 754 flip-flops, each on the  ``make equivalence_frozen``;
+              99% of cycles were clocked every cycle         bank's own load enable (commit ``747ab2b``).   ``check_gating``; power by unit in
+              (7.4 mW at the functional peak).                                                              run 13
+F5   medium   In BIST the five stage units drew 61.1 mW      See P1.                                        Open (P1); BIST at 126.9 mW     
+              with both lanes empty.                                                                        against an aim of 101.4 mW
+F6   low      The fanout buffers doubled from release 1.1.   Traced: the setup repair at global route       Run 13: the repair cells' power in
+                                                             inserted 1,545 (1,055 on data nets, 428 on     the power tables
+                                                             ``scan_en``, 62 on resets), none of them from
+                                                             the observers' taps.
+==== ======== ============================================== ============================================== ====================================
+

@@ -43,7 +43,9 @@ under the sign-off ceiling for the synthesized netlist, which is 1.5 times the
 limit of 64,000 cells with buffers and ties left out. The test observers added
 after the freeze (commit ``a1efe5e``) bring 734 cells, 96 flip-flops and
 13,984 um2 more. The outline stays frozen, and the final utilization rises
-from 53.3% to 53.8%.
+from 53.3% to 53.8%. With the clock gates of release 1.3 (commit ``747ab2b``)
+synthesis gives 457 fewer cells and 3,435 um2 less, of which the pedestal
+trackers account for 255 cells.
 
 We keep P = 5 because the specified function has five multiply-accumulators,
 one for the in-time template and four for the out-of-time templates. Going to
@@ -222,29 +224,34 @@ uses no ``sg13g2_buf_1``, and it has a cell at least every 300 um, since the
 upper nets of a gated tree whose unit lies on both sides of a macro row route
 round the macros with twice their estimated wire. After the tree each macro's
 clock gate is moved onto an earlier net of the free ``clk`` tree (never behind
-another gate), so the macros are clocked 0.30 to 1.00 ns ahead of the mean
-register arrival at the slow corner (run 12). That gives the 5.2 ns read path
+another gate), so the macros are clocked 0.30 to 0.63 ns ahead of the mean
+register arrival at the slow corner (run 13; 0.30 to 1.00 ns in run 12). That gives the 5.2 ns read path
 the same margin and covers most of the macros' input hold.
 
-The tree builder spaces its cells by straight-line distance, but a net whose
-loads lie on both sides of a macro row is routed through the gap between two
-macros, up to 1.5 mm further. After global routing each clock load whose path
-along the guides is longer than 900 um therefore gets a chain of repeaters, one
-for each further 700 um, placed in the core clear of the macros (29 in run
-12). Nothing balances the tree again after them, so those branches arrive
-late: the latest registers, in the far half of lane 1's normal-vector unit,
-are clocked 1.37 ns after the mean at the slow corner.
+With each stage unit in one band, the tree builder's nets keep to their
+bands. After the tree, a load of the free tree whose net reaches across a row
+to loads on the other side of a row's macro moves to a tap in its own band
+with the nearest arrival (one in run 13), and the macros' clock gates take
+taps in their own band only, so no clock net passes a row's macros
+(``make check_crossing``). Nets in the open channels between two macros of a
+row, such as those of the register file, are counted apart. After global
+routing each clock load whose path along the guides is longer than 900 um
+would get a chain of repeaters, one for each further 700 um, placed clear of
+the macros. None was needed in run 13 (29 in run 12), and nothing would
+balance the tree again after one.
 
 ================================= ========= ========= =========
-Figure (sign-off, run 12)         Slow      Typical   Fast
+Figure (sign-off, run 13)         Slow      Typical   Fast
 ================================= ========= ========= =========
-Mean register clock arrival       3.30 ns   2.05 ns   1.36 ns
+Mean register clock arrival       2.96 ns   1.83 ns   1.19 ns
 ================================= ========= ========= =========
 
-The tree has 2,619 buffers and repeaters. Sign-off read a skew of 1.55 ns,
-0.39 ns among the port registers of the functional modes (at most 0.5 ns) and
-1.37 ns in shift mode (at most 1.5 ns), and a clock-pin slew of 111 ps at the
-typical corner (run 12; 0.46 ns, 0.14 ns, 0.28 ns and 113 ps in run 10).
+The tree has 2,556 buffers in 19 levels (2,620 and 24 in run 12). Sign-off
+read a skew of 0.48 ns, 0.13 ns among the port registers of the functional
+modes (at most 0.5 ns) and 0.31 ns in shift mode (at most 1.5 ns), and a
+clock-pin slew of 107 ps at the typical corner (run 13; 1.55 ns, 0.39 ns,
+1.37 ns and 111 ps in run 12). The flip-flops' late arrivals at the slow
+corner spread over 0.502 ns in the views (integration notes, Clock insertion).
 The constraints limit the slew on clock paths to 0.25 ns, and the flow aims at
 0.2 ns at the slow corner, first on the estimated wires after the tree stage
 and then on the routed ones in the ECO stage. Our own check, on the routed

@@ -6,7 +6,10 @@ worst slack at the slow corner (1.08 V, 125 C, max RC), hold the worst over the 
 and fast corners and test mode. Figures marked *so* come from the sign-off command
 on the final layout; the others from our own estimates or extraction at the stage
 named. Overflow counts tracks over the global router's adjusted capacity. Area is
-the cells and macros without fill.
+the cells and macros without fill at global route, except for run 13, where it is
+sign-off's figure for the final layout. Runs 13a to 13c are trials of release
+1.3's floorplan and routed repair on release 1.2's netlist, in steps (run 13's
+record). Releases 1.0 to 1.3 are runs 10 to 13.
 
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2)  Record
@@ -27,6 +30,10 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 12b  GDS, sign-off in part  +0.089 so     0 so      +0.045 so  7,171     0 so        2,204,759   `12_release.rst`_
 12c  GDS, sign-off failed   +0.565 (eco)  0         +0.098     7,171     0           2,220,663   `12_release.rst`_
 12   release 1.2, sign-off  +0.205 so     0 so      +0.044 so  7,171     0 so        2,220,663   `12_release.rst`_
+13a  GDS, sign-off in part  -0.054 so     --        +0.070 so  6,897     0           2,239,030   `13_release.rst`_
+13b  GDS, sign-off in part  +0.505 so     0 so      +0.089 so  5,757     0           2,255,095   `13_release.rst`_
+13c  GDS, sign-off in part  +0.421 so     0 so      +0.080 so  8,763     0           2,231,487   `13_release.rst`_
+13   release 1.3, sign-off  +0.333 so     0 so      +0.098 so  11,940    0 so        2,218,689   `13_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -44,3 +51,4 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _10_release.rst: 10_release.rst
 .. _11_release.rst: 11_release.rst
 .. _12_release.rst: 12_release.rst
+.. _13_release.rst: 13_release.rst
