@@ -174,6 +174,28 @@ share      wasted cycles as a share of the counted cycles
 verdict    ``pass``, ``reload`` (a finding) or ``FAIL``
 ========== ====================================================================
 
+Power-only mutants
+------------------
+
+A clock gate held open changes no value that the testbench sees, so the
+testbench can't kill such a mutant. These were tried on copies of the RTL of
+release 1.2, and the gates' bar refused each:
+
+=========================================================== ===================================
+Mutant                                                      Refused as
+=========================================================== ===================================
+macro gate enable held at 1 (sign-off's survivors 11 and    91.5% to 99.1% of the cycles wasted
+19)                                                         in every run (``check_gating_bad``)
+collar gate ``command[ENABLE] | command[CLEAR]`` stuck at   all 12 collars: 9,829 open with none
+1 (survivor 4)                                              needed in ``peak``
+read-register gate enable at 1 (``sram_256x16``)            6 gates, e.g. 9,829 open, 714 needed
+record FIFO entry gate enable at 1                          16 gates, e.g. 9,829 open, 346 needed
+observer gate enable at 1                                   12 gates, 9,829 open, 1 needed
+=========================================================== ===================================
+
+Only the first is a target that runs on every ``make signoff``. The others
+were run once, by hand.
+
 Targets
 -------
 

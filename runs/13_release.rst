@@ -293,7 +293,14 @@ listed miss. The release run:
 
 .. code-block:: text
 
-   RELEASE_LINES
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1111 s
+   PASS  lvs          12 of 12 items passed, 1112 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS recon-func: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Sign-off's notes on this run are those of run 12, with a new surviving mutant:
 
