@@ -1,6 +1,13 @@
-// Two-stage 13 x 32 signed multiplier of the triangular solver
-module solver_multiplier (
+// Two-stage 13 x 32 signed multiplier of the triangular solver. Each stage
+// register bank is clocked only in cycles whose result a later step reads;
+// GATED_PRODUCT = 0 keeps the product register on the free clock.
+module solver_multiplier #(parameter GATED_PRODUCT = 1) (
   input clk,
+  input scan_en,
+  input stage_load,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input product_load,
+  /* verilator lint_on UNUSEDSIGNAL */
   input [12:0] coefficient,
   input [31:0] value,
   output reg [33:0] product
@@ -53,11 +60,19 @@ module solver_multiplier (
   wire [8:0] low = {1'b0, sum_f[7:0]} + {1'b0, carry_f[7:0]};
 
   // stage registers
+  wire stage_clk;
   reg [33:0] sum_row;
   reg [33:0] carry_row;
   reg low_carry;
 
-  always @(posedge clk) begin
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
     sum_row <= sum_f[WIDTH-1:8];
     carry_row <= carry_f[WIDTH-1:8];
     low_carry <= low[8];
@@ -66,7 +81,22 @@ module solver_multiplier (
   // carry-in folded into one adder
   wire [34:0] total = {sum_row, 1'b1} + {carry_row, low_carry};
 
-  always @(posedge clk) begin
+  wire product_clk;
+
+  generate
+    if (GATED_PRODUCT) begin : gated
+      clock_gate u_product_gate (
+        .clk(clk),
+        .enable(product_load),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+      );
+    end else begin : free
+      assign product_clk = clk;
+    end
+  endgenerate
+
+  always @(posedge product_clk) begin
     product <= total[34:1];
   end
 

@@ -5,6 +5,9 @@
 // older solved values into the next partial, backward they push the newest
 // amplitude into the lower partials. Rows are read into each slot ahead of use by
 // an earliest-deadline arbiter, with rows 0 and 1 of a new fit read first.
+// Operand and stage banks are clocked only for the steps that read them, as
+// told by the loop's own valid bits and step counts, so that an empty slot, an
+// unused side product and drained lanes leave them all still.
 module tri_solver #(parameter TAG_W = 42) (
   input clk,
   input reset_n,
@@ -145,10 +148,10 @@ module tri_solver #(parameter TAG_W = 42) (
 
   // Cholesky read pipeline towards the capture cycle
   reg [2:0] request_valid;
-  reg [4:0] request_slot [0:2];
-  reg [2:0] request_row [0:2];
-  reg [2:0] request_diagonal;
-  reg [2:0] request_keep_row;
+  wire [4:0] request_slot [0:2];
+  wire [2:0] request_row [0:2];
+  wire [2:0] request_diagonal;
+  wire [2:0] request_keep_row;
   wire capture = request_valid[2];
 
   // results fed back into the slots
@@ -289,22 +292,65 @@ module tri_solver #(parameter TAG_W = 42) (
   // multipliers and the transparency unit see registers. Its storage can only
   // change in between by an allocation, whose b vector is taken instead.
   wire coming_allocate = |(allocate & at_phase4);
-  reg [31:0] issue_partial [0:4];
+  wire [31:0] issue_partial [0:4];
+  reg [31:0] issue_last [3:4];
   reg [TAG_W-1:0] issue_tag;
-  integer issue_part;
 
-  always @(posedge clk) begin
-    for (issue_part = 0; issue_part < 5; issue_part = issue_part + 1)
-      issue_partial[issue_part] <= coming_allocate ? b_vector[32 * issue_part +: 32] : coming_partial[issue_part];
+  // Partials 0 to 2 feed the forward updates of the next step; 1 to 4 and the
+  // tag leave with the record after step 9.
+  wire [3:0] next_step = round_step + 4'd1;
+  wire coming_runs = round_active && (round_step != 4'd9);
+  wire coming_done = round_active && (round_step == 4'd9);
+  wire [3:0] issue_load;
+
+  assign issue_load[0] = coming_runs && forward_update(next_step, 2'd0);
+  assign issue_load[1] = (coming_runs && forward_update(next_step, 2'd1)) || coming_done;
+  assign issue_load[2] = (coming_runs && forward_update(next_step, 2'd2)) || coming_done;
+  assign issue_load[3] = coming_done;
+
+  genvar issue_bank;
+  generate
+    for (issue_bank = 0; issue_bank < 3; issue_bank = issue_bank + 1) begin : issue_banks
+      wire gated;
+      reg [31:0] value;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(issue_load[issue_bank]),
+        .test_enable(scan_en),
+        .gated_clk(gated)
+      );
+
+      always @(posedge gated)
+        value <= coming_allocate ? b_vector[32 * issue_bank +: 32] : coming_partial[issue_bank];
+
+      assign issue_partial[issue_bank] = value;
+    end
+  endgenerate
+
+  wire issue_done_clk;
+
+  clock_gate u_issue_done_gate (
+    .clk(clk),
+    .enable(issue_load[3]),
+    .test_enable(scan_en),
+    .gated_clk(issue_done_clk)
+  );
+
+  always @(posedge issue_done_clk) begin
+    issue_last[3] <= coming_allocate ? b_vector[96 +: 32] : coming_partial[3];
+    issue_last[4] <= coming_allocate ? b_vector[128 +: 32] : coming_partial[4];
     issue_tag <= coming_allocate ? tag_in : coming_tag;
   end
 
+  assign issue_partial[3] = issue_last[3];
+  assign issue_partial[4] = issue_last[4];
+
   // Phase 4 picks the coefficients of the slot's next step, so that the
   // multipliers start from registers. A row must therefore be in by phase 3.
-  wire [3:0] next_step = round_step + 4'd1;
   reg [11:0] next_link;
   reg [11:0] link_coefficient;
-  reg [35:0] update_coefficient;
+  wire [35:0] update_coefficient;
   reg forward_issue;
 
   always @* begin
@@ -316,11 +362,45 @@ module tri_solver #(parameter TAG_W = 42) (
     endcase
   end
 
-  always @(posedge clk) begin
+  wire link_coefficient_clk;
+
+  clock_gate u_link_coefficient_gate (
+    .clk(clk),
+    .enable(coming_runs && link_used(next_step)),
+    .test_enable(scan_en),
+    .gated_clk(link_coefficient_clk)
+  );
+
+  always @(posedge link_coefficient_clk)
     link_coefficient <= next_link;
-    update_coefficient <= next_row[35:0];
-    forward_issue <= next_step <= 4'd4;
-  end
+
+  // Field 0 serves every step that any update unit works on, so the operand
+  // select goes with it.
+  genvar field;
+  generate
+    for (field = 0; field < 3; field = field + 1) begin : coefficient_banks
+      wire gated;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(coming_runs && (forward_update(next_step, field) || backward_update(next_step, field))),
+        .test_enable(scan_en),
+        .gated_clk(gated)
+      );
+
+      reg [11:0] value;
+
+      always @(posedge gated)
+        value <= next_row[12 * field +: 12];
+
+      assign update_coefficient[12 * field +: 12] = value;
+
+      if (field == 0) begin : select
+        always @(posedge gated)
+          forward_issue <= next_step <= 4'd4;
+      end
+    end
+  endgenerate
 
   wire [33:0] link_product;
   wire [33:0] update_product [0:2];
@@ -328,6 +408,9 @@ module tri_solver #(parameter TAG_W = 42) (
 
   solver_multiplier u_link (
     .clk(clk),
+    .scan_en(scan_en),
+    .stage_load(issue_active && link_used(issue_step)),
+    .product_load(link_active && link_used(link_step)),
     .coefficient({link_coefficient[11], link_coefficient}),
     .value(solved),
     .product(link_product)
@@ -340,6 +423,9 @@ module tri_solver #(parameter TAG_W = 42) (
 
       solver_multiplier u_update (
         .clk(clk),
+        .scan_en(scan_en),
+        .stage_load(issue_active && (forward_update(issue_step, unit) || backward_update(issue_step, unit))),
+        .product_load(link_active && (forward_update(link_step, unit) || backward_update(link_step, unit))),
         .coefficient({coefficient[11], coefficient}),
         .value(forward_issue ? issue_partial[unit] : solved),
         .product(update_product[unit])
@@ -349,8 +435,16 @@ module tri_solver #(parameter TAG_W = 42) (
 
   // phase 1: the partial of the step is picked ahead of the subtraction
   reg [31:0] step_partial;
+  wire step_partial_clk;
 
-  always @(posedge clk) begin
+  clock_gate u_step_partial_gate (
+    .clk(clk),
+    .enable(link_active),
+    .test_enable(scan_en),
+    .gated_clk(step_partial_clk)
+  );
+
+  always @(posedge step_partial_clk) begin
     step_partial <= link_partial;
   end
 
@@ -360,8 +454,17 @@ module tri_solver #(parameter TAG_W = 42) (
   wire [31:0] forward_term1 = forward_update(sum_step, 2'd1) ? update_product[1][31:0] : 32'd0;
   wire [31:0] forward_term2 = forward_update(sum_step, 2'd2) ? update_product[2][31:0] : 32'd0;
   reg [31:0] difference;
+  wire scale_operand_clk;
 
-  always @(posedge clk) begin
+  // operands of the scale multiplier, held while the sum stage is empty
+  clock_gate u_scale_operand_gate (
+    .clk(clk),
+    .enable(sum_active),
+    .test_enable(scan_en),
+    .gated_clk(scale_operand_clk)
+  );
+
+  always @(posedge scale_operand_clk) begin
     difference <= step_partial - link_term - forward_term0 - forward_term1 - forward_term2;
   end
 
@@ -377,13 +480,19 @@ module tri_solver #(parameter TAG_W = 42) (
   wire diagonal_arriving = capture && request_diagonal[2] && (request_slot[2] == at_phase2) && (request_row[2] == target_of(sum_step));
   reg [11:0] scale_diagonal;
 
-  always @(posedge clk) begin
+  always @(posedge scale_operand_clk) begin
     scale_diagonal <= diagonal_arriving ? chol_rdata[11:0] : sum_diagonal;
   end
 
-  // phases 3 and 4: scale by the reciprocal diagonal
-  solver_multiplier u_scale (
+  // Phases 3 and 4: scale by the reciprocal diagonal. The product launches
+  // the record's energy path and stays on the free clock.
+  solver_multiplier #(
+    .GATED_PRODUCT(0)
+  ) u_scale (
     .clk(clk),
+    .scan_en(scan_en),
+    .stage_load(scale_active),
+    .product_load(1'b1),
     .coefficient({1'b0, scale_diagonal}),
     .value(difference),
     .product(scale_product)
@@ -495,20 +604,48 @@ module tri_solver #(parameter TAG_W = 42) (
       request_valid <= {request_valid[1:0], grant};
   end
 
-  always @(posedge clk) begin
-    request_slot[0] <= grant_slot;
-    request_row[0] <= grant_row;
-    request_diagonal[0] <= grant_diagonal;
-    request_keep_row[0] <= grant_keep_row;
-    request_slot[1] <= request_slot[0];
-    request_row[1] <= request_row[0];
-    request_diagonal[1] <= request_diagonal[0];
-    request_keep_row[1] <= request_keep_row[0];
-    request_slot[2] <= request_slot[1];
-    request_row[2] <= request_row[1];
-    request_diagonal[2] <= request_diagonal[1];
-    request_keep_row[2] <= request_keep_row[1];
-  end
+  // each request stage loads with its valid bit
+  wire [2:0] request_load = {request_valid[1:0], grant};
+
+  genvar request_stage;
+  generate
+    for (request_stage = 0; request_stage < 3; request_stage = request_stage + 1) begin : request_stages
+      wire gated;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(request_load[request_stage]),
+        .test_enable(scan_en),
+        .gated_clk(gated)
+      );
+
+      reg [4:0] slot_q;
+      reg [2:0] row_q;
+      reg diagonal_q;
+      reg keep_row_q;
+
+      if (request_stage == 0) begin : first
+        always @(posedge gated) begin
+          slot_q <= grant_slot;
+          row_q <= grant_row;
+          diagonal_q <= grant_diagonal;
+          keep_row_q <= grant_keep_row;
+        end
+      end else begin : later
+        always @(posedge gated) begin
+          slot_q <= request_slot[request_stage - 1];
+          row_q <= request_row[request_stage - 1];
+          diagonal_q <= request_diagonal[request_stage - 1];
+          keep_row_q <= request_keep_row[request_stage - 1];
+        end
+      end
+
+      assign request_slot[request_stage] = slot_q;
+      assign request_row[request_stage] = row_q;
+      assign request_diagonal[request_stage] = diagonal_q;
+      assign request_keep_row[request_stage] = keep_row_q;
+    end
+  endgenerate
 
   // loop control pipeline
   always @(posedge clk or negedge reset_n) begin
