@@ -269,7 +269,7 @@ check_bad: check_floorplan_bad check_floorplan_outline_bad check_crossing_bad ch
 	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread \
 	liberty_ports_bad check_xprop_unsampled power_groups_bad power_units_bad check_test_model_bad \
 	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty equivalence_frozen_bad \
-	check_gating_bad check_gating_unread
+	check_gating_bad check_gating_solver_bad check_gating_unread
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -691,12 +691,12 @@ liberty_ports_bad:
 			{ echo "liberty_ports_bad: the script failed on something else, or wrote a table"; false; }; \
 		echo "liberty_ports refused the broken models, as it must"; fi
 
-.PHONY: check_gating check_gating_bad check_gating_unread
+.PHONY: check_gating check_gating_bad check_gating_solver_bad check_gating_unread
 
 # Clock-gate activity in the peak, BIST and workload runs of the testbench, with a monitor as a
 # second root module, against the loads that need each gate's clock (the clock-gating check's description).
-# $(call gating_check,NAME,PATCH) runs on a copy of GATING_RTL, PATCH applied, in build/gating/NAME.
-GATING_DIR := build/gating
+# $(call gating_check,NAME,PATCH) runs on a copy of GATING_RTL, PATCH applied, in GATING_DIR/NAME.
+GATING_DIR ?= build/gating
 GATING_RTL ?= rtl
 GATING_RUNS := peak bist workload
 GATING_LIBRARY = $(filter tb/cells/%,$(BENCH_FILES)) $(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v)
@@ -723,15 +723,23 @@ check_gating:
 	grep -h '^FAIL gate\|^FAIL unread\|^check_gating' $(GATING_DIR)/check.log; \
 	echo "check_gating: table in $(GATING_DIR)/check/table.txt"; exit $$status
 
-# The stage units against the BIST window, on the runs of check_gating. The design clocks them
-# through BIST, so this fails on it: a listed miss of the BIST power aim, and the check's bad case.
+# The stage units against the BIST window, on the runs of check_gating: only the registers of
+# GATING_BIST_LIST may be clocked inside it. Each listed group's power comes from the BIST run's table.
+# The input stages and pedestal trackers still clock data registers, so this fails on the design.
 .PHONY: check_gating_bist
+GATING_BIST_LIST ?= flow/bist_clocked.txt
+GATING_BIST_POWER ?= $(SIGNOFF_BIST_OUT)/power/instances.tsv
+GATING_BIST_NETLIST ?= $(BUILD)/6_final.v
 check_gating_bist:
 	@test -s $(GATING_DIR)/check/manifest.json || { echo "check_gating_bist: check_gating has not run"; false; }
 	@$(PYTHON_EXE) flow/check_gating.py report --manifest $(GATING_DIR)/check/manifest.json \
 		$(foreach run,$(GATING_RUNS),--run $(run)=$(GATING_DIR)/check/$(run).log) --rule stage_units \
+		--bist-list $(GATING_BIST_LIST) --power $(GATING_BIST_POWER) --netlist $(GATING_BIST_NETLIST) \
+		$(foreach lib,$(VIEW_LIBS_TYP),--liberty $(lib)) --table $(GATING_DIR)/check/bist_table.txt \
 		> $(GATING_DIR)/check_bist.log 2>&1; status=$$?; \
-	grep -h '^FAIL stage\|^FAIL unread\|^check_gating' $(GATING_DIR)/check_bist.log; exit $$status
+	sed -n '/^stage unit  *listed group/,/^u_lane.*window [0-9]/p' $(GATING_DIR)/check_bist.log | sed '$$d'; \
+	grep -h '^u_lane.*window\|^  FAIL\|^FAIL unread\|^check_gating' $(GATING_DIR)/check_bist.log; \
+	echo "check_gating_bist: table in $(GATING_DIR)/check/bist_table.txt"; exit $$status
 
 # the transparency tables' macro gates held open, the kind of change that surviving mutants 11 and 19 make
 GATING_MACRO_PATCH := tests/cases/gating/macro_gate_open.patch
@@ -746,13 +754,29 @@ check_gating_bad:
 		echo "check_gating refused the macro gate held open, as it must"; \
 	else tail -20 $(GATING_DIR)/macro_gate_open.log; echo "check_gating_bad: the check failed on something else"; false; fi
 
+# the stage gate of the third update multiplier opened on every busy step, its step term dropped;
+# the gate of both lanes, and no other, must fail
+GATING_SOLVER_PATCH := tests/cases/gating/solver_stage_open.patch
+GATING_SOLVER_GATE := u_solver\.updates\[2\]\.u_update\.u_stage_gate
+check_gating_solver_bad:
+	@mkdir -p $(GATING_DIR)
+	@if $(call gating_check,solver_stage_open,$(GATING_SOLVER_PATCH),gates) > $(GATING_DIR)/solver_stage_open.log 2>&1; then \
+		echo "check_gating passed a solver stage gate opened on every busy step"; false; \
+	elif grep -q '^FAIL gate u_lane0\.$(GATING_SOLVER_GATE) in ' $(GATING_DIR)/solver_stage_open.log && \
+		grep -q '^FAIL gate u_lane1\.$(GATING_SOLVER_GATE) in ' $(GATING_DIR)/solver_stage_open.log && \
+		! grep '^FAIL gate' $(GATING_DIR)/solver_stage_open.log | grep -qv '^FAIL gate u_lane[01]\.$(GATING_SOLVER_GATE) in ' && \
+		! grep -q '^FAIL unread\|^check_gating FAIL' $(GATING_DIR)/solver_stage_open.log; then \
+		grep -h '^FAIL gate' $(GATING_DIR)/solver_stage_open.log; \
+		echo "check_gating refused the solver stage gate opened on every busy step, as it must"; \
+	else tail -20 $(GATING_DIR)/solver_stage_open.log; echo "check_gating_solver_bad: the check failed on something else"; false; fi
+
 # the report on runs that it can't read: one log cut off before the counts and one missing
 check_gating_unread:
 	@test -s $(GATING_DIR)/check/manifest.json || { echo "check_gating_unread: check_gating has not run"; false; }
 	@sed '/^BENCH PASS/,$$d' $(GATING_DIR)/check/peak.log > $(GATING_DIR)/check/peak_cut.log
 	@if $(PYTHON_EXE) flow/check_gating.py report --manifest $(GATING_DIR)/check/manifest.json \
 		--run peak=$(GATING_DIR)/check/peak_cut.log --run bist=$(GATING_DIR)/check/bist_missing.log \
-		--run workload=$(GATING_DIR)/check/workload.log > $(GATING_DIR)/check_unread.log 2>&1; then \
+		--run workload=$(GATING_DIR)/check/workload.log --rule gates > $(GATING_DIR)/check_unread.log 2>&1; then \
 		echo "check_gating passed runs that it could not read"; false; \
 	else grep -h '^FAIL unread' $(GATING_DIR)/check_unread.log; \
 		{ grep -q 'peak_cut.log: no activity counts' $(GATING_DIR)/check_unread.log && \
