@@ -1,15 +1,17 @@
 Clock-gating check
 ==================
 
-The block has 246 clock gates, all instances of ``clock_gate`` around the
-kit's latch gate (229 up to release 1.2, and 17 more on banks that hold their
-value when their load enable is low, in release 1.3). Each gate should open only in cycles where the registers or
-the macro behind it take something new. The testbench cannot see a gate that
-opens too often, because the registers behind it load the same value or a
-macro sees a clock with its enables low. Surviving mutants that hold a macro
+The block has 290 clock gates, all instances of ``clock_gate`` around the
+kit's latch gate: 229 up to release 1.2, 17 more in release 1.3 on banks that
+hold their value when their load enable is low, and 44 in release 1.4 on the
+solver's operand and stage banks, 22 per lane. Each gate should open only in
+cycles where the registers or the macro behind it take something new. The
+testbench cannot see a gate that opens too often, because the registers
+behind it load the same value or a macro sees a clock with its enables low. Surviving mutants that hold a macro
 gate's enable at 1 are of this kind. ``make check_gating`` measures every gate
 in the ``peak``, ``bist`` and ``workload`` runs of the testbench, and it also
-checks that the lanes' stage units get no clock during memory BIST.
+checks that the lanes' stage units get no clock during memory BIST, apart
+from a list of registers that keep it.
 
 How the counts are taken
 ------------------------
@@ -39,6 +41,8 @@ needed, read   the edge after a read at the macro's pins (``A_MEN`` with
 register       ``A_REN``, or ``A_BIST_MEN`` with ``A_BIST_REN``)
 needed, macro  edges at which ``A_MEN`` or ``A_BIST_MEN`` is high (both are
                active high in the kit's model)
+needed, solver edges at which the loop stage that loads the bank holds a slot
+bank           at a step whose result reads it (next section)
 cycles         rising edges of the clock ahead of the gate, and ahead of any
                gate in front of it
 ============== ================================================================
@@ -51,6 +55,44 @@ read gate's enable (``read_pending``), so a stuck enable is still found.
 Every register is sampled before the edge's loads, in the active region of the
 source clock's rising edge. A bank that holds X through a run (such as the
 observers' signatures outside test mode) counts as unchanged.
+
+Solver operand and stage banks
+------------------------------
+
+The inputs of these 44 banks change in every cycle, so a change says nothing
+about use. Each is needed at an edge where the stage that loads it is busy
+and the slot's step reads the result. Busy bits and steps come from the
+loop-control registers (``link_active`` and ``link_step``, and so on), and
+for the issue stage from ``start_pending``, ``ring`` and ``ahead_active``
+(step 0 for a new fit). The gates' enables are never read.
+
+============================================  =======  ===============================
+Gates (in ``u_solver`` of each lane)          Stage    Steps
+============================================  =======  ===============================
+``issue_banks[0]``                            round    1 to 3
+``issue_banks[1]``, ``issue_banks[2]``        round    2, 3, 9 and 3, 9
+``u_issue_done_gate`` (partials 3, 4, tag)    round    9
+``u_link_coefficient_gate``                   round    all but 4 and 9
+``coefficient_banks[u]``                      round    s with U(s + 1, u)
+``u_link.u_stage_gate``                       issue    all but 0 and 5
+``u_link.gated.u_product_gate``               link     all but 0 and 5
+``updates[u].u_update.u_stage_gate``          issue    s with U(s, u)
+``updates[u].u_update.gated.u_product_gate``  link     s with U(s, u)
+``u_step_partial_gate``                       link     all
+``u_scale_operand_gate``                      sum      all
+``u_scale.u_stage_gate``                      scale    all
+``request_stages[k]``                         request  ``request_valid[k]``, next edge
+============================================  =======  ===============================
+
+U(s, u) holds for the forward updates, 2 + u <= s <= 4, and the backward
+ones, 6 <= s <= 8 - u. Field 0 of the coefficients also clocks the operand
+select, and the scale multiplier's product stays on the free clock. A request
+stage loads with the grant or the valid bit ahead of it, and its own valid
+bit shows that load at the next edge, where it is counted.
+
+On the RTL of release 1.4 all 44 gates open exactly in their needed cycles in
+all three runs, from 346 times (``u_issue_done_gate``) to 3,460 (step
+partial, scale operands and scale stage) in ``peak``.
 
 Bar for the gates
 -----------------
@@ -67,7 +109,7 @@ tables and the register file, and the bus clock (``ahb_clk``) for
 ``u_ahb``. A gate behind another gate is counted against the clock ahead of
 both. The counts are 9,829 core and 3,588 bus clock
 cycles in ``peak``, 66,029 and 24,101 in ``bist``, and 61,092 and 22,299 in
-``workload``, for the RTL of release 1.2 and of release 1.3 alike.
+``workload``, for the RTL of releases 1.2 to 1.4 alike.
 
 The ratio alone finds every gate that opens more often than its bank takes a
 new value, but most of those open cycles reload a value that the bank already
@@ -105,7 +147,7 @@ read gates (271 and 292 open with none needed in ``peak``, ratio 2.3 in
 ``bist``), forward gates (ratio 1.9 and 2.2 in ``peak``) and write-data gates
 (12 open, 1 needed in ``peak``). Their enables cover more cycles than the
 registers' own load conditions, which were left as they are so that no
-register changes in any cycle.
+register changes in any cycle. The solver gates of release 1.4 add none.
 
 ==================================== ======== ============ ============ ============
 Gates                                Run      Open         Needed       Ratio
@@ -141,38 +183,85 @@ Stage units in BIST
 
 The BIST window is the set of cycles in which the sequencer's ``state`` is
 ``ENTER``, ``RUN``, ``TAIL`` or ``LEAVE``, so it starts after the drain and
-ends with the exit. A cycle counts for a unit when the window held at the
-rising edge and any clock of the unit's registers or arrays rose at that edge.
-For each window and stage unit (``u_input``, ``u_ped``, ``u_nv``,
-``u_solver`` and ``u_xp`` of each lane) the check lists the clocked cycles,
-and it fails if any lies more than 2 cycles inside either end of the window.
-The 2 cycles allow a registered enable to lead or lag the window. The ``bist``
-run has two windows of 2,576 cycles.
+ends with the exit. The ``bist`` run has two windows of 2,576 cycles. For
+each window the monitor records the cycles in which each clock net of a
+stage unit's registers and arrays rose (``u_input``, ``u_ped``, ``u_nv``,
+``u_solver`` and ``u_xp`` of each lane, 216 nets). A register is clocked in
+the window when its clock rose more than 2 cycles inside either end. The 2
+cycles allow a registered enable to lead or lag the window.
+
+Registers that keep their clock are listed in ``flow/bist_clocked.txt``, in
+groups with one reason each. Every other register of the five units that is
+clocked in the window fails the rule. A data register is listed only where a
+rule keeps its clock, as for the scale product. The list is refused if an
+entry matches no register in a lane or a register falls in two groups.
+
+=================== ================================================= ======
+Group               Registers (per lane)                              mW
+=================== ================================================= ======
+slot ring           ``ring``, ``at_phase1`` to ``at_phase4``, 25 bits 0.443
+solver loop control stage valid bits and steps, ``busy``,             0.860
+                    ``start_pending``, ``entry_*``,
+                    ``request_valid``, 53 bits
+table read requests solver, transparency, template and pedestal       0.623
+                    request registers, 45 bits
+scale product       ``u_scale.product``, 34 bits                      0.688
+valid bits          pipeline valid bits of ``u_input``, ``u_ped``,    0.269
+                    ``u_nv`` and ``u_xp``, 23 bits
+port handshake      ``ready_q``, frame position, 14 bits              0.164
+pedestal control    read tags, quiet-frame write and recomputation    0.678
+                    state, ``update_prev``, ``entry_read``, 58 bits
+=================== ================================================= ======
+
+The power is the groups' flip-flops of both lanes in the sign-off BIST power
+table, their own power without the clock tree ahead of them, matched by
+register name. ``check_gating_bist`` reads the table from
+``GATING_BIST_POWER`` with its netlist ``GATING_BIST_NETLIST`` (by default
+the sign-off folders of the build). The figures above come from release 1.3's
+table, which predates the solver's new banks; every listed register has its
+name there.
+
+For each unit and window the report lists the groups clocked, with their
+registers, bits, cycles and reason, and each unlisted register clocked, with
+its bits and power, in a ``FAIL`` line.
+
+On the RTL of release 1.4, ``u_nv``, ``u_solver`` and ``u_xp`` of both lanes
+pass in both windows. ``u_input`` and ``u_ped`` fail, each unlisted register
+clocked in all 2,572 cycles inside the edges. Per lane these are 13 registers
+of 54 bits in ``u_input`` (the port and sample registers and the frame flags
+``first_gain``, ``gain_switch``, ``saturation``, ``frame_error`` and
+``highest_gain``) and 16 of 143 bits in ``u_ped`` (the pedestal pipeline from
+``diff_q`` to ``out_value``, ``header_channel_wait`` and
+``header_channel_data``, ``entry_flag`` and ``quiet_blocked``), 0.32 mW and
+0.79 mW in release 1.3's table.
 
 Results
 -------
 
 The report goes to ``build/gating/check/table.txt``, with one row for each gate
-and run, followed by one row for each stage unit and BIST window. The log
-``build/gating/check.log`` also holds a ``FAIL`` line for each failure and a
-``FINDING`` line for each reload.
+and run, followed by the stage units' rows for each BIST window, the listed
+groups and the unit blocks. The log ``build/gating/check.log`` also holds a
+``FAIL`` line for each failure and a ``FINDING`` line for each reload.
+``check_gating_bist`` writes its own table, with the groups' power, to
+``build/gating/check/bist_table.txt``.
 
-On the RTL of release 1.3 no gate fails in any of the three runs, and each of
-the ten stage units is clocked in all 2,576 cycles of both BIST windows.
+On the RTL of release 1.4 no gate fails in any of the three runs.
 
-========== ====================================================================
-Column     Content
-========== ====================================================================
-bank       bits of registers behind the gate (``read`` for a macro read
-           register) and the macros that it clocks
-open       open cycles
-needed     needed cycles
-cycles     counted cycles of the clock ahead of the gate
-ratio      open over needed (``inf`` where nothing was needed)
-wasted     open minus needed
-share      wasted cycles as a share of the counted cycles
-verdict    ``pass``, ``reload`` (a finding) or ``FAIL``
-========== ====================================================================
+=========== ===================================================================
+Column      Content
+=========== ===================================================================
+bank        bits of registers behind the gate (``read`` for a macro read
+            register) and the macros that it clocks
+needed from ``changes``, ``reads``, ``accesses``, or a solver bank's stage
+            and steps
+open        open cycles
+needed      needed cycles
+cycles      counted cycles of the clock ahead of the gate
+ratio       open over needed (``inf`` where nothing was needed)
+wasted      open minus needed
+share       wasted cycles as a share of the counted cycles
+verdict     ``pass``, ``reload`` (a finding) or ``FAIL``
+=========== ===================================================================
 
 Power-only mutants
 ------------------
@@ -193,8 +282,14 @@ record FIFO entry gate enable at 1                          16 gates, e.g. 9,829
 observer gate enable at 1                                   12 gates, 9,829 open, 1 needed
 =========================================================== ===================================
 
-Only the first is a target that runs on every ``make signoff``. The others
-were run once, by hand.
+On the RTL of release 1.4, the stage gate of ``updates[2].u_update`` opened
+on every busy step, its step term dropped (``check_gating_solver_bad``),
+opens 3,460 times in ``peak`` against 692 needed, 28.2% of the cycles
+wasted, in both lanes and in no other gate. Counted from its bank's changes
+it would have needed 2,418, a waste of 10.6%.
+
+The first mutant and this one are targets that run on every ``make
+signoff``. The others were run once, by hand.
 
 Targets
 -------
@@ -203,23 +298,27 @@ Targets
 Target                    Passes when
 ========================= ===========================================================
 ``check_gating``          every gate meets the bar in all three runs
-``check_gating_bist``     no stage unit is clocked inside a BIST window, judged on
-                          the runs of ``check_gating``
+``check_gating_bist``     no stage unit register outside the list is clocked inside
+                          a BIST window, judged on the runs of ``check_gating``
 ``check_gating_bad``      the check fails on a copy with the enable of the
                           transparency tables' macro gate (``sram_256x32``, both
                           lanes) held at 1, naming those two gates with their
                           wasted cycles
+``check_gating_solver_``  the check fails on a copy with the stage gate of the
+``bad``                   third update multiplier opened on every busy step,
+                          naming that gate of both lanes and no other
 ``check_gating_unread``   the report fails on a run log cut off before its counts
                           and on a missing log
 ========================= ===========================================================
 
-The design clocks every stage unit through BIST, so ``check_gating_bist``
-fails on it (each unit is clocked in all 2,576 cycles of both windows). That
-is a listed miss of the BIST power aim, and it is also the rule's bad case.
+The input stages and pedestal trackers still clock data registers through
+BIST, so ``check_gating_bist`` fails on the design. That is a listed miss of
+the BIST power aim, and it is also the rule's bad case.
 Gating the stage units in BIST could not be proved equal to the frozen RTL
 (see the README's open items). ``make signoff`` runs ``check_gating`` among
 its own checks and reports ``check_gating_bist`` apart. ``GATING_RTL``
 selects the RTL folder (``rtl`` by default). The check stops with a failure on
 anything it can't read: RTL that does not elaborate, a gate that drives logic
-or nothing, a missing reset or state register, a run that did not pass, or a
-log without its counts.
+or nothing, a missing reset or state register, a solver gate of the table
+above that is not found, a run that did not pass, a log without its counts,
+a list entry that matches nothing, or a power table it can't read.
