@@ -7,11 +7,12 @@ hold their value when their load enable is low, and 44 in release 1.4 on the
 solver's operand and stage banks, 22 per lane. Each gate should open only in
 cycles where the registers or the macro behind it take something new. The
 testbench cannot see a gate that opens too often, because the registers
-behind it load the same value or a macro sees a clock with its enables low. Surviving mutants that hold a macro
-gate's enable at 1 are of this kind. ``make check_gating`` measures every gate
-in the ``peak``, ``bist`` and ``workload`` runs of the testbench, and it also
-checks that the lanes' stage units get no clock during memory BIST, apart
-from a list of registers that keep it.
+behind it load the same value or a macro sees a clock with its enables low.
+Surviving mutants that hold a macro gate's enable at 1 are of this kind.
+``make check_gating`` measures every gate in the ``peak``, ``bist`` and
+``workload`` runs of the testbench, and it also checks that the lanes' stage
+units get no clock during memory BIST, apart from a list of registers that
+keep it.
 
 How the counts are taken
 ------------------------
