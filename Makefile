@@ -206,23 +206,42 @@ $(BUILD)/6_final_functional.v: $(BUILD)/6_final.odb flow/functional_netlist.py
 equivalence_final: $(BUILD)/6_final_functional.v
 	$(EQUIVALENCE) $(BUILD)/6_final_functional.v $(BUILD)/stages $(BUILD)/equivalence_final
 
-# The RTL against the RTL of the frozen layout, read from git, with test mode and scan off. The
-# registers that test mode adds have no counterpart there and must reach no output or macro pin.
-equivalence_frozen equivalence_frozen_bad: FROZEN_COMMIT = d8fb879
-equivalence_frozen:
-	@rm -rf $(BUILD)/frozen_rtl && mkdir -p $(BUILD)/frozen_rtl
-	@git archive -o $(BUILD)/frozen_rtl.tar $(FROZEN_COMMIT) rtl design.json \
-		|| { echo "equivalence_frozen: the frozen RTL of commit $(FROZEN_COMMIT) can't be read from git"; false; }
-	tar -xf $(BUILD)/frozen_rtl.tar -C $(BUILD)/frozen_rtl
-	$(EQUIVALENCE) --rtl $(BUILD)/frozen_rtl . $(BUILD)/equivalence_frozen
+# The RTL against the RTL of the frozen layout, with test mode and scan off, in two proofs joined by
+# substitution (doc/equivalence.rst). Each lane's solver and transparency pair is proved equal to
+# release 1.3's pair in every cycle by k-induction; the RTL with release 1.3's pair in place of its own
+# is proved equal to the frozen RTL (read from git) at every output and macro input.
+FROZEN_COMMIT := d8fb879
+RELEASE_RTL_COMMIT := de3ceea
+PAIR_FILES := tri_solver.v solver_multiplier.v transparency.v
+PROOF_DIR = $(BUILD)/proof
+# seconds for each task of the pair proof; the frozen proof has its own budget in tools/
+PROOF_TIMEOUT := 1800
+SOLVER_PROOF = python3 formal/solver_proof.py --reference $(RELEASE_RTL_COMMIT) --timeout $(PROOF_TIMEOUT)
 
-# the new RTL with the write strobe inverted in the memory enable of one macro, which the proof must refuse
+define frozen_trees
+rm -rf $(BUILD)/frozen_rtl $(BUILD)/$(1) && mkdir -p $(BUILD)/frozen_rtl $(BUILD)/$(1) $(LOGS) && \
+{ git archive -o $(BUILD)/frozen_rtl.tar $(FROZEN_COMMIT) rtl design.json || \
+	{ echo "$(2): the frozen RTL of commit $(FROZEN_COMMIT) can't be read from git"; false; }; } && \
+tar -xf $(BUILD)/frozen_rtl.tar -C $(BUILD)/frozen_rtl && cp -r rtl design.json $(BUILD)/$(1)/ && \
+for file in $(PAIR_FILES); do git show $(RELEASE_RTL_COMMIT):rtl/$$file > $(BUILD)/$(1)/rtl/$$file || \
+	{ echo "$(2): release 1.3's rtl/$$file can't be read from git"; exit 1; }; done
+endef
+
+.PHONY: equivalence_pair equivalence_pair_bad
+equivalence_pair:
+	@mkdir -p $(LOGS)
+	@status=0; for lane in 0 1; do \
+		$(SOLVER_PROOF) --lane $$lane --out $(PROOF_DIR)/lane$$lane > $(LOGS)/equivalence_pair_$$lane.log 2>&1 || status=1; \
+		grep -h '^solver_proof' $(LOGS)/equivalence_pair_$$lane.log; \
+	done; exit $$status
+
+equivalence_frozen: equivalence_pair
+	@$(call frozen_trees,composed_rtl,equivalence_frozen)
+	$(EQUIVALENCE) --rtl $(BUILD)/frozen_rtl $(BUILD)/composed_rtl $(BUILD)/equivalence_frozen
+
+# the RTL with the write strobe inverted in the memory enable of one macro, which the frozen proof must refuse
 equivalence_frozen_bad:
-	@rm -rf $(BUILD)/frozen_rtl $(BUILD)/bad_rtl && mkdir -p $(BUILD)/frozen_rtl $(BUILD)/bad_rtl $(LOGS)
-	@git archive -o $(BUILD)/frozen_rtl.tar $(FROZEN_COMMIT) rtl design.json \
-		|| { echo "equivalence_frozen_bad: the frozen RTL of commit $(FROZEN_COMMIT) can't be read from git"; false; }
-	tar -xf $(BUILD)/frozen_rtl.tar -C $(BUILD)/frozen_rtl
-	cp -r rtl design.json $(BUILD)/bad_rtl/
+	@$(call frozen_trees,bad_rtl,equivalence_frozen_bad)
 	patch -s -p1 -d $(BUILD)/bad_rtl < tests/cases/equivalence/inverted_write.patch
 	@if $(EQUIVALENCE) --rtl $(BUILD)/frozen_rtl $(BUILD)/bad_rtl $(BUILD)/equivalence_frozen_bad \
 		> $(LOGS)/equivalence_frozen_bad.log 2>&1; then \
@@ -234,6 +253,27 @@ equivalence_frozen_bad:
 		grep -h 'differs at\|not equal' $(LOGS)/equivalence_frozen_bad.log; \
 		echo "equivalence_frozen refused the inverted write strobe, as it must"; \
 	else tail -20 $(LOGS)/equivalence_frozen_bad.log; echo "equivalence_frozen_bad: the proof failed on something else"; false; fi
+
+# Two copies that the pair proof must refuse. One Cholesky read a cycle late: a search from reset
+# finds a trace on which chol_rd differs. A record register loaded a cycle early, so that rec_data
+# holds the previous fit's fields while rec_valid is high: the induction step fails at rec_data
+# (a trace from reset would need a whole fit, 56 cycles, beyond the search's reach).
+# $(call pair_refusal,NAME,ARGUMENTS,VERDICT,PROPERTY)
+define pair_refusal
+log=$(LOGS)/equivalence_pair_$(1).log; \
+if $(SOLVER_PROOF) --patch tests/cases/equivalence/$(1).patch $(2) --out $(PROOF_DIR)/bad_$(1) > $$log 2>&1; then \
+	echo "equivalence_pair passed $(1)"; status=1; \
+elif grep -q "miter: $(3) after" $$log && grep -q "failing property.*$(4)" $$log; then \
+	grep -h 'miter: \|failing property' $$log | sed 's/,* see .*//'; echo "equivalence_pair refused $(1), as it must"; \
+else tail -20 $$log; echo "equivalence_pair_bad: $(1) failed on something else"; status=1; fi
+endef
+
+equivalence_pair_bad:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	$(call pair_refusal,delayed_cholesky_read,--search 8,FAIL,gated_pair_chol_rd == plain_pair_chol_rd); \
+	$(call pair_refusal,stale_record,,UNKNOWN,gated_pair_rec_data == plain_pair_rec_data); \
+	exit $$status
 
 ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad check_crossing_place check_crossing_bad \
 	equivalence early \
@@ -268,7 +308,7 @@ own_checks: check_grid check_top_metal2 check_final_floorplan check_crossing che
 check_bad: check_floorplan_bad check_floorplan_outline_bad check_crossing_bad check_crossing_final_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
 	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread \
 	liberty_ports_bad check_xprop_unsampled power_groups_bad power_units_bad check_test_model_bad \
-	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty equivalence_frozen_bad \
+	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty equivalence_frozen_bad equivalence_pair_bad \
 	check_gating_bad check_gating_solver_bad check_gating_unread
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
