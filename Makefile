@@ -825,6 +825,84 @@ check_gating_unread:
 			echo "check_gating refused the runs that it could not read, as it must"; } || \
 			{ echo "check_gating_unread: the check failed on something else"; false; }; fi
 
+.PHONY: bank_use bank_use_bad bank_use_bench
+
+# Loads, value changes and used loads of the stage units' register banks in the testbench's peak, BIST
+# and workload runs, over each sign-off power run's window, with the banks' power in those runs. A first
+# run finds the testbench figures that bound the window, a second counts, and a third inverts every
+# unused load and must still pass, as a check of the use conditions. BANK_USE_COMMIT=COMMIT takes the
+# RTL of that commit from git, for a release whose RTL main has left.
+BANK_USE_DIR ?= $(BUILD)/bank_use
+BANK_USE_COMMIT ?=
+BANK_USE_RTL = $(if $(BANK_USE_COMMIT),$(BANK_USE_DIR)/rtl_$(BANK_USE_COMMIT)/rtl,rtl)
+BANK_USE_NETLIST ?= $(BUILD)/6_final.v
+BANK_USE_POWER ?= peak=$(SIGNOFF_OUT)/power/instances.tsv bist=$(SIGNOFF_BIST_OUT)/power/instances.tsv \
+	workload=$(SIGNOFF_WORKLOAD_OUT)/power/instances.tsv
+BANK_USE_RECORD ?= $(BANK_USE_DIR)/bank_use.rst
+BANK_USE_SOURCE ?= the layout in $(BUILD)
+BANK_USE_RUNS := peak bist workload
+BANK_USE_LOGS = $(BANK_USE_DIR)/runs
+
+bank_use bank_use_bad: SIM_THREADS = 3
+
+# $(call bank_use_sim,RUN,PLUSARGS,LOG)
+bank_use_sim = $(call sim_run_tops,$(BANK_USE_DIR)/bench.f,$(BENCH_TOP) bank_monitor,$(BANK_USE_DIR)/cache,+test=$(1) \
+	+period_ns=$(BENCH_PERIOD_NS) $(2)) > $(3) 2>&1
+
+# $(call bank_use_run,RUN,TABLE): figures, counts and the run with unused loads inverted. A run that
+# fails leaves its log for the report to refuse.
+define bank_use_run
+$(call bank_use_sim,$(1),+bank_from_ns=0 +bank_to_ns=0,$(BANK_USE_LOGS)/$(1)_figures.log); \
+window=$$($(PYTHON_EXE) flow/bank_use.py window $(2) $(BANK_USE_LOGS)/$(1)_figures.log) || { echo "$$window"; window=; }; \
+$(call bank_use_sim,$(1),$$window,$(BANK_USE_LOGS)/$(1).log); \
+$(call bank_use_sim,$(1),+bank_from_ns=0 +bank_to_ns=0 +bank_use_corrupt,$(BANK_USE_LOGS)/$(1)_corrupt.log);
+endef
+bank_use_pair = $(call bank_use_run,$(firstword $(subst =, ,$(1))),$(lastword $(subst =, ,$(1))))
+
+# $(call bank_use_report,RUN LOGS,CORRUPTION LOGS,POWER TABLES,RECORD)
+bank_use_report = $(PYTHON_EXE) flow/bank_use.py report --netlist $(BANK_USE_NETLIST) \
+	$(foreach lib,$(VIEW_LIBS_TYP),--liberty $(lib)) $(addprefix --run ,$(1)) $(addprefix --corrupt ,$(2)) \
+	$(addprefix --power ,$(3)) --source "$(BANK_USE_SOURCE)" --out $(4)
+
+bank_use_bench:
+	@rm -rf $(BANK_USE_LOGS) && mkdir -p $(BANK_USE_LOGS)
+	$(if $(BANK_USE_COMMIT),rm -rf $(BANK_USE_RTL) && mkdir -p $(dir $(BANK_USE_RTL)) && \
+		git archive $(BANK_USE_COMMIT) rtl | tar -x -C $(dir $(BANK_USE_RTL)))
+	$(PYTHON_EXE) flow/bank_use.py monitor --out $(BANK_USE_DIR)/bank_monitor.sv
+	printf '%s\n' $(call sim_define,FUNCTIONAL) $(call sim_incdir,tb) $(filter-out rtl/%,$(BENCH_FILES)) \
+		$(BANK_USE_RTL)/*.v $(BANK_USE_DIR)/bank_monitor.sv > $(BANK_USE_DIR)/bench.f
+
+bank_use: bank_use_bench
+	@$(foreach pair,$(BANK_USE_POWER),$(call bank_use_pair,$(pair))) true
+	@$(call bank_use_report,$(foreach run,$(BANK_USE_RUNS),$(run)=$(BANK_USE_LOGS)/$(run).log),$(foreach \
+		run,$(BANK_USE_RUNS),$(run)=$(BANK_USE_LOGS)/$(run)_corrupt.log),$(BANK_USE_POWER),$(BANK_USE_RECORD))
+
+# A counting run cut off inside its counts, a BIST power run without its table, and a peak run with
+# the use condition of lane 0's issue_partial[1] dropped, so that a_1 of every record is inverted
+BANK_USE_BAD = $(BANK_USE_DIR)/bad
+bank_use_bad:
+	@test -s $(BANK_USE_LOGS)/peak.log || { echo "bank_use_bad: bank_use has not run"; false; }
+	@rm -rf $(BANK_USE_BAD) && mkdir -p $(BANK_USE_BAD)
+	@awk '/^BANKUSE bank 60 /{ printf "%s", substr($$0, 1, 40); exit } { print }' $(BANK_USE_LOGS)/peak.log \
+		> $(BANK_USE_BAD)/peak_cut.log
+	@$(call bank_use_sim,peak,+bank_from_ns=0 +bank_to_ns=0 \
+		+bank_use_drop=$$($(PYTHON_EXE) flow/bank_use.py index u_lane0.u_solver 'issue_partial[1]'),$(BANK_USE_BAD)/peak_dropped.log) || true
+	@if $(call bank_use_report,peak=$(BANK_USE_BAD)/peak_cut.log bist=$(BANK_USE_LOGS)/bist.log \
+		workload=$(BANK_USE_LOGS)/workload.log,peak=$(BANK_USE_BAD)/peak_dropped.log \
+		bist=$(BANK_USE_LOGS)/bist_corrupt.log workload=$(BANK_USE_LOGS)/workload_corrupt.log,$(filter-out \
+		bist=%,$(BANK_USE_POWER)) bist=$(BANK_USE_BAD)/missing/power/instances.tsv,$(BANK_USE_BAD)/bank_use.rst) \
+		> $(BANK_USE_BAD)/report.log 2>&1; then \
+		echo "bank_use passed runs that it could not read"; false; \
+	else cat $(BANK_USE_BAD)/report.log; \
+		{ grep -q 'peak_cut.log:[0-9]*: line not read: BANKUSE bank 60 ' $(BANK_USE_BAD)/report.log && \
+			grep -q 'peak_cut.log: no end line' $(BANK_USE_BAD)/report.log && \
+			grep -q 'missing/power/instances.tsv: No such file' $(BANK_USE_BAD)/report.log && \
+			grep -q 'peak_dropped.log: the testbench run did not pass' $(BANK_USE_BAD)/report.log && \
+			grep -q 'FAIL [0-9]* problems; no table written' $(BANK_USE_BAD)/report.log && \
+			[ ! -e $(BANK_USE_BAD)/bank_use.rst ]; } || \
+			{ echo "bank_use_bad: the report failed on something else, or wrote its record"; false; }; \
+		echo "bank_use refused the cut-off run, the missing power table and the dropped condition, as it must"; fi
+
 clean:
 	rm -rf $(BUILD)
 
