@@ -64,7 +64,7 @@ def slot_storage(label, regs, gate, words=None):
         for word in range(words or 1):
             name = lambda text: text.format(slot=slot, word=word)
             members.append(Member([name(reg) for reg in split(regs)], name(gate), "$." + name(gate) + ".enable"))
-    return Bank("u_solver", label, members, "gated", "slot storage, loaded only when needed: used = loads")
+    return Bank("u_solver", label, members, "gated", "slot storage, loaded only when needed")
 
 
 # Banks of each unit, with the condition under which a load is used. "$." stands for the unit's path
@@ -180,7 +180,7 @@ INPUT = [
     control("u_input", "port_header+port_sample+frame_start_q+sample_valid_q",
             "port_header port_sample frame_start_q sample_valid_q"),
     gated("u_input", "discard_q", "discard_q", "u_discard_gate", "$.u_discard_gate.enable",
-          "saturating status count: used = loads"),
+          "saturating status count"),
     data("u_input", "port_data+port_chan+port_sof+port_index", "port_data port_chan port_sof port_index",
          "$.take_header || $.take_sample", "a header or sample taken at the port (port_header, port_sample next)"),
     gated("u_input", "header_q+channel_q", "header_q channel_q", "u_header_gate", "$.port_header",
@@ -711,9 +711,9 @@ def condition(bank):
     if bank.kind == "control":
         return "every cycle"
     if bank.members[0].gate and text == f"$.{bank.members[0].gate}.enable":
-        return "the gate's enable"
+        return "its gate's enable is high, so used = loads"
     if len(bank.members) > 1:
-        return "each gate's enable"
+        return "each gate's enable is high, so used = loads"
     if bank.track:
         text = text.replace("{open}", "open")
     return text.replace("$.", "")
@@ -842,8 +842,8 @@ def record(options, banks, runs, corrupted, labels, power, rows, owner, group, u
         for bank in BANKS:
             if bank.unit == unit and bank.kind != "control":
                 text = condition(bank)
-                text = text if text.startswith("the gate") or text.startswith("each gate") else f"``{text}``"
-                lines.append(f"- ``{bank.label}``, used when {text}: {bank.how}.")
+                text = text if text.endswith("used = loads") else f"``{text}``"
+                lines.append(f"- ``{bank.label}``: {bank.how}; used when {text}.")
         lines.append("")
 
     # corruption
