@@ -8,6 +8,9 @@ SYNTHESIS = SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SYNT
 # layout: OpenROAD scripts, one a stage
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
+# laypnr's own steps behind neutral names, sourced by flow/setup.tcl
+export LAYOUT_HOOKS := tools/route_hooks.tcl
+
 # stops a stage whose log shows a constraint that matched nothing or a dropped command
 LAYOUT_LOG_CHECK = tools/check_log.sh
 
