@@ -59,8 +59,8 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 synth: $(BUILD)/1_synth.v
 
 # Layout stages: name, checkpoint read, checkpoint written, script. Each stage also reads the
-# common settings and the constraints.
-LAYOUT_COMMON = flow/setup.tcl $(SDC)
+# common settings, the constraints and the router's hooks.
+LAYOUT_COMMON = flow/setup.tcl $(SDC) $(LAYOUT_HOOKS)
 define layout_stage
 $(eval $(call content_stamp,$(1),$(BUILD)/$(2) flow/$(4).tcl $(LAYOUT_COMMON) $(5),$(THREADS)))
 $(BUILD)/$(3): $(STAMPS)/$(1).sum

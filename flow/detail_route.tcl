@@ -108,11 +108,11 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Small notches that the router's rounds leave on Metal2 are mended in place, then the nets that
 # the timing repair routed again get their antenna check.
-finish_route
+mend_route_notches
 repair_routed_antennas $reports/antennas.rpt
 set antennas [check_antennas -report_file $reports/antennas.rpt]
 remove_macro_guards
-set markers [finish_route]
+set markers [mend_route_notches]
 
 set summary $reports/detail_route.txt
 set channel [open $summary w]

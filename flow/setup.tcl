@@ -15,6 +15,13 @@ set macro_names {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lefs [lmap name $macro_names { view lef sg13g2_sram $name.lef }]
 set macro_libs [lmap name $macro_names { view lib sg13g2_sram ${name}_slow_1p08V_125C.lib }]
 
+# Steps that only the installed router has are hooks under neutral names, in the files that
+# LAYOUT_HOOKS names. Without them the stage that needs one stops.
+proc mend_route_notches {} { error "mend_route_notches: no hook defines it; see LAYOUT_HOOKS" }
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    foreach hook $::env(LAYOUT_HOOKS) { source $hook }
+}
+
 set results $::env(RESULTS)
 set reports $results/reports
 file mkdir $reports
