@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+set stage_start [clock seconds]
 read_scene_checkpoint 5_1_global_route
 set ::clock_tree_built 1
 read_scene_constraints
@@ -41,32 +42,38 @@ proc changed_cells {before after} {
 }
 
 # Setup, hold and limits on sign-off's parasitics. A round repairs, places the new and resized cells
-# with all others locked, routes the nets of changed cells afresh and extracts again; the rounds end
-# when one changes nothing. The hold margin covers the estimates on the nets that a round reroutes:
-# before routing they missed the last hold at the macros' inputs by up to 0.15 ns.
-set block [ord::get_db_block]
+# with all others locked, routes the nets of changed cells afresh with their antenna repair, and
+# returns how many cells changed. The hold margin covers the estimates on the nets that a round
+# reroutes: before routing they missed the last hold at the macros' inputs by up to 0.15 ns.
 set rounds_report $reports/route_repair.txt
 file delete $rounds_report
-for {set round 1} {$round <= 4} {incr round} {
-    read_extraction
-    set channel [open $rounds_report a]
-    puts $channel "round $round before repair"
+proc note {path text} {
+    set channel [open $path a]
+    puts $channel $text
     close $channel
-    report_scenes $rounds_report
-    report_slew_violators $rounds_report
+}
+
+proc repair_round {label {recover 0}} {
+    set start [clock seconds]
+    set block [ord::get_db_block]
+    read_extraction
+    note $::rounds_report "round $label before repair"
+    report_scenes $::rounds_report
+    report_slew_violators $::rounds_report
 
     set before [cell_states]
     global_route -start_incremental
-    repair_design {*}$design_margins
+    repair_design {*}$::design_margins
     repair_timing -setup -setup_margin 0.45
     repair_timing -hold -hold_margin 0.05
     # The first round then gives the slack above the margins back as smaller cells and fewer
     # buffers: 40,000 um2 and 1.6 mW at the functional peak on release 1.2's netlist.
-    if {$round == 1} { repair_timing -recover_power 100 -setup_margin 0.45 -hold_margin 0.05 }
+    if {$recover} { repair_timing -recover_power 100 -setup_margin 0.45 -hold_margin 0.05 }
     set changed [changed_cells $before [cell_states]]
     if {![llength $changed]} {
         global_route -end_incremental
-        break
+        note $::rounds_report "round $label: no cell changed, [expr {[clock seconds] - $start}] s"
+        return 0
     }
 
     set moving [dict create]
@@ -97,22 +104,34 @@ for {set round 1} {$round <= 4} {incr round} {
             incr rerouted
         }
     }
-    set channel [open $rounds_report a]
-    puts $channel "round $round: [llength $changed] cells changed, $rerouted nets routed again"
-    close $channel
+    note $::rounds_report "round $label: [llength $changed] cells changed, $rerouted nets routed again"
 
     global_route -end_incremental
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-    repair_routed_antennas $reports/antennas_round.rpt
+    detailed_route -output_drc $::reports/route_drc.rpt -verbose 1
+    lassign [repair_routed_antennas $::reports/antennas_round.rpt] found passes
+    note $::rounds_report "round $label: $found antenna nets after routing, $passes repair passes"
+    note $::rounds_report "round $label: [expr {[clock seconds] - $start}] s"
+    return [llength $changed]
 }
 
-# Small notches that the router's rounds leave on Metal2 are mended in place, then the nets that
-# the timing repair routed again get their antenna check.
+# Up to four rounds, until one changes nothing
+for {set round 1} {$round <= 4} {incr round} {
+    if {![repair_round $round [expr {$round == 1}]]} break
+}
+
+# Small notches that the router's rounds leave on Metal2 are mended in place, and the nets that the
+# timing repair routed again get their antenna repair.
 mend_route_notches
-repair_routed_antennas $reports/antennas.rpt
-set antennas [check_antennas -report_file $reports/antennas.rpt]
+lassign [repair_routed_antennas $reports/antennas.rpt] found passes
+note $rounds_report "notches mended: $found antenna nets, $passes repair passes"
+
+# The closing round times the layout as the antenna repair left it: in release 1.3 the last
+# round's reroutes and the diodes after it cost 0.12 ns of setup that no round saw. Its own
+# reroutes get the antenna repair within the round.
+repair_round closing
 remove_macro_guards
 set markers [mend_route_notches]
+set antennas [check_antennas -report_file $reports/antennas.rpt]
 
 set summary $reports/detail_route.txt
 set channel [open $summary w]
@@ -121,5 +140,11 @@ puts $channel "router_markers $markers"
 close $channel
 report_wire_length -summary -detailed_route >> $summary
 report_routed $summary $reports/detail_route_paths.txt
+
+# the final extraction, which report_routed read
+note $rounds_report "after the closing round, final extraction"
+report_scenes $rounds_report
+report_slew_violators $rounds_report
+note $rounds_report "stage: [expr {[clock seconds] - $stage_start}] s"
 
 write_db $results/5_2_route.odb

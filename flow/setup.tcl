@@ -276,15 +276,17 @@ proc remove_macro_guards {} {
 }
 
 # Antenna repair after a routing pass: diodes and another pass until no net breaks a rule. The stage
-# stops if some remain, because sign-off would fail them.
+# stops if some remain, because sign-off would fail them. Returns the nets found and the passes run.
 proc repair_routed_antennas {report {rounds 6}} {
     set antennas [check_antennas -report_file $report]
+    set found $antennas
     for {set round 0} {$antennas > 0 && $round < $rounds} {incr round} {
         repair_antennas $::antenna_diode -ratio_margin 20
         detailed_route -output_drc [file rootname $report]_drc.rpt -verbose 1
         set antennas [check_antennas -report_file $report]
     }
     if {$antennas > 0} { error "$antennas nets still break an antenna rule after $rounds rounds; see $report" }
+    list $found $round
 }
 
 # The single-cut stacks from the rails to Metal5 stand every 5 um from where each rail starts, so
