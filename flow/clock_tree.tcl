@@ -210,6 +210,38 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 
+# A gate that had a leaf buffer to itself leaves that buffer with no load when it moves to a tap
+# (three in release 1.3's tree). Tree buffers and inverters whose output net has no sink go with
+# their nets, and so does a driver that they leave unloaded in turn.
+proc remove_unloaded_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed {}
+    while 1 {
+        set found {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} continue
+            set sinks 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr sinks }
+            }
+            if {!$sinks} { lappend found $cell $net }
+        }
+        if {![llength $found]} break
+        foreach {cell net} $found {
+            lappend removed [$cell getName]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+        }
+    }
+    return $removed
+}
+set unloaded [remove_unloaded_clock_buffers]
+estimate_parasitics -placement
+
 set lead_report [open $reports/macro_clock_lead.txt w]
 puts $lead_report [format "register mean arrival %.3f ns at the slow corner" $register_arrival]
 foreach entry $gates {
@@ -257,6 +289,7 @@ report_scenes $summary
 set channel [open $summary a]
 puts $channel "tree buffers upsized for clock slew: $upsized"
 puts $channel "tree loads moved into their own band: $moved_loads"
+puts $channel "unloaded tree buffers removed: [llength $unloaded] [lsort $unloaded]"
 close $channel
 report_clock_skew >> $summary
 report_clock_latency >> $summary
