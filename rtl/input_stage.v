@@ -91,15 +91,23 @@ module input_stage (
       discard_q <= discard_q + 16'd1;
   end
 
-  // Port register
+  // Port register, loaded with the words that a later stage reads
   reg [15:0] port_data;
   reg [3:0] port_chan;
   reg port_sof;
   reg [3:0] port_index;
   reg port_header;
   reg port_sample;
+  wire port_clk;
 
-  always @(posedge clk) begin
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(take_header | take_sample),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always @(posedge port_clk) begin
     port_data <= s_data;
     port_chan <= s_chan;
     port_sof <= s_sof;
@@ -154,15 +162,24 @@ module input_stage (
   reg saturation;
   reg frame_error;
   reg [1:0] highest_gain;
+  wire sample_clk;
 
-  always @(posedge clk or negedge reset_n) begin
+  // flags and sample stage load with each accepted sample
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(port_sample),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always @(posedge sample_clk or negedge reset_n) begin
     if (!reset_n) begin
       first_gain <= 2'd0;
       gain_switch <= 1'b0;
       saturation <= 1'b0;
       frame_error <= 1'b0;
       highest_gain <= 2'd0;
-    end else if (port_sample) begin
+    end else begin
       if (port_first) begin
         first_gain <= port_gain;
         gain_switch <= 1'b0;
@@ -193,7 +210,7 @@ module input_stage (
       sample_valid_q <= port_sample;
   end
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     sample_index_q <= port_index;
     sample_code_q <= port_code;
     sample_gain_q <= port_gain;

@@ -130,7 +130,17 @@ module pedestal_tracker (
       diff_valid <= sample_valid;
   end
 
-  always @(posedge clk) begin
+  // Each pipeline bank loads with the valid bit of the stage before it.
+  wire diff_clk;
+
+  clock_gate u_diff_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(diff_clk)
+  );
+
+  always @(posedge diff_clk) begin
     diff_q <= difference;
     diff_gain <= effective;
     diff_index <= sample_index;
@@ -169,7 +179,16 @@ module pedestal_tracker (
       mult_valid <= diff_valid;
   end
 
-  always @(posedge clk) begin
+  wire mult_clk;
+
+  clock_gate u_mult_gate (
+    .clk(clk),
+    .enable(diff_valid),
+    .test_enable(scan_en),
+    .gated_clk(mult_clk)
+  );
+
+  always @(posedge mult_clk) begin
     mult_index <= diff_index;
     part_low <= part_low_next;
     part_high <= part_high_next;
@@ -191,7 +210,16 @@ module pedestal_tracker (
       weight_valid <= mult_valid;
   end
 
-  always @(posedge clk) begin
+  wire weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk(clk),
+    .enable(mult_valid),
+    .test_enable(scan_en),
+    .gated_clk(weight_clk)
+  );
+
+  always @(posedge weight_clk) begin
     weight_index <= mult_index;
     weight_q <= product[31:11];
   end
@@ -209,7 +237,16 @@ module pedestal_tracker (
       out_valid <= weight_valid;
   end
 
-  always @(posedge clk) begin
+  wire out_clk;
+
+  clock_gate u_out_gate (
+    .clk(clk),
+    .enable(weight_valid),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always @(posedge out_clk) begin
     out_first <= (weight_index == 4'd0);
     out_last <= (weight_index == 4'd9);
     out_value <= weight_q;
@@ -232,14 +269,26 @@ module pedestal_tracker (
   wire sample_last = sample_valid & (sample_index == 4'd9);
 
   always @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      quiet_blocked <= 1'b0;
+    if (!reset_n)
       frame_done <= 1'b0;
-    end else begin
+    else
       frame_done <= sample_last;
-      if (sample_last)
-        quiet_blocked <= update_prev_wide[sample_channel];
-    end
+  end
+
+  wire blocked_clk;
+
+  clock_gate u_blocked_gate (
+    .clk(clk),
+    .enable(sample_last),
+    .test_enable(scan_en),
+    .gated_clk(blocked_clk)
+  );
+
+  always @(posedge blocked_clk or negedge reset_n) begin
+    if (!reset_n)
+      quiet_blocked <= 1'b0;
+    else
+      quiet_blocked <= update_prev_wide[sample_channel];
   end
 
   // Early read target, taken with the first sample
@@ -328,17 +377,13 @@ module pedestal_tracker (
       ahead_pending <= 1'b0;
       header_stale_wait <= 1'b0;
       header_stale_data <= 1'b0;
-      header_channel_wait <= 4'd0;
-      header_channel_data <= 4'd0;
     end else begin
       if (sample_valid && sample_first)
         ahead_pending <= (sample_gain != 2'd3) & (sample_channel < 4'd12) & sample_below;
       else if (ahead_go)
         ahead_pending <= 1'b0;
       header_stale_wait <= (tag_issue == TAG_HEADER) & (sample_last | stale_window);
-      header_channel_wait <= ped_addr_q[7:4];
       header_stale_data <= header_stale_wait;
-      header_channel_data <= header_channel_wait;
       if (rmw_begin) begin
         rmw_step <= RMW_READ_HISTORY;
         rmw_have_sum <= 1'b0;
@@ -645,6 +690,38 @@ module pedestal_tracker (
       tag_wait <= (rc_abort && tag_issue == TAG_RECOMPUTE) ? TAG_NONE : tag_issue;
       tag_data <= (rc_abort && tag_wait == TAG_RECOMPUTE) ? TAG_NONE : tag_wait;
     end
+  end
+
+  // Channel of a header read, moving with its tag
+  wire header_wait_clk;
+  wire header_data_clk;
+
+  clock_gate u_header_wait_gate (
+    .clk(clk),
+    .enable(tag_issue == TAG_HEADER),
+    .test_enable(scan_en),
+    .gated_clk(header_wait_clk)
+  );
+
+  clock_gate u_header_data_gate (
+    .clk(clk),
+    .enable(tag_wait == TAG_HEADER),
+    .test_enable(scan_en),
+    .gated_clk(header_data_clk)
+  );
+
+  always @(posedge header_wait_clk or negedge reset_n) begin
+    if (!reset_n)
+      header_channel_wait <= 4'd0;
+    else
+      header_channel_wait <= ped_addr_q[7:4];
+  end
+
+  always @(posedge header_data_clk or negedge reset_n) begin
+    if (!reset_n)
+      header_channel_data <= 4'd0;
+    else
+      header_channel_data <= header_channel_wait;
   end
 
   // Update flag of every fit alive, oldest first
