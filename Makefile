@@ -206,13 +206,16 @@ $(BUILD)/6_final_functional.v: $(BUILD)/6_final.odb flow/functional_netlist.py
 equivalence_final: $(BUILD)/6_final_functional.v
 	$(EQUIVALENCE) $(BUILD)/6_final_functional.v $(BUILD)/stages $(BUILD)/equivalence_final
 
-# The RTL against the RTL of the frozen layout, with test mode and scan off, in two proofs joined by
-# substitution (doc/equivalence.rst). Each lane's solver and transparency pair is proved equal to
-# release 1.3's pair in every cycle by k-induction; the RTL with release 1.3's pair in place of its own
-# is proved equal to the frozen RTL (read from git) at every output and macro input.
+# The RTL against the RTL of the frozen layout, with test mode and scan off, in proofs joined by
+# substitution (doc/equivalence.rst). Two groups of lane units, the solver with the transparency unit
+# (for each lane's LANE value) and the input stage with the pedestal tracker and normal vector, are
+# proved equal to release 1.3's groups in every cycle by k-induction; the RTL with release 1.3's
+# groups in place of its own is proved equal to the frozen RTL (read from git) at every output and
+# macro input.
 FROZEN_COMMIT := d8fb879
 RELEASE_RTL_COMMIT := de3ceea
-PAIR_FILES := tri_solver.v solver_multiplier.v transparency.v
+PAIR_FILES := tri_solver.v solver_multiplier.v transparency.v input_stage.v pedestal_tracker.v normal_vector.v \
+	template_multiplier.v
 PROOF_DIR = $(BUILD)/proof
 # seconds for each task of the pair proof; the frozen proof has its own budget in tools/
 PROOF_TIMEOUT := 1800
@@ -228,11 +231,13 @@ for file in $(PAIR_FILES); do git show $(RELEASE_RTL_COMMIT):rtl/$$file > $(BUIL
 endef
 
 .PHONY: equivalence_pair equivalence_pair_bad
+PAIR_RUNS := solver:0 solver:1 front:0
 equivalence_pair:
 	@mkdir -p $(LOGS)
-	@status=0; for lane in 0 1; do \
-		$(SOLVER_PROOF) --lane $$lane --out $(PROOF_DIR)/lane$$lane > $(LOGS)/equivalence_pair_$$lane.log 2>&1 || status=1; \
-		grep -h '^solver_proof' $(LOGS)/equivalence_pair_$$lane.log; \
+	@status=0; for run in $(PAIR_RUNS); do \
+		group=$${run%%:*}; lane=$${run#*:}; log=$(LOGS)/equivalence_pair_$$group$$lane.log; \
+		$(SOLVER_PROOF) --group $$group --lane $$lane --out $(PROOF_DIR)/$$group$$lane > $$log 2>&1 || status=1; \
+		grep -h '^solver_proof' $$log; \
 	done; exit $$status
 
 equivalence_frozen: equivalence_pair

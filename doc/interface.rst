@@ -97,6 +97,8 @@ Record stream
 A record moves on a rising edge of ``clk`` when ``rec_valid`` and
 ``rec_ready`` are both high. Once ``rec_valid`` is high, it and ``rec_data``
 stay unchanged until the record moves.
+While ``rec_valid`` is low, ``rec_data`` is undefined: it may hold any
+value, and a receiver must not read it.
 
 ================ ====== ==========================================================
 Bits             Width  Field

@@ -1,11 +1,13 @@
-"""Proof that the gated solver and transparency pair equals release 1.3's in every cycle.
+"""Proof that a group of gated lane units equals release 1.3's in every cycle.
 
-Builds a miter of the two copies of formal/solver_record.v (the gated RTL and
-release 1.3's RTL read from git), adds the invariant of
-formal/solver_invariant.txt and the multiplier cuts of formal/solver_cuts.txt,
+Builds a miter of two copies of the group's wrapper (the gated RTL and release
+1.3's RTL read from git): the solver group formal/solver_record.v, or the
+front group formal/lane_front.v. It adds the group's invariant
+(formal/GROUP_invariant.txt) and multiplier cuts (formal/GROUP_cuts.txt),
 turns each clock gate into a load enable of the registers behind it, and
-proves every output and every invariant by k-induction. A second task checks
-the lemma behind the cuts. Any result but a decided proof of both fails.
+proves every output and every invariant by k-induction. For the solver group a
+second task checks the lemma behind the cuts. Any result but a decided proof
+fails.
 """
 import argparse
 import json
@@ -17,19 +19,16 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-UNITS = ("tri_solver", "solver_multiplier", "transparency", "solver_record")
-UNIT_FILES = ("tri_solver.v", "solver_multiplier.v", "transparency.v")
+GROUPS = {
+    "solver": {"wrapper": "solver_record", "units": ("tri_solver", "solver_multiplier", "transparency")},
+    "front": {"wrapper": "lane_front", "units": ("input_stage", "pedestal_tracker", "normal_vector", "template_multiplier")},
+}
 SHARED_FILES = ("clock_gate.v",)
 GATE_CELL = "sg13g2_slgcp_1"
 # instance names of the two copies in the miter
 GATED = "gated_pair"
 PLAIN = "plain_pair"
 FLOPS = {"$dff": "$dffe", "$aldff": "$aldffe", "$adff": "$adffe"}
-PORTS_IN = [("reset_n", 1), ("reset_sync_n", 1), ("scan_en", 1), ("b_valid", 1), ("b_vector", 160),
-            ("nv_meta", 50), ("chol_rdata", 64), ("frame_start", 1), ("frame_header", 16),
-            ("frame_channel", 4), ("xpt_rdata", 32), ("fit_update", 1)]
-PORTS_OUT = [("chol_rd", 1), ("chol_addr", 8), ("xpt_rd", 1), ("xpt_addr", 8), ("frame_factor", 17),
-             ("record_format", 1), ("rec_valid", 1), ("rec_data", 64)]
 
 
 class ProofError(Exception):
@@ -47,8 +46,9 @@ def run(command, log, cwd=None, timeout=None):
         raise ProofError("%s failed (exit %d), see %s" % (" ".join(command[:2]), result.returncode, log))
 
 
-def rename_units(text):
-    return re.sub(r"\b(%s)\b" % "|".join(UNITS), r"ref_\1", text)
+def rename_units(text, group):
+    names = GROUPS[group]["units"] + (GROUPS[group]["wrapper"],)
+    return re.sub(r"\b(%s)\b" % "|".join(names), r"ref_\1", text)
 
 
 def prepare_sources(args, out):
@@ -57,26 +57,29 @@ def prepare_sources(args, out):
     ref_dir = os.path.join(out, "ref")
     for folder in (new_dir, ref_dir):
         os.makedirs(folder, exist_ok=True)
-    for name in UNIT_FILES + SHARED_FILES:
+    group = GROUPS[args.group]
+    unit_files = tuple(unit + ".v" for unit in group["units"])
+    wrapper = group["wrapper"] + ".v"
+    for name in unit_files + SHARED_FILES:
         shutil.copy(os.path.join(args.rtl, name), new_dir)
-    shutil.copy(os.path.join(HERE, "solver_record.v"), new_dir)
+    shutil.copy(os.path.join(HERE, wrapper), new_dir)
     if args.patch:
         result = subprocess.run(["patch", "-s", "-p2", "-d", new_dir, "-i", os.path.abspath(args.patch)],
                                 capture_output=True, text=True)
         if result.returncode != 0:
             raise ProofError("patch %s does not apply: %s" % (args.patch, result.stdout + result.stderr))
-    for name in UNIT_FILES:
+    for name in unit_files:
         result = subprocess.run(["git", "show", "%s:rtl/%s" % (args.reference, name)], capture_output=True, text=True)
         if result.returncode != 0:
             raise ProofError("release RTL %s:rtl/%s can't be read from git" % (args.reference, name))
         with open(os.path.join(ref_dir, "ref_" + name), "w") as dest:
-            dest.write(rename_units(result.stdout))
-    with open(os.path.join(HERE, "solver_record.v")) as source, open(os.path.join(ref_dir, "ref_solver_record.v"), "w") as dest:
-        dest.write(rename_units(source.read()))
+            dest.write(rename_units(result.stdout, args.group))
+    with open(os.path.join(HERE, wrapper)) as source, open(os.path.join(ref_dir, "ref_" + wrapper), "w") as dest:
+        dest.write(rename_units(source.read(), args.group))
     with open(os.path.join(out, "cell.v"), "w") as dest:
         dest.write("(* blackbox *)\nmodule %s (input CLK, input GATE, input SCE, output GCLK);\nendmodule\n" % GATE_CELL)
-    new_files = [os.path.join(new_dir, name) for name in UNIT_FILES + SHARED_FILES + ("solver_record.v",)]
-    ref_files = [os.path.join(ref_dir, "ref_" + name) for name in UNIT_FILES + ("solver_record.v",)]
+    new_files = [os.path.join(new_dir, name) for name in unit_files + SHARED_FILES + (wrapper,)]
+    ref_files = [os.path.join(ref_dir, "ref_" + name) for name in unit_files + (wrapper,)]
     return new_files, ref_files
 
 
@@ -84,13 +87,17 @@ def registers(out, files, top, tag):
     """Named registers of one copy: name -> (width, reset)."""
     netlist = os.path.join(out, "%s_registers.json" % tag)
     run(["yosys", "-p", "read_verilog %s; read_slang --top %s %s; hierarchy -top %s; proc; flatten; "
-         "memory -nomap; memory_map; write_json %s" % (os.path.join(out, "cell.v"), top, " ".join(files), top, netlist)],
+         "memory -nomap; write_json %s" % (os.path.join(out, "cell.v"), top, " ".join(files), top, netlist)],
         os.path.join(out, "%s_registers.log" % tag))
     module = json.load(open(netlist))["modules"][top]
+    ports = [(name, len(port["bits"]), port["direction"]) for name, port in module["ports"].items()]
     names = {}
+    holders = {}
     for name, net in module["netnames"].items():
         if not net.get("hide_name"):
             names.setdefault(tuple(net["bits"]), []).append(name)
+            for bit in net["bits"]:
+                holders.setdefault(bit, []).append(name)
     found = {}
     for cell in module["cells"].values():
         if cell["type"] not in ("$dff", "$aldff", "$adff", "$dffe", "$aldffe"):
@@ -98,9 +105,26 @@ def registers(out, files, top, tag):
         bits = tuple(cell["connections"]["Q"])
         candidates = sorted(names.get(bits, []), key=lambda name: (name.count("$"), len(name)))
         if not candidates:
+            # a word of an array: the array as a whole
+            sets = [set(holders.get(bit, [])) for bit in bits]
+            arrays = sorted(set.intersection(*sets) if sets else set(),
+                            key=lambda name: (len(module["netnames"][name]["bits"]), len(name)))
+            if not arrays:
+                raise ProofError("a register of %s has no name" % top)
+            whole = arrays[0]
+            width = len(module["netnames"][whole]["bits"])
+            reset = found.get(whole, (0, False))[1] or cell["type"] != "$dff"
+            found[whole] = (width, reset, {whole})
             continue
         found[candidates[0]] = (len(bits), cell["type"] != "$dff", set(candidates))
-    return found
+    # small arrays stay memories here: their words are compared one by one
+    for cell in module["cells"].values():
+        if cell["type"] == "$mem_v2":
+            name = cell["parameters"]["MEMID"].lstrip("\\")
+            words = [int(cell["parameters"]["OFFSET"], 2) + index for index in range(int(cell["parameters"]["SIZE"], 2))]
+            for word in words:
+                found["%s[%d]" % (name, word)] = (int(cell["parameters"]["WIDTH"], 2), False, {"%s[%d]" % (name, word), name})
+    return found, ports
 
 
 def read_table(path, fields):
@@ -125,11 +149,11 @@ def hier(copy, path):
 
 
 def prefixed(condition):
-    return re.sub(r"\b(u_solver|u_xp)\.", PLAIN + r".\1.", condition)
+    return re.sub(r"\b(u_[a-z]+)\.", PLAIN + r".\1.", condition)
 
 
-def write_miter(args, out, new_regs, ref_regs, invariant, cuts, outputs_only=False):
-    held = {row[0] for row in invariant} | {row[1] for row in invariant}
+def write_miter(args, out, new_regs, ref_regs, invariant, cuts, ports, outputs_only=False):
+    held = {row[0] for row in invariant} | {row[1] for row in invariant} - {"-"}
     held |= {base_name(name) for name in held}
 
     def is_held(registers, name):
@@ -145,16 +169,20 @@ def write_miter(args, out, new_regs, ref_regs, invariant, cuts, outputs_only=Fal
     if mismatched:
         raise ProofError("registers of different widths: " + " ".join(mismatched))
 
-    lines = ["// Generated by formal/solver_proof.py: miter of the gated and the release 1.3 solver pair.",
+    wrapper = GROUPS[args.group]["wrapper"]
+    ports_in = [(name, width) for name, width, direction in ports if direction == "input" and name != "clk"]
+    ports_out = [(name, width) for name, width, direction in ports if direction == "output"]
+    lines = ["// Generated by formal/solver_proof.py: miter of the gated and the release 1.3 %s group." % args.group,
              "module miter (input clk,"]
-    lines += ["  input [%d:0] %s," % (width - 1, name) for name, width in PORTS_IN]
+    lines += ["  input [%d:0] %s," % (width - 1, name) for name, width in ports_in]
     lines[-1] = lines[-1].rstrip(",") + ");"
     lines += ["", "  reg first = 1'b1;", "  always @(posedge clk) first <= 1'b0;", ""]
-    for copy, module in ((GATED, "solver_record"), (PLAIN, "ref_solver_record")):
-        lines += ["  wire [%d:0] %s_%s;" % (width - 1, copy, name) for name, width in PORTS_OUT]
-        connections = ["    .clk(clk)"] + ["    .%s(%s)" % (name, name) for name, _ in PORTS_IN] + \
-            ["    .%s(%s_%s)" % (name, copy, name) for name, _ in PORTS_OUT]
-        lines += ["  %s #(.LANE(%d)) %s (" % (module, args.lane, copy), ",\n".join(connections), "  );", ""]
+    parameters = " #(.LANE(%d))" % args.lane if args.group == "solver" else ""
+    for copy, module in ((GATED, wrapper), (PLAIN, "ref_" + wrapper)):
+        lines += ["  wire [%d:0] %s_%s;" % (width - 1, copy, name) for name, width in ports_out]
+        connections = ["    .clk(clk)"] + ["    .%s(%s)" % (name, name) for name, _ in ports_in] + \
+            ["    .%s(%s_%s)" % (name, copy, name) for name, _ in ports_out]
+        lines += ["  %s%s %s (" % (module, parameters, copy), ",\n".join(connections), "  );", ""]
 
     lines += ["  // reset at the start, scan off", "  always @* begin",
               "    if (first) assume (!reset_n && !reset_sync_n);", "    assume (!scan_en);", "  end", ""]
@@ -170,7 +198,7 @@ def write_miter(args, out, new_regs, ref_regs, invariant, cuts, outputs_only=Fal
     lines += ["  end", ""]
 
     lines += ["  // every output in every cycle", "  always @* begin"]
-    lines += ["    assert (%s_%s == %s_%s);" % (GATED, name, PLAIN, name) for name, _ in PORTS_OUT]
+    lines += ["    assert (%s_%s == %s_%s);" % (GATED, name, PLAIN, name) for name, _ in ports_out]
     lines += ["  end", ""]
 
     if outputs_only:
@@ -184,7 +212,10 @@ def write_miter(args, out, new_regs, ref_regs, invariant, cuts, outputs_only=Fal
     lines += ["  end", ""]
     lines += ["  // invariant: held registers equal while a later step reads them", "  always @* begin"]
     for new_name, ref_name, condition in invariant:
-        lines.append("    if (%s) assert (%s == %s);" % (prefixed(condition), hier(GATED, new_name), hier(PLAIN, ref_name)))
+        if new_name == "-" and ref_name == "-":
+            lines.append("    assert (%s);" % prefixed(condition))
+        else:
+            lines.append("    if (%s) assert (%s == %s);" % (prefixed(condition), hier(GATED, new_name), hier(PLAIN, ref_name)))
     lines += ["  end", "", "endmodule", ""]
     path = os.path.join(out, "miter.sv")
     with open(path, "w") as dest:
@@ -192,38 +223,53 @@ def write_miter(args, out, new_regs, ref_regs, invariant, cuts, outputs_only=Fal
     return path, common
 
 
-def write_lemma(out):
-    lines = ["// Generated by formal/solver_proof.py: the cut arrays of both copies on shared inputs.",
-             "module lemma (input [12:0] coefficient, input [31:0] value, input [159:0] fit_amplitudes,",
-             "  input [41:0] fit_meta, input [31:0] xpt_rdata, input [15:0] frame_header);",
-             "  wire [33:0] p0, p1, p2, p3;"]
-    for gated in (0, 1):
-        lines.append("  solver_multiplier #(.GATED_PRODUCT(%d)) new_m%d (.clk(1'b0), .scan_en(1'b0), .stage_load(1'b0), "
-                     ".product_load(1'b0), .coefficient(coefficient), .value(value), .product(p%d));" % (gated, gated, gated))
-        lines.append("  ref_solver_multiplier ref_m%d (.clk(1'b0), .coefficient(coefficient), .value(value), .product(p%d));"
-                     % (gated, gated + 2))
-    for copy, prefix in (("new", ""), ("ref", "ref_")):
-        lines.append("  %stransparency %s_xp (.clk(1'b0), .reset_n(1'b1), .reset_sync_n(1'b1), .scan_en(1'b0), "
-                     ".frame_start(1'b0), .frame_header(frame_header), .frame_channel(4'd0), .xpt_rdata(xpt_rdata), "
-                     ".fit_valid(1'b0), .fit_amplitudes(fit_amplitudes), .fit_meta(fit_meta), .fit_update(1'b0));"
-                     % (prefix, copy))
-    lines.append("  always @* begin")
-    for gated in (0, 1):
-        for wire in ("sum_f", "carry_f", "low"):
-            lines.append("    assert (new_m%d.%s == ref_m%d.%s);" % (gated, wire, gated, wire))
-    for wire in ("energy_low_next", "energy_high_next", "slope_low_next", "slope_high_next"):
-        lines.append("    assert (new_xp.%s == ref_xp.%s);" % (wire, wire))
-    lines += ["  end", "endmodule", ""]
+def write_lemma(args, out, ports):
+    """The cut logic of both copies on shared inputs: the same function in both."""
+    lines = ["// Generated by formal/solver_proof.py: the cut logic of the %s group on shared inputs." % args.group]
+    asserts = []
+    assumes = []
+    if args.group == "solver":
+        lines += ["module lemma (input [12:0] coefficient, input [31:0] value, input [159:0] fit_amplitudes,",
+                  "  input [41:0] fit_meta, input [31:0] xpt_rdata, input [15:0] frame_header);"]
+        for gated in (0, 1):
+            lines.append("  solver_multiplier #(.GATED_PRODUCT(%d)) new_m%d (.clk(1'b0), .scan_en(1'b0), .stage_load(1'b0), "
+                         ".product_load(1'b0), .coefficient(coefficient), .value(value), .product());" % (gated, gated))
+            lines.append("  ref_solver_multiplier ref_m%d (.clk(1'b0), .coefficient(coefficient), .value(value), .product());"
+                         % gated)
+            asserts += ["new_m%d.%s == ref_m%d.%s" % (gated, wire, gated, wire) for wire in ("sum_f", "carry_f", "low")]
+        for copy, prefix in (("new", ""), ("ref", "ref_")):
+            lines.append("  %stransparency %s_xp (.clk(1'b0), .reset_n(1'b1), .reset_sync_n(1'b1), .scan_en(1'b0), "
+                         ".frame_start(1'b0), .frame_header(frame_header), .frame_channel(4'd0), .xpt_rdata(xpt_rdata), "
+                         ".fit_valid(1'b0), .fit_amplitudes(fit_amplitudes), .fit_meta(fit_meta), .fit_update(1'b0));"
+                         % (prefix, copy))
+        asserts += ["new_xp.%s == ref_xp.%s" % (wire, wire)
+                    for wire in ("energy_low_next", "energy_high_next", "slope_low_next", "slope_high_next")]
+    else:
+        # The ratio products stand inside the pedestal tracker: both whole groups from any state, with the
+        # products' registers assumed equal and every input shared.
+        ports_in = [(name, width) for name, width, direction in ports if direction == "input"]
+        lines += ["module lemma (input [11:0] coefficient, input [20:0] value,"]
+        lines += ["  input [%d:0] %s," % (width - 1, name) for name, width in ports_in]
+        lines[-1] = lines[-1].rstrip(",") + ");"
+        lines += ["  template_multiplier new_t (.coefficient(coefficient), .value(value), .sum(), .carry());",
+                  "  ref_template_multiplier ref_t (.coefficient(coefficient), .value(value), .sum(), .carry());"]
+        asserts += ["new_t.%s == ref_t.%s" % (wire, wire) for wire in ("sum", "carry")]
+        for copy, module in (("new_g", "lane_front"), ("ref_g", "ref_lane_front")):
+            lines.append("  %s %s (%s);" % (module, copy, ", ".join(".%s(%s)" % (name, name) for name, _ in ports_in)))
+        assumes += ["new_g.u_ped.%s == ref_g.u_ped.%s" % (name, name) for name in ("diff_q", "diff_gain")]
+        asserts += ["new_g.u_ped.%s == ref_g.u_ped.%s" % (name, name) for name in ("part_low_next", "part_high_next")]
+    lines += ["  always @* begin"] + ["    assume (%s);" % text for text in assumes]
+    lines += ["    assert (%s);" % text for text in asserts] + ["  end", "endmodule", ""]
     path = os.path.join(out, "lemma.sv")
     with open(path, "w") as dest:
         dest.write("\n".join(lines))
     return path
 
 
-def gate_enables(source, target):
+def gate_enables(source, target, top="miter"):
     """Each clock gate becomes a load enable (GATE or SCE) of the registers it clocks."""
     design = json.load(open(source))
-    module = design["modules"]["miter"]
+    module = design["modules"][top]
     cells = module["cells"]
     next_bit = [1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))]
 
@@ -283,6 +329,7 @@ def sby(out, name, model, top, depth, timeout, mode="prove"):
     config = os.path.join(out, name + ".sby")
     with open(config, "w") as dest:
         engine = "abc bmc3" if mode == "bmc" else "smtbmc yices"
+        mode = "bmc" if mode == "bmc-smt" else mode
         dest.write("[options]\nmode %s\ndepth %d\n\n[engines]\n%s\n\n[script]\nread_json %s\nprep -top %s\n\n[files]\n%s\n"
                    % (mode, depth, engine, os.path.basename(model), top, model))
     start = time.time()
@@ -311,7 +358,8 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--reference", required=True, help="release commit whose RTL is the reference")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--lane", type=int, default=0)
+    parser.add_argument("--group", choices=sorted(GROUPS), default="solver")
+    parser.add_argument("--lane", type=int, default=0, help="the LANE parameter of the solver group")
     parser.add_argument("--patch", help="a change applied to the gated RTL, for a bad case")
     parser.add_argument("--depth", type=int, default=2, help="k of the induction")
     parser.add_argument("--search", type=int, default=0,
@@ -323,25 +371,27 @@ def main():
     os.makedirs(out)
     start = time.time()
     try:
-        invariant = read_table(os.path.join(HERE, "solver_invariant.txt"), 3)
-        cuts = read_table(os.path.join(HERE, "solver_cuts.txt"), 2)
+        invariant = read_table(os.path.join(HERE, "%s_invariant.txt" % args.group), 3)
+        cuts = read_table(os.path.join(HERE, "%s_cuts.txt" % args.group), 2)
         new_files, ref_files = prepare_sources(args, out)
-        new_regs = registers(out, new_files, "solver_record", "new")
+        wrapper = GROUPS[args.group]["wrapper"]
+        new_regs, ports = registers(out, new_files, wrapper, "new")
         shared = [name for name in new_files if os.path.basename(name) in SHARED_FILES]
-        ref_regs = registers(out, ref_files + shared, "ref_solver_record", "ref")
-        miter, common = write_miter(args, out, new_regs, ref_regs, invariant, cuts, outputs_only=bool(args.search))
+        ref_regs, _ = registers(out, ref_files + shared, "ref_" + wrapper, "ref")
+        miter, common = write_miter(args, out, new_regs, ref_regs, invariant, cuts, ports, outputs_only=bool(args.search))
         cut_wires = " ".join("w:%s.%s" % (copy, wire) for outs, _ in cuts for wire in outs.split() for copy in (GATED, PLAIN))
+        cutpoints = ("cutpoint %s;" % cut_wires) if cut_wires else ""
         run(["yosys", "-p", "read_verilog %s; read_slang --top miter %s %s %s; hierarchy -top miter; proc; flatten; "
-             "memory -nomap; memory_map; cutpoint %s; opt_clean; write_json %s"
-             % (os.path.join(out, "cell.v"), " ".join(new_files), " ".join(ref_files), miter, cut_wires,
+             "memory -nomap; memory_map; %s opt_clean; write_json %s"
+             % (os.path.join(out, "cell.v"), " ".join(new_files), " ".join(ref_files), miter, cutpoints,
                 os.path.join(out, "miter_gated.json"))], os.path.join(out, "miter.log"))
         gates, flops = gate_enables(os.path.join(out, "miter_gated.json"), os.path.join(out, "miter.json"))
-        lemma = write_lemma(out)
-        run(["yosys", "-q", "-p", "read_verilog %s; read_slang --top lemma %s %s %s; hierarchy -top lemma; proc; flatten; "
-             "setundef -undriven -zero; write_json %s" % (os.path.join(out, "cell.v"), " ".join(new_files[:-1]),
-                                                          " ".join(ref_files[:-1]), lemma,
-                                                          os.path.join(out, "lemma.json"))],
-            os.path.join(out, "lemma_build.log"))
+        lemma = write_lemma(args, out, ports)
+        run(["yosys", "-q", "-p", "read_verilog %s; read_slang --top lemma %s %s %s; hierarchy -top lemma; proc; "
+             "flatten; memory -nomap; memory_map; setundef -undriven -zero; write_json %s"
+             % (os.path.join(out, "cell.v"), " ".join(new_files), " ".join(ref_files), lemma,
+                os.path.join(out, "lemma_gated.json"))], os.path.join(out, "lemma_build.log"))
+        gate_enables(os.path.join(out, "lemma_gated.json"), os.path.join(out, "lemma.json"), "lemma")
         lemma_time = sby(out, "lemma", os.path.join(out, "lemma.json"), "lemma", 1, args.timeout)
         if args.search:
             sby(out, "miter", os.path.join(out, "miter.json"), "miter", args.search, args.timeout, "bmc")
@@ -351,13 +401,15 @@ def main():
     except ProofError as error:
         print("solver_proof FAIL: %s" % error)
         return 1
-    output_bits = sum(width for _, width in PORTS_OUT)
+    output_bits = sum(width for _, width, direction in ports if direction == "output")
     unchanged_bits = sum(new_regs[name][0] for name in common)
-    print("solver_proof: lane %d, %d output bits in every cycle, %d unchanged registers (%d bits) equal in every cycle, "
-          "%d held registers equal while read, %d cut arrays" % (args.lane, output_bits, len(common), unchanged_bits,
-                                                                 len(invariant), len(cuts)))
-    print("solver_proof: %d clock gates as load enables on %d register cells; lemma %.0f s, k-induction at depth %d %.0f s, "
-          "%.0f s in all" % (gates, flops, lemma_time, args.depth, miter_time, time.time() - start))
+    label = "%s group%s" % (args.group, ", lane %d" % args.lane if args.group == "solver" else "")
+    facts = sum(1 for row in invariant if row[0] == "-")
+    print("solver_proof: %s, %d output bits in every cycle, %d unchanged registers (%d bits) equal in every cycle, "
+          "%d held registers equal while read, %d facts of the release RTL, %d cut arrays"
+          % (label, output_bits, len(common), unchanged_bits, len(invariant) - facts, facts, len(cuts)))
+    print("solver_proof: %d clock gates as load enables on %d register cells; lemma %.0f s, k-induction at depth %d "
+          "%.0f s, %.0f s in all" % (gates, flops, lemma_time, args.depth, miter_time, time.time() - start))
     print("solver_proof PASS")
     return 0
 
