@@ -836,10 +836,16 @@ check_gating_unread:
 # and workload runs, over each sign-off power run's window, with the banks' power in those runs. A first
 # run finds the testbench figures that bound the window, a second counts, and a third inverts every
 # unused load and must still pass, as a check of the use conditions. BANK_USE_COMMIT=COMMIT takes the
-# RTL of that commit from git, for a release whose RTL main has left.
+# RTL of that commit from git, for a release whose RTL main has left; each unit's bank list is the one
+# whose clock gates that RTL has. BANK_USE_BESIDE=NAME=RECORD puts an earlier record's figures beside,
+# with BANK_USE_NAME naming this run. BANK_USE_STAND_IN=1 takes power runs of other RTL, and shows no
+# power for a bank that their netlist lacks.
 BANK_USE_DIR ?= $(BUILD)/bank_use
 BANK_USE_COMMIT ?=
 BANK_USE_RTL = $(if $(BANK_USE_COMMIT),$(BANK_USE_DIR)/rtl_$(BANK_USE_COMMIT)/rtl,rtl)
+BANK_USE_BESIDE ?=
+BANK_USE_NAME ?=
+BANK_USE_STAND_IN ?=
 BANK_USE_NETLIST ?= $(BUILD)/6_final.v
 BANK_USE_POWER ?= peak=$(SIGNOFF_OUT)/power/instances.tsv bist=$(SIGNOFF_BIST_OUT)/power/instances.tsv \
 	workload=$(SIGNOFF_WORKLOAD_OUT)/power/instances.tsv
@@ -864,38 +870,44 @@ $(call bank_use_sim,$(1),+bank_from_ns=0 +bank_to_ns=0 +bank_use_corrupt,$(BANK_
 endef
 bank_use_pair = $(call bank_use_run,$(firstword $(subst =, ,$(1))),$(lastword $(subst =, ,$(1))))
 
-# $(call bank_use_report,RUN LOGS,CORRUPTION LOGS,POWER TABLES,RECORD)
-bank_use_report = $(PYTHON_EXE) flow/bank_use.py report --netlist $(BANK_USE_NETLIST) \
+# $(call bank_use_report,RUN LOGS,CORRUPTION LOGS,POWER TABLES,RECORD,EARLIER RECORD)
+bank_use_report = $(PYTHON_EXE) flow/bank_use.py report --rtl $(BANK_USE_RTL) --netlist $(BANK_USE_NETLIST) \
 	$(foreach lib,$(VIEW_LIBS_TYP),--liberty $(lib)) $(addprefix --run ,$(1)) $(addprefix --corrupt ,$(2)) \
-	$(addprefix --power ,$(3)) --source "$(BANK_USE_SOURCE)" --out $(4)
+	$(addprefix --power ,$(3)) --source "$(BANK_USE_SOURCE)" --out $(4) $(if $(BANK_USE_STAND_IN),--power-stand-in) \
+	$(if $(5),--beside $(5) --name $(or $(BANK_USE_NAME),this))
 
 bank_use_bench:
 	@rm -rf $(BANK_USE_LOGS) && mkdir -p $(BANK_USE_LOGS)
 	$(if $(BANK_USE_COMMIT),rm -rf $(BANK_USE_RTL) && mkdir -p $(dir $(BANK_USE_RTL)) && \
 		git archive $(BANK_USE_COMMIT) rtl | tar -x -C $(dir $(BANK_USE_RTL)))
-	$(PYTHON_EXE) flow/bank_use.py monitor --out $(BANK_USE_DIR)/bank_monitor.sv
+	$(PYTHON_EXE) flow/bank_use.py monitor --rtl $(BANK_USE_RTL) --out $(BANK_USE_DIR)/bank_monitor.sv
 	printf '%s\n' $(call sim_define,FUNCTIONAL) $(call sim_incdir,tb) $(filter-out rtl/%,$(BENCH_FILES)) \
 		$(BANK_USE_RTL)/*.v $(BANK_USE_DIR)/bank_monitor.sv > $(BANK_USE_DIR)/bench.f
 
 bank_use: bank_use_bench
 	@$(foreach pair,$(BANK_USE_POWER),$(call bank_use_pair,$(pair))) true
 	@$(call bank_use_report,$(foreach run,$(BANK_USE_RUNS),$(run)=$(BANK_USE_LOGS)/$(run).log),$(foreach \
-		run,$(BANK_USE_RUNS),$(run)=$(BANK_USE_LOGS)/$(run)_corrupt.log),$(BANK_USE_POWER),$(BANK_USE_RECORD))
+		run,$(BANK_USE_RUNS),$(run)=$(BANK_USE_LOGS)/$(run)_corrupt.log),$(BANK_USE_POWER),$(BANK_USE_RECORD),$(BANK_USE_BESIDE))
 
-# A counting run cut off inside its counts, a BIST power run without its table, and a peak run with
-# the use condition of lane 0's issue_partial[1] dropped, so that a_1 of every record is inverted
+# A counting run cut off inside its counts, a BIST power run without its table, a peak run with the
+# use condition of lane 0's a_1 bank dropped, so that a_1 of every record is inverted, and an earlier
+# record with a solver row shifted by one character; then an RTL whose input stage has a clock gate
+# that no bank list knows
 BANK_USE_BAD = $(BANK_USE_DIR)/bad
+BANK_USE_BAD_BESIDE = $(if $(BANK_USE_BESIDE),$(lastword $(subst =, ,$(BANK_USE_BESIDE))),runs/13_bank_use.rst)
 bank_use_bad:
 	@test -s $(BANK_USE_LOGS)/peak.log || { echo "bank_use_bad: bank_use has not run"; false; }
 	@rm -rf $(BANK_USE_BAD) && mkdir -p $(BANK_USE_BAD)
 	@awk '/^BANKUSE bank 60 /{ printf "%s", substr($$0, 1, 40); exit } { print }' $(BANK_USE_LOGS)/peak.log \
 		> $(BANK_USE_BAD)/peak_cut.log
-	@$(call bank_use_sim,peak,+bank_from_ns=0 +bank_to_ns=0 \
-		+bank_use_drop=$$($(PYTHON_EXE) flow/bank_use.py index u_lane0.u_solver 'issue_partial[1]'),$(BANK_USE_BAD)/peak_dropped.log) || true
+	@awk '!done && /^u_lane0\.u_solver  /{ $$0 = "X" $$0; done = 1 } { print }' $(BANK_USE_BAD_BESIDE) \
+		> $(BANK_USE_BAD)/beside.rst
+	@$(call bank_use_sim,peak,+bank_from_ns=0 +bank_to_ns=0 +bank_use_drop=$$($(PYTHON_EXE) flow/bank_use.py \
+		index --rtl $(BANK_USE_RTL) u_lane0.u_solver 'issue_partial[1]' 'issue_banks[1].value'),$(BANK_USE_BAD)/peak_dropped.log) || true
 	@if $(call bank_use_report,peak=$(BANK_USE_BAD)/peak_cut.log bist=$(BANK_USE_LOGS)/bist.log \
 		workload=$(BANK_USE_LOGS)/workload.log,peak=$(BANK_USE_BAD)/peak_dropped.log \
 		bist=$(BANK_USE_LOGS)/bist_corrupt.log workload=$(BANK_USE_LOGS)/workload_corrupt.log,$(filter-out \
-		bist=%,$(BANK_USE_POWER)) bist=$(BANK_USE_BAD)/missing/power/instances.tsv,$(BANK_USE_BAD)/bank_use.rst) \
+		bist=%,$(BANK_USE_POWER)) bist=$(BANK_USE_BAD)/missing/power/instances.tsv,$(BANK_USE_BAD)/bank_use.rst,earlier=$(BANK_USE_BAD)/beside.rst) \
 		> $(BANK_USE_BAD)/report.log 2>&1; then \
 		echo "bank_use passed runs that it could not read"; false; \
 	else cat $(BANK_USE_BAD)/report.log; \
@@ -903,10 +915,20 @@ bank_use_bad:
 			grep -q 'peak_cut.log: no end line' $(BANK_USE_BAD)/report.log && \
 			grep -q 'missing/power/instances.tsv: No such file' $(BANK_USE_BAD)/report.log && \
 			grep -q 'peak_dropped.log: the testbench run did not pass' $(BANK_USE_BAD)/report.log && \
+			grep -q 'beside.rst:[0-9]*: row not read: Xu_lane0.u_solver ' $(BANK_USE_BAD)/report.log && \
 			grep -q 'FAIL [0-9]* problems; no table written' $(BANK_USE_BAD)/report.log && \
 			[ ! -e $(BANK_USE_BAD)/bank_use.rst ]; } || \
 			{ echo "bank_use_bad: the report failed on something else, or wrote its record"; false; }; \
-		echo "bank_use refused the cut-off run, the missing power table and the dropped condition, as it must"; fi
+		echo "bank_use refused the cut-off run, the missing power table, the dropped condition and the shifted row, as it must"; fi
+	@cp -r $(BANK_USE_RTL) $(BANK_USE_BAD)/rtl && sed -i 's/\bu_discard_gate\b/u_spare_gate/' $(BANK_USE_BAD)/rtl/input_stage.v
+	@if $(PYTHON_EXE) flow/bank_use.py monitor --rtl $(BANK_USE_BAD)/rtl --out $(BANK_USE_BAD)/bank_monitor.sv \
+		> $(BANK_USE_BAD)/monitor.log 2>&1; then \
+		echo "bank_use wrote a monitor for an RTL that no bank list fits"; false; \
+	else cat $(BANK_USE_BAD)/monitor.log; \
+		{ grep -q 'FAIL u_input: no bank list has the clock gates of' $(BANK_USE_BAD)/monitor.log && \
+			[ ! -e $(BANK_USE_BAD)/bank_monitor.sv ]; } || \
+			{ echo "bank_use_bad: the monitor failed on something else, or was written"; false; }; \
+		echo "bank_use refused the RTL with an unknown clock gate, as it must"; fi
 
 clean:
 	rm -rf $(BUILD)

@@ -33,9 +33,11 @@ class Member:
 
 
 class Bank:
-    def __init__(self, unit, label, members, kind, how, multiplier=None, track=None):
+    def __init__(self, unit, label, members, kind, how, multiplier=None, track=None, was=None):
         self.unit, self.label, self.members = unit, label, members
         self.kind, self.how, self.multiplier, self.track = kind, how, multiplier, track
+        # labels of the banks of the release before that hold these registers
+        self.was = was or [label]
 
     @property
     def gated(self):
@@ -46,16 +48,16 @@ def split(text):
     return text.split()
 
 
-def control(unit, label, regs):
-    return Bank(unit, label, [Member(split(regs), use="1'b1")], "control", "control")
+def control(unit, label, regs, was=None):
+    return Bank(unit, label, [Member(split(regs), use="1'b1")], "control", "control", was=was)
 
 
 def data(unit, label, regs, use, how, multiplier=None, track=None):
     return Bank(unit, label, [Member(split(regs), use=use)], "data", how, multiplier, track)
 
 
-def gated(unit, label, regs, gate, use, how):
-    return Bank(unit, label, [Member(split(regs), gate, use)], "gated", how)
+def gated(unit, label, regs, gate, use, how, multiplier=None, track=None, was=None):
+    return Bank(unit, label, [Member(split(regs), gate, use)], "gated", how, multiplier, track, was)
 
 
 def slot_storage(label, regs, gate, words=None):
@@ -235,8 +237,161 @@ PEDESTAL = [
           "u_entry_gate", "$.header_take", "header_take: read with record_format"),
 ]
 
+# Release 1.4 clocks the solver's operand, stage and request banks, the input stage's port and
+# sample registers and the pedestal tracker's pipeline through gates that open on the banks' use
+# conditions. The frame flags load with each sample now, so their condition holds only at a sample.
+
+def keep(banks, *labels):
+    """Banks that a later release keeps as they were."""
+    return [next(bank for bank in banks if bank.label == label) for label in labels]
+
+
+def issue_bank(part, steps, how, multiplier=None):
+    return gated("u_solver", f"issue_banks[{part}].value", f"issue_banks[{part}].value", f"issue_banks[{part}].u_gate",
+                 "$.round_active && " + step_in("round_step", steps), how, multiplier, was=[f"issue_partial[{part}]"])
+
+
+def coefficient_bank(field, regs, how):
+    return gated("u_solver", f"coefficient_banks[{field}].value" + ("+forward_issue" if field == 0 else ""), regs,
+                 f"coefficient_banks[{field}].u_gate", UPDATE_USE.format(u=field), how, f"updates[{field}]",
+                 was=[f"update_coefficient[{12 * field + 11}:{12 * field}]" + ("+forward_issue" if field == 0 else "")])
+
+
+def multiplier_banks(name, stage_use, product_use, what, product_how, gated_product=True):
+    stage = gated("u_solver", f"{name}.sum_row+carry_row+low_carry", STAGE.format(m=name), f"{name}.u_stage_gate",
+                  stage_use, f"stage of {what}", name.replace(".u_update", ""))
+    if not gated_product:
+        return [stage, data("u_solver", f"{name}.product", f"{name}.product", product_use, product_how,
+                            name.replace(".u_update", ""))]
+    return [stage, gated("u_solver", f"{name}.product", f"{name}.product", f"{name}.gated.u_product_gate",
+                         product_use, product_how, name.replace(".u_update", ""))]
+
+
+SOLVER_14 = [bank for bank in SOLVER if bank.kind == "control"] + [
+    issue_bank(0, (1, 2, 3), "forward operand of update 0 at steps 2 to 4", "updates[0]"),
+    issue_bank(1, (2, 3, 9), "forward operand of update 1 at steps 3 and 4; a_1 of the result", "updates[1]"),
+    issue_bank(2, (3, 9), "forward operand of update 2 at step 4; a_2 of the result", "updates[2]"),
+    gated("u_solver", "issue_last[3..4]+issue_tag", "issue_last[3] issue_last[4] issue_tag", "u_issue_done_gate",
+          "$.round_active && $.round_step == 9", "a_3, a_4 and the tag of the result",
+          was=["issue_partial[3]", "issue_partial[4]", "issue_tag"]),
+    gated("u_solver", "link_coefficient", "link_coefficient", "u_link_coefficient_gate",
+          "$.round_active && !" + step_in("round_step", (4, 9)), "coefficient of the link product at the next step",
+          "u_link"),
+    coefficient_bank(0, "coefficient_banks[0].value forward_issue", "coefficient of update 0 at the next step; "
+                     "forward_issue picks all three operands and is needed whenever update 0 is, the widest of the "
+                     "three"),
+    coefficient_bank(1, "coefficient_banks[1].value", "coefficient of update 1 at the next step"),
+    coefficient_bank(2, "coefficient_banks[2].value", "coefficient of update 2 at the next step"),
+    gated("u_solver", "step_partial", "step_partial", "u_step_partial_gate", "$.link_active",
+          "minuend of the difference"),
+    gated("u_solver", "difference+scale_diagonal", "difference scale_diagonal", "u_scale_operand_gate",
+          "$.sum_active", "operands of the scale product", "u_scale", was=["difference", "scale_diagonal"]),
+] + multiplier_banks("u_link", "$.ahead_active && link_used($.ahead_step)", "$.link_active && link_used($.link_step)",
+                     "the link product", "link product, taken in the difference") + [
+    bank for u in range(3) for bank in multiplier_banks(
+        f"updates[{u}].u_update", f"$.ahead_active && (fu($.ahead_step, {u}) || bu($.ahead_step, {u}))",
+        f"$.link_active && (fu($.link_step, {u}) || bu($.link_step, {u}))", f"update {u}",
+        f"product of update {u}, forward into the difference, backward into partial {u}")
+] + multiplier_banks("u_scale", "$.scale_active", "$.round_active", "the scale product",
+                     "solved value, written back and sent out; on the free clock, since it launches the record's "
+                     "energy path", gated_product=False) + [
+    gated("u_solver", f"request_stages[{stage}].*",
+          " ".join(f"request_stages[{stage}].{reg}" for reg in ("slot_q", "row_q", "diagonal_q", "keep_row_q")),
+          f"request_stages[{stage}].u_gate", use, f"read request, stage {stage}",
+          was=[f"request_slot+row+diagonal+keep_row[{stage}]"])
+    for stage, use in ((0, "$.grant"), (1, "$.request_valid[0]"), (2, "$.request_valid[1]"))
+] + [bank for bank in SOLVER if bank.label.startswith("slots[")]
+
+INPUT_14 = keep(INPUT, "ready_q+expect_sample+sample_count+header_gap+fits_alive",
+                "port_header+port_sample+frame_start_q+sample_valid_q", "discard_q") + [
+    gated("u_input", "port_data+port_chan+port_sof+port_index", "port_data port_chan port_sof port_index",
+          "u_port_gate", "$.take_header || $.take_sample",
+          "a header or sample taken at the port (port_header, port_sample next)"),
+] + keep(INPUT, "header_q+channel_q") + [
+    # loaded only with a sample, so the frame's open span counts at its samples alone
+    gated("u_input", "first_gain+gain_switch+saturation+frame_error+highest_gain",
+          "first_gain gain_switch saturation frame_error highest_gain", "u_sample_gate",
+          f"$.port_sample && ($.port_first || ({{open}} && !{FRAME_FLAGS[1]}))",
+          "each sample from a frame's first (index 0) to its frame_end, when meta_q reads them", track=FRAME_FLAGS),
+    gated("u_input", "sample_*_q", "sample_index_q sample_code_q sample_gain_q sample_channel_q", "u_sample_gate",
+          "$.port_sample", "port_sample: sent with sample_valid"),
+] + keep(INPUT, "meta_q")
+
+PEDESTAL_14 = keep(PEDESTAL, "ped_*_q+rmw_open_q+rmw_closing+tmpl_rd_q") + [
+    control("u_ped", "tag_*+header_*+stale_window",
+            "tag_issue tag_wait tag_data header_stale_wait header_stale_data stale_window"),
+] + keep(PEDESTAL, "diff_valid+mult_valid+weight_valid+out_valid") + [
+    control("u_ped", "frame_done+rmw_step+rmw_have_sum+ahead_pending", "frame_done rmw_step rmw_have_sum ahead_pending",
+            was=["quiet_blocked+frame_done+rmw_step+rmw_have_sum+ahead_pending"]),
+] + keep(PEDESTAL, "rc_*+update_prev", "entry_flag+entry_read", "sum0+sum1+sum2") + [
+    gated("u_ped", "diff_q+diff_gain+diff_index+diff_channel", "diff_q diff_gain diff_index diff_channel",
+          "u_diff_gate", "$.sample_valid", "sample_valid: diff_valid next"),
+] + keep(PEDESTAL, "tmpl_addr_q") + [
+    gated("u_ped", "mult_index+part_low+part_high", "mult_index part_low part_high", "u_mult_gate", "$.diff_valid",
+          "diff_valid: mult_valid next"),
+    gated("u_ped", "weight_index+weight_q", "weight_index weight_q", "u_weight_gate", "$.mult_valid",
+          "mult_valid: weight_valid next"),
+    gated("u_ped", "out_first+out_last+out_value", "out_first out_last out_value", "u_out_gate", "$.weight_valid",
+          "weight_valid: sent with w_valid"),
+] + keep(PEDESTAL, "quiet_*+baseline_sum+ahead_gain+ahead_channel") + [
+    gated("u_ped", "quiet_blocked", "quiet_blocked", "u_blocked_gate", "$.sample_last",
+          "sample_last: read with frame_done, in quiet_frame",
+          was=["quiet_blocked+frame_done+rmw_step+rmw_have_sum+ahead_pending"]),
+] + keep(PEDESTAL, "fwd_*", "pointer[*]+rmw_gain+rmw_channel+rmw_slot+rmw_baseline",
+         "rmw_history+rmw_sum+ahead_history", "rc_acc0+rc_acc1+rc_acc2", "ped_wdata_q",
+         "entry_channel[*]+entry_write") + [
+    gated("u_ped", "header_channel_wait", "header_channel_wait", "u_header_wait_gate", "$.tag_issue == 1",
+          "a header read issued (tag_issue TAG_HEADER): taken into header_channel_data with the tag",
+          was=["tag_*+header_*+stale_window"]),
+    gated("u_ped", "header_channel_data", "header_channel_data", "u_header_data_gate", "$.tag_wait == 1",
+          "a header read waiting (tag_wait TAG_HEADER): read with its data, in fwd_hit",
+          was=["tag_*+header_*+stale_window"]),
+]
+
 UNITS = ("u_input", "u_ped", "u_nv", "u_solver", "u_xp")
-BANKS = INPUT + PEDESTAL + NORMAL_VECTOR + SOLVER + TRANSPARENCY
+UNIT_FILES = {"u_input": ("input_stage.v",), "u_ped": ("pedestal_tracker.v",),
+              "u_nv": ("normal_vector.v", "template_multiplier.v"), "u_solver": ("tri_solver.v", "solver_multiplier.v"),
+              "u_xp": ("transparency.v",)}
+# each unit's bank lists, by the release that brought them
+LISTS = {"u_input": {"1.3": INPUT, "1.4": INPUT_14}, "u_ped": {"1.3": PEDESTAL, "1.4": PEDESTAL_14},
+         "u_nv": {"1.3": NORMAL_VECTOR}, "u_solver": {"1.3": SOLVER, "1.4": SOLVER_14},
+         "u_xp": {"1.3": TRANSPARENCY}}
+# filled by choose(): the banks of the RTL at hand, and the release of each unit's list
+BANKS = []
+CHOSEN = {}
+GATE_INSTANCE = re.compile(r"^\s*clock_gate\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(", re.M)
+COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+
+
+def gate_names(text, path):
+    """Instance names of the clock gates in one RTL file."""
+    text = COMMENT.sub("", text)
+    names = GATE_INSTANCE.findall(text)
+    if len(names) != len(re.findall(r"\bclock_gate\b", text)):
+        raise Problem(f"{path}: a clock_gate that is not an instance read here")
+    return set(names)
+
+
+def choose(rtl):
+    """The bank list of each unit whose clock gates are those of the RTL in the folder rtl."""
+    BANKS.clear()
+    CHOSEN.clear()
+    for unit in UNITS:
+        found = set()
+        for name in UNIT_FILES[unit]:
+            path = os.path.join(rtl, name)
+            try:
+                with open(path) as stream:
+                    found |= gate_names(stream.read(), path)
+            except OSError as error:
+                raise Problem(f"{path}: {error.strerror}")
+        fits = [release for release, banks in LISTS[unit].items()
+                if {member.gate.split(".")[-1] for bank in banks for member in bank.members if member.gate} == found]
+        if len(fits) != 1:
+            raise Problem(f"{unit}: no bank list has the clock gates of {rtl} ({', '.join(sorted(found)) or 'none'})")
+        CHOSEN[unit] = fits[0]
+    for unit in UNITS:
+        BANKS.extend(LISTS[unit][CHOSEN[unit]])
 
 
 def bank_list():
@@ -302,9 +457,11 @@ def write_monitor(out):
         "    if ($value$plusargs(\"bank_use_drop=%d\", drop)) corrupt = 1'b1;",
         "    if (!$value$plusargs(\"bank_from_ns=%f\", from_ns) || !$value$plusargs(\"bank_to_ns=%f\", to_ns))",
         "      $display(\"BANKUSE FAIL no window given\");",
-        "  end",
-        "",
     ]
+    # the monitor compares WIDTH bits of each clocked group
+    lines += [f"    if ($bits({value(lane, bank, member)}) > WIDTH) $display(\"BANKUSE FAIL bank {index} is wider "
+              f"than {WIDTH} bits\");" for index, lane, bank, member in members]
+    lines += ["  end", ""]
     for index, lane, bank, member in members:
         key = f"{index}_{bank.members.index(member)}"
         width = f"v_{key}"
@@ -373,13 +530,16 @@ def write_monitor(out):
 
     lines += ["  final begin"]
     for index, (lane, bank) in enumerate(banks):
-        lines.append(f"    report({index}, \"u_lane{lane}.{bank.unit}\", \"{bank.label}\");")
+        width = " + ".join(f"$bits({value(lane, bank, member)})" for member in bank.members)
+        lines.append(f"    report({index}, \"u_lane{lane}.{bank.unit}\", \"{bank.label}\", {width});")
     lines += [f"    $display(\"BANKUSE end list {digest()} banks {len(banks)} cycles %0d window %0d from_ns %0.1f "
               f"to_ns %0.1f corrupt %0d\", cycles, window_cycles, from_ns, to_ns, corrupt);",
               "  end", ""]
-    lines += ["  function automatic void report(input int index, input string unit, input string label);",
-              "    $display(\"BANKUSE bank %0d %s %s run %0d %0d %0d %0d window %0d %0d %0d %0d corrupted %0d\", "
-              "index, unit, label, loads[0][index], changes[0][index], used[0][index], claimed[0][index], "
+    lines += ["  function automatic void report(input int index, input string unit, input string label,",
+              "                                  input int bits);",
+              "    $display(\"BANKUSE bank %0d %s %s bits %0d run %0d %0d %0d %0d window %0d %0d %0d %0d "
+              "corrupted %0d\", "
+              "index, unit, label, bits, loads[0][index], changes[0][index], used[0][index], claimed[0][index], "
               "loads[1][index], changes[1][index], used[1][index], claimed[1][index], corrupted[index]);",
               "  endfunction", "", "endmodule", ""]
     with open(out, "w") as stream:
@@ -414,8 +574,8 @@ def window(report_path):
 
 # logs
 
-BANK_LINE = re.compile(r"^BANKUSE bank (\d+) (\S+) (\S+) run (\d+) (\d+) (\d+) (\d+) window (\d+) (\d+) (\d+) (\d+) "
-                       r"corrupted (\d+)$")
+BANK_LINE = re.compile(r"^BANKUSE bank (\d+) (\S+) (\S+) bits (\d+) run (\d+) (\d+) (\d+) (\d+) "
+                       r"window (\d+) (\d+) (\d+) (\d+) corrupted (\d+)$")
 END_LINE = re.compile(r"^BANKUSE end list (\w+) banks (\d+) cycles (\d+) window (\d+) from_ns (\S+) to_ns (\S+) "
                       r"corrupt ([01])$")
 FAILED = re.compile(r"BENCH FAIL|%Error|Assertion failed|^Error|^BANKUSE FAIL", re.M)
@@ -443,8 +603,9 @@ def read_log(path, problems, corrupt):
             elif index in counts:
                 problems.append(f"{path}:{number}: bank {index} counted twice")
             else:
-                numbers = [int(value) for value in match.groups()[3:]]
-                counts[index] = {"run": numbers[0:4], "window": numbers[4:8], "corrupted": numbers[8]}
+                numbers = [int(value) for value in match.groups()[4:]]
+                counts[index] = {"run": numbers[0:4], "window": numbers[4:8], "corrupted": numbers[8],
+                                 "bits": int(match.group(4))}
             continue
         match = END_LINE.match(line)
         if match and end is None:
@@ -520,16 +681,21 @@ def member_keys(lane, bank):
                 yield unit, number, reg, None, None
 
 
-def map_instances(netlist, cells, network, unloaded, problems):
-    """Bank of every register, clock gate and named cell of the stage units, and each unit's cells by group."""
+def map_instances(netlist, cells, network, unloaded, problems, stand_in=False):
+    """Bank of every register, clock gate and named cell of the stage units, and each unit's cells by group.
+    With stand_in, the netlist is of other RTL: what does not match is listed in absent, not refused."""
     banks = bank_list()
-    registers, gates = {}, {}
+    registers, gates, named, hits = {}, {}, {}, set()
     for index, (lane, bank) in enumerate(banks):
         for unit, number, reg, low, high in member_keys(lane, bank):
             registers.setdefault((unit, reg), []).append(((index, number), low, high))
+            named.setdefault(index, set()).add((reg, low))
         for member in bank.members:
             if member.gate:
-                gates[(f"u_lane{lane}.{bank.unit}", member.gate)] = index
+                gates.setdefault((f"u_lane{lane}.{bank.unit}", member.gate), []).append(index)
+    absent, strays = [], {}
+    miss = absent.append if stand_in else problems.append
+    shared = {}
     units = {f"u_lane{lane}.{unit}" for lane in LANES for unit in UNITS}
     owner, group, unit_of_cell, bits, widths = {}, {}, {}, [0] * len(banks), {}
     for name, cell in netlist.cell.items():
@@ -542,10 +708,12 @@ def map_instances(netlist, cells, network, unloaded, problems):
             "macros" if kind == "macro" else "logic"
         local = name[len(unit) + 1:]
         if kind == "gate":
-            index = gates.get((unit, local[:-len(".u_cell")])) if local.endswith(".u_cell") else None
-            if index is None:
-                problems.append(f"clock gate {name} is in no bank")
-            owner[name] = index
+            found = gates.get((unit, local[:-len(".u_cell")]), []) if local.endswith(".u_cell") else []
+            if not found:
+                miss(f"clock gate {name} is in no bank")
+            elif len(found) > 1:
+                shared[name] = found
+            owner[name] = found[0] if len(found) == 1 else None
             continue
         match = FLOP_NAME.match(local)
         index = None
@@ -553,12 +721,18 @@ def map_instances(netlist, cells, network, unloaded, problems):
             reg, bit = match.group("reg"), match.group("bit")
             for candidate, low, high in registers.get((unit, reg), []):
                 if low is None or (bit is not None and low <= int(bit) <= high):
-                    index = candidate
+                    index, key = candidate, (reg, low)
             if index is None and bit is not None:
                 index = next((candidate for candidate, low, _ in registers.get((unit, f"{reg}[{bit}]"), [])
                               if low is None), None)
+                key = (f"{reg}[{bit}]", None)
+            if index is not None and kind == "register":
+                hits.add((index[0], key))
         if kind == "register":
-            if index is None:
+            if index is None and stand_in:
+                key = f"{unit}.{match.group('reg') if match else local}"
+                strays[key] = strays.get(key, 0) + 1
+            elif index is None:
                 problems.append(f"register {name} is in no bank")
             else:
                 bits[index[0]] += 1
@@ -567,11 +741,24 @@ def map_instances(netlist, cells, network, unloaded, problems):
     for index, (lane, bank) in enumerate(banks):
         widest = max(widths.get((index, number), 0) for number in range(len(bank.members)))
         if not bits[index]:
-            problems.append(f"bank u_lane{lane}.{bank.unit}.{bank.label} has no register in the netlist")
+            miss(f"bank u_lane{lane}.{bank.unit}.{bank.label} has no register in the netlist")
         elif widest > WIDTH:
             problems.append(f"bank u_lane{lane}.{bank.unit}.{bank.label} loads {widest} bits at one clock, more "
                             f"than the monitor compares ({WIDTH})")
-    return owner, group, unit_of_cell, bits
+    absent += [f"register {key} ({counted(count, 'flip-flop')}) is in no bank" for key, count in strays.items()]
+    # a bank is found when each of its registers has a flip-flop
+    complete = [all((index, key) in hits for key in named[index]) for index in range(len(banks))]
+    if stand_in:
+        for index, (lane, bank) in enumerate(banks):
+            lacking = sorted(reg for reg, _ in named[index] if (index, (reg, _)) not in hits)
+            if bits[index] and lacking:
+                absent.append(f"bank u_lane{lane}.{bank.unit}.{bank.label} lacks {', '.join(lacking)} in the netlist")
+    # a gate that loads several banks goes to them by their flip-flops
+    split = {}
+    for name, found in shared.items():
+        total = sum(bits[index] for index in found)
+        split[name] = {index: bits[index] / total if total else 1 / len(found) for index in found}
+    return owner, group, unit_of_cell, bits, split, absent, complete
 
 
 def leaf_shares(netlist, cells, network, owner):
@@ -592,14 +779,14 @@ def leaf_shares(netlist, cells, network, owner):
     return shares
 
 
-def bank_power(rows, owner, group, shares, count):
+def bank_power(rows, owner, group, shares, split, count):
     """Clock, register and logic power of each bank in mW."""
     power = [{"clock": 0.0, "registers": 0.0, "logic": 0.0} for _ in range(count)]
     for name, index in owner.items():
         if index is not None:
             kind = group[name]
             power[index]["clock" if kind == "clock" else kind] += rows[name][3]
-    for name, portions in shares.items():
+    for name, portions in list(shares.items()) + list(split.items()):
         for index, share in portions.items():
             power[index]["clock"] += share * rows[name][3]
     return power
@@ -637,6 +824,17 @@ def report(options):
 
     runs = {run: read_log(logs[run], problems, 0) for run in RUNS if run in logs}
     corrupted = {run: read_log(corrupt_logs[run], problems, 1) for run in RUNS if run in corrupt_logs}
+    # register bits of each bank in the RTL, as the monitor saw them
+    widths = {}
+    for path, parsed in [(logs[run], runs[run]) for run in runs] + [(corrupt_logs[run], corrupted[run])
+                                                                    for run in corrupted]:
+        if parsed:
+            widths[path] = [parsed["counts"][index]["bits"] for index in range(len(bank_list()))]
+    rtl_bits = next(iter(widths.values()), None)
+    for path, found in widths.items():
+        if found != rtl_bits:
+            problems.append(f"{path}: bank widths differ from those of {next(iter(widths))}")
+    beside = read_record(options.beside.partition("=")[2], problems) if options.beside else None
     options.figures, options.signoff = {}, {}
     for run in RUNS:
         if runs.get(run) and run in tables:
@@ -668,9 +866,16 @@ def report(options):
     except InputError as error:
         problems.append(str(error))
         netlist = None
-    rows = {}
+    rows, absent = {}, []
     if netlist:
-        owner, group, unit_of_cell, bits = map_instances(netlist, cells, network, unloaded, problems)
+        owner, group, unit_of_cell, bits, split, absent, complete = map_instances(
+            netlist, cells, network, unloaded, problems, options.power_stand_in)
+        # synthesis may drop constant or unread bits, never add one
+        for index, (lane, bank) in enumerate(bank_list() if rtl_bits else []):
+            if bits[index] > rtl_bits[index]:
+                (absent if options.power_stand_in else problems).append(
+                    f"bank u_lane{lane}.{bank.unit}.{bank.label} has {rtl_bits[index]} bits in the RTL and "
+                    f"{bits[index]} flip-flops in the netlist")
         shares = leaf_shares(netlist, cells, network, owner)
         for run in RUNS:
             if run in tables and os.path.exists(tables[run]):
@@ -687,9 +892,13 @@ def report(options):
         return 1
 
     banks = bank_list()
-    power = {run: bank_power(rows[run], owner, group, shares, len(banks)) for run in RUNS}
-    lines = record(options, banks, runs, corrupted, labels, power, rows, owner, group, unit_of_cell, bits,
-                   shares)
+    power = {run: bank_power(rows[run], owner, group, shares, split, len(banks)) for run in RUNS}
+    found = [bool(count) and whole for count, whole in zip(bits, complete)] if options.power_stand_in else \
+        [True] * len(banks)
+    # a bank that the stand-in netlist lacks is counted with its bits in the RTL
+    shown = [count if whole else rtl_bits[index] for index, (count, whole) in enumerate(zip(bits, found))]
+    lines = record(options, banks, runs, corrupted, labels, power, rows, owner, group, unit_of_cell, shown,
+                   shares, found, absent, bool(split), beside)
     temporary = options.out + ".tmp"
     with open(temporary, "w") as stream:
         stream.write("\n".join(lines))
@@ -697,6 +906,9 @@ def report(options):
     for run in RUNS:
         print(f"bank_use ok   {run}: {runs[run]['window']} cycles in the window, "
               f"{sum(value[3] for value in rows[run].values()):.3f} mW in {labels[run]}")
+    if options.power_stand_in:
+        print(f"bank_use: power from a stand-in netlist, {counted(found.count(False), 'bank')} not found in it, "
+              f"{counted(len(absent), 'mismatch', 'mismatches')} listed in the record")
     print(f"bank_use: {len(banks)} banks, record in {options.out}")
     return 0
 
@@ -719,10 +931,14 @@ def condition(bank):
     return text.replace("$.", "")
 
 
-def record(options, banks, runs, corrupted, labels, power, rows, owner, group, unit_of_cell, bits, shares):
+def record(options, banks, runs, corrupted, labels, power, rows, owner, group, unit_of_cell, bits, shares, found,
+           absent, shared_gates, beside):
     lines = [f".. Generated by flow/bank_use.py (make bank_use) from the testbench's peak, BIST and workload runs and "
              f"the sign-off power runs of {options.source}. Not edited by hand.", "",
              "Register banks of the stage units", "=================================", ""]
+
+    def mw(index, value):
+        return milliwatts(value) if found[index] else "n/f"
     window = {run: runs[run]["counts"] for run in RUNS}
     unused = {}
     for run in RUNS:
@@ -735,6 +951,15 @@ def record(options, banks, runs, corrupted, labels, power, rows, owner, group, u
               f"are taken over the cycles of the sign-off power run's window: the testbench figures that bound "
               f"that window in the sign-off's own run bound it here too. Power is each instance's power in the "
               f"sign-off power run, in mW, from the final netlist ``{options.netlist}``.", ""]
+    releases = {}
+    for unit in UNITS:
+        releases.setdefault(CHOSEN[unit], []).append(unit)
+    lines += ["Bank lists follow the registers and clock gates of the RTL: " + "; ".join(
+        f"release {release}'s for {', '.join(units)}" for release, units in sorted(releases.items())) + ".", ""]
+    if options.power_stand_in:
+        lines += ["The power runs are a stand-in, of a netlist of other RTL. A bank whose registers that netlist "
+                  "lacks, in whole or in part, shows n/f (not found) for its power and adds nothing to the sums; the "
+                  "counts are this RTL's own. Open items list what did not match.", ""]
     header = ["Run", "Sign-off run", "Window figures", "Sign-off ns", "From ns", "To ns", "Cycles", "Run cycles",
               "Total mW"]
     table_rows = []
@@ -752,8 +977,11 @@ def record(options, banks, runs, corrupted, labels, power, rows, owner, group, u
               "- Used: loads whose value a later cycle reads, by the bank's use condition (listed below), which "
               "follows the fit's slot, step and valid bits and never the bank's own enable.",
               "- Wasted: the share of loads that are not used.",
+              "- Bits: the bank's flip-flops in the netlist; synthesis drops constant and unread bits of the RTL."
+              + (" A bank not found has its bits in the RTL." if options.power_stand_in else ""),
               "- Clock: the bank's clock gates, and a share of each clock-tree cell that drives register clock "
-              "pins, split evenly over the pins it drives. The tree above those cells is left out.",
+              "pins, split evenly over the pins it drives. The tree above those cells is left out."
+              + (" A gate that loads several banks is split over them by their flip-flops." if shared_gates else ""),
               "- Registers: the bank's flip-flops. Logic: cells named after the bank's registers (their tie "
               "cells); synthesis names the rest of the logic after nothing, so it stays with the unit.",
               "- At stake: clock, register and logic power times the wasted share of the same run.",
@@ -767,6 +995,7 @@ def record(options, banks, runs, corrupted, labels, power, rows, owner, group, u
               "the unit's logic power that no bank takes by name.", ""]
     header = ["Unit", "Flops"] + list(RUNS) * 4
     table_rows = []
+    summary = {}
     for lane in LANES:
         for unit in UNITS:
             path_name = f"u_lane{lane}.{unit}"
@@ -778,6 +1007,7 @@ def record(options, banks, runs, corrupted, labels, power, rows, owner, group, u
                 row.append(percent(used, loads))
             for run in RUNS:
                 row.append(milliwatts(sum(sum(power[run][index].values()) for index in members)))
+            summary[path_name] = row[1:8]
             for run in RUNS:
                 row.append(milliwatts(sum(sum(unused[run, index][0].values()) for index in members)))
             for run in RUNS:
@@ -814,8 +1044,8 @@ def record(options, banks, runs, corrupted, labels, power, rows, owner, group, u
             lane, bank = banks[index]
             row = [f"u_lane{lane}.{unit}", bank.label]
             for run in RUNS:
-                row += [milliwatts(power[run][index][key]) for key in ("clock", "registers", "logic")]
-            row += [milliwatts(sum(unused[run, index][0].values())) for run in RUNS]
+                row += [mw(index, power[run][index][key]) for key in ("clock", "registers", "logic")]
+            row += [mw(index, sum(unused[run, index][0].values())) for run in RUNS]
             if bank.kind == "control":
                 verdict = "control"
             elif not any(window[run][index]["window"][0] for run in RUNS):
@@ -826,6 +1056,9 @@ def record(options, banks, runs, corrupted, labels, power, rows, owner, group, u
                 verdict = "used"
             table_rows.append(row + [verdict])
         lines += table(header, table_rows, [("", 2)] + [(f"{run} mW", 3) for run in RUNS] + [("At stake mW", 3), ("", 1)])
+
+    if beside:
+        lines += beside_section(options, banks, window, power, found, bits, summary, beside)
 
     # conditions
     lines += ["Use conditions", "--------------", "",
@@ -876,6 +1109,10 @@ def record(options, banks, runs, corrupted, labels, power, rows, owner, group, u
     lines.append("- The counts come from the RTL in this simulator, the power from the sign-off's own run of the "
                  "same test on the final netlist; the two runs reach the window's figures at the times in the runs "
                  "table.")
+    if options.power_stand_in:
+        lines.append(f"- Stand-in power: {counted(found.count(False), 'bank')} not found in the netlist; "
+                     f"{counted(len(absent), 'mismatch', 'mismatches')} between it and the bank list:")
+        lines += [""] + [f"  - {note}" for note in absent]
     lines.append("")
     return lines
 
@@ -917,6 +1154,177 @@ def solver_estimate(banks, power, unused, window, bits, rows, unit_of_cell):
     lines += table(header, table_rows)
     return lines
 
+# an earlier record beside this one
+
+COUNT_HEADER = ["Unit", "Bank", "Bits"] + ["loads", "changes", "used", "wasted %"] * len(RUNS)
+POWER_HEADER = ["Unit", "Bank"] + ["clock", "registers", "logic"] * len(RUNS) + list(RUNS) + ["Verdict"]
+SUMMARY_HEADER = ["Unit", "Flops"] + list(RUNS) * 4
+BORDER = re.compile(r"^=+(?:  +=+)+$")
+UNIT_SECTION = re.compile(r"^Banks of the .* \((u_\w+)\)$")
+
+
+def rst_tables(lines, path, problems):
+    """Tables of a record: (section, header, rows of cells), each row with its line number."""
+    tables, section, number = [], None, 0
+    while number < len(lines):
+        line = lines[number]
+        if number + 1 < len(lines) and line and re.match(r"^-+$", lines[number + 1]) and \
+                len(lines[number + 1]) == len(line):
+            section = line
+        if not BORDER.match(line):
+            number += 1
+            continue
+        spans = [(match.start(), match.end()) for match in re.finditer(r"=+", line)]
+        borders = [at for at in range(number + 1, len(lines)) if lines[at] == line][:2]
+        if len(borders) < 2:
+            problems.append(f"{path}:{number + 1}: table not closed")
+            return tables
+        cells = []
+        for at in range(borders[0] - 1, borders[1]):
+            if at == borders[0]:
+                continue
+            text = lines[at].ljust(spans[-1][1])
+            gaps = [text[end:start] for (_, end), (start, _) in zip(spans, spans[1:])]
+            if any(gap.strip() for gap in gaps):
+                problems.append(f"{path}:{at + 1}: row not read: {lines[at][:60]}")
+            cells.append((at + 1, [text[start:end].strip() if index < len(spans) - 1 else text[start:].strip()
+                                   for index, (start, end) in enumerate(spans)]))
+        tables.append((section, cells[0][1], cells[1:]))
+        number = borders[1] + 1
+    return tables
+
+
+def read_record(path, problems):
+    """Counts and power of each bank, and the unit summary, of an earlier record of this script."""
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        problems.append(f"{path}: {error.strerror}")
+        return None
+    if not lines or not lines[0].startswith(".. Generated by flow/bank_use.py"):
+        problems.append(f"{path}: not a record of flow/bank_use.py")
+        return None
+    if any("n/f" in line for line in lines):
+        problems.append(f"{path}: a record with stand-in power")
+    found = len(problems)
+    banks, units, sections = {}, {}, {}
+
+    def number(text, at, kind=int):
+        try:
+            return kind(text)
+        except ValueError:
+            problems.append(f"{path}:{at}: {text!r} is not a number")
+            return kind(0)
+
+    for section, header, rows in rst_tables(lines, path, problems):
+        match = UNIT_SECTION.match(section or "")
+        if section == "Summary by unit" and header == SUMMARY_HEADER:
+            for at, cells in rows:
+                units[cells[0]] = {"flops": number(cells[1], at), "used": cells[2:5],
+                                   "banked": [number(cell, at, float) for cell in cells[5:8]]}
+        elif match and header in (COUNT_HEADER, POWER_HEADER):
+            kind = "counts" if header == COUNT_HEADER else "power"
+            sections.setdefault(match.group(1), []).append(kind)
+            for at, cells in rows:
+                entry = banks.setdefault((cells[0], cells[1]), {})
+                if kind in entry:
+                    problems.append(f"{path}:{at}: bank {cells[0]} {cells[1]} twice")
+                elif kind == "counts":
+                    entry["bits"] = number(cells[2], at)
+                    entry["counts"] = {run: (number(cells[3 + 4 * step], at), number(cells[5 + 4 * step], at))
+                                       for step, run in enumerate(RUNS)}
+                    entry["at"] = at
+                else:
+                    entry["power"] = {run: sum(number(cell, at, float) for cell in cells[2 + 3 * step:5 + 3 * step])
+                                      for step, run in enumerate(RUNS)}
+    for unit in UNITS:
+        if sections.get(unit) != ["counts", "power"]:
+            problems.append(f"{path}: the tables of {unit} not found as written by this script")
+    if len(units) != len(LANES) * len(UNITS):
+        problems.append(f"{path}: {len(units)} rows in the unit summary, {len(LANES) * len(UNITS)} expected")
+    for key, entry in banks.items():
+        if len(entry) != 4:
+            problems.append(f"{path}: bank {key[0]} {key[1]} has counts or power only")
+    return {"path": path, "banks": banks, "units": units} if len(problems) == found else None
+
+
+def beside_section(options, banks, window, power, found, bits, summary, beside):
+    name, _, _ = options.beside.partition("=")
+    this = options.name
+    title = f"Beside run {name}"
+    lines = [title, "-" * len(title), "",
+             f"Run {name}'s figures are read from its record, ``{beside['path']}``; run {this}'s are those above. "
+             f"Each bank here takes the figures of the banks of run {name} that held its registers. Where those are "
+             f"several, loads and used are their means weighted by bits, and the power is their sum; a bank of run "
+             f"{name} that is split here gives its whole figures to each part. Used/loads are counted in each "
+             f"run's window, power is clock, registers and logic.", ""]
+    header = ["Unit", f"flops {name}", f"flops {this}"] + [f"{run} {run_name}" for run in RUNS
+                                                          for run_name in (name, this)] * 2
+    rows = []
+    for path_name, row in summary.items():
+        before = beside["units"].get(path_name)
+        if before is None:
+            continue
+        cells = [path_name, str(before["flops"]), row[0]]
+        for step in range(len(RUNS)):
+            cells += [before["used"][step], row[1 + step]]
+        for step in range(len(RUNS)):
+            cells += [milliwatts(before["banked"][step]), row[4 + step]]
+        rows.append(cells)
+    lines += table(header, rows, [("", 3), ("Used bit-loads %", 2 * len(RUNS)), ("Banked mW", 2 * len(RUNS))])
+
+    claims = {}
+    for lane, bank in banks:
+        for label in bank.was:
+            claims.setdefault((lane, bank.unit, label), []).append(bank.label)
+    for unit in UNITS:
+        lines += [f"Banks of the {UNIT_NAMES[unit]} ({unit}), used/loads and mW:", ""]
+        header = ["Unit", "Bank", f"bits {name}", f"bits {this}"] + [f"{run} {run_name}" for run in RUNS
+                                                                      for run_name in (name, this)] * 2
+        rows = []
+        for index, (lane, bank) in enumerate(banks):
+            if bank.unit != unit:
+                continue
+            path_name = f"u_lane{lane}.{unit}"
+            before = [beside["banks"].get((path_name, label)) for label in bank.was]
+            cells = [path_name, bank.label]
+            if None in before:
+                raise Problem(f"{beside['path']}: no bank {bank.was[before.index(None)]} in {path_name}, "
+                              f"which {bank.label} was")
+            weight = sum(entry["bits"] for entry in before) or 1
+            cells += [str(sum(entry["bits"] for entry in before)), str(bits[index])]
+            for run in RUNS:
+                loads, used = (round(sum(entry["bits"] * entry["counts"][run][part] for entry in before) / weight)
+                               for part in (0, 1))
+                now = window[run][index]["window"]
+                cells += [f"{used}/{loads}", f"{now[2]}/{now[0]}"]
+            for run in RUNS:
+                # as printed above, clock, registers and logic each to a microwatt
+                cells += [milliwatts(sum(entry["power"][run] for entry in before)),
+                          milliwatts(sum(round(value, 3) for value in power[run][index].values()))
+                          if found[index] else "n/f"]
+            rows.append(cells)
+        lines += table(header, rows, [("", 4), ("Used/loads", 2 * len(RUNS)), ("mW", 2 * len(RUNS))])
+
+    renamed = [(lane, bank) for lane, bank in banks if lane == LANES[0] and bank.was != [bank.label]]
+    if renamed:
+        lines += [f"Banks that run {name} held under other names, with its figures beside them:", ""]
+        for lane, bank in renamed:
+            names = [f"``{label}``" for label in bank.was]
+            split = any(len(claims[(lane, bank.unit, label)]) > 1 for label in bank.was)
+            lines.append(f"- ``{bank.unit}.{bank.label}``: " + ("part of " if split else "") +
+                         (" and ".join([", ".join(names[:-1]), names[-1]]) if len(names) > 1 else names[0]) +
+                         (", whose whole figures stand beside it" if split else "") + ".")
+        lines.append("")
+    left = sorted({label for (path_name, label) in beside["banks"]} -
+                  {label for (lane, unit, label) in claims})
+    if left:
+        lines += [f"Banks of run {name} that no bank here takes: " + ", ".join(f"``{label}``" for label in left) +
+                  ".", ""]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -927,7 +1335,7 @@ def main():
     limits.add_argument("log", help="a testbench run of the same test")
     find = commands.add_parser("index", help="the monitor's number of a bank")
     find.add_argument("unit", help="such as u_lane0.u_solver")
-    find.add_argument("label", help="the bank's name in the record")
+    find.add_argument("label", nargs="+", help="the bank's name in the record; the first that the list has")
     judge = commands.add_parser("report", help="the record from the runs' counts and the power runs")
     judge.add_argument("--netlist", required=True, help="the final netlist that the power runs read")
     judge.add_argument("--liberty", action="append", required=True, help="Liberty of the cells and macros")
@@ -936,15 +1344,25 @@ def main():
     judge.add_argument("--corrupt", action="append", default=[], help="RUN=LOG of the run with unused loads inverted")
     judge.add_argument("--source", required=True, help="the layout that the power runs are of, for the record")
     judge.add_argument("--out", required=True, help="the record, RST")
+    judge.add_argument("--power-stand-in", action="store_true",
+                       help="the power runs are of other RTL: banks not in their netlist get no power")
+    judge.add_argument("--beside", help="NAME=RECORD: an earlier record, whose figures go beside")
+    judge.add_argument("--name", help="this run's name beside the earlier one")
+    for command in (monitor, find, judge):
+        command.add_argument("--rtl", default="rtl", help="the RTL folder, whose clock gates pick the bank lists")
     options = parser.parse_args()
     try:
+        if options.command != "window":
+            choose(options.rtl)
+        if options.command == "report" and options.beside and not (options.name and "=" in options.beside):
+            raise Problem("--beside takes NAME=RECORD, with --name for this run")
         if options.command == "monitor":
             write_monitor(options.out)
         elif options.command == "index":
-            found = [index for index, (lane, bank) in enumerate(bank_list())
-                     if f"u_lane{lane}.{bank.unit}" == options.unit and bank.label == options.label]
+            found = [index for label in options.label for index, (lane, bank) in enumerate(bank_list())
+                     if f"u_lane{lane}.{bank.unit}" == options.unit and bank.label == label]
             if not found:
-                raise Problem(f"no bank {options.label} in {options.unit}")
+                raise Problem(f"no bank {' or '.join(options.label)} in {options.unit}")
             print(found[0])
         elif options.command == "window":
             start, end, names = own_window(options.table, options.log)
