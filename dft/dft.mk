@@ -175,3 +175,34 @@ check_patterns_empty: $(PATTERNS_DIR)/final/run
 		{ echo "check_patterns_empty: the bench failed on something else"; false; }
 	@echo "the bench refused the run without compared bits, the data that end early, the unknown kind and the" \
 		"ranges without a verdict, as it must"
+
+.PHONY: fault_counts fault_counts_bad
+
+# Stuck-at faults by unit of two releases, with the clock gates that the second adds. Each run of
+# FAULT_COUNTS_RUNS is LABEL=PLACED=SYNTH: a placed netlist with its scan chains and the synthesized
+# netlist of the same RTL, which must hold the same flip-flops and clock gates in every unit.
+FAULT_COUNTS_RUNS ?=
+FAULT_COUNTS_RECORD ?= $(BUILD)/fault_counts/fault_counts.rst
+FAULT_COUNTS_BAD = $(BUILD)/fault_counts/bad
+fault_units = $(PYTHON_EXE) dft/fault_units.py --liberty $(STD_LIB_SLOW) --macro-liberty $(MACRO_LIBS_SLOW) \
+	$(addprefix --run ,$(1)) --out $(2)
+
+fault_counts:
+	@test $(words $(FAULT_COUNTS_RUNS)) = 2 || { echo "fault_counts: FAULT_COUNTS_RUNS takes two runs"; false; }
+	@mkdir -p $(dir $(FAULT_COUNTS_RECORD))
+	$(call fault_units,$(FAULT_COUNTS_RUNS),$(FAULT_COUNTS_RECORD))
+
+# the second run with the first run's synthesis, and the first with a placed netlist that is missing
+fault_counts_bad:
+	@test $(words $(FAULT_COUNTS_RUNS)) = 2 || { echo "fault_counts_bad: FAULT_COUNTS_RUNS takes two runs"; false; }
+	@rm -rf $(FAULT_COUNTS_BAD) && mkdir -p $(FAULT_COUNTS_BAD)
+	@first='$(word 1,$(FAULT_COUNTS_RUNS))'; second='$(word 2,$(FAULT_COUNTS_RUNS))'; \
+	missing="$${first%%=*}=$(FAULT_COUNTS_BAD)/missing.v=$${first##*=}"; swapped="$${second%=*}=$${first##*=}"; \
+	if $(call fault_units,$$missing $$swapped,$(FAULT_COUNTS_BAD)/fault_counts.rst) > $(FAULT_COUNTS_BAD)/report.log 2>&1; then \
+		echo "fault_counts passed a missing netlist and a synthesis of other RTL"; false; \
+	else cat $(FAULT_COUNTS_BAD)/report.log; \
+		{ grep -q 'FAIL .*missing.v: No such file' $(FAULT_COUNTS_BAD)/report.log && \
+			grep -q 'FAIL .*: [0-9]* clock gates differ between ' $(FAULT_COUNTS_BAD)/report.log && \
+			[ ! -e $(FAULT_COUNTS_BAD)/fault_counts.rst ]; } || \
+			{ echo "fault_counts_bad: the table failed on something else, or was written"; false; }; \
+		echo "fault_counts refused the missing netlist and the synthesis of other RTL, as it must"; fi
