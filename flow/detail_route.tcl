@@ -44,7 +44,9 @@ proc changed_cells {before after} {
 # Setup, hold and limits on sign-off's parasitics. A round repairs, places the new and resized cells
 # with all others locked, routes the nets of changed cells afresh with their antenna repair, and
 # returns how many cells changed. The hold margin covers the estimates on the nets that a round
-# reroutes: before routing they missed the last hold at the macros' inputs by up to 0.15 ns.
+# reroutes: before routing they missed the last hold at the macros' inputs by up to 0.15 ns. At
+# 0.05 ns the gated RTL of release 1.4 ended at +0.083 ns fast, at a Cholesky macro's data input.
+set route_hold_margin 0.07
 set rounds_report $reports/route_repair.txt
 file delete $rounds_report
 proc note {path text} {
@@ -65,10 +67,10 @@ proc repair_round {label {recover 0}} {
     global_route -start_incremental
     repair_design {*}$::design_margins
     repair_timing -setup -setup_margin 0.45
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $::route_hold_margin
     # The first round then gives the slack above the margins back as smaller cells and fewer
     # buffers: 40,000 um2 and 1.6 mW at the functional peak on release 1.2's netlist.
-    if {$recover} { repair_timing -recover_power 100 -setup_margin 0.45 -hold_margin 0.05 }
+    if {$recover} { repair_timing -recover_power 100 -setup_margin 0.45 -hold_margin $::route_hold_margin }
     set changed [changed_cells $before [cell_states]]
     if {![llength $changed]} {
         global_route -end_incremental
