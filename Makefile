@@ -304,7 +304,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	$(MAKE) --no-print-directory views liberty_ports || status=1; \
 	$(MAKE) --no-print-directory power_groups power_units equivalence_final equivalence_frozen || status=1; \
-	$(MAKE) --no-print-directory check_gating_bist || echo "check_gating_bist: failed, a listed miss (README, Open items)"; \
+	$(MAKE) --no-print-directory check_gating_bist check_gating_bist_bad || status=1; \
 	exit $$status
 
 # our own checks on the final layout, and each on a bad input that it must refuse
@@ -770,7 +770,6 @@ check_gating:
 
 # The stage units against the BIST window, on the runs of check_gating: only the registers of
 # GATING_BIST_LIST may be clocked inside it. Each listed group's power comes from the BIST run's table.
-# The input stages and pedestal trackers still clock data registers, so this fails on the design.
 .PHONY: check_gating_bist
 GATING_BIST_LIST ?= flow/bist_clocked.txt
 GATING_BIST_POWER ?= $(SIGNOFF_BIST_OUT)/power/instances.tsv
@@ -785,6 +784,26 @@ check_gating_bist:
 	sed -n '/^stage unit  *listed group/,/^u_lane.*window [0-9]/p' $(GATING_DIR)/check_bist.log | sed '$$d'; \
 	grep -h '^u_lane.*window\|^  FAIL\|^FAIL unread\|^check_gating' $(GATING_DIR)/check_bist.log; \
 	echo "check_gating_bist: table in $(GATING_DIR)/check/bist_table.txt"; exit $$status
+
+# the input stages' port register back on the free clock: both lanes' input stages, and no other
+# unit, must fail the BIST rule
+GATING_PORT_PATCH := tests/cases/gating/port_register_free.patch
+.PHONY: check_gating_bist_bad
+check_gating_bist_bad:
+	@mkdir -p $(GATING_DIR)
+	@$(call gating_check,port_register_free,$(GATING_PORT_PATCH),gates) > $(GATING_DIR)/port_register_free.log 2>&1; \
+	if $(PYTHON_EXE) flow/check_gating.py report --manifest $(GATING_DIR)/port_register_free/manifest.json \
+		$(foreach run,$(GATING_RUNS),--run $(run)=$(GATING_DIR)/port_register_free/$(run).log) --rule stage_units \
+		--bist-list $(GATING_BIST_LIST) --power $(GATING_BIST_POWER) --netlist $(GATING_BIST_NETLIST) \
+		$(foreach lib,$(VIEW_LIBS_TYP),--liberty $(lib)) > $(GATING_DIR)/port_register_free_bist.log 2>&1; then \
+		echo "check_gating_bist passed an input stage whose port register keeps the free clock"; false; \
+	elif grep -q '^u_lane0\.u_input, bist window 0 .*: FAIL' $(GATING_DIR)/port_register_free_bist.log && \
+		grep -q '^u_lane1\.u_input, bist window 0 .*: FAIL' $(GATING_DIR)/port_register_free_bist.log && \
+		! grep '^u_lane.*window.*: FAIL' $(GATING_DIR)/port_register_free_bist.log | grep -qv '^u_lane[01]\.u_input,' && \
+		! grep -q '^FAIL unread' $(GATING_DIR)/port_register_free_bist.log; then \
+		grep -h '^u_lane[01]\.u_input, bist window 0' $(GATING_DIR)/port_register_free_bist.log; \
+		echo "check_gating_bist refused the port register on the free clock, as it must"; \
+	else tail -20 $(GATING_DIR)/port_register_free_bist.log; echo "check_gating_bist_bad: the check failed on something else"; false; fi
 
 # the transparency tables' macro gates held open, the kind of change that surviving mutants 11 and 19 make
 GATING_MACRO_PATCH := tests/cases/gating/macro_gate_open.patch

@@ -212,6 +212,7 @@ valid bits          pipeline valid bits of ``u_input``, ``u_ped``,    0.269
 port handshake      ``ready_q``, frame position, 14 bits              0.164
 pedestal control    read tags, quiet-frame write and recomputation    0.678
                     state, ``update_prev``, ``entry_read``, 58 bits
+fit update flags    ``entry_flag``, 8 bits                            --
 =================== ================================================= ======
 
 The power is the groups' flip-flops of both lanes in the sign-off BIST power
@@ -226,15 +227,15 @@ For each unit and window the report lists the groups clocked, with their
 registers, bits, cycles and reason, and each unlisted register clocked, with
 its bits and power, in a ``FAIL`` line.
 
-On the RTL of release 1.4, ``u_nv``, ``u_solver`` and ``u_xp`` of both lanes
-pass in both windows. ``u_input`` and ``u_ped`` fail, each unlisted register
-clocked in all 2,572 cycles inside the edges. Per lane these are 13 registers
-of 54 bits in ``u_input`` (the port and sample registers and the frame flags
-``first_gain``, ``gain_switch``, ``saturation``, ``frame_error`` and
-``highest_gain``) and 16 of 143 bits in ``u_ped`` (the pedestal pipeline from
-``diff_q`` to ``out_value``, ``header_channel_wait`` and
-``header_channel_data``, ``entry_flag`` and ``quiet_blocked``), 0.32 mW and
-0.79 mW in release 1.3's table.
+With the solver's banks gated alone, ``u_nv``, ``u_solver`` and ``u_xp`` of
+both lanes passed in both windows, and ``u_input`` and ``u_ped`` failed: per
+lane 13 registers of 54 bits in ``u_input`` (the port and sample registers
+and the frame flags) and 16 of 143 bits in ``u_ped`` (the pedestal pipeline
+from ``diff_q`` to ``out_value``, the header read's channel, ``entry_flag``
+and ``quiet_blocked``), 0.32 mW and 0.79 mW in release 1.3's table. Those
+banks now load only with the valid bit they serve (commit ``242d18d``), and
+``entry_flag`` is listed. On that RTL every stage unit of both lanes passes in
+both windows; the figures of each release are in its run record.
 
 Results
 -------
@@ -310,14 +311,14 @@ Target                    Passes when
                           naming that gate of both lanes and no other
 ``check_gating_unread``   the report fails on a run log cut off before its counts
                           and on a missing log
+``check_gating_bist_bad`` the BIST rule fails on a copy whose input stages keep
+                          the port register on the free clock, naming both lanes'
+                          input stages and no other unit
 ========================= ===========================================================
 
-The input stages and pedestal trackers still clock data registers through
-BIST, so ``check_gating_bist`` fails on the design. That is a listed miss of
-the BIST power aim, and it is also the rule's bad case.
-Gating the stage units in BIST could not be proved equal to the frozen RTL
-(see the README's open items). ``make signoff`` runs ``check_gating`` among
-its own checks and reports ``check_gating_bist`` apart. ``GATING_RTL``
+``make signoff`` runs ``check_gating`` among its own checks, and
+``check_gating_bist`` with its refusal after the BIST power run, whose table
+it reads. ``GATING_RTL``
 selects the RTL folder (``rtl`` by default). The check stops with a failure on
 anything it can't read: RTL that does not elaborate, a gate that drives logic
 or nothing, a missing reset or state register, a solver gate of the table
