@@ -38,7 +38,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
-align_tracks
+align_track_grid
 
 set core [[ord::get_db_block] getCoreArea]
 set width [microns [$core dx]]
