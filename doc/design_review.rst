@@ -7,8 +7,9 @@ with a failing case. The second table holds cases from a later reading of the
 plan and the requirements, and the third holds cases from a reading of the
 flow, the constraints and the run records of the first signed-off layout
 (run 06). The fourth holds the review of the power and clock recovery plan for
-release 1.3, and the fifth the findings on release 1.2's layout that this
-release took up. The "Covered by" column names the testbench run (``+test=NAME``),
+release 1.3, and the fifth the findings on release 1.2's layout that it took
+up. The sixth holds the review of the datapath power plan for release 1.4, and
+the seventh the findings of that release's work. The "Covered by" column names the testbench run (``+test=NAME``),
 the flow step or the run that shows the case.
 
 First review
@@ -105,15 +106,12 @@ Review of the power and clock recovery plan
 ==== ======== ============================================== ============================================== ====================================
 ID   Severity Failing case                                   Fix                                            Covered by
 ==== ======== ============================================== ============================================== ====================================
-P1   high     Gating the lanes for the whole BIST window     Only the five stage units would be gated,      Open. Every variant of the stage
-              stops the drain that BIST entry waits for, and from the sequencer's entry to the end of its   gating (four, the smallest one
-              gating a whole lane also stops the BIST bus    exit; the BIST bus registers, collars, read    gating only the input stages'
-              registers, collars and read registers inside   registers and macro gates keep their clock.    still registers) passed the
-              it.                                                                                           testbench but ended undecided in
-                                                                                                            the proof against the frozen RTL,
-                                                                                                            so none landed;
-                                                                                                            ``check_gating_bist`` fails on the
-                                                                                                            design and lists it
+P1   high     Gating the lanes for the whole BIST window     Only the five stage units would be gated,      Closed in release 1.4 another way
+              stops the drain that BIST entry waits for, and from the sequencer's entry to the end of its   (Q3, G1): the stage units' banks
+              gating a whole lane also stops the BIST bus    exit; the BIST bus registers, collars, read    load only with the valid bits they
+              registers, collars and read registers inside   registers and macro gates keep their clock.    serve, so drained lanes are idle;
+              it.                                                                                           ``check_gating_bist`` passes in run
+                                                                                                            14
 P2   high     A gating check that counts a gate's open       Open cycles are counted against the cycles     ``check_gating`` (no gate fails in
               cycles against its own enable passes a macro   the bank needs the clock, from register        the three runs);
               gate whose enable is held at 1.                changes or a macro's ``A_MEN`` and             ``check_gating_bad`` (a macro gate
@@ -153,11 +151,65 @@ F3   medium   Data-path transitions were bounded only by     1.0 ns on every dat
 F4   medium   873 register bits that hold their value in     17 clock gates on 754 flip-flops, each on the  ``make equivalence_frozen``;
               99% of cycles were clocked every cycle         bank's own load enable (commit ``747ab2b``).   ``check_gating``; power by unit in
               (7.4 mW at the functional peak).                                                              run 13
-F5   medium   In BIST the five stage units drew 61.1 mW      See P1.                                        Open (P1); BIST at 126.9 mW     
-              with both lanes empty.                                                                        against an aim of 101.4 mW
+F5   medium   In BIST the five stage units drew 61.1 mW      See P1 and G1.                                 Run 14: BIST at RUN14_BIST mW
+              with both lanes empty.                                                                        (aim 101.4 mW)
 F6   low      The fanout buffers doubled from release 1.1.   Traced: the setup repair at global route       Run 13: the repair cells' power in
                                                              inserted 1,545 (1,055 on data nets, 428 on     the power tables
                                                              ``scan_en``, 62 on resets), none of them from
                                                              the observers' taps.
 ==== ======== ============================================== ============================================== ====================================
 
+Review of the datapath power plan
+---------------------------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+Q1   high     A proof that matches every register one to one The frozen proof takes release 1.3's RTL, and  ``make equivalence_frozen`` in run
+              left every gating variant of release 1.3       two group proofs by k-induction show the gated 14: the groups' proofs decided, then
+              undecided, and kept beside a new proof it      groups equal to release 1.3's at every output  2,738 points against the frozen RTL
+              fails on any landing of the new gates.         in every cycle (equivalence description).      with the inverted write strobe
+                                                                                                            refused
+Q2   high     A read that may differ where outputs and       Table reads, their addresses and the macros'   ``equivalence_pair_bad``: a
+              writes are equal passes an added read or a     clock-gate enables are unchanged; the group    Cholesky read a cycle late is
+              macro clock pulse beside ``A_BIST_EN``, and    proofs compare ``chol_rd``, ``chol_addr``,     refused with a trace on which
+              a dropped lane read moves the host's accesses. the pedestal, template and transparency        ``chol_rd`` differs in cycle 3
+                                                             requests in every cycle.
+Q3   high     Stopping the solver's slot ring shifts later   The ring keeps running; its 50 flip-flops are  ``check_gating_bist`` in run 14 (the
+              fits into other slots, so equal slot valid     listed apart with the loop control, valid      listed groups' power in its table)
+              bits cannot be an invariant.                   bits and table requests.
+Q4   medium   Counting needed cycles from value changes      The new solver gates count needed cycles from  ``check_gating`` (each new gate open
+              passes a bank loaded on every busy step.       the loop state (slot busy, step uses the       exactly its needed cycles);
+                                                             product).                                      ``check_gating_solver_bad``
+Q5   medium   A clock gate on ``u_scale.product`` would take The scale product keeps the free clock and its Run 14's worst setup path and power
+              the skew that the worst setup path gains; the  operands hold instead; the bank use table      tables; bank use record of runs 13
+              functional aim needs most of the side          gives each bank's unused loads and power.      and 14
+              products' 10 mW.
+==== ======== ============================================== ============================================== ====================================
+
+Findings of release 1.4
+-----------------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+G1   high     In run 13's bank use table the solver's        22 gates a lane in the solver and 9 in the     Run 14: functional peak RUN14_PEAK
+              operand, stage and request banks load every    input stage and pedestal tracker, each on the  mW, BIST RUN14_BIST mW; used share
+              cycle, 81.7% of their bit loads used at the    valid bit or step count that the bank serves   of the solver's bit loads 99.7% at
+              peak and 9.3% in BIST; the input stage and     (commits ``72f60f3``, ``242d18d``).            the peak, 73.1% in BIST
+              pedestal tracker use 25% and 44% in BIST.
+G2   medium   The routing stage's last reroutes and antenna  A closing timing round on sign-off's           Run 14: setup RUN14_SETUP ns at
+              repair were not timed again (-0.12 ns in run   parasitics after the antenna repair, with the  sign-off
+              13).                                           antenna check repeated.
+G3   medium   Three clock leaf buffers drove no load.        Traced to the macro gates' move to earlier     Run 14's clock-tree report
+                                                             taps; the clock-tree stage removes unloaded    (RUN14_UNLOADED removed)
+                                                             tree buffers right there.
+G4   medium   The front group's induction with the ratio     The products are cut out with a lemma, like    ``make equivalence_pair`` in run 14
+              products left whole had not ended after 15     the other multipliers; then 30 s.
+              minutes.
+G5   medium   The induction reached states where the         Two facts of release 1.3's pedestal tracker    ``formal/front_invariant.txt``
+              pedestal tracker reads its pointer array out   join the invariant and are proved with it.
+              of range (channel 12 or gain 3).
+G6   low      The router's own notch repair and track        Both are hooks in ``tools/`` under neutral     ``flow/`` holds only OpenROAD's
+              alignment were called by name in ``flow/``.    names.                                         commands
+==== ======== ============================================== ============================================== ====================================
