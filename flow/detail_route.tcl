@@ -44,9 +44,10 @@ proc changed_cells {before after} {
 # Setup, hold and limits on sign-off's parasitics. A round repairs, places the new and resized cells
 # with all others locked, routes the nets of changed cells afresh with their antenna repair, and
 # returns how many cells changed. The hold margin covers the estimates on the nets that a round
-# reroutes: before routing they missed the last hold at the macros' inputs by up to 0.15 ns. At
-# 0.05 ns the gated RTL of release 1.4 ended at +0.083 ns fast, at a Cholesky macro's data input.
-set route_hold_margin 0.07
+# reroutes: before routing they missed the last hold at the macros' inputs by up to 0.15 ns.
+# 0.07 ns left release 1.4's worst hold where 0.05 ns did (+0.081 against +0.083 ns, fast),
+# since that path was above both; a larger margin would reach every shift path too.
+set route_hold_margin 0.05
 set rounds_report $reports/route_repair.txt
 file delete $rounds_report
 proc note {path text} {
