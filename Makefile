@@ -339,7 +339,7 @@ check_grid_unread:
 	else grep -h 'FAIL' $(LOGS)/check_grid_unread.log; \
 		{ grep -q 'FAIL grid wiring: 1 supply' $(LOGS)/check_grid_unread.log && \
 			grep -q 'FAIL .* VDD unjudged: 5 of 8 segments' $(LOGS)/check_grid_unread.log; } || \
-			{ echo "check_grid_unread: the check failed on something else"; false; }; \
+			{ echo "check_grid_unread: the check failed on something else"; exit 1; }; \
 		echo "check_grid refused what it could not read, as it must"; fi
 
 # nothing of the block on TopMetal2
@@ -359,7 +359,7 @@ check_top_metal2_unread:
 		echo "check_top_metal2 passed layouts that it could not read"; false; \
 	else cat $(LOGS)/check_top_metal2_unread.log; \
 		[ "$$(grep -c 'FAIL .* 0 shapes on TopMetal2, [1-9]' $(LOGS)/check_top_metal2_unread.log)" = 2 ] || \
-			{ echo "check_top_metal2_unread: the check failed on something else"; false; }; \
+			{ echo "check_top_metal2_unread: the check failed on something else"; exit 1; }; \
 		echo "check_top_metal2 refused what it could not read, as it must"; fi
 
 # pin order and floorplan targets on the final layout
@@ -393,7 +393,7 @@ check_clock_slew_unread: $(BUILD)/6_final.odb
 		echo "check_clock_slew passed pins that it could not check"; false; \
 	else grep -h '^check_clock_slew FAIL func_slow' $(LOGS)/check_clock_slew_unread.log; \
 		grep -q '^check_clock_slew FAIL func_slow .* 2 not found, 1 not read$$' $(LOGS)/check_clock_slew_unread.log || \
-			{ echo "check_clock_slew_unread: the check failed on something else"; false; }; \
+			{ echo "check_clock_slew_unread: the check failed on something else"; exit 1; }; \
 		echo "check_clock_slew refused the pins that it could not check, as it must"; fi
 
 .PHONY: check_scan check_scan_bad check_scan_swapped
@@ -434,7 +434,7 @@ check_scan_bad: $(BUILD)/6_final.odb $(SCAN_DIR)/cells.v
 	@if $(MAKE) --no-print-directory check_scan_swapped > /dev/null 2>&1; then \
 		echo "check_scan passed a netlist with swapped chain links"; false; \
 	else grep -h 'FAIL' $(LOGS)/check_scan_bad.log | head -6; \
-		grep -q '^SCAN FAIL' $(LOGS)/check_scan_bad.log || { echo "check_scan_bad: the shift did not run"; false; }; \
+		grep -q '^SCAN FAIL' $(LOGS)/check_scan_bad.log || { echo "check_scan_bad: the shift did not run"; exit 1; }; \
 		echo "check_scan refused the swapped links, as it must"; fi
 check_scan_swapped:
 	$(call scan_shift,$(SCAN_DIR)/swapped.v,check_scan_bad)
@@ -447,7 +447,7 @@ check_scan_unread:
 		echo "scan_chains passed a netlist that it could not read"; false; \
 	else grep -h 'FAIL' $(LOGS)/check_scan_unread.log; \
 		grep -q 'FAIL .* 1 statements or connections not read, 1 flops without a scan input' $(LOGS)/check_scan_unread.log || \
-			{ echo "check_scan_unread: the check failed on something else"; false; }; \
+			{ echo "check_scan_unread: the check failed on something else"; exit 1; }; \
 		echo "scan_chains refused the netlist that it could not read, as it must"; fi
 
 .PHONY: check_xprop check_xprop_bad
@@ -477,7 +477,7 @@ check_xprop_bad: $(BUILD)/6_final.odb
 	@if { $(call xprop_run,$(XPROP_DIR)/no_reset.v,check_xprop_bad) ; } ; then \
 		echo "check_xprop passed a netlist whose bist_done has no reset"; false; \
 	else grep -h 'FAIL' $(LOGS)/check_xprop_bad.log | head -3; \
-		grep -q '^XPROP FAIL at' $(LOGS)/check_xprop_bad.log || { echo "check_xprop_bad: the simulation did not run"; false; }; \
+		grep -q '^XPROP FAIL at' $(LOGS)/check_xprop_bad.log || { echo "check_xprop_bad: the simulation did not run"; exit 1; }; \
 		echo "check_xprop refused the missing reset, as it must"; fi
 
 .PHONY: check_xprop_unsampled
@@ -492,7 +492,7 @@ check_xprop_unsampled:
 		echo "check_xprop passed a run without samples"; false; \
 	else grep -h '^XPROP' $(LOGS)/check_xprop_unsampled.log; \
 		grep -q '^XPROP FAIL no samples taken' $(LOGS)/check_xprop_unsampled.log || \
-			{ echo "check_xprop_unsampled: the run failed on something else"; false; }; \
+			{ echo "check_xprop_unsampled: the run failed on something else"; exit 1; }; \
 		echo "check_xprop refused the run without samples, as it must"; fi
 
 .PHONY: patterns patterns_short check_test_model_bad check_atpg check_atpg_classes_bad
@@ -619,7 +619,7 @@ power_groups_bad:
 			grep -q 'is not in the netlist' $(LOGS)/power_groups_bad.log && \
 			grep -q 'missing/power/instances.tsv: No such file' $(LOGS)/power_groups_bad.log && \
 			grep -q 'FAIL 4 problems in 2 power tables' $(LOGS)/power_groups_bad.log; } || \
-			{ echo "power_groups_bad: the script failed on something else"; false; }; \
+			{ echo "power_groups_bad: the script failed on something else"; exit 1; }; \
 		echo "power_groups refused the bad tables, as it must"; fi
 
 .PHONY: power_units power_units_bad
@@ -653,7 +653,7 @@ power_units_bad:
 			grep -q 'missing/activity/activity.tcl: No such file' $(LOGS)/power_units_bad.log && \
 			grep -q 'FAIL 7 problems in 3 runs' $(LOGS)/power_units_bad.log && \
 			[ ! -e $(BUILD)/check_bad/power_units.rst ]; } || \
-			{ echo "power_units_bad: the script failed on something else, or wrote its tables"; false; }; \
+			{ echo "power_units_bad: the script failed on something else, or wrote its tables"; exit 1; }; \
 		echo "power_units refused the bad runs, as it must"; fi
 
 .PHONY: views
@@ -707,7 +707,7 @@ check_views_sdc_bad: $(VIEWS_DIR)/$(DESIGN)_func_typ.lib $(VIEWS_DIR)/$(DESIGN).
 	else grep -h '^check_views_sdc FAIL' $(LOGS)/check_views_sdc_bad.log; \
 		{ grep -q '^check_views_sdc FAIL standalone' $(LOGS)/check_views_sdc_bad.log && \
 			grep -q '^check_views_sdc FAIL read_sdc' $(LOGS)/check_views_sdc_bad.log; } || \
-			{ echo "check_views_sdc_bad: the check failed on something else"; false; }; \
+			{ echo "check_views_sdc_bad: the check failed on something else"; exit 1; }; \
 		echo "check_views_sdc refused the SDC that needs the flow, as it must"; fi
 
 .PHONY: liberty_ports liberty_ports_bad
@@ -733,7 +733,7 @@ liberty_ports_bad:
 			grep -q '_func_typ.lib:[0-9]*: file ends inside values' $(LOGS)/liberty_ports_bad.log && \
 			grep -q 'FAIL 3 problems in 2 Liberty files' $(LOGS)/liberty_ports_bad.log && \
 			[ ! -s $(LOGS)/liberty_ports_bad.rst ]; } || \
-			{ echo "liberty_ports_bad: the script failed on something else, or wrote a table"; false; }; \
+			{ echo "liberty_ports_bad: the script failed on something else, or wrote a table"; exit 1; }; \
 		echo "liberty_ports refused the broken models, as it must"; fi
 
 .PHONY: check_gating check_gating_bad check_gating_solver_bad check_gating_unread
@@ -937,7 +937,7 @@ bank_use_bad:
 			grep -q 'beside.rst:[0-9]*: row not read: Xu_lane0.u_solver ' $(BANK_USE_BAD)/report.log && \
 			grep -q 'FAIL [0-9]* problems; no table written' $(BANK_USE_BAD)/report.log && \
 			[ ! -e $(BANK_USE_BAD)/bank_use.rst ]; } || \
-			{ echo "bank_use_bad: the report failed on something else, or wrote its record"; false; }; \
+			{ echo "bank_use_bad: the report failed on something else, or wrote its record"; exit 1; }; \
 		echo "bank_use refused the cut-off run, the missing power table, the dropped condition and the shifted row, as it must"; fi
 	@cp -r $(BANK_USE_RTL) $(BANK_USE_BAD)/rtl && sed -i 's/\bu_discard_gate\b/u_spare_gate/' $(BANK_USE_BAD)/rtl/input_stage.v
 	@if $(PYTHON_EXE) flow/bank_use.py monitor --rtl $(BANK_USE_BAD)/rtl --out $(BANK_USE_BAD)/bank_monitor.sv \
@@ -946,7 +946,7 @@ bank_use_bad:
 	else cat $(BANK_USE_BAD)/monitor.log; \
 		{ grep -q 'FAIL u_input: no bank list has the clock gates of' $(BANK_USE_BAD)/monitor.log && \
 			[ ! -e $(BANK_USE_BAD)/bank_monitor.sv ]; } || \
-			{ echo "bank_use_bad: the monitor failed on something else, or was written"; false; }; \
+			{ echo "bank_use_bad: the monitor failed on something else, or was written"; exit 1; }; \
 		echo "bank_use refused the RTL with an unknown clock gate, as it must"; fi
 
 clean:
