@@ -45,7 +45,11 @@ after the freeze (commit ``a1efe5e``) bring 734 cells, 96 flip-flops and
 13,984 um2 more. The outline stays frozen, and the final utilization rises
 from 53.3% to 53.8%. With the clock gates of release 1.3 (commit ``747ab2b``)
 synthesis gives 457 fewer cells and 3,435 um2 less, of which the pedestal
-trackers account for 255 cells.
+trackers account for 255 cells. The 62 clock gates of release 1.4 (commits
+``72f60f3`` and ``242d18d``) add 507 cells and 6,612 um2 in synthesis. The
+final layout of run 14 has 1,628,504 um2 of cells and a utilization of 55.28%
+(1,578,227 um2 and 54.06% in run 13), so the floorplan check's utilization
+fails on it, against 53% and 1.5 points.
 
 We keep P = 5 because the specified function has five multiply-accumulators,
 one for the in-time template and four for the out-of-time templates. Going to
@@ -135,7 +139,10 @@ locally. The table wrappers' read registers, collars and observers stay
 beside their own macros, and the other units (record FIFOs, register file,
 AHB slave, BIST sequencer) fill the channels between the macros.
 ``make check_crossing`` counts the stage units' cells on each side of every
-row and fails on any unit that has cells on both sides.
+row and fails on any unit that has cells on both sides. On run 14's final
+layout it fails: the setup repair of the global-route stage moved 3 to 10
+inverters and buffers of each solver and each transparency unit across the
+template row (none after the clock tree), so four stage units are split.
 
 Every macro has a 10 um keep-out, and the pedestal macros stand 20 um apart.
 Orientations are R0, MX, MY and R180 only, so the macros' Metal4 supply pins
@@ -202,17 +209,19 @@ steps).
 
 We sized the grid for a vectorless estimate of 281 mW, at which the placed
 design dropped about 1.9% from the taps. The specification's two peak cases
-draw far less: 128.7 mW at the functional peak (both lanes at full rate with a
+draw far less: 104.8 mW at the functional peak (both lanes at full rate with a
 gain switch in every frame and the host writing tables back to back) and
-126.7 mW during BIST (run 12; 124.3 mW in both in run 10). The earlier figures of 40.7 and 42.4 mW (run 06) were averages over whole
-runs, most of them spent loading tables, so they understated both peaks and
-the conclusion that BIST is the higher case did not hold. At the peaks
-sign-off measured at most 0.55% (6.7 mV, VSS, functional) of static drop,
+78.0 mW during BIST (run 14; 125.1 and 126.9 mW in run 13). The earlier
+figures of 40.7 and 42.4 mW (run 06) were averages over whole runs, most of
+them spent loading tables, so they understated both peaks and the conclusion
+that BIST is the higher case did not hold. At the peaks
+sign-off measured at most 0.45% (5.35 mV, VSS, functional) of static drop,
 against the specification's 1.6%. Our own check at 1.25 times each case reads
-a worst drop of 8.3 mV against 24 mV, and a worst current density of 86% of the
-70% bar (60% of the limit) on a Metal5 strap near the south taps, with the vias
-at most at 21% of the bar. The Metal5 straps near the taps therefore set the grid's
-margin at these peaks.
+a worst drop of 6.7 mV (VSS) against 24 mV, and a worst current density of 70%
+of the 70% bar (49% of the limit) on a Metal5 strap near the south taps, with
+the vias at most at 17% of the bar (run 14). The functional peak sets both now,
+where BIST set both in run 13 (7.8 mV and 88% of the bar). The Metal5 straps
+near the taps therefore set the grid's margin at these peaks.
 
 Clock tree
 ----------
@@ -224,35 +233,38 @@ uses no ``sg13g2_buf_1``, and it has a cell at least every 300 um, since the
 upper nets of a gated tree whose unit lies on both sides of a macro row route
 round the macros with twice their estimated wire. After the tree each macro's
 clock gate is moved onto an earlier net of the free ``clk`` tree (never behind
-another gate), so the macros are clocked 0.30 to 0.63 ns ahead of the mean
-register arrival at the slow corner (run 13; 0.30 to 1.00 ns in run 12). That gives the 5.2 ns read path
-the same margin and covers most of the macros' input hold.
+another gate), so the macros are clocked 0.25 to 0.67 ns ahead of the mean
+register arrival at the slow corner (run 14; 0.30 to 0.63 ns in run 13). That
+gives the 5.2 ns read path the same margin and covers most of the macros'
+input hold.
 
 With each stage unit in one band, the tree builder's nets keep to their
 bands. After the tree, a load of the free tree whose net reaches across a row
 to loads on the other side of a row's macro moves to a tap in its own band
-with the nearest arrival (one in run 13), and the macros' clock gates take
-taps in their own band only, so no clock net passes a row's macros
-(``make check_crossing``). Nets in the open channels between two macros of a
-row, such as those of the register file, are counted apart. After global
+with the nearest arrival (five in run 14, one in run 13), and the macros'
+clock gates take taps in their own band only, so no clock net passes a row's
+macros (``make check_crossing``). Nets in the open channels between two macros
+of a row, such as those of the register file, are counted apart. After global
 routing each clock load whose path along the guides is longer than 900 um
 would get a chain of repeaters, one for each further 700 um, placed clear of
-the macros. None was needed in run 13 (29 in run 12), and nothing would
-balance the tree again after one.
+the macros. None was needed in runs 13 and 14 (29 in run 12), and nothing
+would balance the tree again after one.
 
 ================================= ========= ========= =========
-Figure (sign-off, run 13)         Slow      Typical   Fast
+Figure (sign-off, run 14)         Slow      Typical   Fast
 ================================= ========= ========= =========
-Mean register clock arrival       2.96 ns   1.83 ns   1.19 ns
+Mean register clock arrival       3.57 ns   2.22 ns   1.44 ns
 ================================= ========= ========= =========
 
-The tree has 2,556 buffers in 19 levels (2,620 and 24 in run 12). Sign-off
-read a skew of 0.48 ns, 0.13 ns among the port registers of the functional
-modes (at most 0.5 ns) and 0.31 ns in shift mode (at most 1.5 ns), and a
-clock-pin slew of 107 ps at the typical corner (run 13; 1.55 ns, 0.39 ns,
-1.37 ns and 111 ps in run 12). The flip-flops' late arrivals at the slow
-corner spread over 0.502 ns in the views (integration notes, Clock insertion).
+The tree stage built 2,775 buffers in 21 levels and removed the 18 of them
+left without loads (2,556 and 19 in run 13). Sign-off read a skew of 0.62 ns,
+0.11 ns among the port registers of the functional modes (at most 0.5 ns) and
+0.47 ns in shift mode (at most 1.5 ns), and a clock-pin slew of 116 ps at the
+typical corner (run 14; 0.48 ns, 0.13 ns, 0.31 ns and 107 ps in run 13). The
+flip-flops' late arrivals at the slow corner spread over 0.549 ns in the views
+(integration notes, Clock insertion).
 The constraints limit the slew on clock paths to 0.25 ns, and the flow aims at
 0.2 ns at the slow corner, first on the estimated wires after the tree stage
 and then on the routed ones in the ECO stage. Our own check, on the routed
-extraction, reads at most 0.194 ns at the slow corner over every clock pin.
+extraction, reads at most 0.204 ns at the slow corner over every clock pin
+(run 14).
