@@ -151,7 +151,7 @@ F3   medium   Data-path transitions were bounded only by     1.0 ns on every dat
 F4   medium   873 register bits that hold their value in     17 clock gates on 754 flip-flops, each on the  ``make equivalence_frozen``;
               99% of cycles were clocked every cycle         bank's own load enable (commit ``747ab2b``).   ``check_gating``; power by unit in
               (7.4 mW at the functional peak).                                                              run 13
-F5   medium   In BIST the five stage units drew 61.1 mW      See P1 and G1.                                 Run 14: BIST at RUN14_BIST mW
+F5   medium   In BIST the five stage units drew 61.1 mW      See P1 and G1.                                 Run 14: BIST at 78.0 mW
               with both lanes empty.                                                                        (aim 101.4 mW)
 F6   low      The fanout buffers doubled from release 1.1.   Traced: the setup repair at global route       Run 13: the repair cells' power in
                                                              inserted 1,545 (1,055 on data nets, 428 on     the power tables
@@ -193,16 +193,16 @@ Findings of release 1.4
 ==== ======== ============================================== ============================================== ====================================
 ID   Severity Failing case                                   Fix                                            Covered by
 ==== ======== ============================================== ============================================== ====================================
-G1   high     In run 13's bank use table the solver's        22 gates a lane in the solver and 9 in the     Run 14: functional peak RUN14_PEAK
-              operand, stage and request banks load every    input stage and pedestal tracker, each on the  mW, BIST RUN14_BIST mW; used share
+G1   high     In run 13's bank use table the solver's        22 gates a lane in the solver and 9 in the     Run 14: functional peak 104.8
+              operand, stage and request banks load every    input stage and pedestal tracker, each on the  mW, BIST 78.0 mW; used share
               cycle, 81.7% of their bit loads used at the    valid bit or step count that the bank serves   of the solver's bit loads 99.7% at
               peak and 9.3% in BIST; the input stage and     (commits ``72f60f3``, ``242d18d``).            the peak, 73.1% in BIST
               pedestal tracker use 25% and 44% in BIST.
-G2   medium   The routing stage's last reroutes and antenna  A closing timing round on sign-off's           Run 14: setup RUN14_SETUP ns at
+G2   medium   The routing stage's last reroutes and antenna  A closing timing round on sign-off's           Run 14: setup +0.458 ns at
               repair were not timed again (-0.12 ns in run   parasitics after the antenna repair, with the  sign-off
               13).                                           antenna check repeated.
 G3   medium   Three clock leaf buffers drove no load.        Traced to the macro gates' move to earlier     Run 14's clock-tree report
-                                                             taps; the clock-tree stage removes unloaded    (RUN14_UNLOADED removed)
+                                                             taps; the clock-tree stage removes unloaded    (18 removed)
                                                              tree buffers right there.
 G4   medium   The front group's induction with the ratio     The products are cut out with a lemma, like    ``make equivalence_pair`` in run 14
               products left whole had not ended after 15     the other multipliers; then 30 s.
@@ -212,4 +212,23 @@ G5   medium   The induction reached states where the         Two facts of releas
               of range (channel 12 or gain 3).
 G6   low      The router's own notch repair and track        Both are hooks in ``tools/`` under neutral     ``flow/`` holds only OpenROAD's
               alignment were called by name in ``flow/``.    names.                                         commands
+G7   high     The global-route setup repair of run 14        Open. Tried at that repair: a move list        Run 14: cell area 1,628,504 um2,
+              inserted 1,250 buffers for the last 0.16 ns of without buffers, a margin of -0.2 ns, no cell  utilization 55.28%; check_crossing
+              its margin and left 26 cells of the solvers    moves; each left four units split and inserted and the floorplan check fail
+              and transparency units across the template     953 to 1,229 buffers.
+              row.
+G8   medium   Hold at the fast corner fell to +0.083 ns,     Open. A routed hold margin of 0.07 ns left the Run 14 and trial 14c
+              from a host write-data register into a         path where it was, since it met both margins.
+              Cholesky macro's data input.
+G9   medium   Clock skew rose to 0.615 ns and the shift      Open; not tried in this release.               Run 14's clocks check (passes its
+              mode's port skew to 0.469 ns, with 62 more                                                    limits)
+              gated branches in the tree.
+G10  low      Two new mutants hold a request stage's         Left as power-only survivors; the testbench is The group proof refuses each, at
+              ``keep_row_q`` or ``diagonal_q`` at 1: an      locked.                                        that request stage's invariant
+              extra load that a later read replaces before
+              use, invisible at the outputs.
+G11  medium   Trial 14a's port registers in lane 1's input   The released clock-tree stage.                 Trial 14b and run 14: 0.106 ns
+              stage were clocked 0.598 ns after the mean
+              (limit 0.5 ns), with the clock-tree stage in
+              mid-edit.
 ==== ======== ============================================== ============================================== ====================================

@@ -6,10 +6,11 @@ worst slack at the slow corner (1.08 V, 125 C, max RC), hold the worst over the 
 and fast corners and test mode. Figures marked *so* come from the sign-off command
 on the final layout; the others from our own estimates or extraction at the stage
 named. Overflow counts tracks over the global router's adjusted capacity. Area is
-the cells and macros without fill at global route, except for run 13, where it is
-sign-off's figure for the final layout. Runs 13a to 13c are trials of release
+the cells and macros without fill at global route, except for runs 13 and 14,
+where it is sign-off's figure for the final layout. Runs 13a to 13c are trials of release
 1.3's floorplan and routed repair on release 1.2's netlist, in steps (run 13's
-record). Releases 1.0 to 1.3 are runs 10 to 13.
+record), and 14a to 14c trials of release 1.4's RTL (run 14's record).
+Releases 1.0 to 1.4 are runs 10 to 14.
 
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2)  Record
@@ -34,6 +35,10 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 13b  GDS, sign-off in part  +0.505 so     0 so      +0.089 so  5,757     0           2,255,095   `13_release.rst`_
 13c  GDS, sign-off in part  +0.421 so     0 so      +0.080 so  8,763     0           2,231,487   `13_release.rst`_
 13   release 1.3, sign-off  +0.333 so     0 so      +0.098 so  11,940    0 so        2,218,689   `13_release.rst`_
+14a  GDS, sign-off in part  +0.459 so     0 so      +0.070 so  6,897     0           2,246,039   `14_release.rst`_
+14b  GDS, sign-off in part  +0.458 so     0 so      +0.083 so  5,008     0           2,263,453   `14_release.rst`_
+14c  detailed route         +0.455 (drt)  0         +0.081     5,008     0           --          `14_release.rst`_
+14   release 1.4, sign-off  +0.458 so     0 so      +0.083 so  5,008     0 so        2,268,966   `14_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -52,3 +57,4 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _11_release.rst: 11_release.rst
 .. _12_release.rst: 12_release.rst
 .. _13_release.rst: 13_release.rst
+.. _14_release.rst: 14_release.rst
