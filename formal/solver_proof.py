@@ -5,9 +5,8 @@ Builds a miter of two copies of the group's wrapper (the gated RTL and release
 front group formal/lane_front.v. It adds the group's invariant
 (formal/GROUP_invariant.txt) and multiplier cuts (formal/GROUP_cuts.txt),
 turns each clock gate into a load enable of the registers behind it, and
-proves every output and every invariant by k-induction. For the solver group a
-second task checks the lemma behind the cuts. Any result but a decided proof
-fails.
+proves every output and every invariant by k-induction. A second task checks
+the lemma behind the cuts. Any result but a decided proof fails.
 """
 import argparse
 import json
