@@ -13,6 +13,7 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -35,14 +36,20 @@ class ProofError(Exception):
 
 
 def run(command, log, cwd=None, timeout=None):
+    # A time-out or an interrupt ends the whole process group, since killing sby alone leaves its solver running.
     with open(log, "w") as out:
+        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, start_new_session=True,
+                                   env=dict(os.environ, TMPDIR="/tmp"))
         try:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout,
-                                    env=dict(os.environ, TMPDIR="/tmp"))
-        except subprocess.TimeoutExpired:
-            raise ProofError("%s: timed out after %d s, see %s" % (command[0], timeout, log))
-    if result.returncode != 0:
-        raise ProofError("%s failed (exit %d), see %s" % (" ".join(command[:2]), result.returncode, log))
+            returncode = process.wait(timeout=timeout)
+        except BaseException as error:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            if isinstance(error, subprocess.TimeoutExpired):
+                raise ProofError("%s: timed out after %d s, see %s" % (command[0], timeout, log))
+            raise
+    if returncode != 0:
+        raise ProofError("%s failed (exit %d), see %s" % (" ".join(command[:2]), returncode, log))
 
 
 def rename_units(text, group):
@@ -196,6 +203,13 @@ def write_miter(args, out, new_regs, ref_regs, invariant, cuts, ports, outputs_o
         lines.append("    if (%s) assume (%s);" % (same_in, same_out))
     lines += ["  end", ""]
 
+    if args.one_fit:
+        # A search from reset with every input free does not reach the end of a fit in its budget, so the
+        # control inputs follow one fit: reset only in the first cycle and one request in the next.
+        lines += ["  // one fit request, in the cycle after reset", "  reg [7:0] cycle = 8'd0;",
+                  "  always @(posedge clk) if (cycle != 8'd255) cycle <= cycle + 8'd1;",
+                  "  always @* if (!first) assume (reset_n && reset_sync_n && b_valid == (cycle == 8'd1));", ""]
+
     lines += ["  // every output in every cycle", "  always @* begin"]
     lines += ["    assert (%s_%s == %s_%s);" % (GATED, name, PLAIN, name) for name, _ in ports_out]
     lines += ["  end", ""]
@@ -341,7 +355,7 @@ def sby(out, name, model, top, depth, timeout, mode="prove"):
     text = open(log).read()
     if status != "PASS" or "DONE (PASS" not in text:
         failed = [line for line in text.splitlines() if "Assert failed" in line or "failed assertion" in line.lower()
-                  or "Status:" in line or "ERROR" in line]
+                  or "Status:" in line or "ERROR" in line or "counterexample trace" in line]
         source = os.path.join(out, name + ".sv")
         if os.path.exists(source):
             body = open(source).read().splitlines()
@@ -363,8 +377,12 @@ def main():
     parser.add_argument("--depth", type=int, default=2, help="k of the induction")
     parser.add_argument("--search", type=int, default=0,
                         help="instead of the proof, search this many cycles from reset for a trace on which an output differs")
+    parser.add_argument("--one-fit", action="store_true",
+                        help="in the search, hold reset off after the first cycle and request one fit in cycle 1")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each task")
     args = parser.parse_args()
+    if args.one_fit and not (args.search and args.group == "solver"):
+        parser.error("--one-fit needs --search and the solver group")
     out = os.path.abspath(args.out)
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
@@ -383,7 +401,7 @@ def main():
         run(["yosys", "-p", "read_verilog %s; read_slang --top miter %s %s %s; hierarchy -top miter; proc; flatten; "
              "memory -nomap; memory_map; %s opt_clean; write_json %s"
              % (os.path.join(out, "cell.v"), " ".join(new_files), " ".join(ref_files), miter, cutpoints,
-                os.path.join(out, "miter_gated.json"))], os.path.join(out, "miter.log"))
+                os.path.join(out, "miter_gated.json"))], os.path.join(out, "miter_build.log"))
         gates, flops = gate_enables(os.path.join(out, "miter_gated.json"), os.path.join(out, "miter.json"))
         lemma = write_lemma(args, out, ports)
         run(["yosys", "-q", "-p", "read_verilog %s; read_slang --top lemma %s %s %s; hierarchy -top lemma; proc; "
@@ -393,8 +411,9 @@ def main():
         gate_enables(os.path.join(out, "lemma_gated.json"), os.path.join(out, "lemma.json"), "lemma")
         lemma_time = sby(out, "lemma", os.path.join(out, "lemma.json"), "lemma", 1, args.timeout)
         if args.search:
-            sby(out, "miter", os.path.join(out, "miter.json"), "miter", args.search, args.timeout, "bmc")
-            print("solver_proof: no output differs within %d cycles of reset" % args.search)
+            search_time = sby(out, "miter", os.path.join(out, "miter.json"), "miter", args.search, args.timeout, "bmc")
+            print("solver_proof: no output differs within %d cycles of reset%s (%.0f s)"
+                  % (args.search, ", one fit requested in cycle 1" if args.one_fit else "", search_time))
             return 0
         miter_time = sby(out, "miter", os.path.join(out, "miter.json"), "miter", args.depth, args.timeout)
     except ProofError as error:
