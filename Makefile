@@ -259,25 +259,28 @@ equivalence_frozen_bad:
 		echo "equivalence_frozen refused the inverted write strobe, as it must"; \
 	else tail -20 $(LOGS)/equivalence_frozen_bad.log; echo "equivalence_frozen_bad: the proof failed on something else"; false; fi
 
-# Two copies that the pair proof must refuse. One Cholesky read a cycle late: a search from reset
-# finds a trace on which chol_rd differs. A record register loaded a cycle early, so that rec_data
-# holds the previous fit's fields while rec_valid is high: the induction step fails at rec_data
-# (a trace from reset would need a whole fit, 56 cycles, beyond the search's reach).
-# $(call pair_refusal,NAME,ARGUMENTS,VERDICT,PROPERTY)
+# Two copies that the pair proof must refuse, each by a trace from reset on which an output differs.
+# One Cholesky read a cycle late: chol_rd differs within 8 cycles. A record register loaded a cycle
+# early, so that rec_data holds the previous fit's fields while rec_valid is high: rec_data differs in
+# cycle 54, at the end of the fit requested in cycle 1 (equivalence description, Refusals).
+# $(call pair_refusal,NAME,ARGUMENTS,PROPERTY,CYCLE)
 define pair_refusal
 log=$(LOGS)/equivalence_pair_$(1).log; \
 if $(SOLVER_PROOF) --patch tests/cases/equivalence/$(1).patch $(2) --out $(PROOF_DIR)/bad_$(1) > $$log 2>&1; then \
-	echo "equivalence_pair passed $(1)"; status=1; \
-elif grep -q "miter: $(3) after" $$log && grep -q "failing property.*$(4)" $$log; then \
-	grep -h 'miter: \|failing property' $$log | sed 's/,* see .*//'; echo "equivalence_pair refused $(1), as it must"; \
+	grep -h '^solver_proof' $$log; echo "equivalence_pair passed $(1)"; status=1; \
+elif grep -q "miter: FAIL after" $$log && grep -q "failing property.*$(3)" $$log \
+	&& grep -q "failed assertion .* step $(4)$$" $$log && grep -q "counterexample trace: .*trace.vcd" $$log; then \
+	grep -h 'miter: \|failing property\|failed assertion\|counterexample trace' $$log | sed 's/,* see .*//; s/^ *SBY *[0-9:]* \[[^]]*\] //'; \
+	echo "equivalence_pair refused $(1), as it must"; \
 else tail -20 $$log; echo "equivalence_pair_bad: $(1) failed on something else"; status=1; fi
 endef
 
+STALE_RECORD_SEARCH := 55
 equivalence_pair_bad:
 	@mkdir -p $(LOGS)
 	@status=0; \
-	$(call pair_refusal,delayed_cholesky_read,--search 8,FAIL,gated_pair_chol_rd == plain_pair_chol_rd); \
-	$(call pair_refusal,stale_record,,UNKNOWN,gated_pair_rec_data == plain_pair_rec_data); \
+	$(call pair_refusal,delayed_cholesky_read,--search 8,gated_pair_chol_rd == plain_pair_chol_rd,3); \
+	$(call pair_refusal,stale_record,--search $(STALE_RECORD_SEARCH) --one-fit,gated_pair_rec_data == plain_pair_rec_data,54); \
 	exit $$status
 
 ci: signoff_sources place check_floorplan check_floorplan_bad check_floorplan_outline_bad check_crossing_place check_crossing_bad \
