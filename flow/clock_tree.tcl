@@ -4,6 +4,39 @@ read_scene_constraints
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
+# Clock gates beside their registers
+# Placement leaves a gate near its enable logic, often some hundred microns from the registers that
+# it clocks. The tree builder moves the gate to them while it builds, after laying the upper tree for
+# the placed spot, and pads every other branch to that gated branch. Each gate therefore starts at
+# the median of its loads. A macro's gate stays, because it gets a tap of its own below.
+set gates_moved 0
+set gate_travel 0.0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set drives_macro 0
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} { set drives_macro 1 }
+        lassign [$load getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$drives_macro || ![llength $xs]} continue
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    lassign [$gate getLocation] old_x old_y
+    set gate_travel [expr {$gate_travel + [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]}]
+    $gate setLocation $x $y
+    incr gates_moved
+}
+detailed_placement
+
 # Liberty's fanout limit of 8 holds on clock nets too. With no skew on purpose the later repairs
 # keep the tree as built.
 # No sg13g2_buf_1 in the tree: a routed leaf net carried twice the wire that placement estimated,
@@ -13,6 +46,23 @@ set block [ord::get_db_block]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -distance_between_buffers 300
 set_propagated_clock [all_clocks]
+
+# Clock trunk
+# The builder sizes the legs from the clk port to the first branch by load, and often takes buf_2
+# for a 300 um leg, at 0.26 ns each at the slow corner. Every register lies behind them, so buf_16
+# there takes insertion delay off the whole tree and leaves its skew as it is.
+set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set trunk {}
+set net [[$block findBTerm clk] getNet]
+while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} break
+    if {[$cell getMaster] ne $trunk_buffer} { $cell swapMaster $trunk_buffer }
+    lappend trunk [$cell getName]
+    set net [[$cell findITerm X] getNet]
+}
 estimate_parasitics -placement
 
 # Each macro's clock gate leads the registers around it, so the read path gains that much and the
@@ -290,6 +340,8 @@ set channel [open $summary a]
 puts $channel "tree buffers upsized for clock slew: $upsized"
 puts $channel "tree loads moved into their own band: $moved_loads"
 puts $channel "unloaded tree buffers removed: [llength $unloaded] [lsort $unloaded]"
+puts $channel [format "clock gates moved to their loads: %d, %.0f um in all" $gates_moved $gate_travel]
+puts $channel "clock trunk in sg13g2_buf_16: [llength $trunk] $trunk"
 close $channel
 report_clock_skew >> $summary
 report_clock_latency >> $summary
