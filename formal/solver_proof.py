@@ -347,11 +347,14 @@ def sby(out, name, model, top, depth, timeout, mode="prove"):
                    % (mode, depth, engine, os.path.basename(model), top, model))
     start = time.time()
     log = os.path.join(out, name + ".log")
+    timed_out = False
     try:
         run(["sby", "-f", config], log, cwd=out, timeout=timeout)
-    except ProofError:
-        pass
+    except ProofError as error:
+        timed_out = "timed out" in str(error)
     status = open(os.path.join(folder, "status")).read().split()[0] if os.path.exists(os.path.join(folder, "status")) else "ERROR"
+    if timed_out:
+        status = "TIMEOUT"
     text = open(log).read()
     if status != "PASS" or "DONE (PASS" not in text:
         failed = [line for line in text.splitlines() if "Assert failed" in line or "failed assertion" in line.lower()
