@@ -206,3 +206,16 @@ fault_counts_bad:
 			[ ! -e $(FAULT_COUNTS_BAD)/fault_counts.rst ]; } || \
 			{ echo "fault_counts_bad: the table failed on something else, or was written"; false; }; \
 		echo "fault_counts refused the missing netlist and the synthesis of other RTL, as it must"; fi
+
+.PHONY: pattern_trace
+
+# The tables of the pattern trace record, from generator runs given in PATTERN_TRACE_RUNS as
+# LABEL=MODEL=FAULTS=SUMMARY=LOG, the release before first and the release after second. An
+# underscore in a label reads as a space.
+PATTERN_TRACE_RUNS ?=
+PATTERN_TRACE_RECORD ?= runs/15_pattern_trace.rst
+
+pattern_trace:
+	@test $(words $(PATTERN_TRACE_RUNS)) -ge 2 || { echo "pattern_trace: PATTERN_TRACE_RUNS takes two runs or more"; false; }
+	$(PYTHON_EXE) dft/pattern_trace.py $(foreach run,$(PATTERN_TRACE_RUNS),--run $(subst =, ,$(run))) \
+		--record $(PATTERN_TRACE_RECORD)
