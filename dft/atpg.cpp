@@ -180,11 +180,13 @@ struct Options {
   bool self_check = false;
 };
 
-// Random blocks go on while each detects at least this share of the faults left. Tests of
+// Random blocks go on while each detects at least this share of the faults left. Every second
+// random pattern has the clock gates turned on, and every generated one. Tests of
 // all the faults left are then searched in one round, since the search is fast and a large
 // round lets the cubes merge into few patterns.
 constexpr double kRandomYield = 0.2;
 constexpr int kShortSearchBatch = 1024;
+constexpr size_t kRefitTries = 48;
 constexpr int kShortRandomBlocks = 8;
 constexpr int kShortSearches = 1500;
 constexpr int kShortShiftPatterns = 48;
@@ -214,6 +216,13 @@ struct Draft {
   std::vector<int> targets;
 };
 
+// Values that turn one clock gate's enable on in the capture cycle
+struct EnableCube {
+  int gate;
+  std::vector<std::pair<int, int>> inputs;   // (free input, value)
+  std::vector<std::pair<int, int>> state;    // (flop index, value)
+};
+
 class Generator {
  public:
   Generator(const Circuit &circuit, const Network &network, const Options &options)
@@ -235,6 +244,14 @@ class Generator {
   Verdict search_fault(TestSearch &search, int fault);
 
   void classify_shift();
+  void find_enables();
+  uint64_t clock_on(const EnableCube &cube, const std::vector<uint64_t> &dropped, Frame &frame) const;
+  void reduce_enable(EnableCube &cube, Frame &frame) const;
+  void fill_enables(Pattern &pattern, const Draft *draft, Random &random) const;
+  void cube_values(const Cube &cube, int fault, std::vector<std::pair<int, int>> &inputs,
+                   std::vector<std::pair<int, int>> &state) const;
+  int refit(std::vector<std::unique_ptr<TestSearch>> &searches, int fault, const std::vector<Draft> &drafts,
+            std::vector<std::pair<int, int>> &inputs, std::vector<std::pair<int, int>> &state);
   void random_phase();
   void deterministic_phase();
   void compact();
@@ -253,6 +270,8 @@ class Generator {
   Random random_;
   std::vector<std::unique_ptr<FaultSimulator>> simulators_;
   std::vector<int> free_index_;
+  std::vector<EnableCube> enables_;
+  std::vector<std::vector<int8_t>> assumed_;   // by worker, by net
 
   std::vector<Class> status_;
   std::vector<char> shift_;
@@ -266,6 +285,7 @@ class Generator {
   int before_compaction_ = 0;
   int64_t searches_ = 0;
   int search_aborted_ = 0;
+  int refitted_ = 0;
   int sim_mismatch_ = 0;
   int contradicted_ = 0;
   int unsearched_ = 0;
@@ -353,6 +373,152 @@ void Generator::classify_shift() {
   phase("shift_analysis", timer.seconds());
 }
 
+// A test of each clock gate's enable stuck at 0 holds values that turn the enable on. A gate
+// that is off in the capture cycle hides the data logic of its whole bank, and an enable that
+// needs several valid bits is seldom on in a random pattern, so the fill applies these values.
+void Generator::find_enables() {
+  Timer timer;
+  Circuit gates = circuit_;
+  gates.faults.clear();
+  for (size_t node = 0; node < circuit_.nodes.size(); ++node)
+    if (circuit_.nodes[node].kind == Kind::ClockGate) gates.faults.push_back({static_cast<int>(node), GateEnable, 0, 1});
+  const int workers = options_.threads;
+  std::vector<std::unique_ptr<TestSearch>> searches;
+  for (int worker = 0; worker < workers; ++worker) searches.push_back(std::make_unique<TestSearch>(gates));
+  const int count = static_cast<int>(gates.faults.size());
+  std::vector<Outcome> outcomes(count, Outcome::Aborted);
+  std::vector<Cube> cubes(count);
+  parallel_for(workers, workers, [&](int slot, int) {
+    for (int item = slot; item < count; item += workers)
+      outcomes[item] = searches[slot]->search(item, Search::Constrained, options_.conflicts, &cubes[item]);
+  });
+
+  for (int item = 0; item < count; ++item) {
+    if (outcomes[item] != Outcome::Test) continue;
+    EnableCube cube{gates.faults[item].node, {}, {}};
+    for (const auto &value : cubes[item].inputs) {
+      if (value.first < 0 || value.first >= static_cast<int>(free_index_.size()) || free_index_[value.first] < 0)
+        throw std::runtime_error("the enable of " + circuit_.nodes[cube.gate].instance + " needs input " +
+                                 std::to_string(value.first) + ", which is not a free input");
+      cube.inputs.push_back({free_index_[value.first], value.second});
+    }
+    for (const auto &value : cubes[item].state) cube.state.push_back({network_.flop_index[value.first], value.second});
+    enables_.push_back(std::move(cube));
+  }
+
+  // The test also holds the values that move the data of one flop; only the enable's stay.
+  size_t before = 0, after = 0;
+  for (const EnableCube &cube : enables_) before += cube.inputs.size() + cube.state.size();
+  std::vector<Frame> frames(workers);
+  parallel_for(static_cast<int>(enables_.size()), workers,
+               [&](int item, int worker) { reduce_enable(enables_[item], frames[worker]); });
+  enables_.erase(std::remove_if(enables_.begin(), enables_.end(),
+                                [](const EnableCube &cube) { return cube.inputs.empty() && cube.state.empty(); }),
+                 enables_.end());
+  for (const EnableCube &cube : enables_) after += cube.inputs.size() + cube.state.size();
+  std::fprintf(stderr, "atpg: enable values: %zu in the tests, %zu kept\n", before, after);
+  std::fprintf(stderr, "atpg: %zu of %d clock gates turned on in the fill\n", enables_.size(), count);
+
+  // share of gated clocks on in a block of random patterns, without and with the fill
+  Random random(options_.seed);
+  std::vector<Pattern> block[2];
+  for (int index = 0; index < 64; ++index) {
+    block[0].push_back(random_pattern(network_, random, false));
+    block[1].push_back(block[0].back());
+    fill_enables(block[1].back(), nullptr, random);
+  }
+  double share[2] = {0, 0};
+  for (int filled = 0; filled < 2 && count > 0; ++filled) {
+    Frame frame;
+    pattern_frame(network_, block[filled], 0, 64, frame);
+    for (const Fault &fault : gates.faults) {
+      Value clock = frame.nets[circuit_.nodes[fault.node].output];
+      share[filled] += __builtin_popcountll(clock.one & ~clock.zero) / (64.0 * count);
+    }
+  }
+  std::fprintf(stderr, "atpg: gated clocks on in %.0f%% of random patterns, %.0f%% with the fill\n",
+               100 * share[0], 100 * share[1]);
+  phase("enables", timer.seconds());
+}
+
+// Patterns (up to 64) in which the gate's clock is on in the capture cycle. Pattern v holds the
+// cube's values but those that dropped[v] marks, and X on every other source.
+uint64_t Generator::clock_on(const EnableCube &cube, const std::vector<uint64_t> &dropped, Frame &frame) const {
+  std::vector<Value> inputs(network_.free_inputs.size(), kUnknown), state(circuit_.flops.size(), kUnknown);
+  auto value_of = [](int value, uint64_t drop) { return Value{value == 0 ? ~0ull : drop, value == 1 ? ~0ull : drop}; };
+  size_t item = 0;
+  for (const auto &value : cube.inputs) inputs[value.first] = value_of(value.second, dropped[item++]);
+  for (const auto &value : cube.state) state[value.first] = value_of(value.second, dropped[item++]);
+  set_sources(network_, Cycle::Capture, inputs, state, frame);
+  evaluate_frame(network_, frame);
+  Value clock = frame.nets[circuit_.nodes[cube.gate].output];
+  return clock.one & ~clock.zero;
+}
+
+// Values are dropped greedily in order. Each step tries up to 64 prefixes of the values still
+// to try at once, keeps the longest prefix dropped that leaves the clock on and keeps the value
+// after it. A cube that does not turn the clock on by itself is emptied.
+void Generator::reduce_enable(EnableCube &cube, Frame &frame) const {
+  const size_t count = cube.inputs.size() + cube.state.size();
+  std::vector<uint64_t> dropped(count, 0);
+  if (!(clock_on(cube, dropped, frame) & 1)) {
+    cube.inputs.clear();
+    cube.state.clear();
+    return;
+  }
+  std::vector<char> kept(count, 1);
+  size_t next = 0;
+  while (next < count) {
+    const size_t width = std::min<size_t>(64, count - next);
+    std::vector<uint64_t> trial(count, 0);
+    for (size_t item = 0; item < count; ++item) {
+      if (!kept[item]) trial[item] = ~0ull;
+      else if (item >= next && item < next + width) trial[item] = ~0ull << (item - next);
+    }
+    uint64_t on = clock_on(cube, trial, frame);
+    size_t good = 0;
+    while (good < width && ((on >> good) & 1)) ++good;
+    for (size_t item = next; item < next + good; ++item) kept[item] = 0;
+    next += good == width ? width : good + 1;
+  }
+  size_t item = 0;
+  auto keep = [&](std::vector<std::pair<int, int>> &list) {
+    std::vector<std::pair<int, int>> left;
+    for (const auto &value : list)
+      if (kept[item++]) left.push_back(value);
+    list.swap(left);
+  };
+  keep(cube.inputs);
+  keep(cube.state);
+}
+
+// The gates go in an order drawn for each pattern, each where its values agree with the
+// draft's and with those of the gates before it.
+void Generator::fill_enables(Pattern &pattern, const Draft *draft, Random &random) const {
+  if (enables_.empty()) return;
+  std::vector<int8_t> inputs = draft ? draft->inputs : std::vector<int8_t>(network_.free_inputs.size(), -1);
+  std::vector<int8_t> state = draft ? draft->state : std::vector<int8_t>(circuit_.flops.size(), -1);
+  std::vector<int> order(enables_.size());
+  for (size_t index = 0; index < order.size(); ++index) order[index] = static_cast<int>(index);
+  for (size_t index = order.size() - 1; index > 0; --index) std::swap(order[index], order[random.next() % (index + 1)]);
+
+  for (int index : order) {
+    const EnableCube &cube = enables_[index];
+    bool fits = true;
+    for (const auto &value : cube.inputs) fits = fits && (inputs[value.first] < 0 || inputs[value.first] == value.second);
+    for (const auto &value : cube.state) fits = fits && (state[value.first] < 0 || state[value.first] == value.second);
+    if (!fits) continue;
+    for (const auto &value : cube.inputs) {
+      inputs[value.first] = static_cast<int8_t>(value.second);
+      pattern.set_input(value.first, value.second);
+    }
+    for (const auto &value : cube.state) {
+      state[value.first] = static_cast<int8_t>(value.second);
+      pattern.set_flop(value.first, value.second);
+    }
+  }
+}
+
 void Generator::random_phase() {
   Timer timer;
 
@@ -370,7 +536,10 @@ void Generator::random_phase() {
     std::vector<int> remaining = faults_with(Class::Undetected);
     if (remaining.empty()) break;
     std::vector<Pattern> candidates;
-    for (int index = 0; index < 64; ++index) candidates.push_back(random_pattern(network_, random_, false));
+    for (int index = 0; index < 64; ++index) {
+      candidates.push_back(random_pattern(network_, random_, false));
+      if (index % 2) fill_enables(candidates.back(), nullptr, random_);
+    }
     size_t before = patterns_.size();
     int detected = keep_detecting(candidates, remaining);
     random_kept_ += static_cast<int>(patterns_.size() - before);
@@ -403,6 +572,87 @@ Verdict Generator::search_fault(TestSearch &search, int fault) {
   verdict.outcome = Outcome::Untestable;
   verdict.untestable = Class::Redundant;
   return verdict;
+}
+
+// The values of a test by free input and by flop index, sorted
+void Generator::cube_values(const Cube &cube, int fault, std::vector<std::pair<int, int>> &inputs,
+                            std::vector<std::pair<int, int>> &state) const {
+  inputs.clear();
+  state.clear();
+  for (const auto &value : cube.inputs) {
+    if (value.first < 0 || value.first >= static_cast<int>(free_index_.size()) || free_index_[value.first] < 0 ||
+        (value.second != 0 && value.second != 1))
+      throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) + " sets input " +
+                               std::to_string(value.first) + ", which is not a free input");
+    inputs.push_back({free_index_[value.first], value.second});
+  }
+  for (const auto &value : cube.state) {
+    if (value.first < 0 || value.first >= static_cast<int>(circuit_.nodes.size()) ||
+        network_.flop_index[value.first] < 0 || (value.second != 0 && value.second != 1))
+      throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) + " sets node " +
+                               std::to_string(value.first) + ", which is not a flop");
+    state.push_back({network_.flop_index[value.first], value.second});
+  }
+  for (auto *list : {&inputs, &state}) {
+    std::sort(list->begin(), list->end());
+    for (size_t index = 1; index < list->size(); ++index)
+      if ((*list)[index].first == (*list)[index - 1].first && (*list)[index].second != (*list)[index - 1].second)
+        throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) + " contradicts itself");
+  }
+}
+
+int conflicts(const Draft &draft, const std::vector<std::pair<int, int>> &inputs,
+              const std::vector<std::pair<int, int>> &state) {
+  int count = 0;
+  for (const auto &value : inputs) count += draft.inputs[value.first] >= 0 && draft.inputs[value.first] != value.second;
+  for (const auto &value : state) count += draft.state[value.first] >= 0 && draft.state[value.first] != value.second;
+  return count;
+}
+
+// A test that fits no draft is searched for again under the values of the drafts that it
+// conflicts with least, since another test of the same fault may agree with one of them. The
+// first of those drafts in that order to take a test gets it.
+int Generator::refit(std::vector<std::unique_ptr<TestSearch>> &searches, int fault, const std::vector<Draft> &drafts,
+                     std::vector<std::pair<int, int>> &inputs, std::vector<std::pair<int, int>> &state) {
+  std::vector<std::pair<int, int>> ranked;
+  for (size_t index = 0; index < drafts.size(); ++index)
+    ranked.push_back({conflicts(drafts[index], inputs, state), static_cast<int>(index)});
+  const size_t tries = std::min(ranked.size(), kRefitTries);
+  std::partial_sort(ranked.begin(), ranked.begin() + tries, ranked.end());
+
+  const int workers = static_cast<int>(searches.size());
+  std::vector<Outcome> outcomes(tries, Outcome::Aborted);
+  std::vector<Cube> cubes(tries);
+  if (assumed_.empty()) assumed_.assign(workers, std::vector<int8_t>(network_.nets(), -1));
+  parallel_for(workers, workers, [&](int slot, int) {
+    std::vector<int8_t> &assumed = assumed_[slot];
+    for (size_t item = slot; item < tries; item += workers) {
+      const Draft &draft = drafts[ranked[item].second];
+      for (size_t input = 0; input < draft.inputs.size(); ++input)
+        assumed[circuit_.inputs[network_.free_inputs[input]].net] = draft.inputs[input];
+      for (size_t flop = 0; flop < draft.state.size(); ++flop)
+        assumed[circuit_.nodes[circuit_.flops[flop]].output] = draft.state[flop];
+      outcomes[item] = searches[slot]->search(fault, Search::Constrained, options_.conflicts, &cubes[item], &assumed);
+      for (size_t input = 0; input < draft.inputs.size(); ++input)
+        assumed[circuit_.inputs[network_.free_inputs[input]].net] = -1;
+      for (size_t flop = 0; flop < draft.state.size(); ++flop) assumed[circuit_.nodes[circuit_.flops[flop]].output] = -1;
+    }
+  });
+  searches_ += static_cast<int64_t>(tries);
+
+  for (size_t item = 0; item < tries; ++item) {
+    if (outcomes[item] != Outcome::Test) continue;
+    std::vector<std::pair<int, int>> new_inputs, new_state;
+    cube_values(cubes[item], fault, new_inputs, new_state);
+    if (conflicts(drafts[ranked[item].second], new_inputs, new_state))
+      throw std::logic_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) +
+                             " disagrees with the values it was searched under");
+    inputs.swap(new_inputs);
+    state.swap(new_state);
+    ++refitted_;
+    return ranked[item].second;
+  }
+  return -1;
 }
 
 void Generator::deterministic_phase() {
@@ -452,31 +702,12 @@ void Generator::deterministic_phase() {
         status_[fault] = verdict.untestable;
         continue;
       }
-      for (const auto &value : verdict.cube.inputs) {
-        if (value.first < 0 || value.first >= static_cast<int>(free_index_.size()) || free_index_[value.first] < 0 ||
-            (value.second != 0 && value.second != 1))
-          throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) +
-                                   " sets input " + std::to_string(value.first) + ", which is not a free input");
-        wanted_inputs[item].push_back({free_index_[value.first], value.second});
-      }
-      for (const auto &value : verdict.cube.state) {
-        if (value.first < 0 || value.first >= static_cast<int>(circuit_.nodes.size()) ||
-            network_.flop_index[value.first] < 0 || (value.second != 0 && value.second != 1))
-          throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) +
-                                   " sets node " + std::to_string(value.first) + ", which is not a flop");
-        wanted_state[item].push_back({network_.flop_index[value.first], value.second});
-      }
-      for (auto *list : {&wanted_inputs[item], &wanted_state[item]}) {
-        std::sort(list->begin(), list->end());
-        for (size_t index = 1; index < list->size(); ++index)
-          if ((*list)[index].first == (*list)[index - 1].first && (*list)[index].second != (*list)[index - 1].second)
-            throw std::runtime_error("the test of " + circuit_.fault_label(circuit_.faults[fault]) +
-                                     " contradicts itself");
-      }
+      cube_values(verdict.cube, fault, wanted_inputs[item], wanted_state[item]);
       tested.push_back(item);
     }
 
-    // Cubes are merged into patterns first fit, the largest cubes first.
+    // Cubes are merged into patterns first fit, the largest cubes first, and a cube that fits no
+    // pattern is searched for again under the values of a few.
     std::stable_sort(tested.begin(), tested.end(), [&](size_t a, size_t b) {
       return wanted_inputs[a].size() + wanted_state[a].size() > wanted_inputs[b].size() + wanted_state[b].size();
     });
@@ -492,6 +723,10 @@ void Generator::deterministic_phase() {
       };
       size_t chosen = 0;
       while (chosen < drafts.size() && !fits(drafts[chosen])) ++chosen;
+      if (chosen == drafts.size() && !drafts.empty()) {
+        int found = refit(searches, batch[item], drafts, wanted_inputs[item], wanted_state[item]);
+        if (found >= 0) chosen = static_cast<size_t>(found);
+      }
       if (chosen == drafts.size())
         drafts.push_back({std::vector<int8_t>(inputs, -1), std::vector<int8_t>(flops, -1), {}});
       Draft &draft = drafts[chosen];
@@ -507,6 +742,7 @@ void Generator::deterministic_phase() {
     for (const Draft &draft : drafts) {
       Random fill(mix(options_.seed, static_cast<uint64_t>(drafts_++)));
       Pattern pattern = random_pattern(network_, fill, false);
+      fill_enables(pattern, &draft, fill);
       for (int input = 0; input < inputs; ++input)
         if (draft.inputs[input] >= 0) pattern.set_input(input, draft.inputs[input]);
       for (int flop = 0; flop < flops; ++flop)
@@ -549,8 +785,10 @@ void Generator::deterministic_phase() {
     status_[fault] = Class::NotDetected;
     ++unsearched_;
   }
-  std::fprintf(stderr, "atpg: %d search rounds, %lld searches, %d patterns kept, %d aborted, %d not searched\n",
-               rounds, static_cast<long long>(searches_), deterministic_kept_, search_aborted_, unsearched_);
+  std::fprintf(stderr,
+               "atpg: %d search rounds, %lld searches, %d tests searched again into a pattern, %d patterns kept, "
+               "%d aborted, %d not searched\n",
+               rounds, static_cast<long long>(searches_), refitted_, deterministic_kept_, search_aborted_, unsearched_);
   phase("deterministic", timer.seconds());
 }
 
@@ -800,11 +1038,13 @@ void Generator::write_outputs(double total_seconds) {
           << "test_cycles " << cycles << "\n"
           << "test_time_ms " << fixed(cycles * 50e-6) << "\n"
           << "tester_bits_per_chain " << static_cast<int64_t>(patterns_.size()) * length << "\n"
+          << "enable_gates " << enables_.size() << "\n"
           << "random_blocks " << random_blocks_ << "\n"
           << "random_patterns_kept " << random_kept_ << "\n"
           << "deterministic_patterns_kept " << deterministic_kept_ << "\n"
           << "searches " << searches_ << "\n"
           << "search_aborted " << search_aborted_ << "\n"
+          << "tests_refitted " << refitted_ << "\n"
           << "not_searched " << unsearched_ << "\n"
           << "sim_mismatch " << sim_mismatch_ + contradicted_ << "\n"
           << "procedure_group_patterns " << procedure_.group_rounds << "\n";
@@ -824,6 +1064,7 @@ void Generator::run(double read_seconds) {
   Timer total;
   times_.push_back({"read", read_seconds});
   classify_shift();
+  find_enables();
   random_phase();
   deterministic_phase();
   compact();

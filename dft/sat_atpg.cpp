@@ -278,7 +278,7 @@ struct TestSearch::Impl {
   void observe(int kind, int index);
   void propagate(int net, LevelQueue &queue);
 
-  Outcome run(int fault, Search search_mode, int64_t conflict_limit, Cube *cube);
+  Outcome run(int fault, Search search_mode, int64_t conflict_limit, Cube *cube, const std::vector<int8_t> *assumed);
 
   // cube
   bool literal_true(int literal) const {
@@ -724,7 +724,8 @@ void TestSearch::Impl::propagate(int net, LevelQueue &queue) {
   for (int at = output_begin[net]; at < output_begin[net + 1]; ++at) observe(0, output_list[at]);
 }
 
-Outcome TestSearch::Impl::run(int fault_index_in, Search search_mode, int64_t conflict_limit, Cube *cube) {
+Outcome TestSearch::Impl::run(int fault_index_in, Search search_mode, int64_t conflict_limit, Cube *cube,
+                              const std::vector<int8_t> *assumed) {
   const Fault &fault = circuit.faults.at(fault_index_in);
   mode = search_mode;
   mode_index = static_cast<int>(search_mode);
@@ -846,6 +847,12 @@ Outcome TestSearch::Impl::run(int fault_index_in, Search search_mode, int64_t co
   if (site_net >= 0) add_clause({difference[site_net]});
 
   if (next_variable > 2) solver->reserve(next_variable - 1);
+  if (assumed)
+    for (int net : sources) {
+      int8_t value = (*assumed)[net];
+      const Signal &signal = good_signal[net];
+      if (value >= 0 && signal.hi != kTrue && signal.hi != kFalse) solver->assume(value ? signal.hi : signal.lo);
+    }
   if (conflict_limit >= 0)
     solver->limit("conflicts", static_cast<int>(std::min<int64_t>(conflict_limit, INT_MAX)));
   int status = solver->solve();
@@ -1060,8 +1067,9 @@ TestSearch::TestSearch(const Circuit &circuit) : impl_(new Impl(circuit)) {}
 
 TestSearch::~TestSearch() = default;
 
-Outcome TestSearch::search(int fault, Search mode, int64_t conflict_limit, Cube *cube) {
-  return impl_->run(fault, mode, conflict_limit, cube);
+Outcome TestSearch::search(int fault, Search mode, int64_t conflict_limit, Cube *cube,
+                           const std::vector<int8_t> *assumed) {
+  return impl_->run(fault, mode, conflict_limit, cube, assumed);
 }
 
 }  // namespace atpg

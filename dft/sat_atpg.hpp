@@ -27,8 +27,10 @@ class TestSearch {
  public:
   explicit TestSearch(const Circuit &circuit);
   ~TestSearch();
-  // cube is filled only for Outcome::Test
-  Outcome search(int fault, Search mode, int64_t conflict_limit, Cube *cube);
+  // cube is filled only for Outcome::Test. With assumed (by net, -1 where free), the search looks
+  // only for a test that agrees with the values given to sources; Untestable then means no such test.
+  Outcome search(int fault, Search mode, int64_t conflict_limit, Cube *cube,
+                 const std::vector<int8_t> *assumed = nullptr);
 
  private:
   struct Impl;
