@@ -521,11 +521,18 @@ $(ATPG_DIR)/$(DESIGN).model: $(BUILD)/6_final.odb dft/test_model.py flow/scan_ch
 	@mkdir -p $(@D) $(LOGS)
 	$(call test_model,$(BUILD)/6_final.v,$@,$(LOGS)/test_model.log,--chain-report $(SCAN_REPORT))
 
+# $(call shift_complete,SUMMARY): fails unless every fault that disturbs the shift was simulated
+# through the whole pattern set. Only the short run may stop them early.
+shift_complete = stopped=$$(awk '$$1 == "shift_affecting_stopped" { print $$2 }' $(1)); \
+	[ "$$stopped" = 0 ] || { echo "atpg: $${stopped:-no count of} shift faults stopped before the last pattern in $(1)"; false; }
+
 # $(call atpg_run,DIR,EXTRA): patterns, fault classes, summary, coverage tables and chain order
 define atpg_run
 $(ATPG) --model $(1)/$(DESIGN).model --patterns $(1)/$(DESIGN).patterns.tmp --faults $(1)/$(DESIGN).faults \
 	--summary $(1)/$(DESIGN).summary --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(2) \
 	> $(LOGS)/$(notdir $(1)).log 2>&1 || { rm -f $(1)/$(DESIGN).patterns.tmp; tail -20 $(LOGS)/$(notdir $(1)).log; false; }
+$(if $(filter --short,$(2)),true,$(call shift_complete,$(1)/$(DESIGN).summary)) || \
+	{ rm -f $(1)/$(DESIGN).patterns.tmp; false; }
 $(PYTHON_EXE) dft/fault_report.py --model $(1)/$(DESIGN).model --faults $(1)/$(DESIGN).faults > $(1)/coverage.rst
 $(PYTHON_EXE) dft/chain_order.py $(1)/$(DESIGN).model $(1)/$(DESIGN).chains
 mv $(1)/$(DESIGN).patterns.tmp $(1)/$(DESIGN).patterns
@@ -544,8 +551,9 @@ patterns_short: $(BUILD)/3_place.odb $(ATPG)
 	$(call atpg_run,$(ATPG_SHORT_DIR),--short)
 
 # The generator against a naive evaluation of every pattern and fault of a small model, the
-# classes and first patterns of its own run on that model against the same evaluation, and two
-# models that it must refuse: a chain out of order and a combinational loop.
+# classes and first patterns of its own run on that model against the same evaluation, the shift
+# check on that run and on one stopped after a pattern, and two models that the generator must
+# refuse: a chain out of order and a combinational loop.
 CHECK_ATPG_DIR = $(BUILD)/check_atpg
 
 $(CHECK_ATPG_DIR)/small.faults: tests/cases/atpg/small.model $(ATPG)
@@ -564,6 +572,15 @@ check_atpg: $(ATPG) $(CHECK_ATPG_DIR)/small.faults check_atpg_classes_bad
 		--patterns $(CHECK_ATPG_DIR)/small.patterns > $(LOGS)/check_atpg_classes.log 2>&1 || \
 		{ tail -20 $(LOGS)/check_atpg_classes.log; false; }
 	@tail -2 $(LOGS)/check_atpg_classes.log
+	@$(call shift_complete,$(CHECK_ATPG_DIR)/small.summary)
+	@$(ATPG) --model tests/cases/atpg/small.model --patterns $(BUILD)/check_bad/stopped.patterns \
+		--faults $(BUILD)/check_bad/stopped.faults --summary $(BUILD)/check_bad/stopped.summary --shift-patterns 1 \
+		> $(LOGS)/check_atpg_stopped.log 2>&1 || { tail -20 $(LOGS)/check_atpg_stopped.log; false; }
+	@if ( $(call shift_complete,$(BUILD)/check_bad/stopped.summary) ) > $(BUILD)/check_bad/stopped.refusal 2>&1; then \
+		echo "check_atpg: the shift check took a run that stopped shift faults"; false; \
+	else grep -q '^atpg: [1-9][0-9]* shift faults stopped before the last pattern' $(BUILD)/check_bad/stopped.refusal || \
+		{ echo "check_atpg: the shift check failed on something else:"; cat $(BUILD)/check_bad/stopped.refusal; false; }; \
+		echo "the shift check refused a run stopped after one pattern, as it must: $$(cat $(BUILD)/check_bad/stopped.refusal)"; fi
 	@status=0; for model in small_bad_chain small_loop; do \
 		if $(ATPG) --model tests/cases/atpg/$$model.model --patterns $(BUILD)/check_bad/$$model.patterns \
 			--faults $(BUILD)/check_bad/$$model.faults --summary $(BUILD)/check_bad/$$model.summary \

@@ -174,7 +174,7 @@ struct Options {
   int threads = 1;
   uint64_t seed = 1;
   int random_blocks = 1000;
-  int shift_patterns = 512;
+  int shift_patterns = 0;
   int64_t conflicts = 10000;
   bool short_run = false;
   bool self_check = false;
@@ -930,10 +930,12 @@ void Generator::shift_faults() {
     detected += first[item] >= 0;
   }
   std::fprintf(stderr,
-               "atpg: %d of %zu shift faults detected, %d never known, %d with a frozen flop, %d stopped, "
+               "atpg: %d of %zu shift faults detected, %d never known, %d with a frozen flop, %zu stopped, "
                "%lld group patterns, %d regroupings\n",
-               detected, faults.size(), procedure_.never_known, procedure_.frozen, procedure_.stopped,
+               detected, faults.size(), procedure_.never_known, procedure_.frozen, procedure_.stopped_faults.size(),
                static_cast<long long>(procedure_.group_rounds), procedure_.repacks);
+  for (int fault : procedure_.stopped_faults)
+    std::fprintf(stderr, "atpg: stopped before the last pattern: %s\n", circuit_.fault_label(circuit_.faults[fault]).c_str());
   phase("shift_faults", timer.seconds());
 }
 
@@ -1020,7 +1022,7 @@ void Generator::write_outputs(double total_seconds) {
           << "shift_affecting_detected " << shift_detected << "\n"
           << "shift_affecting_never_known " << procedure_.never_known << "\n"
           << "shift_affecting_frozen " << procedure_.frozen << "\n"
-          << "shift_affecting_stopped " << procedure_.stopped << "\n"
+          << "shift_affecting_stopped " << procedure_.stopped_faults.size() << "\n"
           << "shift_patterns_limit " << shift_limit_ << "\n"
           << "shift_irregular_flops " << procedure_.irregular_flops << "\n"
           << "fault_coverage_percent " << percent(count["detected"], collapsed) << "\n"

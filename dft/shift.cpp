@@ -99,8 +99,9 @@ constexpr int kMachines = 63;
 constexpr int kGoodBit = 63;
 
 // Faults still undetected after the first patterns are weighed by the gates and flops a shift
-// cycle must evaluate for them alone. The heavy ones (mostly scan enable and clock tree faults
-// that leave the chains at X) are simulated over the first patterns only.
+// cycle must evaluate for them alone. In a run with a pattern limit, the heavy ones (mostly scan
+// enable and clock tree faults that leave the chains at X) are simulated over the first patterns
+// only.
 constexpr int kWeighAfter = 4;
 constexpr int kHeavyWeight = 2000;
 constexpr int kHeavyPatterns = 32;
@@ -984,6 +985,7 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
 
   const size_t machines = machine_fault.size();
   std::vector<int> first(machines, -1);
+  std::vector<char> stopped(faults.size(), 0);
   possible_.assign(machines, 0);
   std::vector<std::vector<int>> lists;
   every_ = every ? &lists : nullptr;
@@ -1061,12 +1063,12 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
       regroup = true;
     }
     // Nothing is stopped once every pattern has been applied.
-    if (index <= count && (index == kHeavyPatterns || index == limit)) {
+    if (index <= count && ((limit > 0 && index == kHeavyPatterns) || index == limit)) {
       for (Group &group : groups)
         for (size_t bit = 0; bit < group.members.size(); ++bit)
           if (((group.alive >> bit) & 1) && (heavy[group.members[bit]] || index == limit)) {
             group.alive &= ~(1ull << bit);
-            if (stats) ++stats->stopped;
+            stopped[machine_item[group.members[bit]]] = 1;
           }
       regroup = true;
     }
@@ -1121,8 +1123,10 @@ std::vector<int> Procedure::run(const std::vector<int> &faults, int threads, int
     }
   }
   if (stats)
-    for (size_t item = 0; item < faults.size(); ++item)
+    for (size_t item = 0; item < faults.size(); ++item) {
       if (result[item] < 0 && possible[item]) stats->unknown_only.insert(faults[item]);
+      if (result[item] < 0 && stopped[item]) stats->stopped_faults.push_back(faults[item]);
+    }
   return result;
 }
 

@@ -32,7 +32,7 @@ struct ProcedureStats {
   int irregular_flops = 0;      // chain flops whose shift the chain alone does not decide
   int never_known = 0;          // faults shown undetectable before simulation
   int frozen = 0;               // faults simulated with a frozen flop at 0 and at 1
-  int stopped = 0;              // faults whose simulation ended early, left undetected
+  std::vector<int> stopped_faults;  // faults whose simulation ended early, left undetected
   std::set<int> unknown_only;   // undetected faults that met an X against a known expected bit
 };
 
@@ -40,7 +40,8 @@ struct ProcedureStats {
 // unloads, captures and resets, last unload) with 63 faulty machines and the good one per
 // word. Returns the first detecting pattern of each listed fault, or -1. Throws if the good
 // machine ever disagrees with a known expected bit. A fault still undetected after limit
-// patterns (0: no limit) is no longer simulated. With every given, no fault is dropped and
+// patterns (0: no limit), or a heavy one after the first 32 in a run with a limit, is no longer
+// simulated. With every given, no fault is dropped and
 // every detecting pattern is listed; for a fault simulated with a frozen flop at 0 and at 1
 // these are the patterns that detect it in both.
 std::vector<int> simulate_procedure(const Network &network, const std::vector<Pattern> &patterns,
