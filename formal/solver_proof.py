@@ -36,15 +36,20 @@ class ProofError(Exception):
 
 
 def run(command, log, cwd=None, timeout=None):
-    # A time-out or an interrupt ends the whole process group, since killing sby alone leaves its solver running.
+    # A time-out or an interrupt stops sby with SIGTERM, on which it stops its engines. Each engine runs in a
+    # process group of its own, so killing sby's group leaves the solver running.
     with open(log, "w") as out:
         process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, start_new_session=True,
                                    env=dict(os.environ, TMPDIR="/tmp"))
         try:
             returncode = process.wait(timeout=timeout)
         except BaseException as error:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
+            process.terminate()
+            try:
+                process.wait(timeout=30)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
             if isinstance(error, subprocess.TimeoutExpired):
                 raise ProofError("%s: timed out after %d s, see %s" % (command[0], timeout, log))
             raise
