@@ -103,17 +103,89 @@ Refusals
 --------
 
 ``make equivalence_pair_bad`` and ``make equivalence_frozen_bad`` run the
-proofs on three bad copies, and each must fail:
+proofs on three bad copies. Each must fail at the named output or macro
+pin, the group proof with a trace from reset, or the target fails:
 
-* one Cholesky read a cycle late (``entry_second`` delayed): a search from
-  reset finds a trace on which ``chol_rd`` and ``chol_addr`` differ in
+* one Cholesky read a cycle late (``entry_second`` delayed): a search of 8
+  cycles finds a trace on which ``chol_rd`` and ``chol_addr`` differ in
   cycle 3;
 * the record register loaded one cycle early, so that ``rec_data`` holds the
-  previous fit's energy while ``rec_valid`` is high: the induction fails at
-  ``rec_data``. A trace from reset would need a whole fit through the solver,
-  about 56 cycles, which the search does not reach in its budget;
+  previous fit's energy while ``rec_valid`` is high: a search of 55 cycles
+  finds a trace on which ``rec_data`` differs in cycle 54;
 * the write strobe of one macro inverted: the frozen proof finds the
   difference at that macro.
+
+A search builds the same miter as the proof, multiplier cuts and lemma
+included, and compares every output in every cycle from reset (cycle 0). It
+has no invariant, so a trace it finds is a real difference between the two
+copies, which a failed induction step is not.
+
+The stale record shows only at the end of a fit. A fit requested in cycle 1
+leaves the solver in cycle 52 (``a_valid``), the bad copy loads its record
+in cycle 53 and release 1.3's in cycle 54. In cycle 54 the bad copy already
+holds the new fit's tag while release 1.3's still holds the record before
+(on the trace, its power-up value), and in the next cycle ``rec_valid``
+rises over a record whose energy and pile-up fields belong to the fit
+before.
+
+With every input free the search does not get that far, so the stale-record
+search (``--one-fit``) holds reset off after cycle 0 and raises ``b_valid``
+in cycle 1 only. Every other input stays free: the fit's vector and tag, the
+Cholesky and transparency words, the frame inputs and ``fit_update``. The
+searches tried on the stale-record copy, each on one thread:
+
+=====================  ===============  ========================================
+Inputs                 Cycles compared  Result
+=====================  ===============  ========================================
+all free               every cycle      cycles 0 to 18 in 203 s, stopped
+all free               cycle 54 only    no verdict in 30 minutes, stopped
+all free (Yices)       cycle 54 only    no verdict in 9 minutes, stopped
+one fit                cycle 54 only    trace, ``rec_data`` in cycle 54, 110 s
+one fit                every cycle      trace, ``rec_data`` in cycle 54, 290 s
+=====================  ===============  ========================================
+
+The last row is the refusal as
+``make BUILD=build/h_proof8 equivalence_pair_bad`` runs it (308 s for both
+searches with their lemma tasks, at commit ``fa20977``). The first row is
+the script's search of 64 cycles at commit ``b511c65``, stopped by hand.
+The other three were run by hand on the model that the script writes for a
+search of 55 cycles, with ABC's ``bmc3`` started at frame 54 or with Yosys's
+``smtbmc`` skipping 54 steps, and the fourth with the one-fit assumptions
+added by hand. With free inputs each cycle compared took longer than the one
+before (19 s, 31 s, 45 s and 50 s for the last four), since every cycle
+before the fit is a proof that the two copies agree there. The one-fit
+search of 40 cycles finds no difference (157 s, ``STALE_RECORD_SEARCH=40``).
+
+Undecided mutants
+-----------------
+
+Sign-off's mutants 91 and 110 hold lane 1's
+``request_stages[1].keep_row_q`` and ``request_stages[0].diagonal_q`` at 1
+(``held_keep_row.patch`` and ``held_diagonal.patch`` in
+``tests/cases/equivalence``). A Cholesky read then also loads a slot's row
+or diagonal register, with a value that a later read replaces before any
+step uses it, so each mutant is equal to release 1.3's group at every
+output. The group proof leaves each undecided. Its base case passes, and the
+induction step fails at the invariant that names the held register:
+
+======  =====================================================  ==============
+Mutant  Invariant that fails                                   Verdict
+======  =====================================================  ==============
+91      ``request_stages[1].keep_row_q`` equals                UNKNOWN, 7 s
+        ``request_keep_row[1]`` while ``request_valid[1]``
+110     ``request_stages[0].diagonal_q`` equals                UNKNOWN, 16 s
+        ``request_diagonal[0]`` while ``request_valid[0]``
+======  =====================================================  ==============
+
+A failed induction step refuses nothing, so the proof does not refuse these
+mutants. Nor can it prove them, since the invariant asks for a register that
+the mutant changes while no output does. A one-fit search of 60 cycles finds
+no output that differs in cycles 0 to 54 on either mutant (320 s and 307 s,
+side by side), and had no verdict on cycle 55 after another 14 minutes,
+since that is the first cycle that compares the fit's record and so the
+arithmetic of the whole fit. The figures come from
+``formal/solver_proof.py --group solver --lane 1`` with each patch, run by
+hand at commit ``bcef225``.
 
 Weaknesses
 ----------
@@ -123,4 +195,9 @@ Weaknesses
 * The clock gates are modelled as load enables. The kit's cell model and the
   flow's clock-gating timing checks stand behind that step; the proof does
   not look at glitches.
-* A stale-record copy is refused by the induction, not by a trace.
+* The stale-record search follows one fit with fixed control inputs. A
+  search with reset and fit requests free as well has not reached the end of
+  a fit in 30 minutes.
+* A copy that changes only a register whose value never reaches an output,
+  as mutants 91 and 110 do, fails the induction without a trace, just as a
+  correct copy with too weak an invariant would.
