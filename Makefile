@@ -181,6 +181,21 @@ check_crossing_final_bad: $(BUILD)/6_final.odb
 		echo "check_crossing refused the moved register and its clock net, as it must"; \
 	else tail -5 $(LOGS)/check_crossing_final_bad.log; echo "check_crossing_final_bad: the check failed on something else"; false; fi
 
+# The 20 worst setup paths at global route ahead of its repair, from the clock-tree checkpoint, with
+# clock arrivals, cell and wire delay and where their ends sit (flow/repair_paths.py)
+REPAIR_PATHS_DIR = $(BUILD)/repair_paths
+.PHONY: repair_paths
+repair_paths: $(BUILD)/4_cts.odb
+	@mkdir -p $(REPAIR_PATHS_DIR) $(LOGS)
+	ln -sf $(abspath $(BUILD)/4_cts.odb) $(REPAIR_PATHS_DIR)/4_cts.odb
+	RESULTS=$(REPAIR_PATHS_DIR) GLOBAL_ROUTE_PATHS=1 $(LAYOUT_BACKEND) flow/global_route.tcl > $(LOGS)/repair_paths.log 2>&1 \
+		|| { tail -20 $(LOGS)/repair_paths.log; false; }
+	for stage in before_design_repair before_timing_repair; do \
+		$(PYTHON_EXE) flow/repair_paths.py $(REPAIR_PATHS_DIR)/reports/global_route_paths_$$stage.txt \
+			> $(REPAIR_PATHS_DIR)/$$stage.rst || exit 1; \
+	done
+	@head -5 $(REPAIR_PATHS_DIR)/before_timing_repair.rst
+
 # the placed layout on a die wider than the frozen outline, which the check must refuse
 check_floorplan_outline_bad: $(BUILD)/3_place.odb
 	$(LAYOUT) tests/cases/floorplan/wider_die.tcl > $(LOGS)/check_floorplan_outline_bad.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_outline_bad.log; false; }

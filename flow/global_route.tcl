@@ -238,6 +238,34 @@ set channel [open $summary a]
 puts $channel "clock repeaters: [llength [lsearch -all -inline $repeaters clock_repeater*]]"
 foreach line $repeaters { puts $channel "  $line" }
 close $channel
+
+# GLOBAL_ROUTE_PATHS=1 stops here, ahead of the repair, and writes the worst setup paths before and
+# after the design repair, which inserts buffers for slew and fanout only.
+proc write_repair_paths {name} {
+    set path $::reports/global_route_paths_$name.txt
+    report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {input_pins} -digits 3 > $path
+    set channel [open $path a]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1] {
+        foreach {side pin} [list start [get_property $path_end startpoint] end [get_property $path_end endpoint]] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                puts $channel "location $side [get_full_name $pin] port"
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            puts $channel [format "location %s %s %.1f %.1f" $side [get_full_name $pin] [microns $x] [microns $y]]
+        }
+    }
+    close $channel
+}
+if {[info exists ::env(GLOBAL_ROUTE_PATHS)]} {
+    write_repair_paths before_design_repair
+    repair_design {*}$design_margins
+    write_repair_paths before_timing_repair
+    exit
+}
+
 repair_design {*}$design_margins
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
