@@ -550,3 +550,81 @@ proc buffer_chains {} {
     }
     lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $chains
 }
+
+# Stage units stay on their own side of every macro row. The repairs after placement now and then
+# move a unit's inverters or buffers across a row, next to the loads they drive, and the crossing
+# check refuses such a unit. Each stray cell goes back to its unit's side, just beyond the row's
+# keep-out, for the caller to legalize. A repair cell whose driver and loads all belong to one stage
+# unit counts as that unit's.
+proc stage_unit {name} {
+    set path [split $name .]
+    if {[llength $path] < 3} { return "" }
+    set unit [join [lrange $path 0 1] .]
+    if {[regexp {^u_lane[01]\.u_(input|ped|nv|solver|xp)$} $unit]} { return $unit }
+    return ""
+}
+
+proc keep_units_in_bands {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach macro [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [find_macros *]] {
+        set box [$macro getBBox]
+        if {[llength $rows] && [$box yMin] <= [lindex $rows end 1] + [db_units [expr {2 * $::macro_halo}]]} {
+            lset rows end 1 [expr {max([lindex $rows end 1], [$box yMax])}]
+        } else {
+            lappend rows [list [$box yMin] [$box yMax]]
+        }
+    }
+
+    set members [dict create]
+    set repair_cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+        set unit [stage_unit [$inst getName]]
+        if {$unit ne ""} {
+            dict lappend members $unit $inst
+        } elseif {![string match *.* [$inst getName]]} {
+            lappend repair_cells $inst
+        }
+    }
+    foreach inst $repair_cells {
+        set units {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                dict set units [stage_unit [[$other getInst] getName]] 1
+            }
+        }
+        set unit [lindex [dict keys $units] 0]
+        if {[dict size $units] == 1 && $unit ne ""} { dict lappend members $unit $inst }
+    }
+
+    set clearance [db_units [expr {$::macro_halo + 1}]]
+    set moved {}
+    dict for {unit cells} $members {
+        foreach row $rows {
+            lassign $row low high
+            set below {}
+            set above {}
+            foreach inst $cells {
+                set y [lindex [$inst getLocation] 1]
+                if {$y < $low} { lappend below $inst } elseif {$y > $high} { lappend above $inst }
+            }
+            if {![llength $below] || ![llength $above]} continue
+            if {[llength $below] >= [llength $above]} {
+                foreach inst $above {
+                    $inst setLocation [lindex [$inst getLocation] 0] [expr {$low - $clearance - [[$inst getMaster] getHeight]}]
+                    lappend moved [$inst getName]
+                }
+            } else {
+                foreach inst $below {
+                    $inst setLocation [lindex [$inst getLocation] 0] [expr {$high + $clearance}]
+                    lappend moved [$inst getName]
+                }
+            }
+        }
+    }
+    return $moved
+}
