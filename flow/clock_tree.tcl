@@ -63,6 +63,38 @@ while {$net ne "NULL"} {
     lappend trunk [$cell getName]
     set net [[$cell findITerm X] getNet]
 }
+
+# Leaf buffers one size down
+# With the gates beside their registers the builder drives most leaf clusters from buf_8, 4,200 um2
+# more than before. A leaf takes buf_4, and the slew pass below gives the next size back to any
+# whose loads then miss the slew aim; the skew that this adds stays inside the clock aims.
+set leaves_downsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] ne "sg13g2_buf_8" || [$cell getName] in $trunk} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+    }
+    if {$leaf} {
+        $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        incr leaves_downsized
+    }
+}
+set leaves_restored 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set weak [weak_clock_drivers]
+    if {![llength $weak]} break
+    foreach entry $weak {
+        lassign $entry cell master
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        incr leaves_restored
+    }
+}
 estimate_parasitics -placement
 
 # Each macro's clock gate leads the registers around it, so the read path gains that much and the
@@ -310,11 +342,13 @@ set summary $reports/clock_tree.txt
 file delete $summary
 report_scenes $summary
 
-# Setup at the slow corner, then hold at the fast one and in test mode. IHP's SRAMs want 0.1 ns of
-# hold in hand.
+# Hold at the fast corner and in test mode, with the 0.1 ns that IHP's SRAMs want in hand. Setup is
+# left to global route: a setup repair here was taken back whole in every release up to 1.4, since
+# timed in full it ended worse than it began, and by sizing alone it kept 26,000 um2 of larger cells
+# that the routed layout did not need.
 repair_design {*}$design_margins
-repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+set strays [keep_units_in_bands]
 detailed_placement
 
 # The tree meets the clock-path limit where the tree builder placed its buffers, but the repairs
@@ -340,6 +374,8 @@ set channel [open $summary a]
 puts $channel "tree buffers upsized for clock slew: $upsized"
 puts $channel "tree loads moved into their own band: $moved_loads"
 puts $channel "unloaded tree buffers removed: [llength $unloaded] [lsort $unloaded]"
+puts $channel "unit cells returned to their side of a macro row: [llength $strays] $strays"
+puts $channel "leaf buffers to buf_4: $leaves_downsized, given the next size back for slew: $leaves_restored"
 puts $channel [format "clock gates moved to their loads: %d, %.0f um in all" $gates_moved $gate_travel]
 puts $channel "clock trunk in sg13g2_buf_16: [llength $trunk] $trunk"
 close $channel
