@@ -266,12 +266,20 @@ if {[info exists ::env(GLOBAL_ROUTE_PATHS)]} {
     exit
 }
 
+# Setup by sizing and pin swaps alone. With buffering allowed, the repair met the crossings of the
+# template row by rebuffering (1,250 buffers in release 1.4) and by moving the solvers' own inverters
+# across the row. The second sizing pass takes back what the hold buffers cost, where a design
+# repair at this point found a mode missing and rebuffered it (790 buffers).
 repair_design {*}$design_margins
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,sizedown,swap
 repair_timing -hold -hold_margin 0.1
-repair_design {*}$design_margins
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,sizedown,swap
+set strays [keep_units_in_bands]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+set channel [open $summary a]
+puts $channel "unit cells returned to their side of a macro row: [llength $strays] $strays"
+close $channel
 
 # Antenna diodes where the rules are broken on the global routes
 repair_antennas $antenna_diode -ratio_margin 20
