@@ -180,11 +180,12 @@ struct Options {
   bool self_check = false;
 };
 
-// Random blocks go on while each detects at least this share of the faults left. Every second
-// random pattern has the clock gates turned on, and every generated one. Tests of
+// Random blocks go on while each detects at least half of the faults left, since a random
+// pattern kept for a few faults costs more test time than the merged tests of the same faults.
+// Every second random pattern has the clock gates turned on, and every generated one. Tests of
 // all the faults left are then searched in one round, since the search is fast and a large
 // round lets the cubes merge into few patterns.
-constexpr double kRandomYield = 0.2;
+constexpr double kRandomYield = 0.5;
 constexpr int kShortSearchBatch = 1024;
 constexpr size_t kRefitTries = 48;
 constexpr int kShortRandomBlocks = 8;
