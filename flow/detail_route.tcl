@@ -48,6 +48,71 @@ proc changed_cells {before after} {
 # 0.07 ns left release 1.4's worst hold where 0.05 ns did (+0.081 against +0.083 ns, fast),
 # since that path was above both; a larger margin would reach every shift path too.
 set route_hold_margin 0.05
+
+# The setup aim at sign-off is +0.40 ns, and the flow's final setup agrees with sign-off's within a
+# few picoseconds, so the rounds repair to that and give the rest back as smaller cells. At 0.42 ns a
+# second round that began at +0.405 ns resized 5,190 cells.
+set route_setup_margin 0.40
+
+# Two kinds of endpoint get a hold aim of their own: the macros' inputs, whose hold at the fast
+# corner set sign-off's worst functional hold in release 1.4 (+0.083 ns, a host write into a
+# Cholesky macro's data input), and the first register behind each scan input, which set the worst
+# shift hold in release 1.3. Each such pin under the aim gets one delay cell a round.
+set hold_pad_aim 0.12
+set hold_pad_cell sg13g2_dlygate4sd1_1
+
+# Signal inputs of the macros and the scan-data pins that each scan input reaches through buffers
+proc hold_pad_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach macro [find_macros *] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            lappend pins [$macro getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    foreach term [$block getBTerms] {
+        if {![string match {scan_in*} [$term getName]]} continue
+        set nets [list [$term getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                } else {
+                    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc pad_hold {} {
+    set padded 0
+    foreach name [hold_pad_pins] {
+        set pin [get_pins $name]
+        set hold 1e9
+        foreach path_end [find_timing_paths -path_delay min -scenes {fast shift_fast} -to $pin -group_path_count 2] {
+            set hold [expr {min($hold, [sta::time_sta_ui [$path_end slack]])}]
+        }
+        if {$hold >= $::hold_pad_aim} continue
+        set setup 1e9
+        foreach path_end [find_timing_paths -path_delay max -scenes slow -to $pin] {
+            set setup [expr {min($setup, [sta::time_sta_ui [$path_end slack]])}]
+        }
+        if {$setup < 1.0} continue
+        set cell hold_pad_[incr ::hold_pads]
+        insert_buffer -buffer_cell $::hold_pad_cell -load_pins $pin -buffer_name $cell -net_name ${cell}_net
+        incr padded
+    }
+    return $padded
+}
+set hold_pads 0
 set rounds_report $reports/route_repair.txt
 file delete $rounds_report
 proc note {path text} {
@@ -66,14 +131,35 @@ proc repair_round {label {recover 0}} {
 
     set before [cell_states]
     global_route -start_incremental
+
+    # Tree buffers whose loads miss the slew aim on the routed wires take the next size here, where
+    # the round's hold and setup repair still see the change. Left to the ECO stage, one such resize
+    # in release 1.5's trials cost 0.04 ns of setup and 0.03 ns of hold after the last repair.
+    foreach entry [weak_clock_drivers] {
+        lassign $entry cell master
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        note $::rounds_report "round $label: clock buffer [$cell getName] to $master for slew"
+    }
     repair_design {*}$::design_margins
-    repair_timing -setup -setup_margin 0.45
+    repair_timing -setup -setup_margin $::route_setup_margin
     repair_timing -hold -hold_margin $::route_hold_margin
     # The first round then gives the slack above the margins back as smaller cells and fewer
     # buffers: 40,000 um2 and 1.6 mW at the functional peak on release 1.2's netlist.
-    if {$recover} { repair_timing -recover_power 100 -setup_margin 0.45 -hold_margin $::route_hold_margin }
+    if {$recover} { repair_timing -recover_power 100 -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin }
+    note $::rounds_report "round $label: [pad_hold] hold pads"
+    set strays [keep_units_in_bands]
+    if {[llength $strays]} { note $::rounds_report "round $label: unit cells returned to their side of a macro row: $strays" }
     set changed [changed_cells $before [cell_states]]
-    if {![llength $changed]} {
+
+    # A repair can take the wires off nets that it tried and then left as they were, so a round
+    # that changed no cell still routes any net left without wires.
+    set unwired {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unwired [$net getName] }
+    }
+    if {[llength $unwired]} { note $::rounds_report "round $label: [llength $unwired] nets without wires: [lrange $unwired 0 9]" }
+    if {![llength $changed] && ![llength $unwired]} {
         global_route -end_incremental
         note $::rounds_report "round $label: no cell changed, [expr {[clock seconds] - $start}] s"
         return 0
