@@ -28,7 +28,7 @@ set markers_before [regexp -all {violation type} $marker_text]
 puts $channel "router markers before: $markers_before"
 foreach marker [lrange [split [string map {"violation type:" \x01} $marker_text] \x01] 1 end] {
     set nets [lmap source [regexp -all -inline {net:\S+} $marker] { string map {\\ ""} [string range $source 4 end] }]
-    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $marker -> x1 y1 x2 y2] || ![llength $nets]} {
+    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $marker -> x1 y1 x2 y2] || ![llength $nets]} {
         error "eco: unreadable marker in $reports/eco_markers_before.rpt: [string range [string trim $marker] 0 120]"
     }
     set point [list [format %.3f [expr {($x1 + $x2) / 2}]] [format %.3f [expr {($y1 + $y2) / 2}]]]
