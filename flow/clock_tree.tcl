@@ -343,9 +343,9 @@ file delete $summary
 report_scenes $summary
 
 # Hold at the fast corner and in test mode, with the 0.1 ns that IHP's SRAMs want in hand. Setup is
-# left to global route: a setup repair here was taken back whole in every release up to 1.4, since
-# timed in full it ended worse than it began, and by sizing alone it kept 26,000 um2 of larger cells
-# that the routed layout did not need.
+# left to global route: a setup repair here was undone whole in every release up to 1.4, because
+# the full timing after it was worse than before it, and by sizing alone it kept 26,000 um2 of
+# larger cells that the routed layout did not need.
 repair_design {*}$design_margins
 repair_timing -hold -hold_margin 0.1
 set strays [keep_units_in_bands]
