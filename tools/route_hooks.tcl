@@ -11,3 +11,11 @@ proc mend_route_notches {} {
 proc align_track_grid {} {
     align_tracks
 }
+
+# Repairs hold up to the margin and no further. laypnr's hold repair also pads
+# ends that meet the margin narrowly, for coupling and variation; on release
+# 1.5's routed layout that was 664 delay cells (about 5,000 um2) where no end
+# missed the margin.
+proc repair_hold_to_margin {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
