@@ -142,7 +142,7 @@ proc repair_round {label {recover 0}} {
     }
     repair_design {*}$::design_margins
     repair_timing -setup -setup_margin $::route_setup_margin
-    repair_timing -hold -hold_margin $::route_hold_margin
+    repair_hold_to_margin $::route_hold_margin
     # The first round then gives the slack above the margins back as smaller cells and fewer
     # buffers: 40,000 um2 and 1.6 mW at the functional peak on release 1.2's netlist.
     if {$recover} { repair_timing -recover_power 100 -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin }

@@ -272,7 +272,10 @@ if {[info exists ::env(GLOBAL_ROUTE_PATHS)]} {
 # repair at this point found a mode missing and rebuffered it (790 buffers).
 repair_design {*}$design_margins
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,sizedown,swap
-repair_timing -hold -hold_margin 0.1
+
+# Hold to the routed stage's margin, without padding for ends that meet it: the routed rounds time
+# hold again on extracted wires. At 0.1 ns this stage added 3,500 um2 of delay cells in trial 15f.
+repair_hold_to_margin 0.05
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,sizedown,swap
 set strays [keep_units_in_bands]
 detailed_placement

@@ -19,6 +19,7 @@ set macro_libs [lmap name $macro_names { view lib sg13g2_sram ${name}_slow_1p08V
 # LAYOUT_HOOKS names. Without them the stage that needs one stops.
 proc mend_route_notches {} { error "mend_route_notches: no hook defines it; see LAYOUT_HOOKS" }
 proc align_track_grid {} { error "align_track_grid: no hook defines it; see LAYOUT_HOOKS" }
+proc repair_hold_to_margin {margin} { error "repair_hold_to_margin: no hook defines it; see LAYOUT_HOOKS" }
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     foreach hook $::env(LAYOUT_HOOKS) { source $hook }
 }
