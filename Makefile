@@ -196,6 +196,12 @@ repair_paths: $(BUILD)/4_cts.odb
 	done
 	@head -5 $(REPAIR_PATHS_DIR)/before_timing_repair.rst
 
+# Standard-cell area of the final layout by kind of cell (flow/area_by_kind.tcl)
+.PHONY: area_by_kind
+area_by_kind: $(BUILD)/6_final.odb
+	$(LAYOUT) flow/area_by_kind.tcl > $(LOGS)/area_by_kind.log 2>&1 || { tail -20 $(LOGS)/area_by_kind.log; false; }
+	@cat $(BUILD)/reports/area_by_kind.txt
+
 # the placed layout on a die wider than the frozen outline, which the check must refuse
 check_floorplan_outline_bad: $(BUILD)/3_place.odb
 	$(LAYOUT) tests/cases/floorplan/wider_die.tcl > $(LOGS)/check_floorplan_outline_bad.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_outline_bad.log; false; }
