@@ -56,14 +56,16 @@ proc add_over {line growth} {
     if {[[$inst getMaster] isBlock]} return
     set iterm [$inst findITerm $pin_name]
     if {[$iterm isInputSignal]} { set inst [[[$iterm getNet] getFirstOutput] getInst] }
-    if {$growth && $limit > 0} { set growth [expr {$value / (0.8 * $limit)}] }
+    if {$growth && $limit > 0} { set growth [expr {$value / (0.6 * $limit)}] }
     if {![dict exists $::over $inst] || [dict get $::over $inst] < $growth} { dict set ::over $inst $growth }
 }
 foreach line [split $limits \n] { add_over $line 0 }
 
 # The router's timer gives a net that case analysis or a tie cell holds constant no slew at its
 # driver, and its repairs and reports pass such nets by. OpenROAD's timer, which sign-off runs, does
-# not: its slews at the slow corner in each mode size those drivers up to 0.8 of the limit.
+# not: its slews at the slow corner in each mode size those drivers for 0.6 of the limit. Sized for
+# 0.8, a buf_4 on the observers' gate-enable net of lane 0 (1.3 mm, 3.08 ns before) left 1.004 ns
+# at sign-off in release 1.5's first run.
 foreach mode {func shift} {
     set script $reports/eco_slew_$mode.tcl
     set report $reports/eco_slew_$mode.rpt
