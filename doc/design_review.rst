@@ -9,7 +9,9 @@ flow, the constraints and the run records of the first signed-off layout
 (run 06). The fourth holds the review of the power and clock recovery plan for
 release 1.3, and the fifth the findings on release 1.2's layout that it took
 up. The sixth holds the review of the datapath power plan for release 1.4, and
-the seventh the findings of that release's work. The "Covered by" column names the testbench run (``+test=NAME``),
+the seventh the findings of that release's work. The eighth holds the review
+of the release 1.5 plan, and the ninth the findings of release 1.5's work on
+release 1.4's layout. The "Covered by" column names the testbench run (``+test=NAME``),
 the flow step or the run that shows the case.
 
 First review
@@ -212,23 +214,103 @@ G5   medium   The induction reached states where the         Two facts of releas
               of range (channel 12 or gain 3).
 G6   low      The router's own notch repair and track        Both are hooks in ``tools/`` under neutral     ``flow/`` holds only OpenROAD's
               alignment were called by name in ``flow/``.    names.                                         commands
-G7   high     The global-route setup repair of run 14        Open. Tried at that repair: a move list        Run 14: cell area 1,628,504 um2,
-              inserted 1,250 buffers for the last 0.16 ns of without buffers, a margin of -0.2 ns, no cell  utilization 55.28%; check_crossing
-              its margin and left 26 cells of the solvers    moves; each left four units split and inserted and the floorplan check fail
-              and transparency units across the template     953 to 1,229 buffers.
+G7   high     The global-route setup repair of run 14        Closed in release 1.5 (K1, K3). Tried in 1.4:  Run 14: cell area 1,628,504 um2,
+              inserted 1,250 buffers for the last 0.16 ns of a move list without buffers, a margin of       utilization 55.28%; check_crossing
+              its margin and left 26 cells of the solvers    -0.2 ns, no cell moves; each left four units   and the floorplan check fail; run 15:
+              and transparency units across the template     split and inserted 953 to 1,229 buffers.       both pass
               row.
-G8   medium   Hold at the fast corner fell to +0.083 ns,     Open. A routed hold margin of 0.07 ns left the Run 14 and trial 14c
-              from a host write-data register into a         path where it was, since it met both margins.
-              Cholesky macro's data input.
-G9   medium   Clock skew rose to 0.615 ns and the shift      Open; not tried in this release.               Run 14's clocks check (passes its
-              mode's port skew to 0.469 ns, with 62 more                                                    limits)
+G8   medium   Hold at the fast corner fell to +0.083 ns,     Still open (V3, K5). A routed hold margin of   Run 14 and trial 14c; run 15:
+              from a host write-data register into a         0.07 ns left the path where it was, since it   +0.070 ns on a chain hop
+              Cholesky macro's data input.                   met both margins.
+G9   medium   Clock skew rose to 0.615 ns and the shift      Closed in release 1.5 (K4): clock skew 0.422   Run 14's clocks check (passes its
+              mode's port skew to 0.469 ns, with 62 more     ns, shift port skew 0.226 ns.                  limits); run 15's clocks check
               gated branches in the tree.
-G10  low      Two new mutants hold a request stage's         Left as power-only survivors; the testbench is The group proof refuses each, at
-              ``keep_row_q`` or ``diagonal_q`` at 1: an      locked.                                        that request stage's invariant
+G10  low      Two new mutants hold a request stage's         Left as power-only survivors; the testbench is The group proof leaves each
+              ``keep_row_q`` or ``diagonal_q`` at 1: an      locked.                                        undecided (K9)
               extra load that a later read replaces before
               use, invisible at the outputs.
 G11  medium   Trial 14a's port registers in lane 1's input   The released clock-tree stage.                 Trial 14b and run 14: 0.106 ns
               stage were clocked 0.598 ns after the mean
               (limit 0.5 ns), with the clock-tree stage in
               mid-edit.
+==== ======== ============================================== ============================================== ====================================
+
+Review of the release 1.5 plan
+------------------------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+V1   high     Utilization is cells and macros (640,462 um2)  The aim is 1,584,839 um2 (54.22%: run 13 and   Run 15: 1,582,609 um2 (54.16%);
+              over the core (4,104,372 um2), so the          the gates' synthesis area), the check's        repair, tree, hold and port cells
+              floorplan check's 54.5% allows 1,596,421 um2   1,596,421 um2 the release bar. The buffer aim  130,841 um2; floorplan check passes
+              of cells. Taking back only release 1.4's       is a joint budget of repair, tree, hold and    on the final layout
+              31,010 um2 of extra repair buffers leaves      port cells at run 13's 131,673 um2.
+              1,597,494 um2 (54.53%), and run 13's 54.06%
+              cannot be met while the new gates keep their
+              6,612 um2.
+V2   high     The global-route stage wrote its database only A report-only global-route stage (make         Run 15: the setup repair at global
+              after its repair, so the pre-repair paths of   repair_paths) on the clock-tree checkpoints of route (paths of runs 13 to 15); the
+              runs 13 and 14 existed nowhere, and the        both releases' own release builds (8 threads   pattern trace of run 15
+              pattern trace needs both releases' final       each); the pattern trace on both final
+              netlists.                                      netlists.
+V3   medium   Run 13's hold of +0.098 ns was the shift       Aims by mode (functional at least +0.102 ns,   Run 15: +0.070 ns in every mode at
+              mode's (scan_in[6] into u_ahb.hrdata_q[19]),   shift at least +0.098 ns), with attempts on    the fast corner, both aims missed
+              functional +0.102 ns. Sign-off's hold is the   the macro data inputs and on the scan inputs'  (README, Open items); those pins
+              least over the modes, so mending the macro     first registers alone: delay cells on those    over 0.12 ns
+              path alone hands the figure to the scan-input  pins up to 0.12 ns in the routed rounds.
+              paths.
+V4   low      The clock slew aim was set at the slow corner  150 ps at the typical corner (sign-off) and    Run 15: 120 ps typical (sign-off),
+              with the 150 ps bar, which is sign-off's bar   0.25 ns at every clock pin at the slow corner  0.188 ns slow at any clock pin
+              at the typical corner.                         (check_clock_slew), with no repeater.          (check_clock_slew), no repeater
+==== ======== ============================================== ============================================== ====================================
+
+Findings of release 1.5
+-----------------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+K1   high     Release 1.4's global-route repair started at   A buffer at the row's edge did not shorten the Run 15: -1.127 to +0.079 ns at
+              -0.991 ns (release 1.3's at -0.576 ns): 0.33   detour (trial 15a, -1.332 ns). The global-     global route, no rebuffer cell;
+              ns more wire on the scale products' nets into  route repair sizes and swaps pins only, before setup +0.401 ns at sign-off
+              the transparency units, which cross the        and after the hold repair, with no design
+              template row through the channel between the   repair after it.
+              lanes' macros; it then rebuffered 1,250 cells.
+K2   high     The clock-tree stage's setup repair was undone No setup repair in the clock-tree stage.       Run 15's clock-tree report; trial
+              at its end in runs 13 and 14, so global route                                                 15b against 15c
+              started from the unrepaired tree; by sizing
+              alone it kept 26,000 um2 that the routed
+              layout did not need.
+K3   high     Run 14's repairs left 26 inverters and buffers No rebuffering at global route (K1), and       Run 15: check_crossing passes at
+              of the solvers and transparency units across   keep_units_in_bands returns any stray unit     placement and on the final layout;
+              the template row, so the crossing check failed cell, or repair cell inside one unit, to its   nothing to move in any stage
+              on the final layout.                           side before each legalization after placement.
+K4   medium   The tree's mean register arrival rose by 0.6   Each gate starts at the median of its          Run 15: mean arrival 2.521 ns, clock
+              ns: gates placed a median 300 um from their    registers, the trunk takes buf_16, and leaf    skew 0.422 ns; functional port skew
+              banks (up to 965 um), the builder padding      buffers take buf_4 unless their loads then     0.217 ns (aim 0.132 ns, missed)
+              every ungated leaf to the deepest gated        miss the slew aim.
+              branch, and buf_2 on the 300 um trunk legs.
+K5   medium   The routed hold repair padded 664 ends that    Hold is repaired to the margin alone (hook     Run 15: hold cells 2,781 um2 (9,039
+              met its margin (about 5,000 um2), which took   repair_hold_to_margin), at global route to     in run 14); hold +0.070 ns
+              trial 15g to 54.60%.                           0.05 ns instead of 0.1 ns.
+K6   medium   The ECO stage resized a tree buffer for slew   Tree buffers over the slew aim take the next   Run 15: no tree buffer resized by
+              after the last repair round, which cost 0.04   size inside each routed round.                 the ECO stage
+              ns of setup and 0.03 ns of hold in a trial.
+K7   medium   A routed round whose repairs took the wires    A round routes every net left without wires.   Run 15: no open net; ECO markers 0
+              off seven nets into a Cholesky macro changed
+              no cell, so it routed nothing and left them
+              open.
+K8   medium   Release 1.4 needed 663 patterns where 1.3      The generator turns gates on in its fill and   Run 15: 472 patterns, 35.1 ms,
+              needed 482: the 62 gates decode step counters, searches a test again under the values of      98.66% / 98.18%, no shift fault
+              so random patterns seldom clock their banks;   other patterns; shift faults are simulated     stopped
+              1,249 shift simulations stopped at 512         through the whole set, and a stopped one fails
+              patterns.                                      make patterns.
+K9   medium   The stale-record refusal rested on a failed    A search of 55 cycles that follows one fit     make equivalence_pair_bad;
+              induction step, which proves nothing about a   from reset finds rec_data differing in cycle   equivalence description, Refusals
+              design; mutants 91 and 110 were said to be     54; the mutants are called undecided.          and Undecided mutants
+              refused by the group proof.
+K10  medium   make signoff failed on release 1.4 while       Both failing checks were listed under keys of  Run 15: both checks pass;
+              signoff/pending was empty.                     their own with their figures, and the README   signoff/pending empty again
+                                                             said release 1.4 was not signed off.
 ==== ======== ============================================== ============================================== ====================================
