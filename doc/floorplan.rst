@@ -47,9 +47,26 @@ from 53.3% to 53.8%. With the clock gates of release 1.3 (commit ``747ab2b``)
 synthesis gives 457 fewer cells and 3,435 um2 less, of which the pedestal
 trackers account for 255 cells. The 62 clock gates of release 1.4 (commits
 ``72f60f3`` and ``242d18d``) add 507 cells and 6,612 um2 in synthesis. The
-final layout of run 14 has 1,628,504 um2 of cells and a utilization of 55.28%
-(1,578,227 um2 and 54.06% in run 13), so the floorplan check's utilization
-fails on it, against 53% and 1.5 points.
+final layout of run 15 has 1,582,609 um2 of cells and a utilization of 54.16%
+(run 14: 1,628,504 um2 and 55.28%). The floorplan check's utilization, against
+53% and 1.5 points, passes again on it, where it failed on run 14.
+``make area_by_kind`` splits the cell area of each final layout by kind of
+cell. The repair buffers and the hold buffers account for most of the
+45,895 um2 that release 1.5's flow saves:
+
+=================== ============ ============
+Cells               Run 15 (um2) Run 14 (um2)
+=================== ============ ============
+flip-flops          753,480      753,537
+logic               688,367      694,327
+repair buffers      84,279       115,300
+clock tree          41,595       43,564
+clock gates         9,500        9,500
+hold buffers        2,781        9,039
+port buffers        2,186        2,840
+antenna diodes      419          397
+total               1,582,609    1,628,504
+=================== ============ ============
 
 We keep P = 5 because the specified function has five multiply-accumulators,
 one for the in-time template and four for the out-of-time templates. Going to
@@ -139,10 +156,17 @@ locally. The table wrappers' read registers, collars and observers stay
 beside their own macros, and the other units (record FIFOs, register file,
 AHB slave, BIST sequencer) fill the channels between the macros.
 ``make check_crossing`` counts the stage units' cells on each side of every
-row and fails on any unit that has cells on both sides. On run 14's final
-layout it fails: the setup repair of the global-route stage moved 3 to 10
-inverters and buffers of each solver and each transparency unit across the
-template row (none after the clock tree), so four stage units are split.
+row and fails on any unit that has cells on both sides. The repairs after
+placement can move a unit's inverters and buffers across a row, next to the
+loads they drive. In run 14 the setup repair of the global-route stage did so
+with 26 cells of the solvers and transparency units, and four stage units were
+split on the final layout. Since release 1.5 the clock-tree stage repairs hold
+only, the global-route stage repairs setup by sizing and pin swaps without new
+buffers, and both stages and every routed repair round return a stray unit
+cell to its unit's side of the row before legalization. A repair cell whose
+driver and loads all belong to one unit counts as that unit's. In run 15 no
+cell had to be returned, and the check passes on the final layout with no
+split unit.
 
 Every macro has a 10 um keep-out, and the pedestal macros stand 20 um apart.
 Orientations are R0, MX, MY and R180 only, so the macros' Metal4 supply pins
@@ -209,62 +233,79 @@ steps).
 
 We sized the grid for a vectorless estimate of 281 mW, at which the placed
 design dropped about 1.9% from the taps. The specification's two peak cases
-draw far less: 104.8 mW at the functional peak (both lanes at full rate with a
+draw far less: 103.1 mW at the functional peak (both lanes at full rate with a
 gain switch in every frame and the host writing tables back to back) and
-78.0 mW during BIST (run 14; 125.1 and 126.9 mW in run 13). The earlier
+77.1 mW during BIST (run 15; run 14: 104.8 and 78.0 mW). The earlier
 figures of 40.7 and 42.4 mW (run 06) were averages over whole runs, most of
 them spent loading tables, so they understated both peaks and the conclusion
-that BIST is the higher case did not hold. At the peaks
-sign-off measured at most 0.45% (5.35 mV, VSS, functional) of static drop,
-against the specification's 1.6%. Our own check at 1.25 times each case reads
-a worst drop of 6.7 mV (VSS) against 24 mV, and a worst current density of 70%
-of the 70% bar (49% of the limit) on a Metal5 strap near the south taps, with
-the vias at most at 17% of the bar (run 14). The functional peak sets both now,
-where BIST set both in run 13 (7.8 mV and 88% of the bar). The Metal5 straps
-near the taps therefore set the grid's margin at these peaks.
+that BIST is the higher case did not hold. At the peaks sign-off measured at
+most 0.48% (5.73 mV, VSS, functional) of static drop, against the
+specification's 1.6% (run 15; run 14: 0.45% and 5.35 mV). Our own check at 1.25
+times each case reads a worst drop of 7.2 mV (VSS) against 24 mV, and a worst
+current density of 69% of the 70% bar (48% of the limit) on a Metal5 strap near
+the south taps, with the vias at most at 17% of the bar (run 15; run 14: 6.7
+mV, 70%, 49% and 17%). The functional peak sets both, as in run 14. The Metal5
+straps near the taps therefore set the grid's margin at these peaks.
 
 Clock tree
 ----------
 
 ``clk`` drives 11,851 flip-flops and the twelve macros, and the AHB domain runs
-behind the test clock mux. The tree is built with clusters of at most eight
-sinks, because the library's fanout limit of eight holds on clock nets too. It
-uses no ``sg13g2_buf_1``, and it has a cell at least every 300 um, since the
-upper nets of a gated tree whose unit lies on both sides of a macro row route
-round the macros with twice their estimated wire. After the tree each macro's
-clock gate is moved onto an earlier net of the free ``clk`` tree (never behind
-another gate), so the macros are clocked 0.25 to 0.67 ns ahead of the mean
-register arrival at the slow corner (run 14; 0.30 to 0.63 ns in run 13). That
-gives the 5.2 ns read path the same margin and covers most of the macros'
-input hold.
+behind the test clock mux. Placement leaves a clock gate near its enable logic,
+often some hundred microns from the registers it clocks, and the tree builder
+would pad every other branch to match a gate that it moves. Before the tree is
+built, every gate but the macros' is therefore moved to the median of its loads
+(296 gates and 71,056 um in all in run 15). The tree is built with clusters of
+at most eight sinks, because the library's fanout limit of eight holds on clock
+nets too. It uses no ``sg13g2_buf_1``, and it has a cell at least every 300 um,
+since the upper nets of a gated tree whose unit lies on both sides of a macro
+row route round the macros with twice their estimated wire. Every register lies
+behind the trunk from the ``clk`` pin to the first branch, so the trunk's
+buffers are then set to ``sg13g2_buf_16``, which takes insertion delay off the
+whole tree. Leaf buffers that the builder made ``sg13g2_buf_8`` are set to
+``sg13g2_buf_4``, and a leaf whose loads then miss the slew aim gets its size
+back (five trunk buffers, 687 leaves set down and 7 of them restored in run
+15).
+
+After the tree each macro's clock gate is moved onto an earlier net of the free
+``clk`` tree (never behind another gate), so the macros are clocked 0.49 to
+0.67 ns ahead of the mean register arrival at the slow corner (run 15; run 14:
+0.25 to 0.67 ns). That gives the 5.2 ns read path the same margin and covers
+most of the macros' input hold. The rest is padded in the routed repair: each
+macro input and each first register behind a scan input with less than
+0.12 ns of hold at the fast corner gets a delay cell (33 in run 15). Every
+other end is repaired to the 0.05 ns hold margin alone, at global route and in
+the routed rounds.
 
 With each stage unit in one band, the tree builder's nets keep to their
 bands. After the tree, a load of the free tree whose net reaches across a row
 to loads on the other side of a row's macro moves to a tap in its own band
-with the nearest arrival (five in run 14, one in run 13), and the macros'
+with the nearest arrival (two in run 15, five in run 14), and the macros'
 clock gates take taps in their own band only, so no clock net passes a row's
 macros (``make check_crossing``). Nets in the open channels between two macros
 of a row, such as those of the register file, are counted apart. After global
 routing each clock load whose path along the guides is longer than 900 um
 would get a chain of repeaters, one for each further 700 um, placed clear of
-the macros. None was needed in runs 13 and 14 (29 in run 12), and nothing
+the macros. None was needed in runs 13 to 15 (29 in run 12), and nothing
 would balance the tree again after one.
 
 ================================= ========= ========= =========
-Figure (sign-off, run 14)         Slow      Typical   Fast
+Mean clock arrival (sign-off)     Slow      Typical   Fast
 ================================= ========= ========= =========
-Mean register clock arrival       3.57 ns   2.22 ns   1.44 ns
+run 15                            2.52 ns   1.59 ns   1.08 ns
+run 14                            3.57 ns   2.22 ns   1.44 ns
 ================================= ========= ========= =========
 
-The tree stage built 2,775 buffers in 21 levels and removed the 18 of them
-left without loads (2,556 and 19 in run 13). Sign-off read a skew of 0.62 ns,
-0.11 ns among the port registers of the functional modes (at most 0.5 ns) and
-0.47 ns in shift mode (at most 1.5 ns), and a clock-pin slew of 116 ps at the
-typical corner (run 14; 0.48 ns, 0.13 ns, 0.31 ns and 107 ps in run 13). The
-flip-flops' late arrivals at the slow corner spread over 0.549 ns in the views
-(integration notes, Clock insertion).
+The tree stage built 2,751 buffers in 18 levels and removed the 14 of them
+left without loads (run 14: 2,775 in 21 levels, 18 removed). Sign-off read a
+skew of 0.42 ns, 0.22 ns among the port registers of the functional modes (at
+most 0.5 ns) and 0.23 ns in shift mode (at most 1.5 ns), and a clock-pin slew
+of 120 ps at the typical corner (run 15; run 14: 0.62 ns, 0.11 ns, 0.47 ns and
+116 ps). The flip-flops' late arrivals at the slow corner spread over
+0.549 ns in run 14's views (integration notes, Clock insertion), and run 15's
+views were not written yet.
 The constraints limit the slew on clock paths to 0.25 ns, and the flow aims at
-0.2 ns at the slow corner, first on the estimated wires after the tree stage
-and then on the routed ones in the ECO stage. Our own check, on the routed
-extraction, reads at most 0.204 ns at the slow corner over every clock pin
-(run 14).
+0.2 ns at the slow corner, first on the estimated wires after the tree stage,
+then on the routed ones in each routed repair round and in the ECO stage. Our
+own check, on the routed extraction, reads at most 0.188 ns at the slow corner
+over every clock pin (run 15; run 14: 0.204 ns).
