@@ -255,7 +255,7 @@ behind the test clock mux. Placement leaves a clock gate near its enable logic,
 often some hundred microns from the registers it clocks, and the tree builder
 would pad every other branch to match a gate that it moves. Before the tree is
 built, every gate but the macros' is therefore moved to the median of its loads
-(296 gates and 71,056 um in all in run 15). The tree is built with clusters of
+(296 gates in run 15, moved 71,056 um in all). The tree is built with clusters of
 at most eight sinks, because the library's fanout limit of eight holds on clock
 nets too. It uses no ``sg13g2_buf_1``, and it has a cell at least every 300 um,
 since the upper nets of a gated tree whose unit lies on both sides of a macro

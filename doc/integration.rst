@@ -110,7 +110,8 @@ built from a clean checkout of commit ``e8950ac``, with run 14's figures beside
 them. Run 15's views and their timing models were still being written when
 these figures were read, so the port figures of the timing models, the hold
 read in the views sessions and the insertion delays under Clock insertion are
-still run 14's.
+still run 14's. So are the figures by unit under Supply and drop, because
+``make power_units`` stops on run 15's netlist.
 
 ==================================== ====================================================
 View                                 How it is made
@@ -454,15 +455,15 @@ the values of the patterns it conflicts with least.
 Coverage
 ~~~~~~~~
 
-The fault list has stuck-at-0 and stuck-at-1 on every input and output pin
-of every standard cell with a logic function and on every macro pin bit,
-682,636 faults in run 15 (697,212 in run 14). Fill cells and the antenna diodes have no logic function and
-are left out. Equivalence collapsing joins the faults of a fanout-free
-connection (a driver's output with the one pin it drives), the
-controlling-value faults of AND, NAND, OR, NOR, buffer and inverter cells
-with the matching output fault, and stuck-at-0 with stuck-at-1 on every pin
-of the clock network, where either stops the clock. That leaves 504,979
-collapsed faults (run 14: 507,855). No fault is dropped by dominance.
+The fault list has stuck-at-0 and stuck-at-1 on every input and output pin of
+every standard cell with a logic function and on every macro pin bit, 682,636
+faults in run 15 (697,212 in run 14). Fill cells and the antenna diodes have no
+logic function and are left out. Equivalence collapsing joins the faults of a
+fanout-free connection (a driver's output with the one pin it drives), the
+controlling-value faults of AND, NAND, OR, NOR, buffer and inverter cells with
+the matching output fault, and stuck-at-0 with stuck-at-1 on every pin of the
+clock network, where either stops the clock. That leaves 504,979 collapsed
+faults (run 14: 507,855). No fault is dropped by dominance.
 
 The test model takes every flop's output as a pseudo-input and its next
 state as a pseudo-output of one capture cycle. Clock gates act as the cells
@@ -515,16 +516,15 @@ fault coverage                         95.86%    95.88%
 
 Run 14 read 98.65% and 98.14% of test coverage.
 
-Most undetectable faults are inherent in the design. Of the 11,851
-registers, 10,606 have no reset, and their reset pin is tied high, so its
-stuck-at-1 fault can't be seen (most of the tied class). The chain test is
-the first pattern to detect 85,129 collapsed faults (run 15; 85,685 in
-run 14). It is credited only
-where the fault shows whatever the power-up state: a fault that stops the
-clock of some flops is simulated with the frozen flop nearest ``scan_out``
-starting at 0 and at 1 and every other flop unknown, and must show in both
-runs. That moved about 2,250 faults on the clock tree and the clock gates'
-clock pins from possibly detected to detected.
+Most undetectable faults are inherent in the design. Of the 11,851 registers,
+10,606 have no reset, and their reset pin is tied high, so its stuck-at-1 fault
+can't be seen (most of the tied class). The chain test is the first pattern to
+detect 85,129 collapsed faults (run 15; 85,685 in run 14). It is credited only
+where the fault shows whatever the power-up state: a fault that stops the clock
+of some flops is simulated with the frozen flop nearest ``scan_out`` starting
+at 0 and at 1 and every other flop unknown, and must show in both runs. That
+moved about 2,250 faults on the clock tree and the clock gates' clock pins from
+possibly detected to detected.
 
 The test observers recover most of the faults that only the macros could
 see. Counted before the layout, with the generator of release 1.1 on the
@@ -549,9 +549,9 @@ is unknown where it depends on a macro output or on such registers. Release
 about 1,210 of the 1,233 were of this kind, 416 of them the read registers.)
 Since release 1.5 the faults that disturb the shift are simulated cycle by
 cycle through the whole pattern set, and ``make patterns`` fails if one of
-them is stopped. None was stopped in run 15 (88,626 of the 90,318 detected).
-In run 14 the simulation still stopped every fault left open at 512 patterns,
-1,249 in all.
+them is stopped. In run 15 none of the 90,318 was stopped, and 88,626 of them
+were detected. In run 14 the simulation still stopped every fault left open at
+512 patterns, 1,249 in all.
 The full tables by unit are in ``coverage.rst``.
 
 Transition (at-speed) faults are not covered. The patterns test stuck-at
