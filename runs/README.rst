@@ -7,10 +7,12 @@ and fast corners and test mode. Figures marked *so* come from the sign-off comma
 on the final layout; the others from our own estimates or extraction at the stage
 named. Overflow counts tracks over the global router's adjusted capacity. Area is
 the cells and macros without fill at global route, except for runs 13 and 14,
-where it is sign-off's figure for the final layout. Runs 13a to 13c are trials of release
+where it is sign-off's figure for the final layout, and runs 15 and 15b to 15g,
+where it is the cells of the final layout and the macros. Runs 13a to 13c are trials of release
 1.3's floorplan and routed repair on release 1.2's netlist, in steps (run 13's
-record), and 14a to 14c trials of release 1.4's RTL (run 14's record).
-Releases 1.0 to 1.4 are runs 10 to 14.
+record), 14a to 14c trials of release 1.4's RTL (run 14's record), and 15b to
+15g trials of release 1.5's flow on release 1.4's placement (run 15's record of
+the global-route repair). Releases 1.0 to 1.5 are runs 10 to 15.
 
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2)  Record
@@ -39,6 +41,11 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 14b  GDS, sign-off in part  +0.458 so     0 so      +0.083 so  5,008     0           2,263,453   `14_release.rst`_
 14c  detailed route         +0.455 (drt)  0         +0.081     5,008     0           --          `14_release.rst`_
 14   release 1.4, sign-off  +0.458 so     0 so      +0.083 so  5,008     0 so        2,268,966   `14_release.rst`_
+15b  GDS, sign-off in part  +0.443 so     0 so      +0.085 so  3,999     0           2,262,185   `15_repair_paths.rst`_
+15d  GDS                    +0.363 (eco)  0         +0.091     3,199     0           2,248,311   `15_repair_paths.rst`_
+15e  GDS                    +0.438 (eco)  0         +0.084     3,199     0           2,248,543   `15_repair_paths.rst`_
+15g  GDS, sign-off in part  +0.401 so     0 so      +0.104 so  5,307     0           2,241,108   `15_repair_paths.rst`_
+15   release 1.5, sign-off  +0.401 so     0 so      +0.070 so  5,307     0 so        2,223,071   `15_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -58,3 +65,5 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _12_release.rst: 12_release.rst
 .. _13_release.rst: 13_release.rst
 .. _14_release.rst: 14_release.rst
+.. _15_repair_paths.rst: 15_repair_paths.rst
+.. _15_release.rst: 15_release.rst
