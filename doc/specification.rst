@@ -277,19 +277,23 @@ of the macros' input hold requirement.
 Modes
 -----
 
-=========== ========================== =============================================
-Mode        Clocks                     Conditions
-=========== ========================== =============================================
-``func``    ``clk`` 7.299 ns,          ``test_mode`` = 0, ``scan_en`` = 0
+=========== ============================ =============================================
+Mode        Clocks                       Conditions
+=========== ============================ =============================================
+``func``    ``clk`` 7.299 ns,            ``test_mode`` = 0, ``scan_en`` = 0
             ``hclk`` 20 ns
-``bist``    as ``func``                memory BIST running on all twelve macros
-``shift``   ``clk`` 50 ns              ``test_mode`` = 1, both domains on ``clk``
-=========== ========================== =============================================
+``bist``    as ``func``                  memory BIST running on all twelve macros
+``shift``   ``clk`` 50 ns                ``test_mode`` = 1, both domains on ``clk``
+``capture`` ``clk`` 7.299 ns between     ``test_mode`` = 1, ``scan_en`` = 0
+            the launch and capture edges
+=========== ============================ =============================================
 
-In test mode the reset synchronizers are bypassed and the AHB domain runs on
-``clk``, so all flip-flops shift on one clock and no chain needs a lockup
-latch. The eight scan chains are stitched after placement and balanced to
-within one flip-flop, since test time follows the longest chain.
+In test mode the reset synchronizer of the ``clk`` domain is bypassed, so
+``rst_n`` reaches the registers directly, and the AHB domain runs on ``clk``
+through the test clock mux. All flip-flops therefore shift on one clock and no
+chain needs a lockup latch. The eight scan chains are stitched after placement
+and balanced to within one flip-flop, since test time follows the longest
+chain.
 
 In a capture cycle the macros are black boxes, so the logic that only feeds
 their inputs could not be observed. Each macro therefore has a test observer
@@ -298,10 +302,89 @@ read, write and access enables, clock-gate enable and the BIST port's enable,
 select, write, read, address and data bit are folded by exclusive-or into an
 eight-bit signature register, input bit i into signature bit i mod 8, so the
 bits of one address or data word never share a signature bit. The register is
-clocked through its own clock gate, which only ``test_mode`` opens, so in
+clocked through its own clock gate, whose enable is ``test_mode``, so in
 functional and BIST mode it never toggles and nothing reads it. Its 96
 flip-flops in all are scan flops like the rest. The read path is not touched:
 the read data still go straight into the register beside the macro.
+
+At-speed test
+~~~~~~~~~~~~~
+
+The transition-fault test is launch-on-capture (broadside). The chains are
+loaded at the shift clock as for the stuck-at test, and then ``scan_en`` falls.
+After at least one shift period without a clock edge, the chip's clock
+controller gives ``clk`` two pulses of the functional clock. The first rising
+edge (launch) loads the registers with the functional response of the loaded
+state, and the second (capture) samples the transitions that the launch set
+off. ``clk`` then stays low for at least one more shift period before
+``scan_en`` rises, and the chains are unloaded at the shift clock while the
+next pattern goes in. Since ``scan_en`` never changes near a fast edge, its
+paths are timed in ``shift`` alone. The waveforms and the share of the clock
+controller and the tester are given in the interface description (section
+Test mode).
+
+The tester holds every input from the last shift edge of the load until the
+unload begins, and it strobes no output between the launch and capture edges,
+so no port path is tested at speed. The ``capture`` constraints still give
+every port the functional ``clk`` budget and no port a false path. This
+includes the AHB-Lite ports and the held resets, because their own budget on
+``hclk`` would not fit the ``clk`` period that clocks the AHB domain in test
+mode.
+
+In both pulses the test-mode parts of the block act as follows.
+
+====================== ==================================================================
+Part                   Launch and capture pulses
+====================== ==================================================================
+clock gates            Their test enable is ``scan_en``, which is low, so each gate
+                       follows its functional enable. The gate's latch takes the enable
+                       while ``clk`` is low, so the enable of the capture edge comes from
+                       the launched state.
+test clock mux         It passes ``clk``, so the AHB slave and its side of the handshake
+                       run on ``clk``.
+resets                 The ``clk`` domain's reset synchronizer is bypassed and ``rst_n``
+                       and ``hresetn`` are held inactive. The synchronizers of the
+                       request, the acknowledge and each domain's reset state are
+                       ordinary registers on ``clk``.
+macros                 They are black boxes with unknown outputs. A macro is clocked only
+                       at an edge with an access on one of its two ports, and its read
+                       register loads an unknown word at every edge where the read-pending
+                       bit is set.
+test observers         Their gate's enable is ``test_mode``, so every signature register
+                       loads at both edges, the second time with the fold of the macro
+                       inputs that the launch changed.
+====================== ==================================================================
+
+The paths that are new at speed are those that only test mode enables. These
+are the AHB slave's own paths and its crossings to and from ``clk``, which must
+meet one ``clk`` period instead of an ``hclk`` period or the handshake, and the
+observers' exclusive-or trees, whose registers have no clock outside test mode.
+The other paths between the two edges are the functional paths of ``func``.
+
+Every pin of the stuck-at fault list carries a slow-to-rise and a slow-to-fall
+fault, and the classes and test coverage are reckoned as for the stuck-at test
+(Integration notes, section Stuck-at test), except that transition faults
+collapse only through buffers, inverters and fanout-free connections. A
+transition that no loaded state can launch in one functional cycle, or that
+only a changing input or a strobed output could test, is ATPG-untestable by
+this method and stays in the denominator. This class is large, because the
+scan-enable and reset pins of every flip-flop and the test enables of every
+clock gate hold still in both pulses, and a transition on a scan-data pin is
+never captured while ``scan_en`` is low. The ceiling of transition test
+coverage is therefore computed from the netlist first, and the aim of 85%,
+collapsed and uncollapsed, is judged against it. The pattern set is the chain
+test, then the transition patterns, then stuck-at patterns for the faults that
+the transition patterns leave.
+
+The supply grid was sized for the functional peak, so the launch and capture
+cycles of a pattern must draw no more than the busiest cycle of the
+testbench's functional peak run (``+test=peak``). The count takes the register
+banks whose gates open, the flip-flops that change and the macro accesses, in
+both cycles. The fill of the transition patterns therefore keeps every macro's
+read, write and BIST select low and closes every gate that no targeted fault
+needs. Note that the fill sets only the loaded state, while the enables of the
+capture edge follow from the launched state, and that the twelve observer
+gates are open in both pulses whatever the fill.
 
 Memory BIST
 -----------
