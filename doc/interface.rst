@@ -295,6 +295,43 @@ Test mode
 ---------
 
 With ``test_mode`` high the AHB domain is clocked from ``clk`` through a clock
-mux, the reset synchronizers are bypassed, and ``scan_en`` shifts the eight
-scan chains from ``scan_in`` to ``scan_out``. ``test_mode`` and ``scan_en``
-must be low in functional use.
+mux, the reset synchronizer of ``clk`` is bypassed, and ``scan_en`` shifts the
+eight scan chains from ``scan_in`` to ``scan_out``. ``test_mode`` and
+``scan_en`` must be low in functional use.
+
+At-speed test
+~~~~~~~~~~~~~
+
+The transition-fault test loads and unloads the chains at the 20 MHz shift
+clock, as the stuck-at test does, and fits two pulses of the functional clock
+between the load and the unload while ``scan_en`` is low. The rising edge of
+the first pulse launches the transitions and that of the second captures them
+(specification, section Modes). The chip's clock controller and the tester
+share the pins as below.
+
+================== ================ ==============================================================
+Pin                Driven by        In the at-speed test
+================== ================ ==============================================================
+``clk``            clock controller The tester's 20 MHz shift clock during the load and the unload.
+                                    Between them, exactly two pulses taken from the functional clock
+                                    source, with rising edges 7.299 ns apart and the functional
+                                    clock's high time. Low at all other times.
+``scan_en``        clock controller High during the load and the unload. It falls after the last
+                                    shift edge of the load and at least 50 ns before the launch
+                                    edge. It rises at least 50 ns after the capture edge, and the
+                                    first shift edge of the unload comes at least 50 ns later.
+``test_mode``      clock controller 1 for the whole test.
+``hclk``           tester           Not needed in test mode. Held at 0, as in the stuck-at test.
+``rst_n``,         tester           1 for the whole pattern.
+``hresetn``
+``scan_in``        tester           Load data at the shift clock, then held until the unload.
+other inputs       tester           The pattern's values, held from the last shift edge of the load
+                                    until the unload begins.
+``scan_out``       tester           Compared during the unload, as in the stuck-at test.
+other outputs      tester           Masked between the launch and capture edges.
+================== ================ ==============================================================
+
+The clock gates take their enables while ``clk`` is low, so ``clk`` must be low
+whenever ``scan_en`` changes and for the low time of the functional clock
+between the two pulses. No port path is tested at speed, but the block is
+still timed in this mode with the functional ``clk`` budget on every port.
