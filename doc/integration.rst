@@ -80,6 +80,7 @@ Ports                                       Clock     Budget outside the block
 ``bist_done``, ``bist_fail``                ``clk``   3.65 ns output delay
 AHB-Lite inputs and outputs, ``hresetn``    ``hclk``  9 ns each way
 ``scan_in``, ``scan_out``                   ``clk``   10 ns at the 20 MHz shift clock
+data and reset ports in mode ``capture``    ``clk``   2.9 ns in, 3.65 ns out
 =========================================== ========= ======================
 
 Inputs are assumed driven by an ``sg13g2_buf_4`` and outputs loaded with
@@ -554,8 +555,8 @@ were detected. In run 14 the simulation still stopped every fault left open at
 512 patterns, 1,249 in all.
 The full tables by unit are in ``coverage.rst``.
 
-Transition (at-speed) faults are not covered. The patterns test stuck-at
-faults at the shift clock only.
+These patterns test stuck-at faults at the shift clock only. Transition
+faults are left to the at-speed test (section At-speed test).
 
 Checks of the patterns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -576,3 +577,32 @@ simulator's cell models resolve some unknown values that the generator keeps
 unknown (``check_fault_sample``). The pattern check fails on a netlist with
 one planted fault and on a chain test with one flipped expected bit
 (``check_patterns_bad``).
+
+At-speed test
+-------------
+
+The transition-fault test is launch-on-capture. The chains are loaded and
+unloaded at the shift clock as for the stuck-at test, and between the load and
+the unload the block takes two pulses of its functional clock with
+``scan_en`` low. The first launches the transitions from the loaded state and
+the second captures them. The top level's clock controller must therefore
+switch ``clk`` from the tester's shift clock to exactly two pulses from the
+functional clock source and back, keep ``scan_en`` low with a dead time of at
+least one shift period on each side of the pulses, and hold ``test_mode`` at 1.
+``hclk`` is not needed in test mode, because the AHB slave then runs on
+``clk``. The tester holds every input from the last shift edge of the load
+until the unload and strobes no output at speed. The waveforms and the share
+of each pin are in the interface description (Interface of the reconstructor,
+section Test mode).
+
+No port path is tested at speed. Sign-off times the block in the modes
+``func``, ``bist``, ``shift`` and ``capture``, and ``capture`` gives every
+data and reset port the functional ``clk`` budget of section Port budgets,
+the AHB-Lite group included, since the AHB slave is clocked by ``clk`` in that
+mode. The hand-off views are still written for the first three modes only,
+and no transition patterns have been generated yet, so this page gives no
+figures for the at-speed test.
+
+A pattern may draw no more in its launch and capture cycles than the busiest
+cycle of the functional peak run (specification, section Modes), so the test
+asks no more of the supply than the function does.
