@@ -314,9 +314,9 @@ The transition-fault test is launch-on-capture (broadside). The chains are
 loaded at the shift clock as for the stuck-at test, and then ``scan_en`` falls.
 After at least one shift period without a clock edge, the chip's clock
 controller gives ``clk`` two pulses of the functional clock. The first rising
-edge (launch) loads the registers with the functional response of the loaded
-state, and the second (capture) samples the transitions that the launch set
-off. ``clk`` then stays low for at least one more shift period before
+edge (launch) loads every register whose gate is open with the functional
+response of the loaded state, and the second (capture) samples the transitions
+that the launch set off. ``clk`` then stays low for at least one more shift period before
 ``scan_en`` rises, and the chains are unloaded at the shift clock while the
 next pattern goes in. Since ``scan_en`` never changes near a fast edge, its
 paths are timed in ``shift`` alone. The waveforms and the share of the clock
@@ -326,7 +326,8 @@ Test mode).
 The tester holds every input from the last shift edge of the load until the
 unload begins, and it strobes no output between the launch and capture edges,
 so no port path is tested at speed. The ``capture`` constraints still give
-every port the functional ``clk`` budget and no port a false path. This
+every data and reset port the functional ``clk`` budget and no port a false
+path. This
 includes the AHB-Lite ports and the held resets, because their own budget on
 ``hclk`` would not fit the ``clk`` period that clocks the AHB domain in test
 mode.
@@ -340,8 +341,7 @@ clock gates            Their test enable is ``scan_en``, which is low, so each g
                        follows its functional enable. The gate's latch takes the enable
                        while ``clk`` is low, so the enable of the capture edge comes from
                        the launched state.
-test clock mux         It passes ``clk``, so the AHB slave and its side of the handshake
-                       run on ``clk``.
+test clock mux         It passes ``clk``, so the AHB slave runs on ``clk``.
 resets                 The ``clk`` domain's reset synchronizer is bypassed and ``rst_n``
                        and ``hresetn`` are held inactive. The synchronizers of the
                        request, the acknowledge and each domain's reset state are
