@@ -134,7 +134,7 @@ check_patterns_unread:
 	@cat $(LOGS)/check_patterns_unread.log
 	@grep -q '^PATTERNS FAIL no pattern file' $(LOGS)/check_patterns_unread.log && \
 	grep -q '^PATTERNS FAIL .*unread.patterns: 2 lines or records not read, first: line 23' $(LOGS)/check_patterns_unread.log && \
-	grep -q '^PATTERNS FAIL .*version.patterns: pattern file version 3 not known' $(LOGS)/check_patterns_unread.log && \
+	grep -q '^PATTERNS FAIL .*version.patterns: pattern file version 9 not known' $(LOGS)/check_patterns_unread.log && \
 	grep -q '^PATTERNS FAIL .*kind.patterns: [0-9]* lines or records not read, first: line 35: pattern kind scan not known in version 2' \
 		$(LOGS)/check_patterns_unread.log && \
 	grep -q '^PATTERNS FAIL .*chain_late.patterns: [0-9]* lines or records not read, first: line 16: the chain test is pattern 0' \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Stimulus for tests/pattern_tb.sv from a stuck-at pattern file, the runs of every pattern in ranges and
-the fault sample runs."""
+"""Stimulus for tests/pattern_tb.sv from a pattern file, the runs of every pattern in ranges and the fault
+sample runs."""
 import argparse
 import os
 import random
@@ -12,8 +12,9 @@ from concurrent.futures import ThreadPoolExecutor
 
 HEADER = "recon-stuck-at-patterns"
 # pattern kinds of each version of the pattern file
-KINDS = {1: ("capture", "reset"), 2: ("chain", "reset", "capture")}
+KINDS = {1: ("capture", "reset"), 2: ("chain", "reset", "capture"), 3: ("chain", "reset", "capture", "transition")}
 SHIFT_PERIOD_NS = 50
+CAPTURE_PERIOD_NS = "7.299"
 HELD_INPUTS = {"clk", "hclk", "test_mode", "scan_en", "rst_n", "hresetn", "scan_in"}
 UNOBSERVED_OUTPUTS = {"scan_out"}
 SAMPLE_FIRST = 5
@@ -33,6 +34,7 @@ class Pattern:
         self.kind = kind
         self.inputs = None
         self.outputs = None
+        self.capture_inputs = None
         self.loads = {}
         self.unloads = {}
 
@@ -51,6 +53,7 @@ class PatternFile:
     def __init__(self, path, keep=None):
         self.path = path
         self.version = None
+        self.capture_period = None
         self.chains = []
         self.inputs = []
         self.outputs = []
@@ -88,6 +91,11 @@ class PatternFile:
         kinds = KINDS[self.version]
         if number_of("shift_period_ns") != SHIFT_PERIOD_NS:
             raise PatternError(f"the shift period is not the bench's {SHIFT_PERIOD_NS} ns")
+        if "transition" in kinds:
+            number, fields = record("capture_period_ns", 2)
+            if fields[1] != CAPTURE_PERIOD_NS:
+                raise PatternError(f"line {number}: the capture period is {fields[1]} ns, not clk's {CAPTURE_PERIOD_NS} ns")
+            self.capture_period = fields[1]
         for chain in range(number_of("chains")):
             number, fields = record("chain", 5)
             if fields[1] != str(chain) or not fields[2].isdigit():
@@ -137,10 +145,30 @@ class PatternFile:
                     self._refuse(number, line, f"not {len(self.inputs)} input bits")
                 current.inputs = fields[1]
             elif key == "out" and len(fields) == 2 and current.outputs is None:
-                if len(fields[1]) != len(self.outputs) or fields[1].strip("01X") or \
-                        (current.kind != "capture" and fields[1].strip("X")):
+                if len(fields[1]) != len(self.outputs) or fields[1].strip("01X"):
+                    self._refuse(number, line, f"not {len(self.outputs)} output bits")
+                elif current.kind == "transition" and fields[1].strip("X"):
+                    self._refuse(number, line, f"pattern {current.index} strobes an output, which no transition "
+                                 "pattern may do between its launch and capture edges")
+                elif current.kind != "capture" and fields[1].strip("X"):
                     self._refuse(number, line, f"not {len(self.outputs)} output bits")
                 current.outputs = fields[1]
+            # An input that changes for the capture edge is written as a second line of inputs. The
+            # tester holds every input through both pulses, so a transition pattern may not change one.
+            elif key == "capture_in" and len(fields) == 2 and current.capture_inputs is None:
+                current.capture_inputs = fields[1]
+                if len(fields[1]) != len(self.inputs) or fields[1].strip("01"):
+                    self._refuse(number, line, f"not {len(self.inputs)} input bits")
+                elif current.kind != "transition":
+                    self._refuse(number, line, f"pattern {current.index} of kind {current.kind} has one capture edge")
+                elif current.inputs is None:
+                    self._refuse(number, line, f"pattern {current.index} gives its capture inputs ahead of 'in'")
+                elif fields[1] != current.inputs:
+                    changed = [name for name, held, captured in zip(self.inputs, current.inputs, fields[1])
+                               if held != captured]
+                    shown = ", ".join(changed[:3]) + (f" and {len(changed) - 3} more" if len(changed) > 3 else "")
+                    self._refuse(number, line, f"pattern {current.index} changes {shown} between the launch and "
+                                 "capture edges, but the tester holds every input through both pulses")
             elif key in ("load", "unload") and len(fields) == 3 and fields[1].isdigit() and \
                     int(fields[1]) < len(self.chains):
                 chain = int(fields[1])
@@ -274,8 +302,15 @@ def write_data(directory, patterns, indices):
 
     bits = sum(patterns.bits[index] for index in indices)
     with open(f"{directory}/plusargs", "w") as stream:
-        stream.write(f"+data={directory} +patterns={len(indices)} +longest={longest} +bits={bits}\n")
+        stream.write(" ".join(bench_arguments(directory, patterns, indices, bits)) + "\n")
     return bits
+
+
+def bench_arguments(directory, patterns, indices, bits):
+    arguments = [f"+data={directory}", f"+patterns={len(indices)}", f"+longest={patterns.longest()}", f"+bits={bits}"]
+    if patterns.capture_period is not None:
+        arguments.append(f"+capture_ps={round(float(patterns.capture_period) * 1000)}")
+    return arguments
 
 
 def load_patterns(path, netlist, keep):
@@ -385,20 +420,27 @@ def span(indices):
 
 
 def run_command(options):
-    """Every pattern, in ranges run side by side. Patterns are independent once loaded, so each
-    range starts from the bench's reset and compares only the unloads after its own loads."""
+    """Every pattern, or those of --only, in ranges run side by side. Patterns are independent once
+    loaded, so each range starts from the bench's reset and compares only the unloads after its own loads."""
     started = time.time()
-    patterns = load_patterns(options.patterns, options.netlist, None)
+    chosen = None
+    if options.only:
+        chosen = {int(index) for index in options.only.split(",") if index.isdigit()}
+        if len(chosen) != len(options.only.split(",")):
+            sys.exit(f"PATTERNS FAIL --only {options.only} is not a list of pattern numbers")
+    patterns = load_patterns(options.patterns, options.netlist, None if chosen is None else lambda count: chosen)
+    if chosen is not None and max(chosen) >= patterns.count:
+        sys.exit(f"PATTERNS FAIL {options.patterns} has no pattern {max(chosen)}")
     parts = split(patterns.selected, options.jobs)
     os.makedirs(f"{options.directory}/logs", exist_ok=True)
     runs = []
     for part, indices in enumerate(parts):
         data = f"{options.directory}/range_{part}"
         bits = write_data(data, patterns, indices)
-        runs.append((indices, bits, [f"+data={data}", f"+patterns={len(indices)}", f"+longest={patterns.longest()}",
-                                     f"+bits={bits}"] + options.plusarg))
+        runs.append((indices, bits, bench_arguments(data, patterns, indices, bits) + options.plusarg))
     total = sum(bits for _, bits, _ in runs)
-    print(f"pattern_bench {patterns.count} patterns of version {patterns.version} read, all applied in "
+    print(f"pattern_bench {patterns.count} patterns of version {patterns.version} read, "
+          f"{'all' if chosen is None else len(patterns.selected)} applied in "
           f"{len(parts)} ranges ({', '.join(span(indices) for indices, _, _ in runs)}), {total} bits to compare")
 
     def run_one(part):
@@ -481,8 +523,7 @@ def faults_command(options):
 
     def data(name, indices):
         bits = write_data(f"{directory}/{name}", patterns, indices)
-        return [f"+data={directory}/{name}", f"+patterns={len(indices)}", f"+longest={patterns.longest()}",
-                f"+bits={bits}"], bits
+        return bench_arguments(f"{directory}/{name}", patterns, indices, bits), bits
 
     plusargs = {"sample": data("sample", sorted(sample(patterns.count)))[0]}
     if any(cls == "detected" and shift for _, _, cls, _, shift, _, _ in faults):
@@ -610,6 +651,7 @@ def main():
     run.add_argument("--jobs", type=int, default=8)
     run.add_argument("--timeout", type=float, default=3600, help="seconds a range")
     run.add_argument("--plusarg", action="append", default=[], help="passed to every run, such as +fault=3")
+    run.add_argument("--only", help="these pattern numbers, separated by commas, instead of every pattern")
     options = parser.parse_args()
     {"write": write_command, "run": run_command, "faults": faults_command}[options.command](options)
 

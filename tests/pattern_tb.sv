@@ -1,4 +1,4 @@
-// Stuck-at test patterns applied to a gate netlist of recon through its scan chains
+// Stuck-at and transition test patterns applied to a gate netlist of recon through its scan chains
 `timescale 1ns / 1ps
 
 module pattern_tb;
@@ -69,6 +69,7 @@ module pattern_tb;
   int          longest;
   int          expected_bits;
   int          stop_after;
+  int          capture_ps;
   int          shifts;
   int          captures;
   string       input_base [$];
@@ -138,6 +139,12 @@ module pattern_tb;
     endcase
   endfunction
 
+  function automatic bit all_masked(string bits);
+    for (int position = 0; position < bits.len(); position++)
+      if (bits[position] != "X") return 0;
+    return 1;
+  endfunction
+
   function automatic void clear_inputs();
     {bist_start, hready, hsel, hwrite, rec_ready, s0_sof, s0_valid, s1_sof, s1_valid} = '0;
     {haddr, hsize, htrans, hwdata, s0_chan, s0_data, s1_chan, s1_data} = '0;
@@ -196,6 +203,7 @@ module pattern_tb;
     if (!$value$plusargs("bits=%d", expected_bits)) give_up("no +bits");
     if (!$value$plusargs("apply=%d", applied)) applied = patterns;
     if (!$value$plusargs("stop_after=%d", stop_after)) stop_after = 0;
+    if (!$value$plusargs("capture_ps=%d", capture_ps)) capture_ps = 0;
     if (patterns < 1 || applied < 1 || applied > patterns || longest < 1) give_up("nothing to apply");
 
     read_names({data, "/inputs.txt"}, 1, input_base, input_index);
@@ -220,9 +228,18 @@ module pattern_tb;
             in_bits.len() != input_base.size() || out_bits.len() != output_base.size()) begin
           ended_early = 1;
           break;
-        end else if (kind != "capture" && kind != "reset" && kind != "chain")
+        end else if (kind != "capture" && kind != "reset" && kind != "chain" && kind != "transition")
           give_up($sformatf("pattern %0d is of kind %s, which the bench does not apply", pattern, kind));
+        else if (kind == "transition" && (capture_ps < 1000 || !all_masked(out_bits)))
+          give_up($sformatf("pattern %0d is a transition pattern without a capture period or with a strobed output",
+                            pattern));
       if (block == 0) first_pattern = pattern;
+
+      // A transition pattern's inputs are set before its load and held until scan_en rises after
+      // the capture edge. The shift ignores them, since every flop takes SCD and every gate is open.
+      if (block < applied && kind == "transition")
+        for (int bit_index = 0; bit_index < input_base.size(); bit_index++)
+          void'(set_input(input_base[bit_index], input_index[bit_index], in_bits[bit_index] == "1"));
 
       for (int cycle = 0; cycle < longest; cycle++) begin
         if ($fscanf(shifts, "%h", word) != 1) begin
@@ -247,6 +264,24 @@ module pattern_tb;
 
       // The chain test keeps scan_en high and gives no clock between its load and its unload.
       if (kind == "chain") begin
+        previous = pattern;
+        continue;
+      end
+
+      // Launch and capture: scan_en falls half a shift period after the last shift edge, one shift
+      // period passes before the launch edge, the capture edge follows one capture period later, and
+      // scan_en rises one shift period after the capture edge.
+      if (kind == "transition") begin
+        scan_en = 0;
+        scan_in = 0;
+        #50;
+        clk = 1;
+        #(capture_ps / 2 * 1ps) clk = 0;
+        #((capture_ps - capture_ps / 2) * 1ps) clk = 1;
+        #(capture_ps / 2 * 1ps) clk = 0;
+        #(50ns - capture_ps / 2 * 1ps);
+        scan_en = 1;
+        clear_inputs();
         previous = pattern;
         continue;
       end
