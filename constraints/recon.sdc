@@ -1,6 +1,6 @@
-# recon timing constraints; SDC_MODE picks func, bist, shift or place
-if {![info exists ::env(SDC_MODE)] || $::env(SDC_MODE) ni {func bist shift place}} {
-    error "recon.sdc: set SDC_MODE to func, bist, shift or place"
+# recon timing constraints; SDC_MODE picks func, bist, shift, capture or place
+if {![info exists ::env(SDC_MODE)] || $::env(SDC_MODE) ni {func bist shift capture place}} {
+    error "recon.sdc: set SDC_MODE to func, bist, shift, capture or place"
 }
 set mode $::env(SDC_MODE)
 
@@ -20,6 +20,9 @@ set bist_outputs [get_ports {bist_done bist_fail}]
 # clocks
 if {$mode eq "shift"} {
     create_clock -name clk -period $shift_period [get_ports clk]
+} elseif {$mode eq "capture"} {
+    # In test mode the bus clock mux passes clk, so the AHB domain has no clock of its own.
+    create_clock -name clk -period $main_period [get_ports clk]
 } else {
     create_clock -name clk -period $main_period [get_ports clk]
     create_clock -name hclk -period $bus_period [get_ports hclk]
@@ -37,6 +40,13 @@ set_max_transition 1.0 [current_design]
 if {$mode eq "shift"} {
     # Test mode: the bus clock mux passes clk and the reset synchronizer is bypassed. scan_en stays free, so shift and capture paths, those between the two domains included, are timed on clk with their hold checks.
     set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "capture"} {
+    # At-speed capture of the transition test: test mode as in shift, so the AHB domain runs on clk through the mux and the reset synchronizers are bypassed.
+    set_case_analysis 1 [get_ports test_mode]
+    # The launch and capture pulses come with scan_en low, at least one shift period after its fall and before its rise, so scan_en is timed only in shift.
+    set_case_analysis 0 [get_ports scan_en]
+    # The tester holds both resets inactive from before the last shift edge to the unload, so neither switches in the two pulses.
+    set_case_analysis 1 [get_ports {rst_n hresetn}]
 } elseif {$mode eq "place"} {
     # Placement and repair: functional clocking, with scan_en left free so that the chains get hold repair too.
     set_case_analysis 0 [get_ports test_mode]
@@ -66,6 +76,15 @@ if {$mode eq "shift"} {
     set_input_delay {*}$clk_arrival -max 10.0 $shift_inputs
     set_input_delay {*}$clk_arrival -min 0.0 $shift_inputs
     set_output_delay {*}$clk_arrival -max 10.0 [all_outputs]
+    set_output_delay {*}$clk_arrival -min 0.0 [all_outputs]
+} elseif {$mode eq "capture"} {
+    # The tester holds every input from the last shift edge to the unload and strobes no output between the launch and capture
+    # edges, so no port path is tested at speed. Every port keeps the functional clk budgets, the AHB ports and the held
+    # resets included, our choice: the AHB ports' own 9 ns on hclk does not fit the 7.299 ns clk that now clocks their domain.
+    set capture_inputs [concat $sample_inputs $record_ready $bus_inputs [get_ports {hresetn rst_n scan_in[*] bist_start}]]
+    set_input_delay {*}$clk_arrival -max 2.9 $capture_inputs
+    set_input_delay {*}$clk_arrival -min 0.0 $capture_inputs
+    set_output_delay {*}$clk_arrival -max 3.65 [all_outputs]
     set_output_delay {*}$clk_arrival -min 0.0 [all_outputs]
 } else {
     set hclk_arrival [at_mean_arrival hclk]

@@ -43,6 +43,11 @@ name = "shift"
 sdc = ["constraints/recon.sdc"]
 vars = { SDC_MODE = "shift" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/recon.sdc"]
+vars = { SDC_MODE = "capture" }
+
 # ready of the sample streams, on the record stream's budget
 [[timing.port]]
 name = ["s0_ready", "s1_ready"]
@@ -74,6 +79,13 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# every pin between the launch and capture edges, on the sample and record budgets
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 3.65]
+
 # drivers and loads of every port, clocks included
 [[timing.port]]
 name = "*"
@@ -104,8 +116,8 @@ reason = "an outside pin, released through the two-stage reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizer is bypassed and rst_n is held inactive while shifting"
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizer is bypassed and rst_n is held inactive while shifting and through the launch and capture pulses"
 
 # The AHB slave serves NONSEQ and SEQ alike, so htrans[1] alone decides a transfer.
 [[allow]]
