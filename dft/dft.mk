@@ -1,4 +1,4 @@
-# Gate-level checks of the stuck-at patterns, in the simulator on the final netlist
+# Gate-level checks of the test patterns, in the simulator on the final netlist
 
 .PHONY: check_patterns check_patterns_bad check_fault_sample check_patterns_shift check_patterns_unread \
 	check_patterns_empty
@@ -219,3 +219,73 @@ pattern_trace:
 	@test $(words $(PATTERN_TRACE_RUNS)) -ge 2 || { echo "pattern_trace: PATTERN_TRACE_RUNS takes two runs or more"; false; }
 	$(PYTHON_EXE) dft/pattern_trace.py $(foreach run,$(PATTERN_TRACE_RUNS),--run $(subst =, ,$(run))) \
 		--record $(PATTERN_TRACE_RECORD)
+
+.PHONY: check_transition_rise_bad check_transition_fall_pin_bad check_transition_held_bad
+
+# Late transitions, planted in one copy of the final netlist behind +delay=N, on a fault that the
+# transition fault list counts as detected. Each is planted past the capture period (LATE_NS) and
+# inside it (EARLY_NS): selects 1 and 2 are a slow-to-rise on a cell output, 3 and 4 a slow-to-fall on
+# one input pin of an AND or NAND cell. The macros are black boxes, as in the fault sample.
+TRANSITION_SITES ?= $(BUILD)/atpg/$(DESIGN).tfaults.sites
+DELAY_DIR = $(PATTERNS_DIR)/delayed
+DELAY_SEED := 14
+LATE_NS := 8
+EARLY_NS := 7
+
+$(DELAY_DIR)/$(DESIGN).v: $(BUILD)/6_final.v dft/plant_delays.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) dft/plant_delays.py $< $@.new $(DELAY_DIR)/sites.txt --sites $(TRANSITION_SITES) \
+		--patterns $(PATTERN_FILE) --choose output --choose and_input --delays $(LATE_NS),$(EARLY_NS) \
+		--seed $(DELAY_SEED)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DELAY_DIR)/run: $(DELAY_DIR)/$(DESIGN).v $(FAULT_SIM_FILES)
+	$(call pattern_bench,$<,$(@D),$(FAULT_SIM_FILES))
+
+# $(call late_transition,LATE,EARLY,NAME): the fault's first detecting pattern must fail with the delay
+# of select LATE and pass with that of select EARLY and with none
+define late_transition
+@pattern=$$(awk '$$1 == $(1) { print $$6 }' $(DELAY_DIR)/sites.txt); \
+awk '$$1 == $(1) { print "$(3): transition fault", $$5, $$2, "on", $$3, "(" $$7 ")", "first detected by pattern", $$6 }' \
+	$(DELAY_DIR)/sites.txt; \
+case "$$pattern" in ''|*[!0-9]*) echo "$(3): no detecting pattern for select $(1) in $(DELAY_DIR)/sites.txt"; exit 1;; esac; \
+for select in $(1) $(2) 0; do \
+	$(PYTHON_EXE) dft/pattern_bench.py run $(PATTERN_FILE) $(BUILD)/6_final.v $< $(DELAY_DIR)/$(3)_$$select \
+		--jobs 1 --only $$pattern --plusarg +delay=$$select --timeout $(PATTERN_TIMEOUT) \
+		> $(LOGS)/$(3)_$$select.log 2>&1; \
+	{ grep -h -m 1 '^PATTERNS MISMATCH' $(LOGS)/$(3)_$$select.log; tail -1 $(LOGS)/$(3)_$$select.log; } | \
+		sed "s/^/+delay=$$select: /"; \
+done; \
+grep -q "^PATTERNS MISMATCH pattern $$pattern " $(LOGS)/$(3)_$(1).log && \
+grep -q '^PATTERNS FAIL [0-9]* of [0-9]* compared bits differ' $(LOGS)/$(3)_$(1).log || \
+	{ echo "$(3): the pattern passed the late transition, or failed on something else"; exit 1; }; \
+grep -q '^PATTERNS PASS' $(LOGS)/$(3)_$(2).log && grep -q '^PATTERNS PASS' $(LOGS)/$(3)_0.log || \
+	{ echo "$(3): the pattern failed without the late transition or with one inside the capture period"; exit 1; }; \
+echo "$(3): the pattern refused the transition $(LATE_NS) ns late and passed it $(EARLY_NS) ns late and on time, as it must"
+endef
+
+check_transition_rise_bad: $(DELAY_DIR)/run
+	@mkdir -p $(LOGS)
+	$(call late_transition,1,2,check_transition_rise_bad)
+
+check_transition_fall_pin_bad: $(DELAY_DIR)/run
+	@mkdir -p $(LOGS)
+	$(call late_transition,3,4,check_transition_fall_pin_bad)
+
+# a transition pattern that changes an input between its launch and capture edges, and one that
+# strobes an output there
+check_transition_held_bad:
+	@mkdir -p $(PATTERNS_DIR) $(LOGS)
+	@rm -f $(LOGS)/check_transition_held_bad.log
+	@for name in held_inputs strobed_output; do \
+		if $(PYTHON_EXE) dft/pattern_bench.py write tests/cases/patterns/$$name.patterns $(BUILD)/6_final.v \
+			$(PATTERNS_DIR)/$$name >> $(LOGS)/check_transition_held_bad.log 2>&1; then \
+			echo "pattern_bench passed tests/cases/patterns/$$name.patterns"; exit 1; fi; \
+	done
+	@cat $(LOGS)/check_transition_held_bad.log
+	@grep -q '^PATTERNS FAIL .*held_inputs.patterns: 1 lines or records not read, first: line 38: pattern 1 changes hwrite between the launch and capture edges' \
+		$(LOGS)/check_transition_held_bad.log && \
+	grep -q '^PATTERNS FAIL .*strobed_output.patterns: 1 lines or records not read, first: line 38: pattern 1 strobes an output' \
+		$(LOGS)/check_transition_held_bad.log || \
+		{ echo "check_transition_held_bad: pattern_bench failed on something else"; false; }
+	@echo "pattern_bench refused the changed input and the strobed output of a transition pattern, as it must"
