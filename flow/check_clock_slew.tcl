@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 set libraries [dict create \
     slow [concat [list $cell_lib] $macro_libs] \
     fast [concat [list $fast_cell_lib] $fast_macro_libs]]
-foreach mode {func bist shift} {
+foreach mode {func bist shift capture} {
     set ::env(SDC_MODE) $mode
     read_sdc -mode $mode $::env(SDC_FILE)
     foreach corner {slow fast} {
@@ -55,7 +55,7 @@ if {[llength $pins] < $least} {
 # One line a pin, its name followed by the rise and fall slews, each as early:late. A pin that the
 # timer can't find or whose line does not read so is counted and fails the check.
 set failures 0
-foreach mode {func bist shift} {
+foreach mode {func bist shift capture} {
     foreach corner {slow fast} {
         set scene ${mode}_$corner
         set worst 0.0

@@ -66,7 +66,7 @@ foreach line [split $limits \n] { add_over $line 0 }
 # not: its slews at the slow corner in each mode size those drivers for 0.6 of the limit. Sized for
 # 0.8, a buf_4 on the observers' gate-enable net of lane 0 (1.3 mm, 3.08 ns before) left 1.004 ns
 # at sign-off in release 1.5's first run.
-foreach mode {func shift} {
+foreach mode {func shift capture} {
     set script $reports/eco_slew_$mode.tcl
     set report $reports/eco_slew_$mode.rpt
     set lines [list [list read_lef $tech_lef]]

@@ -302,6 +302,8 @@ set paths $reports/global_route_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $paths
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $paths
 report_checks -path_delay min -scenes shift_fast -group_path_count 10 -format end >> $paths
+report_checks -path_delay max -scenes capture_slow -group_path_count 10 -format end >> $paths
+report_checks -path_delay min -scenes capture_fast -group_path_count 10 -format end >> $paths
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $paths
 
 write_db $results/5_1_global_route.odb

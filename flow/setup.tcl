@@ -181,13 +181,16 @@ proc is_synchronizer_stage {inst} {
 }
 
 # Timing after the clock tree: slow 1.08 V 125 C with max RC and fast 1.32 V -40 C with min RC, in
-# the placement mode, and the fast corner in test mode for the hold of shift and capture paths.
+# the placement mode, the fast corner in shift mode for the hold of shift paths, and both corners in
+# the at-speed capture mode, whose paths through the test mux and the observers no other mode times.
 set fast_cell_lib [view lib sg13g2_stdcell sg13g2_stdcell_fast_1p32V_m40C.lib]
 set fast_macro_libs [lmap name $macro_names { view lib sg13g2_sram ${name}_fast_1p32V_m55C.lib }]
 set scenes {
     slow       place slow
     fast       place fast
     shift_fast shift fast
+    capture_slow capture slow
+    capture_fast capture fast
 }
 # Extraction at the slow and fast corners sits about 11% above and below the nominal wire values.
 set rc_scale {slow 1.11 fast 0.89}
@@ -198,7 +201,7 @@ proc read_scene_checkpoint {name} {
 }
 
 proc read_scene_constraints {} {
-    foreach mode {place shift} {
+    foreach mode {place shift capture} {
         set ::env(SDC_MODE) $mode
         read_sdc -mode $mode $::env(SDC_FILE)
     }
@@ -211,7 +214,7 @@ proc read_scene_constraints {} {
         }
         set_corner_rc $scene [dict get $::rc_scale $corner]
     }
-    foreach mode {place shift} {
+    foreach mode {place shift capture} {
         set_mode $mode
         set_propagated_clock [all_clocks]
     }
@@ -524,9 +527,12 @@ proc report_routed {summary paths} {
     report_checks -path_delay min -scenes slow -group_path_count 10 -format end >> $paths
     report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $paths
     report_checks -path_delay min -scenes shift_fast -group_path_count 10 -format end >> $paths
+    report_checks -path_delay max -scenes capture_slow -group_path_count 10 -format end >> $paths
+    report_checks -path_delay min -scenes capture_fast -group_path_count 10 -format end >> $paths
     report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $paths
     report_checks -path_delay min -scenes slow -fields {slew cap fanout} -digits 3 >> $paths
     report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $paths
+    report_checks -path_delay max -scenes capture_slow -fields {slew cap fanout} -digits 3 >> $paths
 }
 
 # Chains of repair buffers, each driving only the next: repair_timing can string dozens on a side
