@@ -334,6 +334,84 @@ foreach entry $gates {
 }
 close $lead_report
 
+# Port registers near the mean arrival
+# Port budgets count from the registers' mean arrival, so a register on a port path that is clocked
+# late or early loses that much of its budget. Release 1.5's functional port skew (0.217 ns) was a
+# chain end on a late leaf. Each clk register on a functional port path that lies more than the aim
+# from the mean moves to a leaf of its own clock source (the free tree or its gate's subtree) in its
+# band whose arrival is nearest the mean, if that gains at least 0.03 ns.
+set port_skew_aim 0.10
+proc clock_source {net} {
+    set inverters 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach term [$net getBTerms] { return [list [$term getName] $inverters] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master -> kind]} { return [list [$cell getName] $inverters] }
+        if {$kind eq "inv"} { incr inverters }
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+    set fanout [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    if {$fanout >= 8} continue
+    set arrival [rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {$arrival eq ""} continue
+    lappend leaves [list $net $arrival [clock_source $net] {*}[[$driver getInst] getLocation]]
+}
+set port_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {test_mode scan_en rst_n hresetn} ? [continue] : $port} }]
+set port_registers {}
+foreach inst [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    set odb_inst [$block findInst [get_full_name $inst]]
+    if {$odb_inst eq "NULL" || [[$odb_inst getMaster] isBlock] || [$odb_inst findITerm CLK] eq "NULL"} continue
+    if {$odb_inst ni $port_registers} { lappend port_registers $odb_inst }
+}
+set port_moves {}
+foreach inst $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set source [clock_source $net]
+    if {[lindex $source 0] eq "" } continue
+    set arrival [rising_arrival [get_pins [$inst getName]/CLK]]
+    if {$arrival eq "" || abs($arrival - $register_arrival) <= $port_skew_aim} continue
+    set driver [$net getFirstOutput]
+    set wire [expr {$arrival - [rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
+    lassign [$inst getLocation] x y
+    set band [band_of $y]
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_arrival leaf_source leaf_x leaf_y
+        if {$leaf_net eq $net || $leaf_source ne $source || [llength [$leaf_net getITerms]] > 8} continue
+        if {[net_bands $leaf_net] ne [list $band]} continue
+        set distance [microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+        if {$distance > 150} continue
+        set cost [expr {abs($leaf_arrival + $wire - $register_arrival) + 0.0005 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $leaf_net] }
+    }
+    if {$best eq "" || [lindex $best 0] > abs($arrival - $register_arrival) - 0.03} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    lappend port_moves [list $inst $arrival]
+}
+estimate_parasitics -placement
+set port_report [open $reports/port_registers.txt w]
+puts $port_report [format "register mean arrival %.3f ns, %d clk registers on port paths, %d moved" \
+    $register_arrival [llength $port_registers] [llength $port_moves]]
+foreach move $port_moves {
+    lassign $move inst before
+    puts $port_report [format "%-60s %.3f -> %.3f ns" [$inst getName] $before [rising_arrival [get_pins [$inst getName]/CLK]]]
+}
+close $port_report
+
 # Port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_scene_constraints
@@ -378,6 +456,7 @@ puts $channel "unit cells returned to their side of a macro row: [llength $stray
 puts $channel "leaf buffers to buf_4: $leaves_downsized, given the next size back for slew: $leaves_restored"
 puts $channel [format "clock gates moved to their loads: %d, %.0f um in all" $gates_moved $gate_travel]
 puts $channel "clock trunk in sg13g2_buf_16: [llength $trunk] $trunk"
+puts $channel "port registers moved to a leaf nearer the mean: [llength $port_moves]"
 close $channel
 report_clock_skew >> $summary
 report_clock_latency >> $summary
@@ -386,6 +465,8 @@ set paths $reports/clock_tree_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $paths
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $paths
 report_checks -path_delay min -scenes shift_fast -group_path_count 10 -format end >> $paths
+report_checks -path_delay max -scenes capture_slow -group_path_count 10 -format end >> $paths
+report_checks -path_delay min -scenes capture_fast -group_path_count 10 -format end >> $paths
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $paths
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $paths
 
