@@ -61,6 +61,21 @@ set route_setup_margin 0.40
 set hold_pad_aim 0.12
 set hold_pad_cell sg13g2_dlygate4sd1_1
 
+# The hops between scan-chain neighbours set release 1.5's worst hold in every mode (+0.070 ns at
+# the fast corner, a record FIFO register into lane 1's transparency unit), against aims of +0.102
+# (functional) and +0.098 ns (shift). Each scan-data pin under its own aim gets a delay cell too.
+# The timer's worst hold at each pin picks the few hundred out of 11,800 before the paths are read.
+set scan_hop_aim 0.11
+proc scan_hop_pins {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical */SCD] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$slack < $::scan_hop_aim} { lappend pins [get_full_name $pin] }
+    }
+    return $pins
+}
+
 # Signal inputs of the macros and the scan-data pins that each scan input reaches through buffers
 proc hold_pad_pins {} {
     set block [ord::get_db_block]
@@ -94,15 +109,18 @@ proc hold_pad_pins {} {
 
 proc pad_hold {} {
     set padded 0
-    foreach name [hold_pad_pins] {
+    set targets {}
+    foreach name [hold_pad_pins] { lappend targets $name $::hold_pad_aim }
+    foreach name [scan_hop_pins] { lappend targets $name $::scan_hop_aim }
+    foreach {name aim} $targets {
         set pin [get_pins $name]
         set hold 1e9
-        foreach path_end [find_timing_paths -path_delay min -scenes {fast shift_fast} -to $pin -group_path_count 2] {
+        foreach path_end [find_timing_paths -path_delay min -scenes {fast shift_fast capture_fast} -to $pin -group_path_count 2] {
             set hold [expr {min($hold, [sta::time_sta_ui [$path_end slack]])}]
         }
-        if {$hold >= $::hold_pad_aim} continue
+        if {$hold >= $aim} continue
         set setup 1e9
-        foreach path_end [find_timing_paths -path_delay max -scenes slow -to $pin] {
+        foreach path_end [find_timing_paths -path_delay max -scenes {slow capture_slow} -to $pin] {
             set setup [expr {min($setup, [sta::time_sta_ui [$path_end slack]])}]
         }
         if {$setup < 1.0} continue
