@@ -703,8 +703,9 @@ power_units_bad:
 # parasitics of each corner, every corner in a session of its own
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(foreach mode,func bist shift,$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef $(foreach mode,func bist shift,$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_MODES := func bist shift capture
+VIEW_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode)_$(corner).lib))
 
 $(VIEWS_DIR)/$(DESIGN)_func_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(LOGS); rm -f $@
@@ -737,7 +738,7 @@ $(VIEWS_DIR)/$(DESIGN).v: $(BUILD)/6_final.odb
 
 check_views_sdc: $(VIEWS_DIR)/$(DESIGN)_func_typ.lib $(VIEWS_DIR)/$(DESIGN).v
 	@mkdir -p $(LOGS); status=0; \
-	for mode in func bist shift; do \
+	for mode in $(VIEW_MODES); do \
 		$(call views_sdc,$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc,$(LOGS)/check_views_sdc_$$mode.log) || status=1; \
 		grep -h '^check_views_sdc' $(LOGS)/check_views_sdc_$$mode.log || { echo "check_views_sdc: $$mode did not run"; status=1; }; \
 	done; exit $$status
@@ -753,7 +754,7 @@ check_views_sdc_bad: $(VIEWS_DIR)/$(DESIGN)_func_typ.lib $(VIEWS_DIR)/$(DESIGN).
 
 .PHONY: liberty_ports liberty_ports_bad
 
-# Worst port figures of the nine timing models for the integration notes. The models must
+# Worst port figures of the twelve timing models for the integration notes. The models must
 # exist already, since a prerequisite on them would rerun the layout session.
 liberty_ports:
 	$(PYTHON_EXE) flow/liberty_ports.py --design $(DESIGN) $(VIEWS_DIR) > $(VIEWS_DIR)/ports.rst.tmp || \

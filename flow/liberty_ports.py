@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-MODES = ("func", "bist", "shift")
+MODES = ("func", "bist", "shift", "capture")
 CORNERS = ("slow", "typ", "fast")
 CLOCKS = ("clk", "hclk")
 
@@ -458,7 +458,7 @@ def library_files(arguments, design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("libraries", nargs="+",
-                        help="views directory with all nine models, or single <design>_<mode>_<corner>.lib files")
+                        help="views directory with all twelve models, or single <design>_<mode>_<corner>.lib files")
     parser.add_argument("--design", default="recon")
     options = parser.parse_args()
 

@@ -30,7 +30,7 @@ foreach line [split $text \n] {
 close $channel
 
 set ::clock_tree_built 1
-set modes {func bist shift}
+set modes {func bist shift capture}
 foreach mode $modes {
     set ::env(SDC_MODE) $mode
     read_sdc -mode $mode $model_sdc
