@@ -289,3 +289,49 @@ check_transition_held_bad:
 		$(LOGS)/check_transition_held_bad.log || \
 		{ echo "check_transition_held_bad: pattern_bench failed on something else"; false; }
 	@echo "pattern_bench refused the changed input and the strobed output of a transition pattern, as it must"
+
+.PHONY: stil check_stil check_stil_bad
+
+# The whole pattern set as STIL for the tester, written from the pattern file on every call since
+# the generator's files are never made here. It is large (12 MB for run 15) and stays in the build.
+STIL_DIR = $(BUILD)/stil
+STIL_FILE = $(STIL_DIR)/$(DESIGN).stil
+CHAIN_FILE ?= $(BUILD)/atpg/$(DESIGN).chains
+
+stil:
+	@mkdir -p $(STIL_DIR)
+	$(PYTHON_EXE) dft/write_stil.py $(PATTERN_FILE) $(BUILD)/6_final.v $(STIL_FILE) --chains $(CHAIN_FILE)
+
+# read back: procedures, timing, every pattern's bits and the vector count against the pattern file
+check_stil: stil
+	$(PYTHON_EXE) dft/check_stil.py $(STIL_FILE) $(PATTERN_FILE)
+
+# The STIL of a small set (chain test, two transition patterns, reset and capture patterns) must pass,
+# and fail with launch and capture 7.5 ns apart, with a transition pattern's launch and capture left
+# out, and with one expected bit of the chain test inverted.
+check_stil_bad:
+	@mkdir -p $(STIL_DIR)/bad $(LOGS)
+	@$(PYTHON_EXE) tests/cases/patterns/synthetic.py $(BUILD)/6_final.v $(STIL_DIR)/bad/small.patterns \
+		--patterns 6 --transition 2 > $(LOGS)/check_stil_bad.log 2>&1
+	@$(PYTHON_EXE) dft/write_stil.py $(STIL_DIR)/bad/small.patterns $(BUILD)/6_final.v $(STIL_DIR)/bad/small.stil \
+		>> $(LOGS)/check_stil_bad.log 2>&1 && \
+	$(PYTHON_EXE) dft/check_stil.py $(STIL_DIR)/bad/small.stil $(STIL_DIR)/bad/small.patterns \
+		>> $(LOGS)/check_stil_bad.log 2>&1 || \
+		{ cat $(LOGS)/check_stil_bad.log; echo "check_stil_bad: the STIL of the small set did not pass"; false; }
+	@sed "s/Period '7.299ns'/Period '7.5ns'/" $(STIL_DIR)/bad/small.stil > $(STIL_DIR)/bad/period.stil
+	@sed '0,/Call "launch_capture";/{/Call "launch_capture";/d}' $(STIL_DIR)/bad/small.stil > $(STIL_DIR)/bad/dropped.stil
+	@awk '/^ *"scan_out\[3\]"=[LHX]/ && ++seen == 2 { sub(/=L/, "=H") || sub(/=H/, "=L") } { print }' \
+		$(STIL_DIR)/bad/small.stil > $(STIL_DIR)/bad/flipped.stil
+	@for name in period dropped flipped; do \
+		if $(PYTHON_EXE) dft/check_stil.py $(STIL_DIR)/bad/$$name.stil $(STIL_DIR)/bad/small.patterns \
+			>> $(LOGS)/check_stil_bad.log 2>&1; then echo "check_stil passed $(STIL_DIR)/bad/$$name.stil"; exit 1; fi; \
+	done
+	@grep -e '^STIL' $(LOGS)/check_stil_bad.log
+	@grep -q "^STIL FAIL .*period.stil: the launch and capture edges are 7.500 ns apart, the pattern file's capture period is 7.299 ns" \
+		$(LOGS)/check_stil_bad.log && \
+	grep -q '^STIL FAIL .*dropped.stil: pattern 1 is applied as chain, the pattern file has transition' \
+		$(LOGS)/check_stil_bad.log && \
+	grep -q '^STIL FAIL .*flipped.stil: pattern 0 expects other bits out of chain 3' $(LOGS)/check_stil_bad.log || \
+		{ echo "check_stil_bad: check_stil failed on something else"; false; }
+	@echo "check_stil refused the launch and capture edges 7.5 ns apart, the missing launch and capture and the" \
+		"inverted bit, as it must"

@@ -270,7 +270,7 @@ module pattern_tb;
 
       // Launch and capture: scan_en falls half a shift period after the last shift edge, one shift
       // period passes before the launch edge, the capture edge follows one capture period later, and
-      // scan_en rises one shift period after the capture edge.
+      // scan_en rises one shift period after the end of the capture cycle, as the tester's vectors do.
       if (kind == "transition") begin
         scan_en = 0;
         scan_in = 0;
@@ -279,7 +279,8 @@ module pattern_tb;
         #(capture_ps / 2 * 1ps) clk = 0;
         #((capture_ps - capture_ps / 2) * 1ps) clk = 1;
         #(capture_ps / 2 * 1ps) clk = 0;
-        #(50ns - capture_ps / 2 * 1ps);
+        #((capture_ps - capture_ps / 2) * 1ps);
+        #50;
         scan_en = 1;
         clear_inputs();
         previous = pattern;

@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--unknown", action="store_true")
     parser.add_argument("--flip", metavar="CHAIN:BIT", help="inverts this expected bit of the chain test")
+    parser.add_argument("--transition", type=int, default=0, help="transition patterns after the chain test")
     options = parser.parse_args()
 
     instances, loads, aliases = read_netlist(options.netlist)
@@ -86,14 +87,17 @@ def main():
 
     # The chain test unloads what it loads, through each chain's own inversion. A reset
     # pattern unloads the loaded bit of a flop whose RESET_B is tied high and 0 from every other flop.
-    # Capture patterns expect nothing, and --unknown leaves every bit X.
+    # Capture and transition patterns expect nothing, and --unknown leaves every bit X.
     generator = random.Random(options.seed)
     lines = ["recon-stuck-at-patterns 2", "shift_period_ns 50", "chains 8"]
+    if options.transition:
+        lines[:2] = ["recon-stuck-at-patterns 3", "shift_period_ns 50", "capture_period_ns 7.299"]
     lines += [f"chain {index} {len(chain)} scan_in[{index}] scan_out[{index}]" for index, chain in enumerate(traced)]
     lines += ["inputs " + " ".join(inputs), "outputs " + " ".join(outputs), "held test_mode=1 hclk=0",
               f"patterns {options.patterns}"]
     for index in range(options.patterns):
-        kind = "chain" if index == 0 else "capture" if index % 3 == 2 else "reset"
+        kind = "chain" if index == 0 else "transition" if index <= options.transition else \
+            "capture" if index % 3 == 2 else "reset"
         lines.append(f"pattern {index} {kind}")
         lines.append("in " + "".join(generator.choice("01") for _ in inputs))
         lines.append("out " + "X" * len(outputs))
@@ -104,7 +108,7 @@ def main():
             else:
                 load = [generator.choice("01") for _ in range(length)]
             unload = ["X"] * length
-            if kind != "capture" and not options.unknown:
+            if kind in ("chain", "reset") and not options.unknown:
                 for position, (name, ahead, behind) in enumerate(flops):
                     state = int(load[length - 1 - position]) ^ ahead if kind == "chain" or kept(name) else 0
                     unload[length - 1 - position] = str(state ^ behind)
