@@ -290,6 +290,48 @@ check_transition_held_bad:
 		{ echo "check_transition_held_bad: pattern_bench failed on something else"; false; }
 	@echo "pattern_bench refused the changed input and the strobed output of a transition pattern, as it must"
 
+.PHONY: check_transition_sample check_transition_sample_bad
+
+# A fixed draw of the detected transition faults on logic gates, each planted in one copy at LATE_NS
+# and at EARLY_NS. Each fault's first detecting pattern must fail with the first delay and pass with
+# the second, and the patterns must pass with no delay turned on.
+DELAY_SAMPLE_DIR = $(PATTERNS_DIR)/delay_sample
+DELAY_SAMPLE_SIZE := 20
+DELAY_SAMPLE_JOBS := 4
+
+$(DELAY_SAMPLE_DIR)/$(DESIGN).v: $(BUILD)/6_final.v dft/plant_delays.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) dft/plant_delays.py $< $@.new $(DELAY_SAMPLE_DIR)/sites.txt --sites $(TRANSITION_SITES) \
+		--patterns $(PATTERN_FILE) --choose logic --count $(DELAY_SAMPLE_SIZE) --delays $(LATE_NS),$(EARLY_NS) \
+		--seed $(DELAY_SEED) > $(DELAY_SAMPLE_DIR)/plant.log || { cat $(DELAY_SAMPLE_DIR)/plant.log; false; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DELAY_SAMPLE_DIR)/run: $(DELAY_SAMPLE_DIR)/$(DESIGN).v $(FAULT_SIM_FILES)
+	$(call pattern_bench,$<,$(@D),$(FAULT_SIM_FILES))
+
+check_transition_sample: $(DELAY_SAMPLE_DIR)/run
+	@mkdir -p $(LOGS)
+	@$(PYTHON_EXE) dft/pattern_bench.py delays $(PATTERN_FILE) $(BUILD)/6_final.v $(DELAY_SAMPLE_DIR)/sites.txt $< \
+		$(DELAY_SAMPLE_DIR)/runs --jobs $(DELAY_SAMPLE_JOBS) > $(LOGS)/check_transition_sample.log 2>&1; \
+	status=$$?; cat $(LOGS)/check_transition_sample.log; \
+	[ $$status = 0 ] && grep -q '^DELAY SAMPLE PASS' $(LOGS)/check_transition_sample.log
+
+# The first fault of the draw with its 7 ns delay listed as 8 ns, as a fault credited to a pattern
+# that does not test it would be: the check must refuse it.
+check_transition_sample_bad: $(DELAY_SAMPLE_DIR)/run
+	@mkdir -p $(LOGS)
+	@awk '$$1 !~ /^#/ && $$4 == $(EARLY_NS) { $$4 = $(LATE_NS); print; exit }' $(DELAY_SAMPLE_DIR)/sites.txt \
+		> $(DELAY_SAMPLE_DIR)/relabelled.txt
+	@if $(PYTHON_EXE) dft/pattern_bench.py delays $(PATTERN_FILE) $(BUILD)/6_final.v $(DELAY_SAMPLE_DIR)/relabelled.txt \
+		$< $(DELAY_SAMPLE_DIR)/relabelled --jobs 2 > $(LOGS)/check_transition_sample_bad.log 2>&1; then \
+		cat $(LOGS)/check_transition_sample_bad.log; echo "check_transition_sample passed a delay that no pattern saw"; false; \
+	else grep '^DELAY' $(LOGS)/check_transition_sample_bad.log; \
+		grep -q '^DELAY [0-9]* fault .* $(LATE_NS) ns (past the capture period), pattern [0-9]*: no difference .*DISAGREES' \
+			$(LOGS)/check_transition_sample_bad.log && \
+		grep -q '^DELAY SAMPLE FAIL 0 of 1 agree' $(LOGS)/check_transition_sample_bad.log || \
+			{ echo "check_transition_sample_bad: the check failed on something else"; false; }; \
+		echo "check_transition_sample refused the late transition that its pattern passed, as it must"; fi
+
 .PHONY: stil check_stil check_stil_bad
 
 # The whole pattern set as STIL for the tester, written from the pattern file on every call since

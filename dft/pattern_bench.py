@@ -624,6 +624,77 @@ def faults_command(options):
         sys.exit(1)
 
 
+def delays_command(options):
+    """Each late transition of the list written by plant_delays.py on its fault's first detecting pattern:
+    one later than the capture period must change a compared bit of that pattern, one inside it must not,
+    and no late transition turned on must pass every pattern of the list."""
+    started = time.time()
+    sites = []
+    with open(options.list) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 7 or not fields[0].isdigit() or not fields[5].isdigit():
+                sys.exit(f"DELAY SAMPLE FAIL {options.list}:{number} not read: {line.strip()[:60]}")
+            sites.append((int(fields[0]), fields[1], fields[2], float(fields[3]), fields[4], int(fields[5])))
+    if not sites:
+        sys.exit(f"DELAY SAMPLE FAIL {options.list} lists no late transitions")
+    wanted = {site[5] for site in sites}
+    patterns = load_patterns(options.patterns, options.netlist, lambda count: wanted)
+    missing = sorted(wanted - set(patterns.patterns))
+    if missing:
+        sys.exit(f"DELAY SAMPLE FAIL {options.patterns} has no pattern {missing[0]}")
+    wrong_kind = [site for site in sites if patterns.kinds[site[5]] != "transition"]
+    if wrong_kind:
+        sys.exit(f"DELAY SAMPLE FAIL {wrong_kind[0][2]}: pattern {wrong_kind[0][5]} is no transition pattern")
+    period = float(patterns.capture_period)
+
+    directory = options.directory
+    os.makedirs(f"{directory}/logs", exist_ok=True)
+    plusargs = {}
+    for pattern in sorted(wanted):
+        bits = write_data(f"{directory}/only_{pattern}", patterns, [pattern])
+        plusargs[pattern] = bench_arguments(f"{directory}/only_{pattern}", patterns, [pattern], bits)
+    every = sorted(wanted)
+    bits = write_data(f"{directory}/every", patterns, every)
+    runs = [("none", ["+delay=0"] + bench_arguments(f"{directory}/every", patterns, every, bits))]
+    runs += [(str(site[0]), [f"+delay={site[0]}", "+stop_after=1"] + plusargs[site[5]]) for site in sites]
+
+    def run_one(entry):
+        name, arguments = entry
+        return simulate(options.simulator, arguments, f"{directory}/logs/delay_{name}.log", options.timeout)
+
+    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        results = list(pool.map(run_one, runs))
+
+    outcome, detail = verdict(results[0][0])
+    agreed = 0
+    print(f"DELAY SAMPLE none turned on, patterns {' '.join(map(str, every))}: "
+          f"{'PASS' if outcome == 'PASS' else 'FAIL'} {detail} ({results[0][1]:.0f} s)")
+    for (select, kind, site, delay, fault, pattern), (lines, seconds) in zip(sites, results[1:]):
+        outcome, detail = verdict(lines)
+        late = delay > period
+        if late:
+            agrees = outcome == "MISMATCH" and detail.startswith(f"pattern {pattern} ")
+        else:
+            agrees = outcome == "PASS"
+        agreed += agrees
+        seen = {"PASS": "no difference", "MISMATCH": "differs at", "UNKNOWN": "no difference, x at",
+                "BROKEN": "run broken:"}[outcome]
+        print(f"DELAY {select} fault {fault} {kind} {site} {delay:g} ns "
+              f"({'past' if late else 'inside'} the capture period), pattern {pattern}: {seen} {detail} "
+              f"({seconds:.0f} s) {'agrees' if agrees else 'DISAGREES'}")
+    fault_free = verdict(results[0][0])[0] == "PASS"
+    total = time.time() - started
+    if agreed == len(sites) and fault_free:
+        print(f"DELAY SAMPLE PASS {agreed} of {len(sites)} agree, in {total:.0f} s")
+    else:
+        print(f"DELAY SAMPLE FAIL {agreed} of {len(sites)} agree{'' if fault_free else ', and the run without delays failed'}"
+              f", in {total:.0f} s")
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -652,8 +723,17 @@ def main():
     run.add_argument("--timeout", type=float, default=3600, help="seconds a range")
     run.add_argument("--plusarg", action="append", default=[], help="passed to every run, such as +fault=3")
     run.add_argument("--only", help="these pattern numbers, separated by commas, instead of every pattern")
+    delays = commands.add_parser("delays", help="runs the netlist with planted delays for each of its sites")
+    delays.add_argument("patterns")
+    delays.add_argument("netlist")
+    delays.add_argument("list", help="the list written by plant_delays.py")
+    delays.add_argument("simulator", help="the bench built on the netlist with the planted delays")
+    delays.add_argument("directory")
+    delays.add_argument("--jobs", type=int, default=4)
+    delays.add_argument("--timeout", type=float, default=600, help="seconds a run")
     options = parser.parse_args()
-    {"write": write_command, "run": run_command, "faults": faults_command}[options.command](options)
+    {"write": write_command, "run": run_command, "faults": faults_command,
+     "delays": delays_command}[options.command](options)
 
 
 if __name__ == "__main__":

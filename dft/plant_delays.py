@@ -64,10 +64,11 @@ def instances(text):
     return found
 
 
-def choose(faults, cells, kinds, rule, seed):
-    """A detected fault of the rule, first detected by a transition pattern: 'output' for a
+def choose(faults, cells, kinds, rule, seed, count):
+    """Detected faults of the rule, first detected by a transition pattern: 'output' for a
     slow-to-rise on the output of a logic gate (no buffer, inverter or flop, so never a clock net),
-    'and_input' for a slow-to-fall on an input of an AND or NAND cell."""
+    'and_input' for a slow-to-fall on an input of an AND or NAND cell, 'logic' for either kind on
+    any pin of a logic gate."""
     candidates = []
     for index, kind, site, cls, pattern in faults:
         if cls != "detected" or not 0 <= pattern < len(kinds) or kinds[pattern] != "transition" or "/" not in site:
@@ -80,9 +81,19 @@ def choose(faults, cells, kinds, rule, seed):
             candidates.append((index, kind, site, pattern))
         elif rule == "and_input" and kind == "stf" and AND_TYPE.match(cell) and pin not in OUTPUT_PINS:
             candidates.append((index, kind, site, pattern))
+        elif rule == "logic" and LOGIC.match(cell):
+            candidates.append((index, kind, site, pattern))
     if not candidates:
         raise PlantError(f"no detected transition fault fits the rule {rule}")
-    return random.Random(seed).choice(candidates)
+    # one fault a pin, since the sites of one pin share its wire
+    chosen, pins = [], set()
+    for candidate in random.Random(seed).sample(candidates, len(candidates)):
+        if candidate[2] not in pins:
+            chosen.append(candidate)
+            pins.add(candidate[2])
+        if len(chosen) == count:
+            break
+    return chosen
 
 
 def plant(text, sites):
@@ -141,8 +152,9 @@ def main():
     parser.add_argument("--site", type=parse_site, action="append", default=[], help="KIND:INSTANCE/PIN:NS")
     parser.add_argument("--sites", help="the generator's readable transition fault list")
     parser.add_argument("--patterns", help="the pattern file whose kinds tell which patterns are transition ones")
-    parser.add_argument("--choose", action="append", default=[], choices=("output", "and_input"),
-                        help="a detected fault of this rule from --sites, planted at each of --delays")
+    parser.add_argument("--choose", action="append", default=[], choices=("output", "and_input", "logic"),
+                        help="detected faults of this rule from --sites, each planted at each of --delays")
+    parser.add_argument("--count", type=int, default=1, help="faults of each rule")
     parser.add_argument("--delays", default="8", help="delays in ns for each chosen fault, separated by commas")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
@@ -166,10 +178,10 @@ def main():
             faults = read_sites(options.sites)
             delays = [float(value) for value in options.delays.split(",")]
             for rule in options.choose:
-                index, kind, site, pattern = choose(faults, cells, kinds, rule, options.seed)
-                instance, pin = site.rsplit("/", 1)
-                origins += [(str(index), str(pattern))] * len(delays)
-                sites += [Site(kind, instance, pin, delay) for delay in delays]
+                for index, kind, site, pattern in choose(faults, cells, kinds, rule, options.seed, options.count):
+                    instance, pin = site.rsplit("/", 1)
+                    origins += [(str(index), str(pattern))] * len(delays)
+                    sites += [Site(kind, instance, pin, delay) for delay in delays]
         if not sites:
             raise PlantError("no site to plant")
         planted = plant(text, sites)
