@@ -11,7 +11,8 @@ release 1.3, and the fifth the findings on release 1.2's layout that it took
 up. The sixth holds the review of the datapath power plan for release 1.4, and
 the seventh the findings of that release's work. The eighth holds the review
 of the release 1.5 plan, and the ninth the findings of release 1.5's work on
-release 1.4's layout. The "Covered by" column names the testbench run (``+test=NAME``),
+release 1.4's layout. The tenth holds the review of the at-speed test plan for
+release 1.6. The "Covered by" column names the testbench run (``+test=NAME``),
 the flow step or the run that shows the case.
 
 First review
@@ -314,3 +315,116 @@ K10  medium   make signoff failed on release 1.4 while       Both failing checks
               signoff/pending was empty.                     their own with their figures, and the README   signoff/pending empty again
                                                              said release 1.4 was not signed off.
 ==== ======== ============================================== ============================================== ====================================
+
+Review of the at-speed test plan (release 1.6)
+----------------------------------------------
+
+Reviewers who had no part in the plan read the requirements as the
+specification states them (section Modes, At-speed test), the plan in the
+interface description (section Test mode) and the integration notes (section
+At-speed test), the capture branch of the constraints and the capture mode of
+the sign-off settings. They checked the plan against the RTL, the pattern
+bench and the tester's vectors, and counted the transition ceiling on the test
+model of release 1.5's final netlist (682,636 faults uncollapsed, 558,148
+collapsed). Each finding comes with a failing case.
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+A1   high     The 416 read registers beside the macros       The ceiling counts the read registers with the The ceiling count from the test
+              cannot launch a transition. At the launch edge macros, and the 85% aim is judged against      model with the read registers in the
+              each keeps its loaded word or, with its        86.26% and 86.45%, which leaves the generator  macro class, and the class table of
+              read-pending bit set, loads the macro's        about 1.3 points. If the run falls short, a    the transition run
+              unknown output. A count on the test model of   test-mode path that loads each read register
+              release 1.5's final netlist that takes every   from its macro's write data lets it launch
+              flip-flop as a launch point gives a ceiling of (416 multiplexers, about 7,500 um2, to be
+              88.05% collapsed and 88.26% uncollapsed. With  timed on the read path).
+              the read registers taken out, 9,486 collapsed
+              (11,860 uncollapsed) faults on their outputs
+              and on logic fed only by them (template and
+              Cholesky operands, pedestal sums, transparency
+              words, BIST compares) join the macro class,
+              and the ceiling is 86.26% and 86.45%.
+A2   high     The plan has no rule for transition faults on  The specification states one rule for the      The ceiling count with a row for the
+              the clock network, which the stuck-at list     clock-network sites, and the ceiling and the   clock network, and the class table
+              merges and the chain test detects. On the same generator apply it alike. For example, a slow  of the transition run
+              model 29,580 collapsed (35,934 uncollapsed)    rising edge at a clock pin can be modelled as
+              transition faults lie on clock pins and tree   a missed launch edge of the registers behind
+              nets. The count takes a clock net as testable  it, and what the model cannot show stays in
+              where a gate enable above it can change, so    the denominator as a class of its own.
+              the clock pin of ``u_ahb.hold_address[10]``    Coverage is reported with that class shown
+              behind ``u_address_gate`` counts as testable   apart.
+              and that of ``u_ahb.state[0]`` on an ungated
+              branch does not, although both see the same
+              two pulses. With all of them untestable the
+              ceiling of A1 falls to 81.23% and 81.56%, and
+              with all testable it is 86.77% and 87.03%.
+A3   medium   The power rule counts open banks, changed      The edges nearest the bar by the count go      The pattern power check on the
+              flip-flops and macro accesses, but not the     through the power tool with their own dumps,   transition patterns, with the power
+              combinational logic, which drew 36.44 of the   against the busiest functional cycle from the  tool on its worst edges
+              103.11 mW at the functional peak (run 15). The same tool, and are judged by the tool's
+              logic's share of an edge depends on which      figure. The fill gives the don't-care bits of
+              banks change and with what data. A pattern     open banks the value they would load at the
+              whose faults need two solver slots open, with  launch edge, so that only the bits a fault
+              the rest of those banks filled at random,      needs change.
+              changes about half of their operand bits at
+              the launch edge and sets the multiplier arrays
+              behind them switching, so the edge can pass
+              the count and still draw more than the busiest
+              functional cycle.
+A4   low      The interface asks for at least 50 ns between  One vector with ``scan_en`` high and ``clk``   ``check_stil`` with the gap
+              the rise of ``scan_en`` and the first shift    low ends the launch and capture procedure (50  measured, and a bad case at 25 ns
+              edge of the unload. The tester's vectors raise ns a pattern), the bench follows it and the
+              ``scan_en`` at the start of the first unload   STIL check measures the gap. The shift mode's
+              vector, whose ``clk`` rises 25 ns later, and   slack would cover 25 ns, so the interface
+              the pattern bench does the same, so every      could state that instead, but the vectors and
+              transition pattern gives 25 ns. The STIL check the interface must agree.
+              measures the dead time on both sides of the
+              pulses but not this gap.
+A5   low      Section At-speed test of the integration notes The Deliverables table and section At-speed    ``make views``: its file list
+              says that the hand-off views are written for   test list the capture views.                   against the Deliverables table
+              the first three modes only, and the
+              Deliverables table lists the func, bist and
+              shift constraints. ``make views`` now also
+              writes the capture mode's SDC and a timing
+              model at each corner. A chip team that reads
+              the notes would time its clock controller's
+              two pulses into the block without them.
+A6   low      Nothing states how the block leaves test mode. Interface, section Test mode: ``test_mode``    A testbench case that shifts with
+              Every shift edge clocks all twelve macros,     falls while ``rst_n`` and ``hresetn`` are low, ``test_mode`` and ``scan_en`` high,
+              because their gates take ``scan_en`` as test   each for its minimum length, and the tables    leaves test mode that way and reads
+              enable, with enables, addresses and data from  are then loaded as after power-up. Section     back a table word and ``STATUS[3]``
+              the chains, and a capture edge may write as    Software of the integration notes says the
+              well. After the test the tables hold random    same.
+              words. A system that then drops ``test_mode``
+              and pulses ``rst_n`` reads ``STATUS[3]`` as 0,
+              since ``rst_n`` clears it, and software that
+              trusts the tables after a warm reset
+              (integration notes, section Software) skips
+              the reload.
+==== ======== ============================================== ============================================== ====================================
+
+The rest was checked and found consistent. Each clock gate's latch is
+transparent while ``clk`` is low and ``scan_en`` changes only with ``clk``
+low, so neither change of mode cuts a pulse, and the gates take the loaded
+state's enables at the launch edge and the launched state's at the capture
+edge. In test mode every asynchronous reset comes straight from ``rst_n`` or
+``hresetn``, so no loaded register can assert one between the pulses. Only the
+``clk`` domain's synchronizer is bypassed, although the comment in the capture
+branch speaks of synchronizers. A macro is clocked only on an access, since
+its gate's test enable is low, and its read register loads only with
+read-pending set. The observers' gates open on ``test_mode`` and each
+signature takes the fold alone, so the capture edge sees only what the launch
+changed. The capture branch keeps the functional uncertainty and derates,
+holds ``scan_en``, ``test_mode`` and both resets by case analysis, and leaves
+the scan-data paths to the shift mode, whose timing the 50 ns dead times
+cover. The functional constraints have no multicycle path that the pulses
+would break, and the handshake's bounds become single-cycle paths with their
+hold checks. In the capture timing of release 1.5's layout the worst path is
+the functional one (+0.401 ns at the slow corner), and the AHB slave's paths
+and the observers' trees keep more than a nanosecond. The sign-off settings'
+clock limits, port entry and ``rst_n`` crossing match the branch. The classes
+of held pins follow the netlist (the scan-enable and scan-data pins of all
+11,851 flip-flops and the test enables of the 308 clock gates). The stuck-at
+set alone reaches 98.66% and 98.18%, so the whole set can meet 98%. The plan
+adds no cells.
