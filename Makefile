@@ -519,7 +519,7 @@ check_xprop_unsampled:
 			{ echo "check_xprop_unsampled: the run failed on something else"; exit 1; }; \
 		echo "check_xprop refused the run without samples, as it must"; fi
 
-.PHONY: patterns patterns_short check_test_model_bad check_atpg check_atpg_classes_bad
+.PHONY: patterns patterns_short check_test_model_bad check_atpg check_atpg_classes_bad transition_ceiling
 
 # Stuck-at test of the full-scan netlist: the test model with its collapsed fault list, then
 # random and SAT-generated patterns. The generator runs on a fixed thread count and seed, so a
@@ -563,6 +563,10 @@ endef
 patterns: $(ATPG_DIR)/$(DESIGN).patterns
 $(ATPG_DIR)/$(DESIGN).patterns: $(ATPG_DIR)/$(DESIGN).model $(ATPG)
 	$(call atpg_run,$(ATPG_DIR),)
+
+# transition faults that launch-on-capture can't test, by cause, from the test model alone
+transition_ceiling: $(ATPG_DIR)/$(DESIGN).model
+	$(PYTHON_EXE) dft/transition_ceiling.py $< --out $(ATPG_DIR)/transition_ceiling.rst
 
 # a short run on the placed netlist for CI
 ATPG_SHORT_DIR = $(BUILD)/atpg_short
