@@ -335,11 +335,12 @@ foreach entry $gates {
 close $lead_report
 
 # Port registers near the mean arrival
-# Port budgets count from the registers' mean arrival, so a register on a port path that is clocked
+# Port budgets count from the registers' mean arrival, so a flip-flop on a port path that is clocked
 # late or early loses that much of its budget. Release 1.5's functional port skew (0.217 ns) was a
-# chain end on a late leaf. Each clk register on a functional port path that lies more than the aim
-# from the mean moves to a leaf of its own clock source (the free tree or its gate's subtree) in its
-# band whose arrival is nearest the mean, if that gains at least 0.03 ns.
+# chain end on a late leaf. Each clk flip-flop on a functional port path that lies more than the aim
+# from the flip-flops' mean moves to a leaf of its own clock source (the free tree or its gate's
+# subtree) in its band whose arrival is nearer the mean, and goes back if the move did not bring it
+# nearer. Clock gates stay where the macro step and the builder left them.
 set port_skew_aim 0.10
 proc clock_source {net} {
     set inverters 0
@@ -356,6 +357,20 @@ proc clock_source {net} {
     }
     return ""
 }
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![regexp {gcp_} [$master getName]]}
+}
+set flop_sum 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    set arrival [rising_arrival [get_pins [$inst getName]/CLK]]
+    if {$arrival eq ""} continue
+    set flop_sum [expr {$flop_sum + $arrival}]
+    incr flop_count
+}
+set flop_arrival [expr {$flop_sum / $flop_count}]
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -371,7 +386,7 @@ set port_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port]
 set port_registers {}
 foreach inst [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
     set odb_inst [$block findInst [get_full_name $inst]]
-    if {$odb_inst eq "NULL" || [[$odb_inst getMaster] isBlock] || [$odb_inst findITerm CLK] eq "NULL"} continue
+    if {$odb_inst eq "NULL" || ![is_flop $odb_inst]} continue
     if {$odb_inst ni $port_registers} { lappend port_registers $odb_inst }
 }
 set port_moves {}
@@ -380,9 +395,9 @@ foreach inst $port_registers {
     set net [$clock_pin getNet]
     if {$net eq "NULL"} continue
     set source [clock_source $net]
-    if {[lindex $source 0] eq "" } continue
+    if {[lindex $source 0] eq ""} continue
     set arrival [rising_arrival [get_pins [$inst getName]/CLK]]
-    if {$arrival eq "" || abs($arrival - $register_arrival) <= $port_skew_aim} continue
+    if {$arrival eq "" || abs($arrival - $flop_arrival) <= $port_skew_aim} continue
     set driver [$net getFirstOutput]
     set wire [expr {$arrival - [rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
     lassign [$inst getLocation] x y
@@ -394,23 +409,35 @@ foreach inst $port_registers {
         if {[net_bands $leaf_net] ne [list $band]} continue
         set distance [microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
         if {$distance > 150} continue
-        set cost [expr {abs($leaf_arrival + $wire - $register_arrival) + 0.0005 * $distance}]
+        set cost [expr {abs($leaf_arrival + $wire - $flop_arrival) + 0.0005 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $leaf_net] }
     }
-    if {$best eq "" || [lindex $best 0] > abs($arrival - $register_arrival) - 0.03} continue
+    if {$best eq "" || [lindex $best 0] > abs($arrival - $flop_arrival) - 0.03} continue
     $clock_pin disconnect
     $clock_pin connect [lindex $best 1]
-    lappend port_moves [list $inst $arrival]
+    lappend port_moves [list $inst $arrival $net]
 }
 estimate_parasitics -placement
 set port_report [open $reports/port_registers.txt w]
-puts $port_report [format "register mean arrival %.3f ns, %d clk registers on port paths, %d moved" \
-    $register_arrival [llength $port_registers] [llength $port_moves]]
+puts $port_report [format "flip-flop mean arrival %.3f ns, %d clk flip-flops on port paths" $flop_arrival [llength $port_registers]]
+set kept 0
 foreach move $port_moves {
-    lassign $move inst before
-    puts $port_report [format "%-60s %.3f -> %.3f ns" [$inst getName] $before [rising_arrival [get_pins [$inst getName]/CLK]]]
+    lassign $move inst before old_net
+    set after [rising_arrival [get_pins [$inst getName]/CLK]]
+    set verdict kept
+    if {$after eq "" || abs($after - $flop_arrival) >= abs($before - $flop_arrival)} {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        set verdict "moved back"
+    } else {
+        incr kept
+    }
+    puts $port_report [format "%-60s %.3f -> %.3f ns  %s" [$inst getName] $before $after $verdict]
 }
+puts $port_report "moved and kept: $kept of [llength $port_moves]"
 close $port_report
+estimate_parasitics -placement
 
 # Port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
@@ -456,7 +483,7 @@ puts $channel "unit cells returned to their side of a macro row: [llength $stray
 puts $channel "leaf buffers to buf_4: $leaves_downsized, given the next size back for slew: $leaves_restored"
 puts $channel [format "clock gates moved to their loads: %d, %.0f um in all" $gates_moved $gate_travel]
 puts $channel "clock trunk in sg13g2_buf_16: [llength $trunk] $trunk"
-puts $channel "port registers moved to a leaf nearer the mean: [llength $port_moves]"
+puts $channel "port flip-flops moved to a leaf nearer the mean: $kept"
 close $channel
 report_clock_skew >> $summary
 report_clock_latency >> $summary
