@@ -202,6 +202,25 @@ area_by_kind: $(BUILD)/6_final.odb
 	$(LAYOUT) flow/area_by_kind.tcl > $(LOGS)/area_by_kind.log 2>&1 || { tail -20 $(LOGS)/area_by_kind.log; false; }
 	@cat $(BUILD)/reports/area_by_kind.txt
 
+# Worst capture-mode paths that test mode alone enables (observers' trees, the bus domain on clk and
+# its crossings), on sign-off's extraction of the final netlist at the slow and fast corners
+.PHONY: capture_paths
+CAPTURE_LIBS_slow = $(STD_LIB_SLOW) $(MACRO_LIBS_SLOW)
+CAPTURE_LIBS_fast = $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_fast_1p32V_m40C.lib) \
+	$(foreach macro,$(MACROS),$(call view,lib,sg13g2_sram,$(macro)_fast_1p32V_m55C.lib))
+CAPTURE_SPEF_slow = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CAPTURE_SPEF_fast = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+capture_paths:
+	@mkdir -p $(LOGS); status=0; for corner in slow fast; do \
+		case $$corner in slow) libs="$(CAPTURE_LIBS_slow)"; spef=$(CAPTURE_SPEF_slow);; \
+			*) libs="$(CAPTURE_LIBS_fast)"; spef=$(CAPTURE_SPEF_fast);; esac; \
+		test -s $$spef || { echo "capture_paths: no sign-off extraction $$spef"; status=1; continue; }; \
+		env CAPTURE_CORNER=$$corner CAPTURE_LIBS="$$libs" CAPTURE_NETLIST=$(BUILD)/6_final.v CAPTURE_TOP=$(DESIGN) \
+			CAPTURE_SPEF=$$spef CAPTURE_REPORT=$(BUILD)/reports/capture_paths_$$corner.txt \
+			sta -no_init -exit -threads $(THREADS) flow/capture_paths.tcl > $(LOGS)/capture_paths_$$corner.log 2>&1 && \
+			test -s $(BUILD)/reports/capture_paths_$$corner.txt || { tail -5 $(LOGS)/capture_paths_$$corner.log; status=1; continue; }; \
+		cat $(BUILD)/reports/capture_paths_$$corner.txt; done; exit $$status
+
 # the placed layout on a die wider than the frozen outline, which the check must refuse
 check_floorplan_outline_bad: $(BUILD)/3_place.odb
 	$(LAYOUT) tests/cases/floorplan/wider_die.tcl > $(LOGS)/check_floorplan_outline_bad.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_outline_bad.log; false; }
