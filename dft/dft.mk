@@ -115,14 +115,15 @@ check_patterns_bad: $(PLANT_DIR)/run $(PATTERNS_DIR)/final/run
 		echo "check_patterns refused the chain test with an inverted bit, as it must"; fi
 
 # a missing pattern file, one with a bad load line and a record of no known kind, one of an unknown
-# version, one with a pattern of an unknown kind, one with the chain test late, and a fault sample
-# with a class of no known kind
+# version, one with a pattern of an unknown kind, one with the chain test late, one with a transition
+# pattern after a stuck-at one, a fault sample with a class of no known kind and a transition fault
+# listing with an unknown class and a short line
 check_patterns_unread:
 	@mkdir -p $(PATTERNS_DIR) $(LOGS)
 	@if $(PYTHON_EXE) dft/pattern_bench.py write $(PATTERNS_DIR)/missing.patterns $(BUILD)/6_final.v \
 		$(PATTERNS_DIR)/missing > $(LOGS)/check_patterns_unread.log 2>&1; then \
 		echo "pattern_bench passed a missing pattern file"; false; fi
-	@for name in unread version kind chain_late; do \
+	@for name in unread version kind chain_late transition_late; do \
 		if $(PYTHON_EXE) dft/pattern_bench.py write tests/cases/patterns/$$name.patterns $(BUILD)/6_final.v \
 			$(PATTERNS_DIR)/$$name >> $(LOGS)/check_patterns_unread.log 2>&1; then \
 			echo "pattern_bench passed tests/cases/patterns/$$name.patterns"; exit 1; fi; \
@@ -131,6 +132,10 @@ check_patterns_unread:
 		tests/cases/patterns/unknown_class.sample true $(PATTERNS_DIR)/unknown_class \
 		>> $(LOGS)/check_patterns_unread.log 2>&1; then \
 		echo "pattern_bench passed a fault sample with an unknown class"; false; fi
+	@if $(PYTHON_EXE) dft/plant_delays.py $(BUILD)/6_final.v $(PATTERNS_DIR)/unread_sites.v $(PATTERNS_DIR)/unread_sites.txt \
+		--sites tests/cases/patterns/unread.sites --patterns tests/cases/patterns/held_inputs.patterns --choose output \
+		>> $(LOGS)/check_patterns_unread.log 2>&1; then \
+		echo "plant_delays passed a transition fault listing with lines it could not read"; false; fi
 	@cat $(LOGS)/check_patterns_unread.log
 	@grep -q '^PATTERNS FAIL no pattern file' $(LOGS)/check_patterns_unread.log && \
 	grep -q '^PATTERNS FAIL .*unread.patterns: 2 lines or records not read, first: line 23' $(LOGS)/check_patterns_unread.log && \
@@ -139,9 +144,13 @@ check_patterns_unread:
 		$(LOGS)/check_patterns_unread.log && \
 	grep -q '^PATTERNS FAIL .*chain_late.patterns: [0-9]* lines or records not read, first: line 16: the chain test is pattern 0' \
 		$(LOGS)/check_patterns_unread.log && \
-	grep -q '^FAULT SAMPLE FAIL .*unknown_class.sample:3 class held not known' $(LOGS)/check_patterns_unread.log || \
-		{ echo "check_patterns_unread: pattern_bench failed on something else"; false; }
-	@echo "pattern_bench refused each pattern file and the fault sample that it could not take, as it must"
+	grep -q '^PATTERNS FAIL .*transition_late.patterns: 1 lines or records not read, first: line 55: the transition patterns come ahead of the stuck-at patterns' \
+		$(LOGS)/check_patterns_unread.log && \
+	grep -q '^FAULT SAMPLE FAIL .*unknown_class.sample:3 class held not known' $(LOGS)/check_patterns_unread.log && \
+	grep -q '^plant_delays FAIL .*unread.sites: 2 lines not read, first: line 3: 1 stf _2939_/A held 1' \
+		$(LOGS)/check_patterns_unread.log || \
+		{ echo "check_patterns_unread: pattern_bench or plant_delays failed on something else"; false; }
+	@echo "pattern_bench and plant_delays refused each file that they could not take, as they must"
 
 # bench data that end early or hold a pattern of a kind the bench does not apply, a pattern file that
 # leaves every bit unknown, and ranges whose simulator gives no verdict

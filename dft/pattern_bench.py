@@ -128,9 +128,12 @@ class PatternFile:
                     self.bits.append(0)
                     self.kinds.append(None)
                     continue
-                # Version 2 puts the chain test first and nowhere else.
+                # Version 2 puts the chain test first and nowhere else, and version 3 the transition
+                # patterns right after it.
                 if self.version >= 2 and (fields[2] == "chain") != (fields[1] == "0"):
                     self._refuse(number, line, "the chain test is pattern 0 and pattern 0 alone")
+                elif fields[2] == "transition" and any(kind in ("reset", "capture") for kind in self.kinds):
+                    self._refuse(number, line, "the transition patterns come ahead of the stuck-at patterns")
                 current = Pattern(int(fields[1]), fields[2])
                 self.bits.append(0)
                 self.kinds.append(fields[2])
@@ -626,8 +629,8 @@ def faults_command(options):
 
 def delays_command(options):
     """Each late transition of the list written by plant_delays.py on its fault's first detecting pattern:
-    one later than the capture period must change a compared bit of that pattern, one inside it must not,
-    and no late transition turned on must pass every pattern of the list."""
+    one later than the capture period must change a compared bit of that pattern and one inside it must
+    not. With none turned on, every pattern of the list must pass."""
     started = time.time()
     sites = []
     with open(options.list) as stream:

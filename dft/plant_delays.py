@@ -13,6 +13,11 @@ OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "Z")
 AND_TYPE = re.compile(r"sg13g2_n?and\d+b?_\d+$")
 LOGIC = re.compile(r"sg13g2_(n?and|n?or|xn?or|a2\d*o|o2\d*a|mux)")
 FAULT_KINDS = ("str", "stf")
+SITES_HEADER = ["recon-transition-sites", "1"]
+CLASSES = ("detected", "unused", "tied", "blocked", "redundant", "untestable_macro", "untestable_loc", "not_detected",
+           "aborted")
+CLOCK_PINS = ("CLK", "A_CLK", "A_BIST_CLK")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 
 
 class Site:
@@ -35,18 +40,18 @@ def parse_site(text):
 
 
 def read_sites(path):
-    """Transition faults of the readable list as (index, kind, site, class, pattern)."""
+    """Transition faults of the generator's readable list as (index, kind, site, class, pattern)."""
     faults, unread = [], []
     with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            fields = line.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if len(fields) == 5 and fields[0].isdigit() and fields[1] in FAULT_KINDS and re.fullmatch(r"[a-z_]+", fields[3]) \
-                    and re.fullmatch(r"-?\d+", fields[4]):
-                faults.append((int(fields[0]), fields[1], fields[2], fields[3], int(fields[4])))
-            else:
-                unread.append(f"line {number}: {line.strip()[:60]}")
+        lines = [(number, line.split()) for number, line in enumerate(stream, 1) if line.strip()]
+    if not lines or lines[0][1] != SITES_HEADER or lines[-1][1] != ["end"]:
+        raise PlantError(f"{path} is not a transition fault listing of version 1 with an end line")
+    for number, fields in lines[1:-1]:
+        if len(fields) == 5 and fields[0] == str(len(faults)) and fields[1] in FAULT_KINDS and fields[3] in CLASSES \
+                and re.fullmatch(r"-?\d+", fields[4]):
+            faults.append((int(fields[0]), fields[1], fields[2], fields[3], int(fields[4])))
+        else:
+            unread.append(f"line {number}: {' '.join(fields)[:60]}")
     if unread:
         raise PlantError(f"{path}: {len(unread)} lines not read, first: {unread[0]}")
     if not faults:
@@ -54,17 +59,47 @@ def read_sites(path):
     return faults
 
 
+def clock_nets(found):
+    """Nets in the fan-in of a clock pin, through clock gates' CLK pins only, so that their enables
+    stay out. A delay there would swallow the 3.6 ns pulses, where the generator takes a late rise on
+    the clock as a missed launch edge alone."""
+    drivers, pins = {}, {}
+    for name, (_, _, cell, _, body) in found.items():
+        connections = {pin: elements for pin, elements, _ in tokens_to_connections(body)}
+        pins[name] = (cell, connections)
+        for pin in OUTPUT_PINS + ("GCLK",):
+            for element in connections.get(pin, []):
+                drivers[plain(element)] = name
+    pending = [plain(element) for cell, connections in pins.values() for pin in CLOCK_PINS
+               for element in connections.get(pin, [])]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            continue
+        cell, connections = pins[driver]
+        inputs = ("CLK",) if CLOCK_GATE.match(cell) else [pin for pin in connections if pin not in OUTPUT_PINS]
+        pending += [plain(element) for pin in inputs for element in connections.get(pin, [])]
+    return seen, pins
+
+
 def instances(text):
     """Cell and pin connections of every instance, by plain name."""
     found = {}
     for match in INSTANCE.finditer(text):
+        if match.group(1) == "module":
+            continue
         end = text.index(";", match.end())
         found[plain(match.group(2))] = (match.start(), end, match.group(1), match.group(2).rstrip() + " ",
                                         text[match.end():text.rindex(")", match.start(), end)])
     return found
 
 
-def choose(faults, cells, kinds, rule, seed, count):
+def choose(faults, cells, kinds, rule, seed, count, clocked):
     """Detected faults of the rule, first detected by a transition pattern: 'output' for a
     slow-to-rise on the output of a logic gate (no buffer, inverter or flop, so never a clock net),
     'and_input' for a slow-to-fall on an input of an AND or NAND cell, 'logic' for either kind on
@@ -75,7 +110,7 @@ def choose(faults, cells, kinds, rule, seed, count):
             continue
         instance, pin = site.rsplit("/", 1)
         cell = cells.get(instance)
-        if cell is None:
+        if cell is None or (instance, pin) in clocked:
             continue
         if rule == "output" and kind == "str" and pin in OUTPUT_PINS and LOGIC.match(cell):
             candidates.append((index, kind, site, pattern))
@@ -164,7 +199,8 @@ def main():
             text = stream.read()
         if text.count("endmodule") != 1:
             raise PlantError(f"{options.netlist} is not a flat netlist of one module")
-        cells = {name: entry[2] for name, entry in instances(text).items()}
+        found = instances(text)
+        cells = {name: entry[2] for name, entry in found.items()}
         sites = list(options.site)
         origins = [("-", "-")] * len(sites)
         if options.choose:
@@ -176,9 +212,13 @@ def main():
             except PatternError as error:
                 raise PlantError(f"{options.patterns}: {error}")
             faults = read_sites(options.sites)
+            nets, pins = clock_nets(found)
+            clocked = {(name, pin) for name, (_, connections) in pins.items() for pin, elements in connections.items()
+                       if any(plain(element) in nets for element in elements)}
             delays = [float(value) for value in options.delays.split(",")]
             for rule in options.choose:
-                for index, kind, site, pattern in choose(faults, cells, kinds, rule, options.seed, options.count):
+                for index, kind, site, pattern in choose(faults, cells, kinds, rule, options.seed, options.count,
+                                                         clocked):
                     instance, pin = site.rsplit("/", 1)
                     origins += [(str(index), str(pattern))] * len(delays)
                     sites += [Site(kind, instance, pin, delay) for delay in delays]
