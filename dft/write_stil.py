@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pattern_bench import SHIFT_PERIOD_NS, load_patterns, netlist_ports  # noqa: E402
 
-# pins that the procedures drive, with the value they keep outside them
-CONTROL = {"clk": "0", "scan_en": "1", "rst_n": "1", "hresetn": "1"}
+# pins that the procedures drive
+CONTROL = ("clk", "scan_en", "rst_n", "hresetn")
 # The flops take SCD on clk's rising edge at 25 ns. Inputs change at 0 ns and outputs are strobed at
 # 24 ns, just before that edge, as in the bench.
 SHIFT_RISE_NS = 25
@@ -216,6 +216,8 @@ def main():
                 break
     if not held or any(len(entry) != 2 or entry[1] not in ("0", "1") for entry in held):
         sys.exit(f"STIL FAIL {options.patterns}: the held line is not NAME=0 or NAME=1 pairs")
+    if any(name in CONTROL for name, _ in held):
+        sys.exit(f"STIL FAIL {options.patterns}: the held line names a pin that the procedures drive")
     names = set(patterns.inputs) | {scan for _, scan, _ in patterns.chains} | set(CONTROL) | {name for name, _ in held}
     missing = [name for name in inputs if name not in names]
     if missing:
