@@ -243,7 +243,7 @@ def check(stil, patterns):
 
     # the pattern body, one load_unload a pattern and a last unload
     table, inputs, count, time = None, None, 0, 0.0
-    loads, calls, kinds = [], [], []
+    loads, calls = [], []
     for statement in stil.pattern:
         key = statement.head[0]
         if key == "W":

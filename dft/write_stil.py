@@ -31,7 +31,6 @@ def expected(bits):
 
 
 def write_header(out, patterns, source, inputs, outputs, held, cells):
-    longest = patterns.longest()
     scan_in = [scan for _, scan, _ in patterns.chains]
     scan_out = [scan for _, _, scan in patterns.chains]
     out.write("STIL 1.0;\n\n")
