@@ -63,17 +63,29 @@ set hold_pad_cell sg13g2_dlygate4sd1_1
 
 # The hops between scan-chain neighbours set release 1.5's worst hold in every mode (+0.070 ns at
 # the fast corner, a record FIFO register into lane 1's transparency unit), against aims of +0.102
-# (functional) and +0.098 ns (shift). Each scan-data pin under its own aim gets a delay cell too.
-# The timer's worst hold at each pin picks the few hundred out of 11,800 before the paths are read.
-set scan_hop_aim 0.11
-proc scan_hop_pins {} {
-    set pins {}
-    foreach pin [get_pins -hierarchical */SCD] {
+# (functional) and +0.098 ns (shift). With those padded, the registers behind the sample inputs and
+# the record outputs came next (+0.05 ns in shift mode, +0.07 ns functional, in run 16's first
+# routing). So every register data pin and output port under a data hold aim of its own gets a
+# delay cell, an output port's ahead of its port buffer. The timer's worst hold at each pin picks
+# the few hundred out of some 36,000 before the paths are read.
+set data_hold_aim 0.11
+proc data_hold_targets {} {
+    set targets {}
+    foreach pin [all_registers -data_pins] {
         set slack [get_property $pin slack_min]
-        if {$slack eq "" || $slack eq "INF"} continue
-        if {$slack < $::scan_hop_aim} { lappend pins [get_full_name $pin] }
+        if {$slack eq "" || $slack eq "INF" || $slack >= $::data_hold_aim} continue
+        set name [get_full_name $pin]
+        lappend targets $name $name $::data_hold_aim
     }
-    return $pins
+    set block [ord::get_db_block]
+    foreach port [all_outputs] {
+        set slack [get_property $port slack_min]
+        if {$slack eq "" || $slack eq "INF" || $slack >= $::data_hold_aim} continue
+        set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        lappend targets [get_full_name $port] [[$driver getInst] getName]/A $::data_hold_aim
+    }
+    return $targets
 }
 
 # Signal inputs of the macros and the scan-data pins that each scan input reaches through buffers
@@ -110,10 +122,12 @@ proc hold_pad_pins {} {
 proc pad_hold {} {
     set padded 0
     set targets {}
-    foreach name [hold_pad_pins] { lappend targets $name $::hold_pad_aim }
-    foreach name [scan_hop_pins] { lappend targets $name $::scan_hop_aim }
-    foreach {name aim} $targets {
-        set pin [get_pins $name]
+    foreach name [hold_pad_pins] { lappend targets $name $name $::hold_pad_aim }
+    lappend targets {*}[data_hold_targets]
+    set padded_pins {}
+    foreach {endpoint load aim} $targets {
+        if {$load in $padded_pins} continue
+        set pin [expr {[llength [get_ports -quiet $endpoint]] ? [get_ports $endpoint] : [get_pins $endpoint]}]
         set hold 1e9
         foreach path_end [find_timing_paths -path_delay min -scenes {fast shift_fast capture_fast} -to $pin -group_path_count 2] {
             set hold [expr {min($hold, [sta::time_sta_ui [$path_end slack]])}]
@@ -124,8 +138,9 @@ proc pad_hold {} {
             set setup [expr {min($setup, [sta::time_sta_ui [$path_end slack]])}]
         }
         if {$setup < 1.0} continue
+        lappend padded_pins $load
         set cell hold_pad_[incr ::hold_pads]
-        insert_buffer -buffer_cell $::hold_pad_cell -load_pins $pin -buffer_name $cell -net_name ${cell}_net
+        insert_buffer -buffer_cell $::hold_pad_cell -load_pins $load -buffer_name $cell -net_name ${cell}_net
         incr padded
     }
     return $padded
