@@ -594,15 +594,16 @@ patterns_short: $(BUILD)/3_place.odb $(ATPG)
 	$(call test_model,$(BUILD)/3_place.v,$(ATPG_SHORT_DIR)/$(DESIGN).model,$(LOGS)/test_model_short.log)
 	$(call atpg_run,$(ATPG_SHORT_DIR),--short)
 
-# The generator against a naive evaluation of every pattern and fault of a small model, the
-# classes and first patterns of its own run on that model against the same evaluation, the shift
-# check on that run and on one stopped after a pattern, and two models that the generator must
-# refuse: a chain out of order and a combinational loop.
+# The generator against a naive evaluation of every pattern and fault of a small model, stuck-at
+# and transition, the classes and first patterns of its own run on that model against the same
+# evaluation, the shift check on that run and on one stopped after a pattern, and two models
+# that the generator must refuse: a chain out of order and a combinational loop.
 CHECK_ATPG_DIR = $(BUILD)/check_atpg
 
 $(CHECK_ATPG_DIR)/small.faults: tests/cases/atpg/small.model $(ATPG)
 	@mkdir -p $(@D) $(LOGS)
 	$(ATPG) --model $< --patterns $(@D)/small.patterns --faults $@.tmp --summary $(@D)/small.summary \
+		--transition-faults $(@D)/small.tfaults --activity $(@D)/small.activity \
 		--threads $(ATPG_THREADS) --seed $(ATPG_SEED) > $(LOGS)/check_atpg_small.log 2>&1 || \
 		{ rm -f $@.tmp; tail -20 $(LOGS)/check_atpg_small.log; false; }
 	mv $@.tmp $@
@@ -613,9 +614,9 @@ check_atpg: $(ATPG) $(CHECK_ATPG_DIR)/small.faults check_atpg_classes_bad
 		> $(LOGS)/check_atpg.log 2>&1 || { tail -20 $(LOGS)/check_atpg.log; false; }
 	@tail -1 $(LOGS)/check_atpg.log
 	$(ATPG) --model tests/cases/atpg/small.model --self-check --faults $(CHECK_ATPG_DIR)/small.faults \
-		--patterns $(CHECK_ATPG_DIR)/small.patterns > $(LOGS)/check_atpg_classes.log 2>&1 || \
-		{ tail -20 $(LOGS)/check_atpg_classes.log; false; }
-	@tail -2 $(LOGS)/check_atpg_classes.log
+		--patterns $(CHECK_ATPG_DIR)/small.patterns --transition-faults $(CHECK_ATPG_DIR)/small.tfaults \
+		> $(LOGS)/check_atpg_classes.log 2>&1 || { tail -20 $(LOGS)/check_atpg_classes.log; false; }
+	@tail -3 $(LOGS)/check_atpg_classes.log
 	@$(call shift_complete,$(CHECK_ATPG_DIR)/small.summary)
 	@$(ATPG) --model tests/cases/atpg/small.model --patterns $(BUILD)/check_bad/stopped.patterns \
 		--faults $(BUILD)/check_bad/stopped.faults --summary $(BUILD)/check_bad/stopped.summary --shift-patterns 1 \
@@ -633,21 +634,30 @@ check_atpg: $(ATPG) $(CHECK_ATPG_DIR)/small.faults check_atpg_classes_bad
 		else echo "the generator refused $$model, as it must: $$(tail -1 $(LOGS)/check_atpg_$$model.log)"; fi; \
 	done; exit $$status
 
-# the class check on fault files with one wrong class planted in each
+# The class check on fault files with one wrong class planted in each, stuck-at and transition.
+# $(call planted_classes,MODEL,CASES,CHECKED,KIND): the files of kind stuck or transition
+define planted_classes
+while read -r from to pattern message; do \
+	case "$$from" in ''|'#'*) continue;; esac; \
+	bad=$(CHECK_ATPG_DIR)/bad_$(4)_$${from}_$$to; \
+	if ! awk -v from=$$from -v to=$$to -v pattern=$$pattern \
+		'!done && $$1 == "fault" && $$3 == from { $$3 = to; $$4 = pattern; done = 1 } { print } END { exit !done }' \
+		$(3) > $$bad.faults; then echo "check_atpg_classes_bad: no $(4) $$from fault to change"; status=1; continue; fi; \
+	if $(ATPG) --model $(1) --self-check --patterns $(CHECK_ATPG_DIR)/small.patterns \
+		$(if $(filter transition,$(4)),--faults $(CHECK_ATPG_DIR)/small.faults --transition-faults $$bad.faults,--faults $$bad.faults) \
+		> $$bad.log 2>&1; then \
+		echo "check_atpg_classes_bad: the class check took a $(4) $$from fault claimed $$to"; status=1; \
+	elif ! grep -qF -- "$$message" $$bad.log; then \
+		echo "check_atpg_classes_bad: $(4) $$from claimed $$to failed otherwise:"; tail -3 $$bad.log; status=1; \
+	else echo "the class check refused a $(4) $$from fault claimed $$to, as it must"; fi; \
+done < $(2)
+endef
+
 check_atpg_classes_bad: $(CHECK_ATPG_DIR)/small.faults
-	@status=0; while read -r from to pattern message; do \
-		case "$$from" in ''|'#'*) continue;; esac; \
-		bad=$(CHECK_ATPG_DIR)/bad_$${from}_$$to; \
-		if ! awk -v from=$$from -v to=$$to -v pattern=$$pattern \
-			'!done && $$1 == "fault" && $$3 == from { $$3 = to; $$4 = pattern; done = 1 } { print } END { exit !done }' \
-			$< > $$bad.faults; then echo "check_atpg_classes_bad: no $$from fault to change"; status=1; continue; fi; \
-		if $(ATPG) --model tests/cases/atpg/small.model --self-check --faults $$bad.faults \
-			--patterns $(CHECK_ATPG_DIR)/small.patterns > $$bad.log 2>&1; then \
-			echo "check_atpg_classes_bad: the class check took a $$from fault claimed $$to"; status=1; \
-		elif ! grep -qF -- "$$message" $$bad.log; then \
-			echo "check_atpg_classes_bad: $$from claimed $$to failed otherwise:"; tail -3 $$bad.log; status=1; \
-		else echo "the class check refused a $$from fault claimed $$to, as it must"; fi; \
-	done < tests/cases/atpg/bad_classes.txt; exit $$status
+	@status=0; \
+	$(call planted_classes,tests/cases/atpg/small.model,tests/cases/atpg/bad_classes.txt,$<,stuck); \
+	$(call planted_classes,tests/cases/atpg/small.model,tests/cases/atpg/bad_transition_classes.txt,$(CHECK_ATPG_DIR)/small.tfaults,transition); \
+	exit $$status
 
 # netlists that the test model must refuse, each with the message that it must give
 check_test_model_bad:

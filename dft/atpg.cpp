@@ -3,8 +3,10 @@
 #include <chrono>
 #include <cstdio>
 #include <fstream>
+#include <functional>
 #include <map>
 #include <memory>
+#include <numeric>
 #include <sstream>
 #include <stdexcept>
 #include <string>
@@ -17,18 +19,22 @@
 #include "self_check.hpp"
 #include "shift.hpp"
 #include "simulate.hpp"
+#include "transition.hpp"
 
 namespace atpg {
 namespace {
 
 enum class Class {
   Undetected, Detected, PossiblyDetected, Unused, Tied, Blocked, Redundant, UntestableHeld, UntestableMacro,
-  NotDetected, Aborted
+  UntestableLoc, NotDetected, Aborted
 };
 
 const Class kClasses[] = {Class::Detected, Class::PossiblyDetected, Class::Unused, Class::Tied, Class::Blocked,
                           Class::Redundant, Class::UntestableHeld, Class::UntestableMacro, Class::NotDetected,
                           Class::Aborted};
+
+const Class kTransitionClasses[] = {Class::Detected, Class::Unused, Class::Tied, Class::Blocked, Class::Redundant,
+                                    Class::UntestableMacro, Class::UntestableLoc, Class::NotDetected, Class::Aborted};
 
 const char *class_name(Class value) {
   switch (value) {
@@ -40,6 +46,7 @@ const char *class_name(Class value) {
     case Class::Redundant: return "redundant";
     case Class::UntestableHeld: return "untestable_held";
     case Class::UntestableMacro: return "untestable_macro";
+    case Class::UntestableLoc: return "untestable_loc";
     case Class::Aborted: return "aborted";
     case Class::Undetected:
     case Class::NotDetected: return "not_detected";
@@ -170,7 +177,7 @@ std::vector<Class> structural_classes(const Network &network) {
 }
 
 struct Options {
-  std::string model, patterns, faults, summary;
+  std::string model, patterns, faults, summary, transition_faults, activity;
   int threads = 1;
   uint64_t seed = 1;
   int random_blocks = 1000;
@@ -178,6 +185,7 @@ struct Options {
   int64_t conflicts = 10000;
   bool short_run = false;
   bool self_check = false;
+  bool hold_fill = true;
 };
 
 // Random blocks go on while each detects at least half of the faults left, since a random
@@ -191,6 +199,13 @@ constexpr size_t kRefitTries = 48;
 constexpr int kShortRandomBlocks = 8;
 constexpr int kShortSearches = 1500;
 constexpr int kShortShiftPatterns = 48;
+
+// Transition faults are searched in rounds over a fixed shuffle of the fault list, so that one
+// round's patterns spread over the block and detect most of the faults of the next.
+constexpr int kTransitionBatch = 2048;
+constexpr int kTransitionBatchGrowth = 4;
+constexpr int kShortTransitionSearches = 3000;
+constexpr int kHoldFillPasses = 2;
 
 class Timer {
  public:
@@ -260,6 +275,23 @@ class Generator {
   void add_chain_test();
   void shift_faults();
   void write_outputs(double total_seconds);
+
+  // transition test
+  void transition_setup();
+  void find_closers();
+  void transition_phase();
+  void fill_transition(Pattern &pattern, std::vector<uint64_t> &care, const Draft &draft, Random &random) const;
+  void hold_fill(std::vector<Pattern> &block, const std::vector<std::vector<uint64_t>> &care) const;
+  std::vector<uint64_t> simulate_transitions(const Frame &launch, const Frame &capture, const std::vector<int> &faults);
+  std::vector<int> transition_first(const std::vector<Pattern> &candidates, const std::vector<int> &faults,
+                                    bool reverse = false);
+  void classify_transition_untestable(const std::vector<int> &faults);
+  void transition_final();
+  void credit_stuck_at();
+  void join_pattern_sets();
+  std::string activity_text() const;
+  std::string transition_faults_text() const;
+  bool transition() const { return !options_.transition_faults.empty(); }
   void phase(const std::string &name, double seconds) {
     times_.push_back({name, seconds});
     std::fprintf(stderr, "atpg: %s done in %.1f s\n", name.c_str(), seconds);
@@ -294,6 +326,22 @@ class Generator {
   ProcedureStats procedure_;
   int shift_limit_ = 0;
   std::vector<std::pair<std::string, double>> times_;
+
+  std::vector<TransitionFault> tfaults_;
+  std::vector<Class> tstatus_;
+  std::vector<int> tfirst_;                 // by transition fault, pattern index in the final set
+  std::unique_ptr<Circuit> stuck_view_;     // the transition faults as stuck-at faults at their sites
+  std::unique_ptr<Unrolled> unrolled_;
+  std::vector<int> target_;                 // fault of the unrolled circuit, -1 for none
+  std::vector<std::vector<std::pair<int, int>>> required_;
+  std::vector<EnableCube> closers_;         // values that keep a clock gate or macro shut in both cycles
+  int closer_gates_ = 0, closer_macros_ = 0, unclosable_ = 0;
+  std::vector<Pattern> tpatterns_;
+  std::vector<Response> tresponses_;
+  std::vector<char> by_transition_;         // stuck-at faults first detected by a transition pattern
+  int64_t tsearches_ = 0;
+  int taborted_ = 0, tmismatch_ = 0, tcontradicted_ = 0, tbefore_compaction_ = 0, trounds_ = 0;
+  int stuck_by_transition_ = 0;
 };
 
 std::vector<uint64_t> Generator::simulate(const Frame &frame, const std::vector<int> &faults) {
@@ -798,7 +846,9 @@ void Generator::deterministic_phase() {
 void Generator::compact() {
   Timer timer;
   before_compaction_ = static_cast<int>(patterns_.size());
-  const std::vector<int> detected = faults_with(Class::Detected);
+  std::vector<int> detected;
+  for (int fault : faults_with(Class::Detected))
+    if (!by_transition_[fault]) detected.push_back(fault);
   for (int pass = 0; pass < 6; ++pass) {
     const bool reverse = pass % 2 == 0;
     std::vector<int> pending = detected;
@@ -849,7 +899,7 @@ void Generator::final_pass() {
   Timer timer;
   std::vector<int> pending;
   for (size_t index = 0; index < status_.size(); ++index)
-    if (!shift_[index]) pending.push_back(static_cast<int>(index));
+    if (!shift_[index] && !by_transition_[index]) pending.push_back(static_cast<int>(index));
   responses_.assign(patterns_.size(), Response());
   Frame frame;
   size_t start = 0;
@@ -874,7 +924,7 @@ void Generator::final_pass() {
   }
 
   for (size_t index = 0; index < status_.size(); ++index) {
-    if (shift_[index]) continue;
+    if (shift_[index] || by_transition_[index]) continue;
     Class &value = status_[index];
     if (first_[index] >= 0) {
       if (structural(value))
@@ -1005,9 +1055,16 @@ void Generator::write_outputs(double total_seconds) {
       shift_detected += status_[index] == Class::Detected;
     }
 
-  // A chain test has no capture cycle; the last unload follows the last pattern.
+  // A chain test has no capture cycle; the last unload follows the last pattern. A transition
+  // pattern takes a shift period of dead time on each side of its two pulses.
   const int64_t length = shift_length(circuit_);
-  const int64_t cycles = static_cast<int64_t>(patterns_.size()) * (length + 1) - chain_tests + length;
+  int transitions = 0;
+  for (const Pattern &pattern : patterns_) transitions += pattern.transition;
+  const int64_t cycles = static_cast<int64_t>(patterns_.size()) * (length + 1) - chain_tests + transitions + length;
+  const int64_t stuck_patterns = static_cast<int64_t>(patterns_.size()) - chain_tests - transitions;
+  const double chain_ms = chain_tests * length * 50e-6;
+  const double transition_ms = transitions * ((length + 2) * 50e-6 + 7.299e-6);
+  const double stuck_ms = (stuck_patterns * (length + 1) + length) * 50e-6;
 
   std::ostringstream summary;
   summary << "recon-stuck-at-summary 1\n"
@@ -1039,7 +1096,13 @@ void Generator::write_outputs(double total_seconds) {
           << "patterns_before_compaction " << before_compaction_ << "\n"
           << "longest_chain " << length << "\n"
           << "test_cycles " << cycles << "\n"
-          << "test_time_ms " << fixed(cycles * 50e-6) << "\n"
+          << "test_time_ms " << fixed(cycles * 50e-6 + transitions * 7.299e-6) << "\n"
+          << "transition_patterns " << transitions << "\n"
+          << "stuck_at_patterns " << stuck_patterns << "\n"
+          << "test_time_chain_ms " << fixed(chain_ms) << "\n"
+          << "test_time_transition_ms " << fixed(transition_ms) << "\n"
+          << "test_time_stuck_at_ms " << fixed(stuck_ms) << "\n"
+          << "stuck_at_detected_by_transition " << stuck_by_transition_ << "\n"
           << "tester_bits_per_chain " << static_cast<int64_t>(patterns_.size()) * length << "\n"
           << "enable_gates " << enables_.size() << "\n"
           << "random_blocks " << random_blocks_ << "\n"
@@ -1055,18 +1118,644 @@ void Generator::write_outputs(double total_seconds) {
   summary << "time_total_s " << fixed(total_seconds + timer.seconds()) << "\n"
           << "threads " << options_.threads << "\n"
           << "seed " << options_.seed << "\n"
-          << "short " << (options_.short_run ? 1 : 0) << "\n"
-          << "end\n";
+          << "short " << (options_.short_run ? 1 : 0) << "\n";
 
   write_or_fail(options_.patterns, patterns.str());
   write_or_fail(options_.faults, faults.str());
+  if (transition()) {
+    std::map<std::string, int64_t> tcount, tweight;
+    int64_t tuncollapsed = 0, clock_faults = 0, clock_detected = 0;
+    for (size_t index = 0; index < tfaults_.size(); ++index) {
+      tcount[class_name(tstatus_[index])] += 1;
+      tweight[class_name(tstatus_[index])] += tfaults_[index].equivalents;
+      tuncollapsed += tfaults_[index].equivalents;
+      clock_faults += tfaults_[index].clock;
+      clock_detected += tfaults_[index].clock && tstatus_[index] == Class::Detected;
+    }
+    const int64_t tcollapsed = static_cast<int64_t>(tfaults_.size());
+    auto ttestable = [&](std::map<std::string, int64_t> &table, int64_t all) {
+      return static_cast<double>(all - table["unused"] - table["tied"] - table["blocked"] - table["redundant"]);
+    };
+    summary << "transition_faults_uncollapsed " << tuncollapsed << "\n"
+            << "transition_faults_collapsed " << tcollapsed << "\n";
+    for (Class value : kTransitionClasses)
+      summary << "transition_class " << class_name(value) << " " << tcount[class_name(value)] << "\n";
+    for (Class value : kTransitionClasses)
+      summary << "transition_class_uncollapsed " << class_name(value) << " " << tweight[class_name(value)] << "\n";
+    summary << "transition_clock_faults " << clock_faults << "\n"
+            << "transition_clock_detected " << clock_detected << "\n"
+            << "transition_fault_coverage_percent " << percent(tcount["detected"], tcollapsed) << "\n"
+            << "transition_test_coverage_percent " << percent(tcount["detected"], ttestable(tcount, tcollapsed)) << "\n"
+            << "transition_fault_coverage_uncollapsed_percent " << percent(tweight["detected"], tuncollapsed) << "\n"
+            << "transition_test_coverage_uncollapsed_percent "
+            << percent(tweight["detected"], ttestable(tweight, tuncollapsed)) << "\n"
+            << "transition_patterns_before_compaction " << tbefore_compaction_ << "\n"
+            << "transition_searches " << tsearches_ << "\n"
+            << "transition_rounds " << trounds_ << "\n"
+            << "transition_aborted " << taborted_ << "\n"
+            << "transition_sim_mismatch " << tmismatch_ + tcontradicted_ << "\n"
+            << "transition_fill " << (options_.hold_fill ? "hold" : "random") << "\n"
+            << "shut_gates " << closer_gates_ << "\n"
+            << "shut_macros " << closer_macros_ << "\n"
+            << "unshut " << unclosable_ << "\n";
+  }
+  summary << "end\n";
   write_or_fail(options_.summary, summary.str());
+  if (transition()) {
+    write_or_fail(options_.transition_faults, transition_faults_text());
+    write_or_fail(options_.activity, activity_text());
+  }
+}
+
+// Transition test
+
+void Generator::transition_setup() {
+  Timer timer;
+  tfaults_ = transition_faults(network_);
+  const size_t count = tfaults_.size();
+  tstatus_.assign(count, Class::Undetected);
+  tfirst_.assign(count, -1);
+
+  // Unused and blocked are those of the stuck-at fault that the capture cycle must show; both
+  // directions of a site that the tie cells fix are tied.
+  stuck_view_ = std::make_unique<Circuit>(circuit_);
+  stuck_view_->faults.clear();
+  for (const TransitionFault &fault : tfaults_)
+    stuck_view_->faults.push_back({fault.node, fault.pin, fault.clock ? 0 : (fault.rise ? 0 : 1), 1});
+  const Network view(*stuck_view_);
+  const std::vector<Class> structure = structural_classes(view);
+  const std::vector<Value> ties = tie_values(network_);
+  unrolled_ = std::make_unique<Unrolled>(unroll(circuit_));
+  target_.assign(count, -1);
+  required_.assign(count, {});
+  for (size_t index = 0; index < count; ++index) {
+    const TransitionFault &fault = tfaults_[index];
+    Kind kind = circuit_.nodes[fault.node].kind;
+    if (known(ties[site_net(circuit_, fault)]) == ~0ull)
+      tstatus_[index] = Class::Tied;
+    else if (structure[index] == Class::Unused || structure[index] == Class::Blocked)
+      tstatus_[index] = structure[index];
+    else if (kind == Kind::MacroIn || kind == Kind::MacroOut)
+      tstatus_[index] = Class::UntestableMacro;
+    if (tstatus_[index] != Class::Undetected) continue;
+    TransitionTarget target = target_of(*unrolled_, circuit_, fault);
+    if (target.fault.node < 0) {
+      tstatus_[index] = Class::UntestableLoc;
+      continue;
+    }
+    target_[index] = static_cast<int>(unrolled_->circuit.faults.size());
+    unrolled_->circuit.faults.push_back(target.fault);
+    if (target.launch_net >= 0) required_[index] = {{target.launch_net, target.launch_value}};
+  }
+  int clock = 0;
+  for (const TransitionFault &fault : tfaults_) clock += fault.clock;
+  std::fprintf(stderr, "atpg: %zu transition faults, %d on the clock network, %zd tied, %zd unused, %zd blocked\n",
+               count, clock, std::count(tstatus_.begin(), tstatus_.end(), Class::Tied),
+               std::count(tstatus_.begin(), tstatus_.end(), Class::Unused),
+               std::count(tstatus_.begin(), tstatus_.end(), Class::Blocked));
+  find_closers();
+  phase("transition_setup", timer.seconds());
+}
+
+// A clock gate is shut in both cycles by a 0 on its enable in each; a macro by both memory
+// enables low, or failing that its own enable low and the BIST port deselected.
+void Generator::find_closers() {
+  const Unrolled &unrolled = *unrolled_;
+  struct Wish {
+    int item;
+    std::vector<std::vector<std::pair<int, int>>> choices;
+  };
+  std::vector<Wish> wishes;
+  std::map<std::string, std::map<std::string, int>> macro_pins;
+  for (size_t node = 0; node < circuit_.nodes.size(); ++node) {
+    const Node &item = circuit_.nodes[node];
+    if (item.kind == Kind::ClockGate) {
+      int net = item.inputs[GateEnable];
+      wishes.push_back({static_cast<int>(node), {{{unrolled.launch_net[net], 0}, {unrolled.capture_net[net], 0}}}});
+    }
+    if (item.kind == Kind::MacroIn) macro_pins[item.instance][item.pin] = static_cast<int>(node);
+  }
+  closer_gates_ = static_cast<int>(wishes.size());
+  for (const auto &macro : macro_pins) {
+    const auto &pins = macro.second;
+    auto net = [&](const char *pin) { return pins.count(pin) ? circuit_.nodes[pins.at(pin)].inputs[0] : -1; };
+    int enable = net("A_MEN"), bist_enable = net("A_BIST_MEN"), select = net("A_BIST_EN");
+    if (enable < 0) continue;
+    auto both = [&](int at, std::vector<std::pair<int, int>> &list) {
+      list.push_back({unrolled.launch_net[at], 0});
+      list.push_back({unrolled.capture_net[at], 0});
+    };
+    Wish wish{pins.at("A_MEN"), {{}, {}}};
+    both(enable, wish.choices[0]);
+    both(enable, wish.choices[1]);
+    if (bist_enable >= 0) both(bist_enable, wish.choices[0]);
+    if (select >= 0) both(select, wish.choices[1]);
+    wishes.push_back(wish);
+    ++closer_macros_;
+  }
+
+  const int workers = options_.threads;
+  std::vector<std::unique_ptr<TestSearch>> searches;
+  for (int worker = 0; worker < workers; ++worker) searches.push_back(std::make_unique<TestSearch>(unrolled.circuit));
+  std::vector<Cube> cubes(wishes.size());
+  std::vector<char> found(wishes.size(), 0);
+  parallel_for(workers, workers, [&](int slot, int) {
+    for (size_t item = slot; item < wishes.size(); item += workers)
+      for (const auto &choice : wishes[item].choices)
+        if (searches[slot]->search_with(-1, choice, options_.conflicts, &cubes[item]) == Outcome::Test) {
+          found[item] = 1;
+          break;
+        }
+  });
+  for (size_t item = 0; item < wishes.size(); ++item) {
+    if (!found[item]) {
+      ++unclosable_;
+      continue;
+    }
+    EnableCube cube{wishes[item].item, {}, {}};
+    for (const auto &value : cubes[item].inputs) cube.inputs.push_back({free_index_[value.first], value.second});
+    for (const auto &value : cubes[item].state) cube.state.push_back({unrolled.flop_of_node[value.first], value.second});
+    closers_.push_back(std::move(cube));
+  }
+  int gates = 0;
+  for (const EnableCube &cube : closers_) gates += circuit_.nodes[cube.gate].kind == Kind::ClockGate;
+  std::fprintf(stderr, "atpg: %d of %d clock gates and %d of %d macros can be kept shut in both cycles\n", gates,
+               closer_gates_, static_cast<int>(closers_.size()) - gates, closer_macros_);
+}
+
+// Care bits first, then the values that shut each gate and macro where they agree with those
+// set so far, in an order drawn for the pattern; every other bit is drawn at random.
+void Generator::fill_transition(Pattern &pattern, std::vector<uint64_t> &care, const Draft &draft,
+                                Random &random) const {
+  const int inputs = static_cast<int>(network_.free_inputs.size());
+  const int flops = static_cast<int>(circuit_.flops.size());
+  pattern = random_pattern(network_, random, false);
+  pattern.transition = true;
+  care.assign((flops + 63) / 64, 0);
+  std::vector<int8_t> input_values = draft.inputs, state = draft.state;
+  std::vector<int> order(closers_.size());
+  std::iota(order.begin(), order.end(), 0);
+  for (size_t index = order.size(); index > 1; --index) std::swap(order[index - 1], order[random.next() % index]);
+  for (int index : order) {
+    const EnableCube &cube = closers_[index];
+    bool fits = true;
+    for (const auto &value : cube.inputs) fits = fits && (input_values[value.first] < 0 || input_values[value.first] == value.second);
+    for (const auto &value : cube.state) fits = fits && (state[value.first] < 0 || state[value.first] == value.second);
+    if (!fits) continue;
+    for (const auto &value : cube.inputs) input_values[value.first] = static_cast<int8_t>(value.second);
+    for (const auto &value : cube.state) state[value.first] = static_cast<int8_t>(value.second);
+  }
+  for (int input = 0; input < inputs; ++input)
+    if (input_values[input] >= 0) pattern.set_input(input, input_values[input]);
+  for (int flop = 0; flop < flops; ++flop)
+    if (state[flop] >= 0) {
+      pattern.set_flop(flop, state[flop]);
+      care[flop >> 6] |= 1ull << (flop & 63);
+    }
+}
+
+// The bits that no fault and no shut gate needs take the value that the launch edge would load
+// into them, so that they do not change at the launch edge.
+void Generator::hold_fill(std::vector<Pattern> &block, const std::vector<std::vector<uint64_t>> &care) const {
+  Frame launch, capture;
+  for (int pass = 0; pass < kHoldFillPasses; ++pass) {
+    transition_frames(network_, block, 0, block.size(), launch, capture);
+    for (size_t flop = 0; flop < circuit_.flops.size(); ++flop) {
+      if (!network_.on_chain[flop]) continue;
+      Value next = launch.next[flop];
+      for (size_t bit = 0; bit < block.size(); ++bit) {
+        if ((care[bit][flop >> 6] >> (flop & 63)) & 1) continue;
+        if (!((known(next) >> bit) & 1)) continue;
+        block[bit].set_flop(static_cast<int>(flop), static_cast<int>((next.one >> bit) & 1));
+      }
+    }
+  }
+}
+
+std::vector<uint64_t> Generator::simulate_transitions(const Frame &launch, const Frame &capture,
+                                                      const std::vector<int> &faults) {
+  std::vector<uint64_t> masks(faults.size(), 0);
+  const int chunk = 256;
+  const int count = static_cast<int>(faults.size());
+  parallel_for((count + chunk - 1) / chunk, options_.threads, [&](int item, int worker) {
+    FaultSimulator &simulator = *simulators_[worker];
+    for (int index = item * chunk; index < std::min(count, (item + 1) * chunk); ++index)
+      masks[index] = detect_transition(simulator, circuit_, tfaults_[faults[index]], launch, capture);
+  });
+  return masks;
+}
+
+// First (or, reversed, last) candidate detecting each fault, -1 if none
+std::vector<int> Generator::transition_first(const std::vector<Pattern> &candidates, const std::vector<int> &faults,
+                                             bool reverse) {
+  std::vector<int> first(faults.size(), -1);
+  std::vector<int> pending(faults.size());
+  std::iota(pending.begin(), pending.end(), 0);
+  Frame launch, capture;
+  size_t done = 0;
+  while (done < candidates.size() && !pending.empty()) {
+    size_t width = std::min<size_t>(64, candidates.size() - done);
+    size_t start = reverse ? candidates.size() - done - width : done;
+    transition_frames(network_, candidates, start, width, launch, capture);
+    std::vector<int> ids;
+    for (int index : pending) ids.push_back(faults[index]);
+    std::vector<uint64_t> masks = simulate_transitions(launch, capture, ids);
+    std::vector<int> still;
+    for (size_t item = 0; item < pending.size(); ++item) {
+      if (masks[item])
+        first[pending[item]] = static_cast<int>(start) + (reverse ? 63 - __builtin_clzll(masks[item])
+                                                                  : __builtin_ctzll(masks[item]));
+      else
+        still.push_back(pending[item]);
+    }
+    pending.swap(still);
+    done += width;
+  }
+  return first;
+}
+
+void Generator::transition_phase() {
+  Timer timer;
+  const Unrolled &unrolled = *unrolled_;
+  const int workers = options_.threads;
+  const int inputs = static_cast<int>(network_.free_inputs.size());
+  const int flops = static_cast<int>(circuit_.flops.size());
+  std::vector<std::unique_ptr<TestSearch>> searches;
+  for (int worker = 0; worker < workers; ++worker) searches.push_back(std::make_unique<TestSearch>(unrolled.circuit));
+
+  std::vector<int> order;
+  std::vector<int> untestable;
+  for (size_t index = 0; index < tfaults_.size(); ++index)
+    if (tstatus_[index] == Class::Undetected) order.push_back(static_cast<int>(index));
+  Random shuffle(mix(options_.seed, 0x7a5e));
+  for (size_t index = order.size(); index > 1; --index) std::swap(order[index - 1], order[shuffle.next() % index]);
+
+  size_t cursor = 0;
+  int64_t drafts_made = 0;
+  while (cursor < order.size()) {
+    if (options_.short_run && tsearches_ >= kShortTransitionSearches) break;
+    std::vector<int> batch;
+    const size_t batch_size =
+        trounds_ == 0 || options_.short_run ? kTransitionBatch : kTransitionBatch * kTransitionBatchGrowth;
+    while (cursor < order.size() && batch.size() < batch_size) {
+      int fault = order[cursor++];
+      if (tstatus_[fault] == Class::Undetected) batch.push_back(fault);
+    }
+    if (batch.empty()) break;
+    ++trounds_;
+
+    std::vector<Outcome> outcomes(batch.size(), Outcome::Aborted);
+    std::vector<Cube> cubes(batch.size());
+    parallel_for(workers, workers, [&](int slot, int) {
+      for (size_t item = slot; item < batch.size(); item += workers)
+        outcomes[item] = searches[slot]->search_with(target_[batch[item]], required_[batch[item]], options_.conflicts,
+                                                     &cubes[item]);
+    });
+    tsearches_ += static_cast<int64_t>(batch.size());
+
+    std::vector<std::vector<std::pair<int, int>>> wanted_inputs(batch.size()), wanted_state(batch.size());
+    std::vector<size_t> tested;
+    for (size_t item = 0; item < batch.size(); ++item) {
+      int fault = batch[item];
+      if (outcomes[item] == Outcome::Aborted) {
+        tstatus_[fault] = Class::Aborted;
+        ++taborted_;
+        continue;
+      }
+      if (outcomes[item] == Outcome::Untestable) {
+        tstatus_[fault] = Class::UntestableLoc;
+        untestable.push_back(fault);
+        continue;
+      }
+      for (const auto &value : cubes[item].inputs) wanted_inputs[item].push_back({free_index_[value.first], value.second});
+      for (const auto &value : cubes[item].state)
+        wanted_state[item].push_back({unrolled.flop_of_node[value.first], value.second});
+      tested.push_back(item);
+    }
+    std::stable_sort(tested.begin(), tested.end(), [&](size_t a, size_t b) {
+      return wanted_inputs[a].size() + wanted_state[a].size() > wanted_inputs[b].size() + wanted_state[b].size();
+    });
+    std::vector<Draft> drafts;
+    std::vector<int> draft_of(batch.size(), -1);
+    for (size_t item : tested) {
+      size_t chosen = 0;
+      for (; chosen < drafts.size(); ++chosen)
+        if (!conflicts(drafts[chosen], wanted_inputs[item], wanted_state[item])) break;
+      if (chosen == drafts.size())
+        drafts.push_back({std::vector<int8_t>(inputs, -1), std::vector<int8_t>(flops, -1), {}});
+      Draft &draft = drafts[chosen];
+      for (const auto &value : wanted_inputs[item]) draft.inputs[value.first] = static_cast<int8_t>(value.second);
+      for (const auto &value : wanted_state[item]) draft.state[value.first] = static_cast<int8_t>(value.second);
+      draft.targets.push_back(static_cast<int>(item));
+      draft_of[item] = static_cast<int>(chosen);
+    }
+    if (drafts.empty()) continue;
+
+    std::vector<Pattern> candidates(drafts.size());
+    std::vector<std::vector<uint64_t>> care(drafts.size());
+    for (size_t index = 0; index < drafts.size(); ++index) {
+      Random fill(mix(options_.seed ^ 0x7a5e, static_cast<uint64_t>(drafts_made++)));
+      fill_transition(candidates[index], care[index], drafts[index], fill);
+    }
+    if (options_.hold_fill)
+      for (size_t start = 0; start < candidates.size(); start += 64) {
+        size_t end = std::min(candidates.size(), start + 64);
+        std::vector<Pattern> block(candidates.begin() + start, candidates.begin() + end);
+        std::vector<std::vector<uint64_t>> block_care(care.begin() + start, care.begin() + end);
+        hold_fill(block, block_care);
+        std::copy(block.begin(), block.end(), candidates.begin() + start);
+      }
+
+    std::vector<int> open;
+    for (size_t index = 0; index < tfaults_.size(); ++index)
+      if (tstatus_[index] == Class::Undetected || tstatus_[index] == Class::Aborted) open.push_back(static_cast<int>(index));
+    std::vector<int> first = transition_first(candidates, open);
+    std::vector<int> kept_index(candidates.size(), -1);
+    for (size_t item = 0; item < open.size(); ++item)
+      if (first[item] >= 0) kept_index[first[item]] = 0;
+    for (size_t index = 0; index < candidates.size(); ++index)
+      if (kept_index[index] == 0) {
+        kept_index[index] = static_cast<int>(tpatterns_.size());
+        tpatterns_.push_back(candidates[index]);
+      }
+    std::vector<int> position(tfaults_.size(), -1);
+    for (size_t item = 0; item < open.size(); ++item) {
+      position[open[item]] = static_cast<int>(item);
+      if (first[item] >= 0) {
+        tstatus_[open[item]] = Class::Detected;
+        tfirst_[open[item]] = kept_index[first[item]];
+      }
+    }
+    // Each target must be detected by its own pattern.
+    for (size_t item = 0; item < batch.size(); ++item) {
+      if (draft_of[item] < 0) continue;
+      int fault = batch[item];
+      int found = first[position[fault]];
+      bool own = found == draft_of[item];
+      if (!own) {
+        Frame launch, capture;
+        transition_frames(network_, candidates, draft_of[item], 1, launch, capture);
+        own = detect_transition(*simulators_[0], circuit_, tfaults_[fault], launch, capture) != 0;
+      }
+      if (!own) {
+        ++tmismatch_;
+        if (tmismatch_ <= 20)
+          std::fprintf(stderr, "atpg: the test found for %s does not detect it in simulation\n",
+                       transition_label(circuit_, tfaults_[fault]).c_str());
+        if (found < 0) tstatus_[fault] = Class::Aborted;
+      }
+    }
+    if (trounds_ % 2 == 1)
+      std::fprintf(stderr, "atpg: transition round %d, %lld searches, %zu patterns, %zd detected\n", trounds_,
+                   static_cast<long long>(tsearches_), tpatterns_.size(),
+                   std::count(tstatus_.begin(), tstatus_.end(), Class::Detected));
+  }
+  for (size_t index = 0; index < tfaults_.size(); ++index)
+    if (tstatus_[index] == Class::Undetected) tstatus_[index] = Class::NotDetected;
+  classify_transition_untestable(untestable);
+  std::fprintf(stderr, "atpg: transition test, %d rounds, %lld searches, %zu patterns, %d aborted\n", trounds_,
+               static_cast<long long>(tsearches_), tpatterns_.size(), taborted_);
+  phase("transition", timer.seconds());
+}
+
+// A fault with no test of the two cycles is redundant if its stuck-at fault has no test in one
+// cycle with every held pin free and the macros open, and it needs the macros if only opening
+// them gives that one-cycle fault a test. Clock-network faults stay with the method.
+void Generator::classify_transition_untestable(const std::vector<int> &faults) {
+  const int workers = options_.threads;
+  std::vector<std::unique_ptr<TestSearch>> searches;
+  for (int worker = 0; worker < workers; ++worker) searches.push_back(std::make_unique<TestSearch>(*stuck_view_));
+  std::vector<Class> found(faults.size(), Class::UntestableLoc);
+  parallel_for(workers, workers, [&](int slot, int) {
+    for (size_t item = slot; item < faults.size(); item += workers) {
+      int fault = faults[item];
+      if (tfaults_[fault].clock) continue;
+      TestSearch &search = *searches[slot];
+      Outcome relaxed = search.search(fault, Search::Relaxed, options_.conflicts, nullptr);
+      if (relaxed == Outcome::Untestable) {
+        found[item] = Class::Redundant;
+        continue;
+      }
+      if (search.search(fault, Search::Constrained, options_.conflicts, nullptr) != Outcome::Untestable) continue;
+      if (search.search(fault, Search::MacrosOpen, options_.conflicts, nullptr) == Outcome::Test)
+        found[item] = Class::UntestableMacro;
+    }
+  });
+  for (size_t item = 0; item < faults.size(); ++item) tstatus_[faults[item]] = found[item];
+}
+
+// The patterns in reverse order keep the last that detects each fault, then the first detecting
+// pattern of every fault in the final order and the expected unloads.
+void Generator::transition_final() {
+  Timer timer;
+  tbefore_compaction_ = static_cast<int>(tpatterns_.size());
+  std::vector<int> detected;
+  for (size_t index = 0; index < tfaults_.size(); ++index)
+    if (tstatus_[index] == Class::Detected) detected.push_back(static_cast<int>(index));
+  if (!tpatterns_.empty()) {
+    std::vector<int> last = transition_first(tpatterns_, detected, true);
+    std::vector<char> keep(tpatterns_.size(), 0);
+    for (size_t item = 0; item < detected.size(); ++item) {
+      if (last[item] < 0)
+        throw std::runtime_error(transition_label(circuit_, tfaults_[detected[item]]) +
+                                 " is not detected by the transition patterns");
+      keep[last[item]] = 1;
+    }
+    std::vector<Pattern> kept;
+    for (size_t index = 0; index < tpatterns_.size(); ++index)
+      if (keep[index]) kept.push_back(std::move(tpatterns_[index]));
+    tpatterns_.swap(kept);
+  }
+
+  std::vector<int> every(tfaults_.size());
+  std::iota(every.begin(), every.end(), 0);
+  std::vector<int> first = transition_first(tpatterns_, every);
+  for (size_t index = 0; index < tfaults_.size(); ++index) {
+    Class &value = tstatus_[index];
+    tfirst_[index] = first[index];
+    if (first[index] >= 0) {
+      if (value == Class::Unused || value == Class::Tied || value == Class::Blocked)
+        throw std::logic_error(transition_label(circuit_, tfaults_[index]) + " was found " + class_name(value) +
+                               " but a pattern detects it");
+      if (value != Class::Detected) {
+        ++tcontradicted_;
+        std::fprintf(stderr, "atpg: %s was found %s but a pattern detects it\n",
+                     transition_label(circuit_, tfaults_[index]).c_str(), class_name(value));
+      }
+      value = Class::Detected;
+    } else if (value == Class::Detected) {
+      throw std::runtime_error(transition_label(circuit_, tfaults_[index]) + " was lost from the transition patterns");
+    }
+  }
+  tresponses_.assign(tpatterns_.size(), Response());
+  Frame launch, capture;
+  for (size_t start = 0; start < tpatterns_.size(); start += 64) {
+    size_t width = std::min<size_t>(64, tpatterns_.size() - start);
+    transition_frames(network_, tpatterns_, start, width, launch, capture);
+    for (size_t bit = 0; bit < width; ++bit) tresponses_[start + bit] = response_of(network_, capture, static_cast<int>(bit));
+  }
+  std::fprintf(stderr, "atpg: transition compaction kept %zu of %d patterns\n", tpatterns_.size(), tbefore_compaction_);
+  int64_t all[2] = {0, 0}, out[2] = {0, 0}, found[2] = {0, 0};
+  for (size_t index = 0; index < tfaults_.size(); ++index) {
+    const int64_t weights[2] = {1, tfaults_[index].equivalents};
+    Class value = tstatus_[index];
+    for (int kind = 0; kind < 2; ++kind) {
+      all[kind] += weights[kind];
+      if (value == Class::Unused || value == Class::Tied || value == Class::Blocked || value == Class::Redundant)
+        out[kind] += weights[kind];
+      if (value == Class::Detected) found[kind] += weights[kind];
+    }
+  }
+  std::fprintf(stderr, "atpg: transition test coverage %.2f%% collapsed, %.2f%% uncollapsed\n",
+               100.0 * found[0] / std::max<int64_t>(1, all[0] - out[0]),
+               100.0 * found[1] / std::max<int64_t>(1, all[1] - out[1]));
+  phase("transition_final", timer.seconds());
+}
+
+// Stuck-at faults of the capture model that the transition patterns detect, the fault present
+// in both cycles, are not searched again.
+void Generator::credit_stuck_at() {
+  Timer timer;
+  by_transition_.assign(circuit_.faults.size(), 0);
+  std::vector<int> pending = faults_with(Class::Undetected);
+  Frame launch, capture;
+  for (size_t start = 0; start < tpatterns_.size() && !pending.empty(); start += 64) {
+    size_t width = std::min<size_t>(64, tpatterns_.size() - start);
+    transition_frames(network_, tpatterns_, start, width, launch, capture);
+    std::vector<uint64_t> masks(pending.size(), 0);
+    const int chunk = 256;
+    const int count = static_cast<int>(pending.size());
+    parallel_for((count + chunk - 1) / chunk, options_.threads, [&](int item, int worker) {
+      for (int index = item * chunk; index < std::min(count, (item + 1) * chunk); ++index)
+        masks[index] = simulators_[worker]->detect_two(circuit_.faults[pending[index]], launch, capture, true, true);
+    });
+    std::vector<int> still;
+    for (size_t item = 0; item < pending.size(); ++item) {
+      if (!masks[item]) {
+        still.push_back(pending[item]);
+        continue;
+      }
+      status_[pending[item]] = Class::Detected;
+      first_[pending[item]] = static_cast<int>(start) + __builtin_ctzll(masks[item]);
+      by_transition_[pending[item]] = 1;
+      ++stuck_by_transition_;
+    }
+    pending.swap(still);
+  }
+  std::fprintf(stderr, "atpg: the transition patterns detect %d stuck-at faults\n", stuck_by_transition_);
+  phase("stuck_at_credit", timer.seconds());
+}
+
+// The transition patterns go before the stuck-at patterns; the chain test comes later.
+void Generator::join_pattern_sets() {
+  const int offset = static_cast<int>(tpatterns_.size());
+  for (size_t index = 0; index < first_.size(); ++index)
+    if (!shift_[index] && first_[index] >= 0 && !by_transition_[index]) first_[index] += offset;
+  patterns_.insert(patterns_.begin(), tpatterns_.begin(), tpatterns_.end());
+  responses_.insert(responses_.begin(), tresponses_.begin(), tresponses_.end());
+}
+
+std::string Generator::transition_faults_text() const {
+  std::ostringstream text;
+  text << "recon-transition-faults 1\n";
+  for (size_t index = 0; index < tfaults_.size(); ++index) {
+    Class value = tstatus_[index];
+    if (value == Class::Undetected) throw std::logic_error("transition fault " + std::to_string(index) + " left unclassified");
+    if ((value == Class::Detected) != (tfirst_[index] >= 0))
+      throw std::logic_error("transition fault " + std::to_string(index) + " has a class that disagrees with its pattern");
+    text << "fault " << index << " " << class_name(value) << " " << (tfirst_[index] >= 0 ? tfirst_[index] + 1 : -1)
+         << " " << tfaults_[index].equivalents << "\n";
+  }
+  text << "end\n";
+  return text.str();
+}
+
+// Gates open, macros enabled and flops changed at each edge of each transition pattern, where
+// an unknown value counts as the costly one.
+std::string Generator::activity_text() const {
+  std::vector<int> gates;
+  std::map<std::string, std::map<std::string, int>> macro_pins;
+  for (size_t node = 0; node < circuit_.nodes.size(); ++node) {
+    const Node &item = circuit_.nodes[node];
+    if (item.kind == Kind::ClockGate) gates.push_back(static_cast<int>(node));
+    if (item.kind == Kind::MacroIn) macro_pins[item.instance][item.pin] = item.inputs[0];
+  }
+
+  // flops behind no clock gate, their clock traced back through buffers and clock muxes
+  std::function<bool(int, int)> gated = [&](int net, int depth) {
+    int driver = circuit_.driver[net];
+    if (driver < 0 || depth > 64) return false;
+    if (circuit_.nodes[driver].kind == Kind::ClockGate) return true;
+    if (circuit_.nodes[driver].kind != Kind::Gate) return false;
+    const int *inputs = network_.inputs_of(driver);
+    Shape shape = network_.shapes[driver];
+    if (shape == Shape::Buffer) return gated(inputs[0], depth + 1);
+    if (shape == Shape::Mux2) return gated(inputs[0], depth + 1) || gated(inputs[1], depth + 1);
+    return false;
+  };
+  int free = 0;
+  for (int node : circuit_.flops) free += !gated(circuit_.nodes[node].inputs[FlopClk], 0);
+
+  std::ostringstream text;
+  text << "recon-transition-activity 1\n"
+       << "# written by dft/atpg from " << options_.model << "\n"
+       << "# edge: pattern index in the pattern file and the edge; gates: clock gates whose enable may be 1\n"
+       << "# at that edge (an unknown enable counts as open); macros: macros whose memory enable may be active\n"
+       << "# (A_BIST_EN ? A_BIST_MEN : A_MEN, unknown counts as active); changed: flip-flops whose Q may change\n"
+       << "# at that edge (an unknown value counts as a change)\n"
+       << "free " << free << "\n";
+  Frame frames[2];
+  for (size_t start = 0; start < tpatterns_.size(); start += 64) {
+    size_t width = std::min<size_t>(64, tpatterns_.size() - start);
+    transition_frames(network_, tpatterns_, start, width, frames[0], frames[1]);
+    std::vector<std::string> lines[2];
+    for (int edge = 0; edge < 2; ++edge) {
+      const Frame &frame = frames[edge];
+      std::vector<std::string> gate_names(width), macro_names(width);
+      std::vector<int> changed(width, 0);
+      for (size_t flop = 0; flop < circuit_.flops.size(); ++flop) {
+        Value now = frame.nets[circuit_.nodes[circuit_.flops[flop]].output], next = frame.next[flop];
+        uint64_t change = ~(known(now) & known(next) & ~(now.one ^ next.one));
+        for (size_t bit = 0; bit < width; ++bit) changed[bit] += (change >> bit) & 1;
+      }
+      for (int gate : gates) {
+        const int *inputs = network_.inputs_of(gate);
+        uint64_t open = value_or(frame.nets[inputs[GateEnable]], frame.nets[inputs[GateSce]]).one;
+        for (size_t bit = 0; bit < width; ++bit)
+          if ((open >> bit) & 1) gate_names[bit] += (gate_names[bit].empty() ? "" : ",") + circuit_.nodes[gate].instance;
+      }
+      for (const auto &macro : macro_pins) {
+        const auto &pins = macro.second;
+        if (!pins.count("A_MEN")) continue;
+        Value enable = frame.nets[pins.at("A_MEN")];
+        if (pins.count("A_BIST_EN") && pins.count("A_BIST_MEN"))
+          enable = value_mux(frame.nets[pins.at("A_BIST_EN")], frame.nets[pins.at("A_BIST_MEN")], enable);
+        for (size_t bit = 0; bit < width; ++bit)
+          if ((enable.one >> bit) & 1) macro_names[bit] += (macro_names[bit].empty() ? "" : ",") + macro.first;
+      }
+      for (size_t bit = 0; bit < width; ++bit)
+        lines[edge].push_back("edge " + std::to_string(start + bit + 1) + (edge ? " capture" : " launch") + " gates " +
+                              (gate_names[bit].empty() ? "-" : gate_names[bit]) + " macros " +
+                              (macro_names[bit].empty() ? "-" : macro_names[bit]) + " changed " +
+                              std::to_string(changed[bit]));
+    }
+    for (size_t bit = 0; bit < width; ++bit) text << lines[0][bit] << "\n" << lines[1][bit] << "\n";
+  }
+  text << "end\n";
+  return text.str();
 }
 
 void Generator::run(double read_seconds) {
   Timer total;
   times_.push_back({"read", read_seconds});
   classify_shift();
+  by_transition_.assign(circuit_.faults.size(), 0);
+  if (transition()) {
+    transition_setup();
+    transition_phase();
+    transition_final();
+    credit_stuck_at();
+  }
   find_enables();
   random_phase();
   deterministic_phase();
@@ -1074,10 +1763,15 @@ void Generator::run(double read_seconds) {
   final_pass();
 
   int64_t bound = 10 + searches_ / 1000;
+  int64_t transition_bound = 10 + tsearches_ / 1000;
+  if (tmismatch_ + tcontradicted_ > transition_bound)
+    throw std::runtime_error("simulation contradicts " + std::to_string(tmismatch_ + tcontradicted_) +
+                             " transition search results, more than the limit of " + std::to_string(transition_bound));
   if (sim_mismatch_ + contradicted_ > bound)
     throw std::runtime_error("simulation contradicts " + std::to_string(sim_mismatch_ + contradicted_) +
                              " search results, more than the limit of " + std::to_string(bound));
 
+  join_pattern_sets();
   add_chain_test();
   shift_faults();
   write_outputs(read_seconds + total.seconds());
@@ -1115,6 +1809,9 @@ Options parse(int argc, char **argv) {
     else if (option == "--shift-patterns") options.shift_patterns = to_number(option, value());
     else if (option == "--short") options.short_run = true;
     else if (option == "--self-check") options.self_check = true;
+    else if (option == "--transition-faults") options.transition_faults = value();
+    else if (option == "--activity") options.activity = value();
+    else if (option == "--random-fill") options.hold_fill = false;
     else throw std::runtime_error("unknown option " + option);
   }
   if (options.model.empty()) throw std::runtime_error("--model is required");
@@ -1123,6 +1820,8 @@ Options parse(int argc, char **argv) {
   if (options.self_check && options.faults.empty() != options.patterns.empty())
     throw std::runtime_error("--self-check reads --faults and --patterns together");
   if (options.threads < 1 || options.threads > 64) throw std::runtime_error("--threads must be 1 to 64");
+  if (!options.self_check && options.transition_faults.empty() != options.activity.empty())
+    throw std::runtime_error("--transition-faults and --activity go together");
   return options;
 }
 
@@ -1141,7 +1840,8 @@ int main(int argc, char **argv) {
                  circuit.chains.size(), circuit.faults.size(), timer.seconds());
     if (options.self_check) {
       int failures = options.faults.empty() ? self_check(network, options.seed, options.threads)
-                                            : check_classes(network, options.faults, options.patterns);
+                                            : check_classes(network, options.faults, options.patterns,
+                                                            options.transition_faults);
       if (failures) {
         std::fprintf(stderr, "atpg: self-check FAILED with %d disagreements\n", failures);
         return 1;

@@ -222,12 +222,17 @@ Circuit read_model(const std::string &path) {
   }
   if (!header) throw std::runtime_error(path + ": empty or not a test model");
   if (!ended) throw std::runtime_error(path + ": ends without 'end'");
+  derive(circuit, path);
+  return circuit;
+}
 
+void derive(Circuit &circuit, const std::string &path) {
   // drivers and loads
-  int nets = net_count;
+  int nets = static_cast<int>(circuit.net_names.size());
   circuit.driver.assign(nets, -2);
   circuit.input_port_of_net.assign(nets, -1);
   circuit.loads.assign(nets, {});
+  circuit.flops.clear();
   auto drive = [&](int net_id, int source) {
     if (circuit.driver[net_id] != -2)
       throw std::runtime_error(path + ": net " + circuit.net_names[net_id] + " has two drivers");
@@ -264,7 +269,6 @@ Circuit read_model(const std::string &path) {
       circuit.position_of_flop[flop] = static_cast<int>(position);
     }
   }
-  return circuit;
 }
 
 }  // namespace atpg

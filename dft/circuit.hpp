@@ -90,4 +90,7 @@ struct Circuit {
 // Throws std::runtime_error naming the line on anything it cannot read.
 Circuit read_model(const std::string &path);
 
+// Drivers, loads, flops and chain positions of a circuit built in memory; path names it in errors.
+void derive(Circuit &circuit, const std::string &path);
+
 }  // namespace atpg

@@ -36,13 +36,54 @@ Pattern chain_pattern(const Network &network) {
   return pattern;
 }
 
+namespace {
+
+void pattern_sources(const Network &network, const std::vector<Pattern> &patterns, size_t first, size_t count,
+                     std::vector<Value> &free_values, std::vector<Value> &state) {
+  const Circuit &circuit = network.circuit;
+  auto column = [&](auto bit_of, int index) {
+    uint64_t ones = 0;
+    for (size_t bit = 0; bit < count; ++bit)
+      if (bit_of(patterns[first + bit], index)) ones |= 1ull << bit;
+    return Value{~ones, ones};
+  };
+  free_values.assign(network.free_inputs.size(), kUnknown);
+  for (size_t index = 0; index < free_values.size(); ++index)
+    free_values[index] = column([](const Pattern &pattern, int at) { return pattern.input(at); }, static_cast<int>(index));
+  state.assign(circuit.flops.size(), kUnknown);
+  for (size_t index = 0; index < state.size(); ++index)
+    if (network.on_chain[index])
+      state[index] = column([](const Pattern &pattern, int at) { return pattern.flop(at); }, static_cast<int>(index));
+}
+
+}  // namespace
+
+void transition_frames(const Network &network, const std::vector<Pattern> &patterns, size_t first, size_t count,
+                       Frame &launch, Frame &capture) {
+  if (count == 0 || count > 64) throw std::logic_error("pattern block of " + std::to_string(count));
+  for (size_t bit = 0; bit < count; ++bit)
+    if (!patterns[first + bit].transition) throw std::logic_error("a transition block holds another kind");
+  std::vector<Value> free_values, state;
+  pattern_sources(network, patterns, first, count, free_values, state);
+  const uint64_t valid = count == 64 ? ~0ull : (1ull << count) - 1;
+  set_sources(network, Cycle::Capture, free_values, state, launch);
+  launch.strobe = false;
+  launch.valid = valid;
+  evaluate_frame(network, launch);
+  set_sources(network, Cycle::Capture, free_values, launch.next, capture);
+  capture.strobe = false;
+  capture.valid = valid;
+  evaluate_frame(network, capture);
+}
+
 void pattern_frame(const Network &network, const std::vector<Pattern> &patterns, size_t first,
                    size_t count, Frame &frame) {
   const Circuit &circuit = network.circuit;
   if (count == 0 || count > 64) throw std::logic_error("pattern block of " + std::to_string(count));
   bool reset = patterns[first].reset;
   for (size_t bit = 0; bit < count; ++bit)
-    if (patterns[first + bit].chain) throw std::logic_error("the chain test has no capture frame");
+    if (patterns[first + bit].chain || patterns[first + bit].transition)
+      throw std::logic_error("the chain test and transition patterns have no single capture frame");
   auto column = [&](auto bit_of, int index) {
     uint64_t ones = 0;
     for (size_t bit = 0; bit < count; ++bit)
@@ -59,6 +100,7 @@ void pattern_frame(const Network &network, const std::vector<Pattern> &patterns,
   for (size_t bit = 0; bit < count; ++bit)
     if (patterns[first + bit].reset != reset) throw std::logic_error("pattern block of two kinds");
   set_sources(network, reset ? Cycle::Reset : Cycle::Capture, free_values, state, frame);
+  frame.strobe = true;
   frame.valid = count == 64 ? ~0ull : (1ull << count) - 1;
   evaluate_frame(network, frame);
 }
@@ -76,7 +118,7 @@ Response response_of(const Network &network, const Frame &frame, int bit) {
   const Circuit &circuit = network.circuit;
   Response response;
   for (int port : network.strobed_outputs)
-    response.outputs.push_back(frame.cycle == Cycle::Capture ? value_at(frame.nets[circuit.outputs[port].net], bit) : 2);
+    response.outputs.push_back(frame.cycle == Cycle::Capture && frame.strobe ? value_at(frame.nets[circuit.outputs[port].net], bit) : 2);
   response.next.resize(circuit.flops.size());
   for (size_t index = 0; index < circuit.flops.size(); ++index)
     response.next[index] = network.on_chain[index] ? value_at(frame.next[index], bit) : 2;
@@ -120,8 +162,9 @@ void write_patterns(std::ostream &stream, const Network &network, const std::vec
   const Circuit &circuit = network.circuit;
   const int length = shift_length(circuit);
   const char symbol[] = {'0', '1', 'X'};
-  stream << "recon-stuck-at-patterns 2\n"
+  stream << "recon-stuck-at-patterns 3\n"
          << "shift_period_ns 50\n"
+         << "capture_period_ns 7.299\n"
          << "chains " << circuit.chains.size() << "\n";
   for (size_t chain = 0; chain < circuit.chains.size(); ++chain) {
     const Chain &item = circuit.chains[chain];
@@ -141,7 +184,7 @@ void write_patterns(std::ostream &stream, const Network &network, const std::vec
   for (size_t index = 0; index < patterns.size(); ++index) {
     const Pattern &pattern = patterns[index];
     const Response &response = responses[index];
-    stream << "pattern " << index << (pattern.chain ? " chain" : pattern.reset ? " reset" : " capture") << "\nin ";
+    stream << "pattern " << index << (pattern.chain ? " chain" : pattern.transition ? " transition" : pattern.reset ? " reset" : " capture") << "\nin ";
     text.clear();
     for (size_t input = 0; input < network.free_inputs.size(); ++input) text += symbol[pattern.input(static_cast<int>(input))];
     stream << text << "\nout ";

@@ -29,6 +29,7 @@ inline uint64_t mix(uint64_t a, uint64_t b) { return Random(a * 0x2545f4914f6cdd
 struct Pattern {
   bool reset = false;
   bool chain = false;            // shift only: no capture between load and unload
+  bool transition = false;       // launch and capture pulses, nothing strobed
   std::vector<uint64_t> inputs;  // a bit per free input
   std::vector<uint64_t> state;   // a bit per flop, loaded Q
 
@@ -60,6 +61,11 @@ struct Response {
 void pattern_frame(const Network &network, const std::vector<Pattern> &patterns, size_t first,
                    size_t count, Frame &frame);
 Response response_of(const Network &network, const Frame &frame, int bit);
+
+// Frames of transition patterns[first, first + count): the launch cycle from the loaded state,
+// and the capture cycle from the state that the launch edge loads, the inputs held in both.
+void transition_frames(const Network &network, const std::vector<Pattern> &patterns, size_t first, size_t count,
+                       Frame &launch, Frame &capture);
 
 // The chain test unloads what it loaded; nothing is strobed.
 Response chain_response(const Network &network, const Pattern &pattern);

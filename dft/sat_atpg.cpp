@@ -279,6 +279,8 @@ struct TestSearch::Impl {
   void propagate(int net, LevelQueue &queue);
 
   Outcome run(int fault, Search search_mode, int64_t conflict_limit, Cube *cube, const std::vector<int8_t> *assumed);
+  Outcome justify(const std::vector<std::pair<int, int>> &wanted, int64_t conflict_limit, Cube *cube);
+  const std::vector<std::pair<int, int>> *required = nullptr;
 
   // cube
   bool literal_true(int literal) const {
@@ -291,7 +293,7 @@ struct TestSearch::Impl {
     return kUnknown;
   }
   void extract_cube(Cube *cube);
-  bool verify(const std::vector<int8_t> &source_values, const Observation &observation);
+  bool verify(const std::vector<int8_t> &source_values, const Observation *observation);
   std::vector<uint32_t> justified_good, justified_faulty;
   std::vector<uint32_t> required_epoch;
   std::vector<int8_t> simulated_good, simulated_faulty;
@@ -845,6 +847,11 @@ Outcome TestSearch::Impl::run(int fault_index_in, Search search_mode, int64_t co
     emit(onward);
   }
   if (site_net >= 0) add_clause({difference[site_net]});
+  if (required)
+    for (const auto &item : *required) {
+      Signal signal = good(item.first);
+      add_clause({item.second ? signal.hi : signal.lo});
+    }
 
   if (next_variable > 2) solver->reserve(next_variable - 1);
   if (assumed)
@@ -874,7 +881,7 @@ void TestSearch::Impl::extract_cube(Cube *cube) {
     chosen = &observation;
     break;
   }
-  if (!chosen) throw std::logic_error("test search: satisfied without a detecting observation point");
+  if (!chosen && fault_index >= 0) throw std::logic_error("test search: satisfied without a detecting observation point");
 
   auto value_good = [&](int net) { return value(good_signal[net]); };
   auto value_faulty = [&](int net) { return value(faulty(net)); };
@@ -897,9 +904,13 @@ void TestSearch::Impl::extract_cube(Cube *cube) {
     require(circuit.nodes[node].inputs[pin], faulty_side);
   };
 
+  if (required)
+    for (const auto &item : *required) require(item.first, false);
+
   // observation point
   bool sides[2] = {false, true};
   for (bool faulty_side : sides) {
+    if (!chosen) break;
     if (chosen->kind == 0) {
       require(circuit.outputs[chosen->index].net, faulty_side);
     } else if (chosen->kind == 2) {
@@ -995,11 +1006,12 @@ void TestSearch::Impl::extract_cube(Cube *cube) {
     if (!test_variable || required_epoch[net] == epoch) source_values[index] = value_good(net);
   }
   // Fall back on the whole SAT assignment; if even that fails to detect, the encoding is wrong.
-  if (!verify(source_values, *chosen)) {
+  if (!verify(source_values, chosen)) {
     for (size_t index = 0; index < sources.size(); ++index) source_values[index] = value_good(sources[index]);
-    if (!verify(source_values, *chosen))
-      throw std::logic_error("test search: the SAT model does not detect " +
-                             circuit.fault_label(circuit.faults[fault_index]));
+    if (!verify(source_values, chosen))
+      throw std::logic_error("test search: the SAT model does not " +
+                             (fault_index >= 0 ? "detect " + circuit.fault_label(circuit.faults[fault_index])
+                                               : std::string("set the values asked for")));
   }
 
   for (size_t index = 0; index < sources.size(); ++index) {
@@ -1017,7 +1029,7 @@ void TestSearch::Impl::extract_cube(Cube *cube) {
   std::sort(cube->state.begin(), cube->state.end());
 }
 
-bool TestSearch::Impl::verify(const std::vector<int8_t> &source_values, const Observation &observation) {
+bool TestSearch::Impl::verify(const std::vector<int8_t> &source_values, const Observation *chosen) {
   auto read_good = [&](int net) {
     int8_t fixed = constant[mode_index][net];
     return fixed != kVariable ? fixed : simulated_good[net];
@@ -1043,6 +1055,11 @@ bool TestSearch::Impl::verify(const std::vector<int8_t> &source_values, const Ob
     simulated_faulty[circuit.nodes[node].output] = evaluate(function, pins, scratch_values);
   }
 
+  if (required)
+    for (const auto &item : *required)
+      if (read_good(item.first) != item.second) return false;
+  if (!chosen) return true;
+  const Observation &observation = *chosen;
   int8_t good_value, faulty_value;
   if (observation.kind == 0) {
     int net = circuit.outputs[observation.index].net;
@@ -1061,6 +1078,53 @@ bool TestSearch::Impl::verify(const std::vector<int8_t> &source_values, const Ob
     faulty_value = flop_next(pins);
   }
   return good_value != kUnknown && faulty_value != kUnknown && good_value != faulty_value;
+}
+
+Outcome TestSearch::Impl::justify(const std::vector<std::pair<int, int>> &wanted, int64_t conflict_limit,
+                                  Cube *cube) {
+  mode = Search::Constrained;
+  mode_index = 0;
+  fault_index = -1;
+  fault_node = -1;
+  fault_pin = -2;
+  fault_value = 0;
+  site_net = -1;
+  ++epoch;
+  solver.reset(new CaDiCaL::Solver);
+  solver->set("quiet", 1);
+  next_variable = 2;
+  good_order.clear();
+  faulty_order.clear();
+  sources.clear();
+  faulty_nets.clear();
+  observations.clear();
+  for (const auto &item : wanted) {
+    Signal signal = good(item.first);
+    add_clause({item.second ? signal.hi : signal.lo});
+  }
+  if (next_variable > 2) solver->reserve(next_variable - 1);
+  if (conflict_limit >= 0)
+    solver->limit("conflicts", static_cast<int>(std::min<int64_t>(conflict_limit, INT_MAX)));
+  int status = solver->solve();
+  if (status == 20) return Outcome::Untestable;
+  if (status != 10) return Outcome::Aborted;
+  if (cube) extract_cube(cube);
+  return Outcome::Test;
+}
+
+Outcome TestSearch::search_with(int fault, const std::vector<std::pair<int, int>> &required, int64_t conflict_limit,
+                                Cube *cube) {
+  impl_->required = &required;
+  Outcome outcome = Outcome::Aborted;
+  try {
+    outcome = fault < 0 ? impl_->justify(required, conflict_limit, cube)
+                        : impl_->run(fault, Search::Constrained, conflict_limit, cube, nullptr);
+  } catch (...) {
+    impl_->required = nullptr;
+    throw;
+  }
+  impl_->required = nullptr;
+  return outcome;
 }
 
 TestSearch::TestSearch(const Circuit &circuit) : impl_(new Impl(circuit)) {}

@@ -32,6 +32,11 @@ class TestSearch {
   Outcome search(int fault, Search mode, int64_t conflict_limit, Cube *cube,
                  const std::vector<int8_t> *assumed = nullptr);
 
+  // The same with the good machine's nets given values as well, (net, value); with fault -1 no
+  // fault is searched and the cube only sets those nets.
+  Outcome search_with(int fault, const std::vector<std::pair<int, int>> &required, int64_t conflict_limit,
+                      Cube *cube);
+
  private:
   struct Impl;
   std::unique_ptr<Impl> impl_;

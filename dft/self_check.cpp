@@ -12,6 +12,7 @@
 #include "patterns.hpp"
 #include "sat_atpg.hpp"
 #include "shift.hpp"
+#include "transition.hpp"
 
 namespace atpg {
 
@@ -128,13 +129,16 @@ class Checker {
 
   int run() {
     capture_model();
+    transition_model();
     shift_rule();
     procedure();
     return failures_;
   }
 
-  int check_files(const std::string &faults_path, const std::string &patterns_path) {
+  int check_files(const std::string &faults_path, const std::string &patterns_path,
+                  const std::string &transition_path) {
     classes(faults_path, patterns_path);
+    if (!transition_path.empty()) transition_classes(transition_path, patterns_path);
     return failures_;
   }
 
@@ -156,6 +160,248 @@ class Checker {
       values[port] = port_value(item.role, cycle, free_value, scan_value);
     }
     return values;
+  }
+
+  struct Applied {
+    bool reset = false;
+    bool chain = false;
+    bool transition = false;
+    std::string in, out;
+    std::map<int, std::string> load, unload;
+  };
+
+  std::vector<Trit> clocked(const Machine &machine, const std::vector<Trit> &state) const {
+    std::vector<Trit> next(state.size());
+    for (size_t flop = 0; flop < state.size(); ++flop) next[flop] = machine.next(circuit_.flops[flop], state[flop]);
+    return next;
+  }
+
+  // Launch and capture of one transition pattern, the fault in its place: a site slow to
+  // change keeps its old value through the capture cycle, a clock pin slow to rise misses the
+  // launch edge and one slow to fall the capture edge.
+  bool transition_detected(const TransitionFault &fault, const Pattern &pattern) const {
+    const std::vector<Trit> in = ports(Cycle::Capture, &pattern, {});
+    const std::vector<Trit> state = loaded(pattern);
+    Machine first(circuit_), second(circuit_);
+    first.settle(in, state);
+    const std::vector<Trit> launched = clocked(first, state);
+    second.settle(in, launched);
+    const std::vector<Trit> captured = clocked(second, launched);
+    std::vector<Trit> seen;
+    if (fault.clock) {
+      Fault stuck{fault.node, fault.pin, 0, 1};
+      Machine bad(circuit_, &stuck);
+      if (fault.rise) {
+        bad.settle(in, state);
+        std::vector<Trit> missed = clocked(bad, state);
+        Machine after(circuit_);
+        after.settle(in, missed);
+        seen = clocked(after, missed);
+      } else {
+        bad.settle(in, launched);
+        seen = clocked(bad, launched);
+      }
+    } else {
+      const int before = fault.rise ? 0 : 1;
+      const int net = site_net(circuit_, fault);
+      if (first.nets[net] != before || second.nets[net] != 1 - before) return false;
+      Fault stuck{fault.node, fault.pin, before, 1};
+      Machine bad(circuit_, &stuck);
+      bad.settle(in, launched);
+      seen = clocked(bad, launched);
+    }
+    for (size_t flop = 0; flop < captured.size(); ++flop)
+      if (circuit_.chain_of_flop[circuit_.flops[flop]] >= 0 && captured[flop] != X && seen[flop] != X &&
+          captured[flop] != seen[flop])
+        return true;
+    return false;
+  }
+
+  // Every transition fault against every pattern (every load and input of a small model),
+  // plain against the 64-wide simulation
+  void transition_model() {
+    const int inputs = static_cast<int>(network_.free_inputs.size());
+    const int bits = inputs + static_cast<int>(circuit_.flops.size());
+    std::vector<Pattern> patterns;
+    Random random(seed_ ^ 0x7a5eull);
+    int count = bits <= 11 ? 1 << bits : 1024;
+    for (int index = 0; index < count; ++index) {
+      Pattern pattern = random_pattern(network_, random, false);
+      pattern.transition = true;
+      if (bits <= 11)
+        for (int bit = 0; bit < bits; ++bit) {
+          if (bit < inputs) pattern.set_input(bit, (index >> bit) & 1);
+          else pattern.set_flop(bit - inputs, (index >> bit) & 1);
+        }
+      patterns.push_back(pattern);
+    }
+    const std::vector<TransitionFault> faults = transition_faults(network_);
+    FaultSimulator simulator(network_);
+    Frame launch, capture;
+    int checked = 0, detected = 0;
+    for (size_t start = 0; start < patterns.size(); start += 64) {
+      size_t width = std::min<size_t>(64, patterns.size() - start);
+      transition_frames(network_, patterns, start, width, launch, capture);
+      for (const TransitionFault &fault : faults) {
+        uint64_t mask = detect_transition(simulator, circuit_, fault, launch, capture);
+        for (size_t bit = 0; bit < width; ++bit) {
+          bool fast = (mask >> bit) & 1, plain = transition_detected(fault, patterns[start + bit]);
+          detected += plain;
+          ++checked;
+          if (fast != plain)
+            fail("transition pattern " + std::to_string(start + bit) + " " + transition_label(circuit_, fault) +
+                 ": simulation says " + (fast ? "" : "not ") + "detected, the plain evaluation " +
+                 (plain ? "detected" : "not detected"));
+        }
+      }
+    }
+    std::fprintf(stderr, "self-check: transition model, %zu patterns (%s) x %zu faults, %d pairs compared, %d detecting\n",
+                 patterns.size(), bits <= 11 ? "every load and input" : "random", faults.size(), checked, detected);
+  }
+
+  // The pattern a transition pattern of the file applies, from its input bits and loads
+  Pattern applied_pattern(const Applied &applied) const {
+    Pattern pattern = empty_pattern(network_);
+    pattern.transition = true;
+    for (size_t input = 0; input < applied.in.size(); ++input) pattern.set_input(static_cast<int>(input), applied.in[input] - '0');
+    for (size_t chain = 0; chain < circuit_.chains.size(); ++chain) {
+      const Chain &item = circuit_.chains[chain];
+      const std::string &bits = applied.load.at(static_cast<int>(chain));
+      for (int character = 0; character < item.length; ++character) {
+        const Link &link = item.links[item.length - 1 - character];
+        pattern.set_flop(network_.flop_index[link.flop], (bits.at(character) - '0') ^ link.load_invert);
+      }
+    }
+    return pattern;
+  }
+
+  // Whether some load and input values detect the transition fault; small models only
+  bool has_transition_test(const TransitionFault &fault) {
+    const int inputs = static_cast<int>(network_.free_inputs.size());
+    std::vector<int> chain_flops;
+    for (size_t flop = 0; flop < circuit_.flops.size(); ++flop)
+      if (network_.on_chain[flop]) chain_flops.push_back(static_cast<int>(flop));
+    const int bits = inputs + static_cast<int>(chain_flops.size());
+    if (bits > 20) {
+      fail(transition_label(circuit_, fault) + ": " + std::to_string(bits) + " sources, too many to enumerate");
+      return true;
+    }
+    Pattern pattern = empty_pattern(network_);
+    pattern.transition = true;
+    for (uint32_t combination = 0; combination < (1u << bits); ++combination) {
+      for (int bit = 0; bit < bits; ++bit) {
+        int value = (combination >> bit) & 1;
+        if (bit < inputs) pattern.set_input(bit, value);
+        else pattern.set_flop(chain_flops[bit - inputs], value);
+      }
+      if (transition_detected(fault, pattern)) return true;
+    }
+    return false;
+  }
+
+  // Classes of a transition fault file against the plain evaluation: the fault list and its
+  // classes, the tie values, every load and input of the two cycles, the stuck-at fault of the
+  // capture cycle in each search mode, and the transition patterns of the pattern file.
+  void transition_classes(const std::string &faults_path, const std::string &patterns_path) {
+    std::ifstream pattern_stream(patterns_path);
+    std::stringstream pattern_text;
+    pattern_text << pattern_stream.rdbuf();
+    std::vector<Applied> applied = read_applied(pattern_text.str());
+    const std::vector<TransitionFault> faults = transition_faults(network_);
+
+    std::ifstream stream(faults_path);
+    std::string line;
+    std::getline(stream, line);
+    if (!stream || line != "recon-transition-faults 1") {
+      fail(faults_path + " is not a transition fault file");
+      return;
+    }
+    struct Claim {
+      std::string name;
+      int pattern = -2;
+      int equivalents = 0;
+    };
+    std::vector<Claim> claimed(faults.size());
+    bool ended = false;
+    while (std::getline(stream, line)) {
+      std::istringstream fields(line);
+      std::string key, name;
+      int index = -1, pattern = -2, equivalents = 0;
+      fields >> key;
+      if (key == "end") {
+        ended = true;
+        continue;
+      }
+      fields >> index >> name >> pattern >> equivalents;
+      if (key != "fault" || !fields || index < 0 || index >= static_cast<int>(claimed.size()) ||
+          !claimed[index].name.empty()) {
+        fail(faults_path + ": can't read '" + line + "'");
+        continue;
+      }
+      claimed[index] = {name, pattern, equivalents};
+    }
+    if (!ended) fail(faults_path + " ends without 'end'");
+
+    Machine ties(circuit_);
+    ties.settle(std::vector<Trit>(circuit_.inputs.size(), X), std::vector<Trit>(circuit_.flops.size(), X));
+    std::map<std::string, int> seen;
+    for (size_t index = 0; index < faults.size(); ++index) {
+      const TransitionFault &fault = faults[index];
+      const Claim &claim = claimed[index];
+      const std::string label = transition_label(circuit_, fault);
+      if (claim.name.empty()) {
+        fail(label + " has no class");
+        continue;
+      }
+      ++seen[claim.name];
+      if (claim.equivalents != fault.equivalents)
+        fail(label + " is claimed to stand for " + std::to_string(claim.equivalents) + " faults, the fault list gives " +
+             std::to_string(fault.equivalents));
+
+      const Fault stuck{fault.node, fault.pin, fault.clock ? 0 : (fault.rise ? 0 : 1), 1};
+      std::string expected;
+      if (ties.nets[site_net(circuit_, fault)] != X)
+        expected = "tied";
+      else if (!reaches_observation(stuck))
+        expected = "unused";
+      else if (!fault.clock && !difference_observed(stuck, ties))
+        expected = "blocked";
+      if ((claim.name == "unused" || claim.name == "tied" || claim.name == "blocked" || !expected.empty()) &&
+          claim.name != expected)
+        fail(label + " is claimed " + claim.name + ", the plain evaluation makes it " +
+             (expected.empty() ? std::string("neither unused, tied nor blocked") : expected));
+
+      int found = -1;
+      for (size_t pattern = 0; pattern < applied.size() && found < 0; ++pattern)
+        if (applied[pattern].transition && transition_detected(fault, applied_pattern(applied[pattern])))
+          found = static_cast<int>(pattern);
+      if (claim.name == "detected" && found != claim.pattern)
+        fail(label + " is claimed detected by pattern " + std::to_string(claim.pattern) + ", the plain evaluation " +
+             "finds it by " + (found < 0 ? std::string("none") : "pattern " + std::to_string(found)));
+      if (claim.name != "detected" && (found >= 0 || claim.pattern != -1))
+        fail(label + " is claimed " + claim.name + " but the plain evaluation detects it by pattern " +
+             (found < 0 ? std::string("none") : std::to_string(found)));
+
+      if (claim.name == "redundant" || claim.name == "untestable_macro" || claim.name == "untestable_loc") {
+        if (has_transition_test(fault)) {
+          fail(label + " is claimed " + claim.name + ", but some load detects it");
+          continue;
+        }
+        std::string plain = "untestable_loc";
+        if (!fault.clock && circuit_.nodes[fault.node].kind != Kind::MacroIn &&
+            circuit_.nodes[fault.node].kind != Kind::MacroOut) {
+          if (!has_test(stuck, Search::Relaxed)) plain = "redundant";
+          else if (!has_test(stuck, Search::Constrained) && has_test(stuck, Search::MacrosOpen)) plain = "untestable_macro";
+        } else if (!fault.clock) {
+          plain = "untestable_macro";
+        }
+        if (plain != claim.name) fail(label + " is claimed " + claim.name + ", the plain evaluation makes it " + plain);
+      }
+    }
+    std::string counts;
+    for (const auto &entry : seen) counts += " " + entry.first + " " + std::to_string(entry.second);
+    std::fprintf(stderr, "self-check: transition classes of %s and detection by %s, %zu faults:%s\n", faults_path.c_str(),
+                 patterns_path.c_str(), faults.size(), counts.c_str());
   }
 
   std::vector<Trit> loaded(const Pattern &pattern) const {
@@ -313,13 +559,22 @@ class Checker {
     for (size_t flop = 0; flop < circuit_.flops.size(); ++flop) ones.set_flop(static_cast<int>(flop), 1);
     patterns.push_back(ones);
     patterns.push_back(random_pattern(network_, random, true));
+    for (int index = 0; index < 4; ++index) {
+      patterns.push_back(random_pattern(network_, random, false));
+      patterns.back().transition = true;
+    }
     for (int index = 0; index < 16; ++index) patterns.push_back(random_pattern(network_, random, index == 7));
 
     std::vector<Response> responses;
-    Frame frame;
+    Frame frame, launch;
     for (size_t index = 0; index < patterns.size(); ++index) {
       if (patterns[index].chain) {
         responses.push_back(chain_response(network_, patterns[index]));
+        continue;
+      }
+      if (patterns[index].transition) {
+        transition_frames(network_, patterns, index, 1, launch, frame);
+        responses.push_back(response_of(network_, frame, 0));
         continue;
       }
       pattern_frame(network_, patterns, index, 1, frame);
@@ -337,6 +592,13 @@ class Checker {
     std::vector<std::vector<int>> fast(circuit_.faults.size());
     for (size_t index = 0; index < patterns.size(); ++index) {
       if (patterns[index].chain) continue;
+      if (patterns[index].transition) {
+        transition_frames(network_, patterns, index, 1, launch, frame);
+        for (size_t fault = 0; fault < circuit_.faults.size(); ++fault)
+          if (simulator.detect_two(circuit_.faults[fault], launch, frame, true, true))
+            fast[fault].push_back(static_cast<int>(index));
+        continue;
+      }
       pattern_frame(network_, patterns, index, 1, frame);
       for (size_t fault = 0; fault < circuit_.faults.size(); ++fault)
         if (simulator.detect(circuit_.faults[fault], frame)) fast[fault].push_back(static_cast<int>(index));
@@ -392,8 +654,8 @@ class Checker {
     pattern_text << pattern_stream.rdbuf();
     std::string header;
     std::getline(pattern_text, header);
-    if (!pattern_stream || header != "recon-stuck-at-patterns 2") {
-      fail(patterns_path + " is not a pattern file of version 2");
+    if (!pattern_stream || header != "recon-stuck-at-patterns 3") {
+      fail(patterns_path + " is not a pattern file of version 3");
       return;
     }
     std::vector<Applied> applied = read_applied(pattern_text.str());
@@ -658,13 +920,6 @@ class Checker {
     return false;
   }
 
-  struct Applied {
-    bool reset = false;
-    bool chain = false;
-    std::string in, out;
-    std::map<int, std::string> load, unload;
-  };
-
   std::vector<Applied> read_applied(const std::string &text) {
     std::vector<Applied> applied;
     std::istringstream lines(text);
@@ -681,10 +936,11 @@ class Checker {
         int index;
         std::string kind;
         fields >> index >> kind;
-        if (kind != "capture" && kind != "reset" && kind != "chain") fail("pattern kind " + kind);
+        if (kind != "capture" && kind != "reset" && kind != "chain" && kind != "transition") fail("pattern kind " + kind);
         applied.push_back({});
         applied.back().reset = kind == "reset";
         applied.back().chain = kind == "chain";
+        applied.back().transition = kind == "transition";
       } else if (key == "in" && !applied.empty()) {
         fields >> applied.back().in;
       } else if (key == "out" && !applied.empty()) {
@@ -746,6 +1002,13 @@ class Checker {
       Pattern inputs = empty_pattern(network_);
       for (size_t input = 0; input < applied[index].in.size(); ++input)
         inputs.set_input(static_cast<int>(input), applied[index].in[input] - '0');
+      if (applied[index].transition) {
+        machine.settle(ports(Cycle::Capture, &inputs, {}), state);
+        clock();
+        machine.settle(ports(Cycle::Capture, &inputs, {}), state);
+        clock();
+        continue;
+      }
       machine.settle(ports(applied[index].reset ? Cycle::Reset : Cycle::Capture, &inputs, {}), state);
       if (!applied[index].reset)
         for (size_t output = 0; output < output_names.size(); ++output)
@@ -834,9 +1097,10 @@ int self_check(const Network &network, uint64_t seed, int threads) {
   return checker.run();
 }
 
-int check_classes(const Network &network, const std::string &faults, const std::string &patterns) {
+int check_classes(const Network &network, const std::string &faults, const std::string &patterns,
+                  const std::string &transition_faults) {
   Checker checker(network, 1, 1);
-  return checker.check_files(faults, patterns);
+  return checker.check_files(faults, patterns, transition_faults);
 }
 
 }  // namespace atpg

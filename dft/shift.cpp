@@ -865,7 +865,10 @@ void Procedure::round(Group &group, int index, Scratch &scratch, std::vector<int
     for (size_t item = 0; item < program.flops.size(); ++item) store(group, program.flops[item].flop, scratch.next[item]);
   }
 
-  if (pattern && group.alive && !pattern->chain) {
+  if (pattern && group.alive && pattern->transition) {
+    full_cycle(group, Cycle::Capture, pattern, nullptr, index, scratch, first);
+    full_cycle(group, Cycle::Capture, pattern, nullptr, index, scratch, first);
+  } else if (pattern && group.alive && !pattern->chain) {
     full_cycle(group, pattern->reset ? Cycle::Reset : Cycle::Capture, pattern,
                pattern->reset ? nullptr : &responses_[index], index, scratch, first);
   }

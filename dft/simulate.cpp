@@ -356,7 +356,7 @@ uint64_t FaultSimulator::detect(const Fault &fault, const Frame &frame) {
   propagate(fault, frame);
   const Circuit &circuit = network_.circuit;
   uint64_t detected = 0;
-  if (frame.cycle == Cycle::Capture)
+  if (frame.cycle == Cycle::Capture && frame.strobe)
     for (int net : changed_nets_)
       if (network_.strobed_net[net]) detected |= differs(frame.nets[net], values_[net]);
   for (int node : visited_) {
@@ -369,6 +369,98 @@ uint64_t FaultSimulator::detect(const Fault &fault, const Frame &frame) {
     detected |= differs(frame.next[index], next);
   }
   return detected & frame.valid;
+}
+
+Value FaultSimulator::next_of(const Fault &fault, int node, const Frame &frame, Value state) const {
+  return next_state(pin_value(fault, node, FlopD, frame), pin_value(fault, node, FlopScd, frame),
+                    pin_value(fault, node, FlopSce, frame), pin_value(fault, node, FlopClk, frame),
+                    pin_value(fault, node, FlopResetB, frame), state);
+}
+
+// Propagation from flops whose state differs (flop index, state) and from the fault, if it
+// sits in this frame (fault.node >= 0). A flop's Q pin shows its state unless the fault holds
+// that pin.
+void FaultSimulator::propagate_from(const Fault &fault, const Frame &frame,
+                                    const std::vector<std::pair<int, Value>> &states) {
+  if (++generation_ == 0) {
+    std::fill(stamp_.begin(), stamp_.end(), 0);
+    std::fill(queued_.begin(), queued_.end(), 0);
+    generation_ = 1;
+  }
+  visited_.clear();
+  changed_nets_.clear();
+  lowest_ = INT_MAX;
+  highest_ = -1;
+  const Circuit &circuit = network_.circuit;
+  for (const auto &state : states) {
+    int node = circuit.flops[state.first];
+    if (node == fault.node && fault.pin < 0) continue;
+    if (!same(state.second, frame.nets[circuit.nodes[node].output])) set(circuit.nodes[node].output, state.second);
+  }
+  if (fault.node >= 0) {
+    const Node &node = circuit.nodes[fault.node];
+    if (fault.pin < 0) {
+      Value forced = constant(fault.value);
+      if (!same(forced, faulty(node.output, frame))) set(node.output, forced);
+    } else if (node.kind != Kind::MacroIn && queued_[fault.node] != generation_) {
+      queued_[fault.node] = generation_;
+      visited_.push_back(fault.node);
+      if (node.kind == Kind::Gate || node.kind == Kind::ClockGate) {
+        int level = network_.level[fault.node];
+        buckets_[level].push_back(fault.node);
+        lowest_ = std::min(lowest_, level);
+        highest_ = std::max(highest_, level);
+      }
+    }
+  }
+  Value values[kMaxInputs];
+  for (int level = lowest_; level <= highest_; ++level) {
+    std::vector<int> &bucket = buckets_[level];
+    for (int node : bucket) {
+      if (node == fault.node && fault.pin < 0) continue;
+      const Node &item = circuit.nodes[node];
+      const int count = network_.input_count(node);
+      for (int pin = 0; pin < count; ++pin) values[pin] = pin_value(fault, node, pin, frame);
+      Value result = evaluate_inputs(network_, node, values);
+      if (!same(result, faulty(item.output, frame))) set(item.output, result);
+    }
+    bucket.clear();
+  }
+}
+
+uint64_t FaultSimulator::detect_two(const Fault &fault, const Frame &first, const Frame &second, bool in_first,
+                                    bool in_second) {
+  const Circuit &circuit = network_.circuit;
+  static const Fault kNone{-1, -2, 0, 1};
+  std::vector<std::pair<int, Value>> states;
+  if (in_first) {
+    propagate_from(fault, first, {});
+    for (int node : visited_) {
+      int index = network_.flop_index[node];
+      if (index < 0) continue;
+      Value next = next_of(fault, node, first, first.nets[circuit.nodes[node].output]);
+      if (!same(next, first.next[index])) states.push_back({index, next});
+    }
+    if (states.empty() && !in_second) return 0;
+  }
+  const Fault &active = in_second ? fault : kNone;
+  propagate_from(active, second, states);
+  std::sort(states.begin(), states.end(), [](const auto &a, const auto &b) { return a.first < b.first; });
+  std::vector<int> candidates = visited_;
+  for (const auto &state : states) candidates.push_back(circuit.flops[state.first]);
+  std::sort(candidates.begin(), candidates.end());
+  candidates.erase(std::unique(candidates.begin(), candidates.end()), candidates.end());
+  uint64_t detected = 0;
+  for (int node : candidates) {
+    int index = network_.flop_index[node];
+    if (index < 0 || !network_.on_chain[index]) continue;
+    Value state = second.nets[circuit.nodes[node].output];
+    auto found = std::lower_bound(states.begin(), states.end(), index,
+                                  [](const auto &item, int wanted) { return item.first < wanted; });
+    if (found != states.end() && found->first == index) state = found->second;
+    detected |= differs(second.next[index], next_of(active, node, second, state));
+  }
+  return detected & second.valid;
 }
 
 std::vector<Value> FaultSimulator::pin_values(const Fault &fault, const Frame &frame,

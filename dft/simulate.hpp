@@ -137,6 +137,7 @@ struct Network {
 // Good machine values of one cycle for up to 64 patterns
 struct Frame {
   Cycle cycle = Cycle::Capture;
+  bool strobe = true;             // outputs compared in a capture frame
   uint64_t valid = ~0ull;
   std::vector<Value> nets;
   std::vector<Value> next;        // by flop index
@@ -176,9 +177,16 @@ class FaultSimulator {
   // Values the listed (node, input) pins see with the fault in place
   std::vector<Value> pin_values(const Fault &fault, const Frame &frame, const std::vector<std::pair<int, int>> &pins);
 
+  // Two clock cycles without a strobe: the fault acts in the frames marked, and the state that
+  // the first loads feeds the second, whose frame must hold the good state that the first
+  // loads. Patterns in which a chain flop differs after the second cycle.
+  uint64_t detect_two(const Fault &fault, const Frame &first, const Frame &second, bool in_first, bool in_second);
+
  private:
   bool inject(const Fault &fault, const Frame &frame);
   void propagate(const Fault &fault, const Frame &frame);
+  void propagate_from(const Fault &fault, const Frame &frame, const std::vector<std::pair<int, Value>> &states);
+  Value next_of(const Fault &fault, int node, const Frame &frame, Value state) const;
   Value faulty(int net, const Frame &frame) const {
     return stamp_[net] == generation_ ? values_[net] : frame.nets[net];
   }
