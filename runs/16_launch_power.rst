@@ -1,0 +1,219 @@
+Run 16: power at the launch and capture edges
+=============================================
+
+In the launch-on-capture test every clock gate whose enable is high clocks
+its whole bank at both pulses, and the macro gates follow their functional
+enables. A loaded state that has no functional meaning can therefore open far
+more banks and macros in one cycle than the traffic ever does. The power grid
+was sized for the functional peak, which sign-off's power run of run 15 reads
+at 103.1 mW averaged over the testbench's peak window. We want no transition
+pattern to draw more at either edge than the busiest single cycle of that
+peak run.
+
+``make launch_power`` estimates every pattern's launch and capture cycle and
+the functional run's cycles the same way, from the final netlist's own
+energies, and checks the patterns against the busiest functional cycle. All
+figures below come from the run 15 netlist (release 1.5) and its sign-off
+parasitics, in the build folder ``build/h_lp``.
+
+Estimate of one cycle
+---------------------
+
+A cycle runs from one falling edge of ``clk`` to the next, so it holds one
+rising edge. Its energy is the sum of these parts, and its power is that
+energy over 7.299 ns.
+
+=============================== ==============================================================
+Part                            Counted
+=============================== ==============================================================
+clock ahead of the gates        every tree cell with no gate above it and the clock pins of the
+                                632 flops on no gate, at every edge of their clock
+closed gates                    the gate cell with its clock running and its output still
+open gates and their banks      the gate cell, every tree cell below it and the clock pin of
+                                every flop it reaches
+flops that change               the flop's own energy for a new output and the switching of its
+                                output net
+macro accesses                  the macro's Liberty energy at its clock pins for the state of
+                                its enables at the edge
+leakage                         0.022 mW
+=============================== ==============================================================
+
+The energies come from three runs of the power tool (OpenSTA's
+``report_power`` in OpenROAD) on the final layout with sign-off's typical
+parasitics, the typical libraries and the interface of the integration notes,
+as sign-off's power run has them. Each run sets the activity of every pin
+itself: all gates open, all gates closed, and all gates open with every flop's
+output toggling once a cycle. An instance's power over the cycle gives its
+energy, and the difference between the last two runs gives each flop's output
+energy.
+
+====================================== =============
+Energy (run 15 netlist, typical)       Value
+====================================== =============
+flop clock pin, mean of 11,851         0.041 pJ
+flop output change with its net, mean  0.153 pJ
+all 308 gates open, no data change     105.6 mW
+all gates closed                       10.3 mW
+256x64 macro read, write               49.6, 63.4 pJ
+256x32 macro read, write               26.0, 33.5 pJ
+256x16 macro read, write               14.2, 18.5 pJ
+====================================== =============
+
+The functional side is the testbench's peak run (``+test=peak``) on the final
+netlist in the simulator, with a monitor that ``flow/launch_power.py`` writes
+from the netlist. For each cycle the monitor prints the gates whose output
+rose, the macros whose clock rose with their enables, and the flops whose
+output went between two known values. We did not reuse the clock-gating
+check's runs, because they run on the RTL and count whole runs, and the
+netlist run gives the same instances as the estimate without any mapping of
+names. The run takes about 20 s.
+
+The test side reads the generator's ``recon.activity``. It gives each edge's
+open gates and enabled macros, and only the number of flops that change, with
+an unknown value counted as open, enabled or changing. Both pulses see the
+hclk registers on ``clk`` through the test clock multiplexer. The changed
+flops are taken at the mean output energy of the flops clocked at that edge,
+and each enabled macro at its largest access energy (write and read
+together), since the file gives neither which flops nor the kind of access.
+
+Busiest functional cycle
+------------------------
+
+Of the 9,836 cycles out of reset, cycle 5610 (40,960 ns) is the busiest at
+109.3 mW. It lies inside sign-off's power window, over which the estimate
+averages 78.5 mW.
+
+=========================================== ========
+Part (cycle 5610)                           mW
+=========================================== ========
+clock ahead of the gates and free flops     9.70
+closed gates                                0.50
+open gates (65) and their banks             27.17
+flops that change (1,442)                   28.51
+macro accesses (11 macros clocked)          43.45
+leakage                                     0.02
+total                                       109.34
+=========================================== ========
+
+Calibration
+-----------
+
+Each calibrated cycle is dumped from a second run of the same bench and read
+by the power tool with ``read_vcd``, on the same layout, parasitics and
+libraries. The tool gives the clock tree ahead of the gates its clock's own
+activity, so the dump's clock is given the window's length as its period, and
+``test_mode`` is set by case analysis. The power of the tree and the gates
+then agrees with the estimate within 3% in the functional cycles and within 9%
+in the test cycles, where more gate enables switch.
+
+Until the generator's transition patterns exist, the test side is calibrated
+on stuck-at capture cycles, each pattern applied alone by the pattern bench
+with its capture window dumped. Their capture edge is a launch edge in all but
+name: the loaded state's functional response with the inputs held.
+
+============ ===== ====== ====== ======== ====== ===== ========= ======= ====== ====== ====== ======
+Cycle        Gates Flops  Macros Estimate Tool   Ratio Clock and Changes Tool   Tool   Tool   Tool
+                   change        mW       mW           flops                  clock  flops  logic  macros
+============ ===== ====== ====== ======== ====== ===== ========= ======= ====== ====== ====== ======
+243          2     47     0      11.66    15.77  1.353 10.77     0.87    7.16   5.07   3.53   0.00
+4634         42    974    4      75.65    108.65 1.436 32.53     15.90   14.21  34.13  33.10  27.21
+5610         65    1,442  11     109.34   127.40 1.165 37.36     28.51   15.89  46.04  36.01  29.47
+6071         56    1,067  2      58.68    90.16  1.536 30.52     14.55   13.83  36.74  25.98  13.60
+7434         65    1,473  11     109.03   132.08 1.211 37.35     28.21   15.93  48.60  38.07  29.48
+7901         60    1,385  4      87.13    126.85 1.456 38.14     21.77   16.21  43.97  39.40  27.26
+pattern 3    219   4,418  10     228.34   344.89 1.510 85.46     82.97   33.39  169.64 81.03  60.83
+pattern 243  190   3,747  12     226.18   339.35 1.500 74.48     72.39   29.80  156.87 83.25  69.44
+pattern 471  212   4,146  11     227.49   329.06 1.446 81.05     83.27   31.94  163.00 82.69  51.43
+pattern 4    97    1,693  9      109.11   223.15 2.045 35.93     35.06   16.99  121.33 55.37  29.47
+============ ===== ====== ====== ======== ====== ===== ========= ======= ====== ====== ====== ======
+
+The tool finds 1.36 times the estimate on the functional cycles (1.17 to
+1.54) and 1.63 times on the test cycles (1.45 to 2.05). The estimate leaves
+out the logic and the flops' data and scan-data pins, which take more in a
+test cycle, where three times as many flops change. The macros differ in both
+directions: the tool weighs each access by the share of the window in which
+the enables are high, where the estimate takes the state at the edge. So the
+raw ratio of a pattern to the busiest functional cycle understates the
+pattern by about 1.2, and the check's table gives the calibrated ratio beside
+it (each side times its own mean ratio).
+
+The busiest functional cycle by the tool is at least 132.1 mW (cycle 7434).
+The three heaviest stuck-at captures are 329 to 345 mW by the tool, 2.5 to
+2.6 times that.
+
+Distribution
+------------
+
+The generator's activity of the run 15 transition patterns was not available
+when this was written. The 28 stuck-at captures of the pattern bench's sample
+(patterns 0 to 4, 20 random ones and the last five) stand in for it, estimated
+from the monitored run.
+
+==================================== ==================
+Ratio to the busiest functional      Stuck-at captures
+cycle (109.34 mW)
+==================================== ==================
+below 1.0                            0
+1.0 to 1.1                           1
+1.1 to 1.25                          1
+1.25 to 1.5                          1
+1.5 to 2.0                           19
+2.0 and above                        6
+==================================== ==================
+
+Every capture is at or above the bar. A loaded state with random fill opens
+most gates, 97 to 219 of 308, and 9 to 12 macros. The generator's fill
+decides this, and a fill that holds the gate enables low would move the
+transition patterns below the bar far more than any change of the grid.
+
+Drop at a pattern's power
+-------------------------
+
+An edge above the bar is listed with its own static drop. ``flow/launch_power.py
+powers`` writes the edge's instance powers from the estimate, raised by the
+test cycles' mean calibration ratio, and ``flow/launch_drop.tcl`` solves both
+rails in OpenROAD's grid analysis, fed at the block's supply pins, for our
+drop script (``flow/check_grid.py`` at 1.0 times that power). Only the drop is
+judged. The current-density limits hold for the average current, and a test
+edge comes once per pattern, 74 us apart.
+
+An edge that opens all 308 gates and all twelve macros without changing a flop
+is 172.4 mW by the estimate and 280.2 mW when raised. Its drop is 13.8 mV on
+VDD and 15.2 mV on VSS against the 24 mV limit, where the functional peak's own
+drop at 1.25 times sign-off's power was 7.2 mV (integration notes, Supply and
+drop).
+
+Make targets
+------------
+
+=========================== =================================================================
+Target                      Does
+=========================== =================================================================
+``launch_power``            the check: every pattern's edges against the busiest functional
+                            cycle, the distribution, the worst patterns, and the drop of the
+                            worst ``LAUNCH_DROP_COUNT`` edges above it (table in
+                            ``LAUNCH_DIR/table.rst``)
+``launch_power_energies``   the three energy runs of the power tool
+``launch_power_functional`` the monitored peak run and its busiest cycle
+``launch_power_calibrate``  the power tool on the dumped functional cycles and on the worst
+                            patterns of the activity file (``LAUNCH_WORST`` names others)
+``launch_power_drops``      the drop of the worst edges above the busiest functional cycle
+``launch_power_bad``        must refuse an edge that opens every gate and macro and has no drop
+``launch_power_unread``     must refuse an activity file with an unread line, a name that is
+                            no gate, a wrong free count, a missing edge and no end line
+=========================== =================================================================
+
+The check fails on any edge above the busiest functional cycle that is not
+listed with its drop, on a drop over the limit, and on any input it can't
+read.
+
+What was not checked
+--------------------
+
+- The transition patterns themselves: their activity file and the calibration
+  on their own launch and capture windows are still to be run.
+- The estimate counts an edge's changed flops at the mean energy of the flops
+  it clocks, and the dumped windows leave the scan-enable fall outside the
+  capture cycle, since it comes at the last shift edge.
+- The drops use the estimate's spread of power over the instances, which has
+  no logic, raised evenly.
