@@ -13,6 +13,8 @@ PERIOD_NS = 7.299
 MUX = "u_clock_mux.u_cell"
 BINS = (0.25, 0.5, 0.75, 0.9, 1.0, 1.1, 1.25, 1.5, 2.0)
 WORST_LISTED = 10
+# failure lines printed, the rest counted
+SHOWN = 20
 # macro clock pins and the enables that their Liberty energies depend on
 MACRO_PORTS = (("A_CLK", "A_MEN", "A_WEN", "A_REN"), ("A_BIST_CLK", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN"))
 
@@ -287,7 +289,8 @@ def write_monitor(design, bench, path):
         "  // +power_cycles lists the cycles dumped, and +power_test dumps every cycle that starts with scan_en low.",
         "  initial begin",
         "    dump_test = $test$plusargs(\"power_test\");",
-        "    if ($value$plusargs(\"power_vcd=%s\", vcd) && (dump_test || $value$plusargs(\"power_cycles=%s\", cycles))) begin",
+        "    if ($value$plusargs(\"power_vcd=%s\", vcd) &&",
+        "        (dump_test || $value$plusargs(\"power_cycles=%s\", cycles))) begin",
         "      start = 0;",
         "      for (int position = 0; position <= cycles.len(); position++)",
         "        if (position == cycles.len() || cycles[position] == \",\") begin",
@@ -363,7 +366,8 @@ class Model:
     def __init__(self, design, energy):
         nested = [gate for gate, entry in design["gates"].items() if entry["parent"]]
         if nested:
-            raise Problem(f"{len(nested)} clock gates sit behind another gate, such as {nested[0]}, which the estimate does not take")
+            raise Problem(f"{len(nested)} clock gates sit behind another gate, such as {nested[0]}, "
+                          "which the estimate does not take")
         self.design, self.energy = design, energy
         self.gates = list(design["gates"])
         self.flops = list(design["flops"])
@@ -384,11 +388,14 @@ class Model:
             else:
                 self.bank[entry["owner"]] += energy["flop_clock"][name]
                 self.bank_flops[entry["owner"]].append(name)
+        self.change_sum = {owner: sum(energy["flop_change"][name] for name in names)
+                           for owner, names in list(self.bank_flops.items()) + list(self.free_flops.items())}
         self.leakage_pj = energy["leakage_mw"] * PERIOD_NS
         # the largest access energy of each macro, for an edge that gives only the enable
-        self.access = {name: max(max(energy["macro"][entry["cell"]][port[0]][state] for state in energy["macro"][entry["cell"]][port[0]]
-                                     if state[0] == "1") for port in MACRO_PORTS)
-                       for name, entry in design["macros"].items()}
+        self.access = {}
+        for name, entry in design["macros"].items():
+            table = energy["macro"][entry["cell"]]
+            self.access[name] = max(energy for port in MACRO_PORTS for state, energy in table[port[0]].items() if state[0] == "1")
 
     def cycle(self, opened, domains, changed=None, count=None, macros=None):
         """Energy in pJ of one cycle by part. opened holds the gates whose clock rose, domains the
@@ -396,22 +403,23 @@ class Model:
         taken at the mean output energy of the flops clocked. macros maps each macro clocked to its
         enable states, or is a set of the macros taken at their largest access energy."""
         parts = collections.Counter()
+        clocked = list(domains)
         for domain in domains:
             parts["clock ahead of the gates and free flops"] += self.always[domain]
-        clocked = [name for domain in domains for name in self.free_flops[domain]]
         for gate, entry in self.design["gates"].items():
             if entry["domain"] not in domains:
                 continue
             if gate in opened:
                 parts["open gates and their banks"] += self.energy["gate_open"][gate] + self.bank[gate]
-                clocked += self.bank_flops[gate]
+                clocked.append(gate)
             else:
                 parts["closed gates"] += self.energy["gate_closed"][gate]
         if changed is not None:
             parts["flops that change"] += sum(self.energy["flop_change"][name] for name in changed)
         elif count:
-            mean = sum(self.energy["flop_change"][name] for name in clocked) / len(clocked) if clocked else 0.0
-            parts["flops that change"] += min(count, len(clocked)) * mean
+            flops = sum(len(self.bank_flops.get(owner) or self.free_flops.get(owner) or ()) for owner in clocked)
+            total = sum(self.change_sum.get(owner, 0.0) for owner in clocked)
+            parts["flops that change"] += min(count, flops) * total / flops if flops else 0.0
         if isinstance(macros, dict):
             for name, states in macros.items():
                 table = self.energy["macro"][self.design["macros"][name]["cell"]]
@@ -482,7 +490,7 @@ def read_cycles(path, model, first_cycle=0):
                 for index, name in enumerate(model.macros):
                     code = int(macros[2 * index:2 * index + 2], 16)
                     if code & 0x40:
-                        states[name] = (f"{code >> 5 & 1}{code >> 4 & 1}{code >> 3 & 1}", f"{code >> 2 & 1}{code >> 1 & 1}{code & 1}")
+                        states[name] = (format(code >> 3 & 7, "03b"), format(code & 7, "03b"))
                 domains = {"clk"} | ({"hclk"} if int(hclk) else set())
                 parts = model.cycle(opened, domains, changed=(), macros=states)
                 parts["flops that change"] = sum(change[position][int(digit, 16)] for position, digit in enumerate(changed)
@@ -524,7 +532,8 @@ def functional(args):
         "window_mean_mw": sum(cycle["mw"] for cycle in inside) / len(inside) if inside else None,
         "busiest": {key: busiest[key] for key in ("cycle", "time_ps", "mw", "gates", "flops", "macros", "hclk")},
         "busiest_parts_mw": {key: value / PERIOD_NS for key, value in busiest["parts"].items()},
-        "top": [{key: cycle[key] for key in ("cycle", "time_ps", "mw", "gates", "flops", "macros")} for cycle in ranked[:args.top]],
+        "top": [{key: cycle[key] for key in ("cycle", "time_ps", "mw", "gates", "flops", "macros")}
+                for cycle in ranked[:args.top]],
         # cycles for the power tool: the two busiest, then spread over the ranks down to the middle
         "calibration": sorted({ranked[index]["cycle"] for index in
                                [0, 1] + [round(step * (len(ranked) // 2) / max(1, args.calibrate - 2))
@@ -536,12 +545,13 @@ def functional(args):
     with open(args.table, "w") as out:
         out.write("cycle time_ns mW gates flops macros\n")
         for cycle in cycles:
-            out.write(f"{cycle['cycle']} {cycle['time_ps'] / 1e3:.3f} {cycle['mw']:.3f} {cycle['gates']} {cycle['flops']} {len(cycle['macros'])}\n")
+            out.write(f"{cycle['cycle']} {cycle['time_ps'] / 1e3:.3f} {cycle['mw']:.3f} {cycle['gates']} {cycle['flops']} "
+                      f"{len(cycle['macros'])}\n")
     print(f"launch_power: {len(cycles)} cycles out of reset in {args.log}, mean {summary['mean_mw']:.2f} mW"
           + (f", {summary['window_mean_mw']:.2f} mW over the sign-off window ({len(inside)} cycles)" if inside else ""))
     print(f"launch_power: busiest cycle {busiest['cycle']} at {busiest['time_ps'] / 1e3:.3f} ns, {busiest['mw']:.2f} mW: "
           f"{busiest['gates']} gates open, {busiest['flops']} flops change, {len(busiest['macros'])} macros clocked"
-          + ("" if window[0] is None else ", inside the sign-off window" if busiest in inside else ", outside the sign-off window"))
+          + ("" if window[0] is None else f", {'inside' if busiest in inside else 'outside'} the sign-off window"))
     for key, value in sorted(summary["busiest_parts_mw"].items()):
         print(f"launch_power:   {key:<42} {value:8.3f} mW")
 
@@ -880,13 +890,16 @@ def check(args):
     lines = [f"Busiest functional cycle: {bar:.2f} mW (cycle {functional['busiest']['cycle']} of {functional['log']})", ""]
     rows = [[bin_label(index), str(counts["pattern"][index]), str(counts["launch"][index]), str(counts["capture"][index])]
             for index in range(len(BINS) + 1)]
-    lines += rst_table(["Ratio to the busiest functional cycle", "Patterns (worse edge)", "Launch edges", "Capture edges"], rows)
+    lines += rst_table(["Ratio to the busiest functional cycle", "Patterns (worse edge)", "Launch edges", "Capture edges"],
+                       rows)
 
     ranked = sorted(worst.items(), key=lambda item: -item[1][0])[:args.worst]
     rows = []
     for pattern, (mw, edge) in ranked:
         result = results[(pattern, edge)]
-        calibrated = f"{mw * ratios['test'] / (bar * ratios['functional']):.2f}" if {"test", "functional"} <= set(ratios) else "-"
+        calibrated = "-"
+        if {"test", "functional"} <= set(ratios):
+            calibrated = f"{mw * ratios['test'] / (bar * ratios['functional']):.2f}"
         rows.append([str(pattern), edge, f"{mw:.2f}", f"{mw / bar:.2f}", calibrated, str(result["gates"]), str(result["clocked"]),
                      str(result["changed"]), f"{result['parts']['macro accesses'] / PERIOD_NS:.1f}",
                      " ".join(short_macro(name) for name in result["macros"]) or "-"])
@@ -895,7 +908,7 @@ def check(args):
 
     # patterns over the bar need their own drop
     failures, listed = [], []
-    for pattern, (mw, edge) in sorted(worst.items()):
+    for pattern, (mw, edge) in sorted(worst.items(), key=lambda item: -item[1][0]):
         for side in EDGES:
             result = results.get((pattern, side))
             if not result or result["mw"] <= bar:
@@ -909,7 +922,8 @@ def check(args):
             if problem:
                 problems.append(problem)
             elif not drop[1]:
-                failures.append(f"FAIL pattern {pattern} {side}: {result['mw']:.2f} mW, drop {drop[0]:.1f} mV fails our drop check ({path})")
+                failures.append(f"FAIL pattern {pattern} {side}: {result['mw']:.2f} mW, drop {drop[0]:.1f} mV "
+                                f"fails our drop check ({path})")
             else:
                 listed.append(f"pattern {pattern} {side}: {result['mw']:.2f} mW, drop {drop[0]:.1f} mV ({path})")
     text = "\n".join(lines) + "\n"
@@ -921,8 +935,10 @@ def check(args):
         print(f"launch_power listed {line}")
     for line in problems:
         print(f"launch_power FAIL {line}")
-    for line in failures:
+    for line in failures[:SHOWN]:
         print(f"launch_power {line}")
+    if len(failures) > SHOWN:
+        print(f"launch_power FAIL and {len(failures) - SHOWN} more edges, the worst first in the table above")
     over = sum(1 for result in results.values() if result["mw"] > bar)
     print(f"launch_power: {len(patterns or [])} patterns, {len(results)} edges, {over} above the busiest functional cycle "
           f"({bar:.2f} mW), {len(listed)} of them listed with their drop, {len(problems)} problems")
@@ -1024,7 +1040,8 @@ def synthetic(args):
         out.write(f"free {free}\n")
         for pattern in range(1, args.patterns + 1):
             for edge, (opened, listed, changed) in zip(EDGES, cases[args.case] if pattern == 1 else [nothing] * 2):
-                out.write(f"edge {pattern} {edge} gates {','.join(opened) or '-'} macros {','.join(listed) or '-'} changed {changed}\n")
+                out.write(f"edge {pattern} {edge} gates {','.join(opened) or '-'} macros {','.join(listed) or '-'} "
+                          f"changed {changed}\n")
         out.write("end\n")
 
 
@@ -1036,7 +1053,8 @@ def prepare(args):
     write_monitor(design, "recon_tb", os.path.join(args.out, "functional_monitor.sv"))
     write_monitor(design, "pattern_tb", os.path.join(args.out, "pattern_monitor.sv"))
     owners = collections.Counter(entry["owner"] is None for entry in design["flops"].values())
-    print(f"launch_power: {len(design['gates'])} clock gates ({sum(1 for gate in design['gates'].values() if gate['parent'])} "
+    nested = sum(1 for gate in design["gates"].values() if gate["parent"])
+    print(f"launch_power: {len(design['gates'])} clock gates ({nested} "
           f"behind another), {len(design['tree'])} tree cells, {len(design['flops'])} flops ({owners[True]} on no gate), "
           f"{len(design['macros'])} macros")
 
