@@ -177,8 +177,12 @@ proc repair_round {label {recover 0}} {
     repair_timing -setup -setup_margin $::route_setup_margin
     repair_hold_to_margin $::route_hold_margin
     # The first round then gives the slack above the margins back as smaller cells and fewer
-    # buffers: 40,000 um2 and 1.6 mW at the functional peak on release 1.2's netlist.
-    if {$recover} { repair_timing -recover_power 100 -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin }
+    # buffers: 40,000 um2 and 1.6 mW at the functional peak on release 1.2's netlist. The recovery
+    # keeps 10 ps over the setup margin, because it is taken back whole when it ends below the slack
+    # it began with: run 16's first routing lost 5,575 downsized cells (0.6% of the area) for 1 ps.
+    if {$recover} {
+        repair_timing -recover_power 100 -setup_margin [expr {$::route_setup_margin + 0.01}] -hold_margin $::route_hold_margin
+    }
     note $::rounds_report "round $label: [pad_hold] hold pads"
     set strays [keep_units_in_bands]
     if {[llength $strays]} { note $::rounds_report "round $label: unit cells returned to their side of a macro row: $strays" }
