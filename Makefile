@@ -587,6 +587,13 @@ $(ATPG_DIR)/$(DESIGN).patterns: $(ATPG_DIR)/$(DESIGN).model $(ATPG)
 transition_ceiling: $(ATPG_DIR)/$(DESIGN).model
 	$(PYTHON_EXE) dft/transition_ceiling.py $< --out $(ATPG_DIR)/transition_ceiling.rst
 
+# The undetected transition faults of the last run by cause: the ceiling's causes, then the banks
+# that no pattern opens, then the search's classes. It reads the run's files and never starts it.
+transition_trace:
+	$(PYTHON_EXE) dft/transition_trace.py --model $(ATPG_DIR)/$(DESIGN).model --tfaults $(ATPG_DIR)/$(DESIGN).tfaults \
+		--activity $(ATPG_DIR)/$(DESIGN).activity > $(ATPG_DIR)/transition_trace.rst
+	@cat $(ATPG_DIR)/transition_trace.rst
+
 # a short run on the placed netlist for CI
 ATPG_SHORT_DIR = $(BUILD)/atpg_short
 patterns_short: $(BUILD)/3_place.odb $(ATPG)

@@ -12,6 +12,7 @@ CAUSES = (
     ("test_pins", "other held pins (``test_mode``, ``hclk`` and what they fix)"),
     ("held_blocked", "blocked by a held value on every path"),
     ("macro", "macros (macro pins, logic only read by macros or only fed by macro outputs)"),
+    ("read_registers", "read registers (logic launched only by registers that load a macro's word)"),
     ("held_inputs", "held inputs (logic fed only by inputs and tie cells)"),
     ("outputs", "observed only at output ports"),
 )
@@ -244,8 +245,37 @@ def collapse(model, sites):
     return [find(item) for item in range(2 * len(sites))]
 
 
+MUX = ["i2", "~", "i0", "&", "i2", "i1", "&", "|"]
+
+
+def clock_sites(model):
+    """Pins and outputs of clk's network: buffers, clock multiplexer data pins, clock gate CLK, and
+    the flop and macro clock pins that end it."""
+    marked = set()
+    pending = [net for net, _, role in model.inputs if role == "clock"]
+    seen = set(pending)
+    while pending:
+        net = pending.pop()
+        for index, pin in model.loads[net]:
+            kind, type_index, _, output, _, macro_pin = model.nodes[index]
+            program = model.types[type_index][2] if kind == "gate" else None
+            passes = program == ["i0"] or (program == MUX and pin < 2) or (kind == "clockgate" and pin == 2)
+            ends = (kind == "flop" and pin == 3) or (kind == "macro_in" and macro_pin in ("A_CLK", "A_BIST_CLK"))
+            if not passes and not ends:
+                continue
+            marked.add((index, pin))
+            if passes:
+                marked.add((index, -1))
+                if output not in seen:
+                    seen.add(output)
+                    pending.append(output)
+    return marked
+
+
 def classify(model, sites):
-    """Cause of each site's untestability, or None where some pattern may test it."""
+    """Cause of each site's untestability, or None where some pattern may test it. A clock-network
+    site counts as testable: slow to rise, it misses the launch edge behind it, slow to fall, the
+    capture edge."""
     ties = model.fixed_values(())
     roles = set(HELD)
     held = model.fixed_values(roles)
@@ -262,10 +292,20 @@ def classify(model, sites):
             from_macro[output] = True
     for index in model.order:
         kind, _, _, output, inputs, _ = model.nodes[index]
-        if held[output] is not None:
-            continue
-        varies[output] = any(varies[net] for net in inputs)
         from_macro[output] = any(from_macro[net] for net in inputs)
+        if held[output] is None:
+            varies[output] = any(varies[net] for net in inputs)
+
+    # The read registers load their macro's unknown word at the launch edge, so only the other
+    # flops launch a known transition.
+    launches = [False] * len(model.names)
+    for index, (kind, _, _, output, inputs, _) in enumerate(model.nodes):
+        if kind == "flop" and not from_macro[inputs[0]]:
+            launches[output] = True
+    for index in model.order:
+        output, inputs = model.nodes[index][3], model.nodes[index][4]
+        if held[output] is None:
+            launches[output] = any(launches[net] for net in inputs)
 
     # observation: the D and CLK pins of chain flops, back through pins that pass with the held values
     flop_pins = {0: "D", 1: "SCD", 2: "SCE", 3: "CLK", 4: "RESET_B"}
@@ -321,6 +361,7 @@ def classify(model, sites):
     for net in range(len(model.names)):
         used[net] = bool(seen[net])
 
+    clock = clock_sites(model)
     causes = []
     for index, pin in sites:
         kind, _, _, output, inputs, _ = model.nodes[index]
@@ -343,8 +384,10 @@ def classify(model, sites):
         elif "observed" not in reach:
             causes.append("held_blocked" if "blocked" in reach else "scan_data" if "scan_data" in reach
                           else "macro" if "macro" in reach else "outputs")
-        elif not varies[net]:
+        elif not varies[net] and (index, pin) not in clock:
             causes.append("macro" if from_macro[net] else "held_inputs")
+        elif not launches[net] and (index, pin) not in clock:
+            causes.append("read_registers")
         else:
             causes.append(None)
     return causes
@@ -370,12 +413,16 @@ def main():
     causes = classify(model, sites)
     uncollapsed = collections.Counter()
     collapsed = collections.Counter()
+    clock = clock_sites(model)
     for item, root in enumerate(roots):
         cause = causes[item >> 1] or "testable"
         uncollapsed[cause] += 1
         if root == item:
             collapsed[cause] += 1
-    total = (sum(collapsed.values()), sum(uncollapsed.values()))
+        if cause == "testable" and sites[item >> 1] in clock:
+            uncollapsed["clock"] += 1
+            collapsed["clock"] += root == item
+    total = (sum(collapsed.values()) - collapsed["clock"], sum(uncollapsed.values()) - uncollapsed["clock"])
     outside = [sum(table_[name] for name, _ in OUT_OF_DENOMINATOR) for table_ in (collapsed, uncollapsed)]
     untestable = [sum(table_[name] for name, _ in CAUSES) for table_ in (collapsed, uncollapsed)]
     denominator = [total[kind] - outside[kind] for kind in (0, 1)]
@@ -384,9 +431,14 @@ def main():
     rows += [[title, f"{collapsed[name]:,}", f"{uncollapsed[name]:,}"] for name, title in CAUSES]
     rows.append(["untestable by launch-on-capture in all", f"{untestable[0]:,}", f"{untestable[1]:,}"])
     rows.append(["left, a pattern may test them", f"{collapsed['testable']:,}", f"{uncollapsed['testable']:,}"])
+    rows.append(["of these on the clock network", f"{collapsed['clock']:,}", f"{uncollapsed['clock']:,}"])
     rows.append(["all transition faults", f"{total[0]:,}", f"{total[1]:,}"])
     rows.append(["test coverage ceiling", *(f"{100.0 * (denominator[kind] - untestable[kind]) / denominator[kind]:.2f}%"
                                            for kind in (0, 1))])
+    clock_out = [collapsed["clock"], uncollapsed["clock"]]
+    rows.append(["the same with the clock network untestable",
+                 *(f"{100.0 * (denominator[kind] - untestable[kind] - clock_out[kind]) / denominator[kind]:.2f}%"
+                   for kind in (0, 1))])
     lines = [f".. Generated by dft/transition_ceiling.py from {options.model}. Not edited by hand.", ""]
     lines += table(["transition faults", "collapsed", "uncollapsed"], rows)
     pins = collections.Counter()
