@@ -206,6 +206,7 @@ constexpr int kTransitionBatch = 2048;
 constexpr int kTransitionBatchGrowth = 4;
 constexpr int kShortTransitionSearches = 3000;
 constexpr int kHoldFillPasses = 2;
+constexpr int kRetryConflictFactor = 5;
 
 class Timer {
  public:
@@ -1161,10 +1162,6 @@ void Generator::write_outputs(double total_seconds) {
   }
   summary << "end\n";
   write_or_fail(options_.summary, summary.str());
-  if (transition()) {
-    write_or_fail(options_.transition_faults, transition_faults_text());
-    write_or_fail(options_.activity, activity_text());
-  }
 }
 
 // Transition test
@@ -1390,25 +1387,16 @@ void Generator::transition_phase() {
   Random shuffle(mix(options_.seed, 0x7a5e));
   for (size_t index = order.size(); index > 1; --index) std::swap(order[index - 1], order[shuffle.next() % index]);
 
-  size_t cursor = 0;
   int64_t drafts_made = 0;
-  while (cursor < order.size()) {
-    if (options_.short_run && tsearches_ >= kShortTransitionSearches) break;
-    std::vector<int> batch;
-    const size_t batch_size =
-        trounds_ == 0 || options_.short_run ? kTransitionBatch : kTransitionBatch * kTransitionBatchGrowth;
-    while (cursor < order.size() && batch.size() < batch_size) {
-      int fault = order[cursor++];
-      if (tstatus_[fault] == Class::Undetected) batch.push_back(fault);
-    }
-    if (batch.empty()) break;
-    ++trounds_;
 
+  // One round: a search for each fault of the batch, the tests merged into patterns first fit,
+  // then every fault still open simulated against the new patterns.
+  auto round = [&](const std::vector<int> &batch, int64_t limit) {
     std::vector<Outcome> outcomes(batch.size(), Outcome::Aborted);
     std::vector<Cube> cubes(batch.size());
     parallel_for(workers, workers, [&](int slot, int) {
       for (size_t item = slot; item < batch.size(); item += workers)
-        outcomes[item] = searches[slot]->search_with(target_[batch[item]], required_[batch[item]], options_.conflicts,
+        outcomes[item] = searches[slot]->search_with(target_[batch[item]], required_[batch[item]], limit,
                                                      &cubes[item]);
     });
     tsearches_ += static_cast<int64_t>(batch.size());
@@ -1449,7 +1437,7 @@ void Generator::transition_phase() {
       draft.targets.push_back(static_cast<int>(item));
       draft_of[item] = static_cast<int>(chosen);
     }
-    if (drafts.empty()) continue;
+    if (drafts.empty()) return;
 
     std::vector<Pattern> candidates(drafts.size());
     std::vector<std::vector<uint64_t>> care(drafts.size());
@@ -1505,10 +1493,41 @@ void Generator::transition_phase() {
         if (found < 0) tstatus_[fault] = Class::Aborted;
       }
     }
+  };
+
+  size_t cursor = 0;
+  while (cursor < order.size()) {
+    if (options_.short_run && tsearches_ >= kShortTransitionSearches) break;
+    std::vector<int> batch;
+    const size_t batch_size =
+        trounds_ == 0 || options_.short_run ? kTransitionBatch : kTransitionBatch * kTransitionBatchGrowth;
+    while (cursor < order.size() && batch.size() < batch_size) {
+      int fault = order[cursor++];
+      if (tstatus_[fault] == Class::Undetected) batch.push_back(fault);
+    }
+    if (batch.empty()) break;
+    ++trounds_;
+
+    round(batch, options_.conflicts);
     if (trounds_ % 2 == 1)
       std::fprintf(stderr, "atpg: transition round %d, %lld searches, %zu patterns, %zd detected\n", trounds_,
                    static_cast<long long>(tsearches_), tpatterns_.size(),
                    std::count(tstatus_.begin(), tstatus_.end(), Class::Detected));
+  }
+  // A fault whose search ran out of conflicts gets one more with a larger limit.
+  if (!options_.short_run) {
+    std::vector<int> retry;
+    for (size_t index = 0; index < tfaults_.size(); ++index)
+      if (tstatus_[index] == Class::Aborted) {
+        tstatus_[index] = Class::Undetected;
+        retry.push_back(static_cast<int>(index));
+      }
+    taborted_ = 0;
+    if (!retry.empty()) {
+      ++trounds_;
+      round(retry, options_.conflicts * kRetryConflictFactor);
+      std::fprintf(stderr, "atpg: %zu aborted faults searched again, %d aborted again\n", retry.size(), taborted_);
+    }
   }
   for (size_t index = 0; index < tfaults_.size(); ++index)
     if (tstatus_[index] == Class::Undetected) tstatus_[index] = Class::NotDetected;
@@ -1754,6 +1773,8 @@ void Generator::run(double read_seconds) {
     transition_setup();
     transition_phase();
     transition_final();
+    write_or_fail(options_.transition_faults, transition_faults_text());
+    write_or_fail(options_.activity, activity_text());
     credit_stuck_at();
   }
   find_enables();
