@@ -858,11 +858,14 @@ def check(args):
     functional = json.load(open(args.functional))
     bar = functional["busiest"]["mw"]
     edges, patterns, problems = read_activity(args.activity, model)
-    drops = {}
+    drops, envelope = {}, None
     for item in args.drop:
         key, _, path = item.partition("=")
         pattern, _, edge = key.partition(":")
-        drops[(int(pattern), edge)] = path
+        if pattern == "envelope":
+            envelope = path
+        else:
+            drops[(int(pattern), edge)] = path
     ratios = {}
     if args.calibration:
         ratios = {kind: figures["mean"] for kind, figures in json.load(open(args.calibration))["ratios"].items()}
@@ -926,6 +929,13 @@ def check(args):
                                 f"fails our drop check ({path})")
             else:
                 listed.append(f"pattern {pattern} {side}: {result['mw']:.2f} mW, drop {drop[0]:.1f} mV ({path})")
+    if envelope:
+        drop, problem = read_drop(envelope)
+        if problem:
+            problems.append(problem)
+        else:
+            listed.append(f"envelope of every edge above the bar: drop {drop[0]:.1f} mV, "
+                          f"{'within' if drop[1] else 'above'} the limit ({envelope})")
     text = "\n".join(lines) + "\n"
     if args.table:
         with open(args.table, "w") as out:
@@ -940,8 +950,9 @@ def check(args):
     if len(failures) > SHOWN:
         print(f"launch_power FAIL and {len(failures) - SHOWN} more edges, the worst first in the table above")
     over = sum(1 for result in results.values() if result["mw"] > bar)
+    own = sum(1 for line in listed if line.startswith("pattern"))
     print(f"launch_power: {len(patterns or [])} patterns, {len(results)} edges, {over} above the busiest functional cycle "
-          f"({bar:.2f} mW), {len(listed)} of them listed with their drop, {len(problems)} problems")
+          f"({bar:.2f} mW), {own} of them listed with their own drop, {len(problems)} problems")
     if problems or failures:
         return 1
     print("launch_power: no pattern above the busiest functional cycle" if not over else
@@ -990,17 +1001,28 @@ def powers(args):
     scale = 1.0
     if args.calibration:
         scale = json.load(open(args.calibration))["ratios"]["test"]["mean"]
+    def write(path, powers):
+        with open(path, "w") as out:
+            for name, watts in sorted(powers.items()):
+                out.write(f"{name.replace('[', chr(92) + '[').replace(']', chr(92) + ']')} {scale * watts:.6e}\n")
+
+    # The envelope takes each instance at its largest power over all edges above the bar. A grid's
+    # static drop only grows with any load current, so its drop bounds every one of those edges.
     os.makedirs(args.folder, exist_ok=True)
+    envelope = collections.Counter()
     with open(os.path.join(args.folder, "edges.txt"), "w") as listing:
-        for mw, (pattern, edge) in over[:args.count]:
-            opened, listed, count = edges[(pattern, edge)]
-            path = os.path.join(args.folder, f"{pattern}_{edge}.powers")
-            with open(path, "w") as out:
-                for name, watts in sorted(edge_powers(model, opened, listed, count).items()):
-                    out.write(f"{name.replace('[', chr(92) + '[').replace(']', chr(92) + ']')} {scale * watts:.6e}\n")
-            listing.write(f"{pattern} {edge} {mw * scale:.3f}\n")
-    print(f"launch_power: {len(over)} edges above the busiest functional cycle ({bar:.2f} mW), "
-          f"instance powers at {scale:.3f} times the estimate written for {min(len(over), args.count)} in {args.folder}")
+        for rank, (mw, (pattern, edge)) in enumerate(over):
+            powers = edge_powers(model, *edges[(pattern, edge)])
+            for name, watts in powers.items():
+                envelope[name] = max(envelope[name], watts)
+            if rank < args.count:
+                write(os.path.join(args.folder, f"{pattern}_{edge}.powers"), powers)
+                listing.write(f"{pattern} {edge} {mw * scale:.3f}\n")
+        if over:
+            write(os.path.join(args.folder, "envelope.powers"), envelope)
+            listing.write(f"envelope all {sum(envelope.values()) * scale * 1e3:.3f}\n")
+    print(f"launch_power: {len(over)} edges above the busiest functional cycle ({bar:.2f} mW), instance powers at "
+          f"{scale:.3f} times the estimate written for {min(len(over), args.count)} and their envelope in {args.folder}")
 
 
 def short_macro(name):

@@ -115,22 +115,22 @@ $(LAUNCH_DIR)/calibration.json: $(LAUNCH_FUNCTIONAL)/windows/done $(LAUNCH_TEST)
 		> $(LAUNCH_DIR)/calibration.txt 2>&1; status=$$?; cat $(LAUNCH_DIR)/calibration.txt; exit $$status
 launch_power_calibrate: $(LAUNCH_DIR)/calibration.json
 
-# Each edge above the busiest functional cycle gets the static drop of its own instance powers, raised
-# by the test cycles' calibration, and judged by our drop script at 1.0 times that power.
+# The worst LAUNCH_DROP_COUNT edges above the busiest functional cycle get the static drop of their own
+# instance powers, raised by the test cycles' calibration, and judged by our drop script at 1.0 times
+# that power. The envelope of all edges above it bounds the drop of the rest.
 LAUNCH_DROP_DIR = $(LAUNCH_DIR)/drops
 launch_power_drops: $(LAUNCH_DIR)/calibration.json $(LAUNCH_DIR)/final.odb
 	rm -rf $(LAUNCH_DROP_DIR) && mkdir -p $(LAUNCH_DROP_DIR)
 	$(LAUNCH_PY) powers --design $(LAUNCH_DIR)/design.json --energies $(LAUNCH_DIR)/energies.json \
 		--functional $(LAUNCH_DIR)/functional.json --calibration $(LAUNCH_DIR)/calibration.json --activity $(LAUNCH_ACTIVITY) \
 		--count $(LAUNCH_DROP_COUNT) --folder $(LAUNCH_DROP_DIR)
-	while read pattern edge power; do \
-		out=$(LAUNCH_DROP_DIR)/$${pattern}_$$edge; mkdir -p $$out; \
+	cut -d' ' -f1,2 $(LAUNCH_DROP_DIR)/edges.txt | tr ' ' _ | sed 's/^envelope_all$$/envelope/' | \
+	xargs -r -P $(LAUNCH_JOBS) -n 1 sh -c 'out=$(LAUNCH_DROP_DIR)/$$1; mkdir -p $$out; \
 		env DROP_DB=$(LAUNCH_DIR)/final.odb DROP_SUPPLY=1.2 DROP_POWERS=$$out.powers DROP_OUT=$$out \
 			openroad -no_splash -no_init -threads 1 -exit flow/launch_drop.tcl > $$out/drop.log 2>&1 && \
 		grep -q "^DROP WRITTEN" $$out/drop.log || { tail -5 $$out/drop.log; exit 1; }; \
 		$(PYTHON_EXE) flow/check_grid.py --def $(LAUNCH_DEF) --lef $(TECH_LEF) --run $$out --scale 1.0 > $$out/check_grid.log 2>&1; \
-		grep -h 'drop:' $$out/check_grid.log; \
-	done < $(LAUNCH_DROP_DIR)/edges.txt
+		grep -h "drop:" $$out/check_grid.log' _
 
 LAUNCH_TABLE ?= $(LAUNCH_DIR)/table.rst
 launch_power: $(LAUNCH_DIR)/calibration.json launch_power_drops

@@ -111,24 +111,28 @@ on stuck-at capture cycles, each pattern applied alone by the pattern bench
 with its capture window dumped. Their capture edge is a launch edge in all but
 name: the loaded state's functional response with the inputs held.
 
-============ ===== ====== ====== ======== ====== ===== ========= ======= ====== ====== ====== ======
-Cycle        Gates Flops  Macros Estimate Tool   Ratio Clock and Changes Tool   Tool   Tool   Tool
-                   change        mW       mW           flops                  clock  flops  logic  macros
-============ ===== ====== ====== ======== ====== ===== ========= ======= ====== ====== ====== ======
-243          2     47     0      11.66    15.77  1.353 10.77     0.87    7.16   5.07   3.53   0.00
-4634         42    974    4      75.65    108.65 1.436 32.53     15.90   14.21  34.13  33.10  27.21
-5610         65    1,442  11     109.34   127.40 1.165 37.36     28.51   15.89  46.04  36.01  29.47
-6071         56    1,067  2      58.68    90.16  1.536 30.52     14.55   13.83  36.74  25.98  13.60
-7434         65    1,473  11     109.03   132.08 1.211 37.35     28.21   15.93  48.60  38.07  29.48
-7901         60    1,385  4      87.13    126.85 1.456 38.14     21.77   16.21  43.97  39.40  27.26
-pattern 3    219   4,418  10     228.34   344.89 1.510 85.46     82.97   33.39  169.64 81.03  60.83
-pattern 243  190   3,747  12     226.18   339.35 1.500 74.48     72.39   29.80  156.87 83.25  69.44
-pattern 471  212   4,146  11     227.49   329.06 1.446 81.05     83.27   31.94  163.00 82.69  51.43
-pattern 4    97    1,693  9      109.11   223.15 2.045 35.93     35.06   16.99  121.33 55.37  29.47
-============ ===== ====== ====== ======== ====== ===== ========= ======= ====== ====== ====== ======
+=================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
+Cycle               Gates Changed Macros Estimate Tool   Ratio Est. clock Est. changes Est. macros Tool clock Tool flops Tool logic Tool macros
+=================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
+243                 2     47      0      11.66    15.77  1.353 10.77      0.87         0.00        7.16       5.07       3.53       0.00
+4634                42    974     4      75.65    108.65 1.436 32.53      15.90        27.20       14.21      34.13      33.10      27.21
+5610                65    1,442   11     109.34   127.40 1.165 37.36      28.51        43.45       15.89      46.04      36.01      29.47
+6071                56    1,067   2      58.68    90.16  1.536 30.52      14.55        13.60       13.83      36.74      25.98      13.60
+7434                65    1,473   11     109.03   132.08 1.211 37.35      28.21        43.45       15.93      48.60      38.07      29.48
+7901                60    1,385   4      87.13    126.85 1.456 38.14      21.77        27.20       16.21      43.97      39.40      27.26
+pattern 243 capture 190   3,747   12     226.18   339.35 1.500 74.48      72.39        79.29       29.80      156.87     83.25      69.44
+pattern 3 capture   219   4,418   10     228.34   344.89 1.510 85.46      82.97        59.88       33.39      169.64     81.03      60.83
+pattern 4 capture   97    1,693   9      109.11   223.15 2.045 35.93      35.06        38.09       16.99      121.33     55.37      29.47
+pattern 471 capture 212   4,146   11     227.49   329.06 1.446 81.05      83.27        63.14       31.94      163.00     82.69      51.43
+=================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
+
+Power is in mW. The estimate's clock part holds the flops' clock pins, which
+the tool books with the flops.
 
 The tool finds 1.36 times the estimate on the functional cycles (1.17 to
-1.54) and 1.63 times on the test cycles (1.45 to 2.05). The estimate leaves
+1.54) and 1.63 times on the test cycles (1.45 to 2.05). Over sign-off's whole
+power window, sign-off's 103.1 mW is 1.31 times the estimate's mean of
+78.5 mW, in line with the single cycles. The estimate leaves
 out the logic and the flops' data and scan-data pins, which take more in a
 test cycle, where three times as many flops change. The macros differ in both
 directions: the tool weighs each access by the share of the window in which
@@ -139,32 +143,59 @@ it (each side times its own mean ratio).
 
 The busiest functional cycle by the tool is at least 132.1 mW (cycle 7434).
 The three heaviest stuck-at captures are 329 to 345 mW by the tool, 2.5 to
-2.6 times that.
+2.6 times that. All 28 stuck-at captures of the pattern bench's sample
+estimate at 1.0 to 2.1 times the busiest functional cycle, since a randomly
+filled load opens 97 to 219 of the 308 gates and 9 to 12 macros.
 
-Distribution
-------------
+Transition patterns
+-------------------
 
-The generator's activity of the run 15 transition patterns was not available
-when this was written. The 28 stuck-at captures of the pattern bench's sample
-(patterns 0 to 4, 20 random ones and the last five) stand in for it, estimated
-from the monitored run.
+The generator's activity of its first full run on the run 15 netlist
+(``build/h_tt/atpg/recon.activity``, 2,962 transition patterns) gives each
+edge 64 open gates on average (178 at most), 527 changed flops (2,618 at most)
+and up to all twelve macros. The mean edge is 51.3 mW and the median 43.1 mW.
 
-==================================== ==================
-Ratio to the busiest functional      Stuck-at captures
-cycle (109.34 mW)
-==================================== ==================
-below 1.0                            0
-1.0 to 1.1                           1
-1.1 to 1.25                          1
-1.25 to 1.5                          1
-1.5 to 2.0                           19
-2.0 and above                        6
-==================================== ==================
+============================ =========================== ============ =============
+Ratio to 109.34 mW           Patterns, by the worse edge Launch edges Capture edges
+============================ =========================== ============ =============
+below 0.25                   83                          516          134
+0.25 to 0.5                  1,387                       2,023        1,340
+0.5 to 0.75                  963                         247          961
+0.75 to 0.9                  245                         70           253
+0.9 to 1.0                   83                          26           83
+1.0 to 1.1                   58                          30           58
+1.1 to 1.25                  61                          29           56
+1.25 to 1.5                  68                          18           65
+1.5 to 2.0                   14                          3            12
+2.0 and above                0                           0            0
+============================ =========================== ============ =============
 
-Every capture is at or above the bar. A loaded state with random fill opens
-most gates, 97 to 219 of 308, and 9 to 12 macros. The generator's fill
-decides this, and a fill that holds the gate enables low would move the
-transition patterns below the bar far more than any change of the grid.
+So 201 patterns (271 edges) are above the busiest functional cycle, and the
+aim fails. With each side taken at its own calibration the count rises to 367
+patterns, since the test cycles carry more of what the estimate leaves out.
+
+======== ======= ====== ===== ========== ===== ======= ======= ====== ===========================
+Pattern  Edge    mW     Ratio Calibrated Gates Flops   Flops   Macro  Macros
+                              ratio      open  clocked changed mW
+======== ======= ====== ===== ========== ===== ======= ======= ====== ===========================
+1446     capture 182.73 1.67  2.00       149   6,230   2,205   66.8   all 12
+156      capture 179.61 1.64  1.96       137   6,423   2,404   64.0   all but lane 1 ped1
+158      capture 178.50 1.63  1.95       139   6,090   2,382   61.6   all but lane 0 xpt
+1203     launch  178.40 1.63  1.95       163   7,363   1,744   66.8   all 12
+952      capture 176.76 1.62  1.93       130   5,922   2,162   66.8   all 12
+642      capture 174.05 1.59  1.90       141   5,807   2,183   66.8   all 12
+634      launch  170.41 1.56  1.86       144   6,622   1,759   61.2   10
+2054     capture 169.43 1.55  1.85       112   5,058   1,856   66.8   all 12
+157      capture 168.14 1.54  1.84       142   6,362   2,612   43.3   7
+160      capture 166.61 1.52  1.82       124   5,630   1,900   66.8   all 12
+======== ======= ====== ===== ========== ===== ======= ======= ====== ===========================
+
+The macros decide it. Of the 271 edges above the bar, 243 enable five or more
+macros, and 1,254 of all 5,924 edges enable none. An enable that the
+generator leaves unknown counts as active, so part of this is the file's
+pessimism. A fill that holds the macro enables and the gate enables low, where
+no fault needs them, would bring the worst edges down more than any change of
+the grid could.
 
 Drop at a pattern's power
 -------------------------
@@ -175,13 +206,25 @@ test cycles' mean calibration ratio, and ``flow/launch_drop.tcl`` solves both
 rails in OpenROAD's grid analysis, fed at the block's supply pins, for our
 drop script (``flow/check_grid.py`` at 1.0 times that power). Only the drop is
 judged. The current-density limits hold for the average current, and a test
-edge comes once per pattern, 74 us apart.
+edge comes once per pattern, 74 us apart. Each run takes about 5 minutes, so
+only the worst three edges get their own. The rest are bounded by the
+envelope, which takes every instance at its largest power over all 271 edges:
+the static drop of a grid only grows with each load's current.
 
-An edge that opens all 308 gates and all twelve macros without changing a flop
-is 172.4 mW by the estimate and 280.2 mW when raised. Its drop is 13.8 mV on
-VDD and 15.2 mV on VSS against the 24 mV limit, where the functional peak's own
-drop at 1.25 times sign-off's power was 7.2 mV (integration notes, Supply and
-drop).
+=============================== ========== ======== ========
+Edge                            Power (mW) VDD (mV) VSS (mV)
+=============================== ========== ======== ========
+pattern 1446 capture            297.0      14.5     15.8
+pattern 156 capture             292.0      DROP156V DROP156S
+pattern 158 capture             290.2      DROP158V DROP158S
+envelope of the 271 edges       444.7      ENVV     ENVS
+every gate and macro, no change 280.2      13.8     15.2
+=============================== ========== ======== ========
+
+The limit is 24 mV (2%). The functional peak's own drop at 1.25 times
+sign-off's power was 7.2 mV (integration notes, Supply and drop). Since the
+268 edges without their own drop are listed only through the envelope, the
+check still fails on them.
 
 Make targets
 ------------
