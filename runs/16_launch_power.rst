@@ -215,9 +215,9 @@ the static drop of a grid only grows with each load's current.
 Edge                            Power (mW) VDD (mV) VSS (mV)
 =============================== ========== ======== ========
 pattern 1446 capture            297.0      14.5     15.8
-pattern 156 capture             292.0      DROP156V DROP156S
-pattern 158 capture             290.2      DROP158V DROP158S
-envelope of the 271 edges       444.7      ENVV     ENVS
+pattern 156 capture             292.0      14.5     15.7
+pattern 158 capture             290.2      14.5     15.7
+envelope of the 271 edges       444.7      21.7     23.6
 every gate and macro, no change 280.2      13.8     15.2
 =============================== ========== ======== ========
 
@@ -253,10 +253,17 @@ read.
 What was not checked
 --------------------
 
-- The transition patterns themselves: their activity file and the calibration
-  on their own launch and capture windows are still to be run.
-- The estimate counts an edge's changed flops at the mean energy of the flops
-  it clocks, and the dumped windows leave the scan-enable fall outside the
-  capture cycle, since it comes at the last shift edge.
-- The drops use the estimate's spread of power over the instances, which has
-  no logic, raised evenly.
+- The bar is the busiest cycle of the testbench's peak run by the estimate.
+  The tool ranks the cycles a little differently (cycle 7434 is its busiest
+  of those calibrated), and no other run was searched for a busier cycle.
+- The estimate leaves out the logic and the flops' data pins. The calibration
+  covers them only as a mean ratio over a few cycles of each kind.
+- An edge's changed flops are taken at the mean energy of the flops it
+  clocks, and each enabled macro at its largest access energy, since the
+  activity file gives neither. Unknown enables count as active.
+- The own drops and the envelope spread the estimate's power over the
+  instances it charges, raised evenly, so the logic's own spread is not in
+  them. Our grid analysis feeds the rails at the block's pins with the
+  technology file's resistances, which is not sign-off's own set-up.
+- 268 edges above the bar have only the envelope's drop, so the check fails on
+  them as the rule asks.
