@@ -538,11 +538,13 @@ check_xprop_unsampled:
 			{ echo "check_xprop_unsampled: the run failed on something else"; exit 1; }; \
 		echo "check_xprop refused the run without samples, as it must"; fi
 
-.PHONY: patterns patterns_short check_test_model_bad check_atpg check_atpg_classes_bad transition_ceiling
+.PHONY: patterns patterns_short check_test_model_bad check_atpg check_atpg_classes_bad transition_ceiling \
+	transition_trace
 
-# Stuck-at test of the full-scan netlist: the test model with its collapsed fault list, then
-# random and SAT-generated patterns. The generator runs on a fixed thread count and seed, so a
-# rerun on the same netlist writes the same patterns.
+# Stuck-at and at-speed transition test of the full-scan netlist: the test model with its
+# collapsed fault list, the chain test, launch-on-capture transition patterns, then random and
+# SAT-generated stuck-at patterns for the faults left. The generator runs on a fixed thread count
+# and seed, so a rerun on the same netlist writes the same patterns.
 ATPG_DIR = $(BUILD)/atpg
 ATPG_THREADS := 8
 ATPG_SEED := 1
@@ -566,17 +568,24 @@ $(ATPG_DIR)/$(DESIGN).model: $(BUILD)/6_final.odb dft/test_model.py flow/scan_ch
 shift_complete = stopped=$$(awk '$$1 == "shift_affecting_stopped" { print $$2 }' $(1)); \
 	[ "$$stopped" = 0 ] || { echo "atpg: $${stopped:-no count of} shift faults stopped before the last pattern in $(1)"; false; }
 
-# $(call atpg_run,DIR,EXTRA): patterns, fault classes, summary, coverage tables and chain order
+# $(call atpg_run,DIR,EXTRA): patterns, fault classes of both fault models, summary, coverage
+# tables, the transition fault listing, the activity of each transition pattern and chain order
 define atpg_run
 $(ATPG) --model $(1)/$(DESIGN).model --patterns $(1)/$(DESIGN).patterns.tmp --faults $(1)/$(DESIGN).faults \
-	--summary $(1)/$(DESIGN).summary --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(2) \
+	--summary $(1)/$(DESIGN).summary --transition-faults $(1)/$(DESIGN).tfaults --activity $(1)/$(DESIGN).activity \
+	--threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(2) \
 	> $(LOGS)/$(notdir $(1)).log 2>&1 || { rm -f $(1)/$(DESIGN).patterns.tmp; tail -20 $(LOGS)/$(notdir $(1)).log; false; }
 $(if $(filter --short,$(2)),true,$(call shift_complete,$(1)/$(DESIGN).summary)) || \
 	{ rm -f $(1)/$(DESIGN).patterns.tmp; false; }
 $(PYTHON_EXE) dft/fault_report.py --model $(1)/$(DESIGN).model --faults $(1)/$(DESIGN).faults > $(1)/coverage.rst
+$(PYTHON_EXE) dft/transition_report.py --model $(1)/$(DESIGN).model --tfaults $(1)/$(DESIGN).tfaults \
+	--liberty $(STD_LIB_SLOW) --sites $(1)/$(DESIGN).tfaults.sites > $(1)/transition_coverage.rst
+$(PYTHON_EXE) dft/transition_trace.py --model $(1)/$(DESIGN).model --tfaults $(1)/$(DESIGN).tfaults \
+	--activity $(1)/$(DESIGN).activity > $(1)/transition_trace.rst
 $(PYTHON_EXE) dft/chain_order.py $(1)/$(DESIGN).model $(1)/$(DESIGN).chains
 mv $(1)/$(DESIGN).patterns.tmp $(1)/$(DESIGN).patterns
-@grep -E '^(faults_|fault_coverage|test_coverage|chain_test|patterns|test_time)' $(1)/$(DESIGN).summary
+@grep -E '^(faults_|fault_coverage|test_coverage|chain_test|patterns|test_time|transition_(patterns|faults_|test_cov|fault_cov)|stuck_at_patterns)' \
+	$(1)/$(DESIGN).summary
 endef
 
 patterns: $(ATPG_DIR)/$(DESIGN).patterns
@@ -587,8 +596,9 @@ $(ATPG_DIR)/$(DESIGN).patterns: $(ATPG_DIR)/$(DESIGN).model $(ATPG)
 transition_ceiling: $(ATPG_DIR)/$(DESIGN).model
 	$(PYTHON_EXE) dft/transition_ceiling.py $< --out $(ATPG_DIR)/transition_ceiling.rst
 
-# The undetected transition faults of the last run by cause: the ceiling's causes, then the banks
-# that no pattern opens, then the search's classes. It reads the run's files and never starts it.
+# The undetected transition faults of the last run by cause, as make patterns writes them: the
+# ceiling's causes, then the banks that no pattern opens, then the search's classes. It reads the
+# run's files and never starts it.
 transition_trace:
 	$(PYTHON_EXE) dft/transition_trace.py --model $(ATPG_DIR)/$(DESIGN).model --tfaults $(ATPG_DIR)/$(DESIGN).tfaults \
 		--activity $(ATPG_DIR)/$(DESIGN).activity > $(ATPG_DIR)/transition_trace.rst
