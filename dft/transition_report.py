@@ -6,6 +6,7 @@ import os
 import sys
 
 from fault_report import table, unit_of
+from fault_units import GROUPS, REST, group_of
 from test_model import FLOP_PINS, CLOCK_GATE_PINS, Failure, Library
 from transition_ceiling import Model, collapse, sites_of
 
@@ -112,6 +113,8 @@ def main():
     collapsed, uncollapsed = collections.Counter(), collections.Counter()
     unit_collapsed = collections.defaultdict(collections.Counter)
     unit_uncollapsed = collections.defaultdict(collections.Counter)
+    group_collapsed = collections.defaultdict(collections.Counter)
+    group_uncollapsed = collections.defaultdict(collections.Counter)
     for index, ((item, size), (name, pattern, _)) in enumerate(zip(faults, rows)):
         node, pin = sites[item >> 1]
         instance = model.nodes[node][2]
@@ -122,6 +125,8 @@ def main():
         unit = unit_of(instance)
         unit_collapsed[unit][name] += 1
         unit_uncollapsed[unit][name] += size
+        group_collapsed[group_of(instance)][name] += 1
+        group_uncollapsed[group_of(instance)][name] += size
     lines.append("end")
     temporary = options.sites + ".tmp"
     with open(temporary, "w") as stream:
@@ -141,6 +146,21 @@ def main():
     fault_cov_u, test_cov_u = coverage(uncollapsed, total_uncollapsed)
     print(table(["figure", "collapsed", "uncollapsed"], [["test coverage (%)", test_cov, test_cov_u],
                                                          ["fault coverage (%)", fault_cov, fault_cov_u]]))
+    print()
+    print("By unit group")
+    print("-------------")
+    print()
+    print("The groups of the stuck-at fault counts (dft/fault_units.py), collapsed and uncollapsed.")
+    group_rows = []
+    for group in GROUPS + (REST,):
+        row = [group]
+        for by_group in (group_collapsed, group_uncollapsed):
+            counts = by_group[group]
+            whole = sum(counts.values())
+            row += [whole, counts["detected"], coverage(counts, whole)[1]]
+        group_rows.append(row)
+    print()
+    print(table(["group", "faults", "DT", "test coverage (%)", "uncollapsed", "DT", "test coverage (%)"], group_rows))
     print()
     print("By unit")
     print("-------")

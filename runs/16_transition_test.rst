@@ -162,7 +162,9 @@ u_lane0.u_ped     29,324    22,715    724    5,885     80.18%
 u_lane1.u_ped     29,348    22,713    724    5,911     80.06%
 ================  ========  ========  =====  ========  ==========
 
-Untested counts every class but detected and tied.
+Untested counts every class but detected and tied. The input units (63.9%
+and 63.6%) are small and lose most of their faults to the scan-enable and
+scan-data pins of their registers (566 of the 794 untested in lane 0).
 
 What the undetected faults are
 ------------------------------
@@ -265,7 +267,31 @@ test coverage, half credit for PD      98.87%     98.37%
 fault coverage                         95.93%     95.94%
 =====================================  =========  ===========
 
-Run 15 read 98.66% and 98.18%. ``make patterns`` took 4,066 s on 4 threads.
+Run 15 read 98.66% and 98.18%.
+
+Both tests by unit group, as the stuck-at fault counts group them
+(dft/fault_units.py), test coverage collapsed and uncollapsed:
+
+================  ===============  ===============  ===============  ===============
+Group             Stuck-at, coll.  Stuck-at, unc.   Transition, col  Transition, unc
+================  ===============  ===============  ===============  ===============
+u_lane0.u_solver  99.93%           99.94%           89.59%           91.12%
+u_lane1.u_solver  99.90%           99.91%           89.55%           91.10%
+u_lane0.u_input   99.21%           99.36%           63.90%           66.47%
+u_lane1.u_input   99.56%           99.64%           63.57%           65.76%
+u_lane0.u_ped     99.31%           99.49%           80.18%           82.53%
+u_lane1.u_ped     99.68%           99.75%           80.06%           82.38%
+the rest          97.43%           96.47%           82.61%           81.50%
+================  ===============  ===============  ===============  ===============
+
+The stuck-at tables by unit are in ``coverage.rst`` and the transition ones in
+``transition_coverage.rst``, both written by ``make patterns``. Of the units
+outside these groups, the tables beside the macros have the lowest coverage in
+both tests (about 84% stuck-at and 55% transition, collapsed, in each lane).
+In lane 0 the read registers take 1,830 of their untested transition faults
+and the macros 1,084.
+
+``make patterns`` took 4,066 s on 4 threads.
 Of these, 3,471 s went to the faults that disturb the shift, which are
 simulated cycle by cycle through every pattern: 788 of them stay undetected
 in 35 groups of machines and are carried through all 2,962 transition
