@@ -1709,7 +1709,8 @@ std::string Generator::activity_text() const {
     const int *inputs = network_.inputs_of(driver);
     Shape shape = network_.shapes[driver];
     if (shape == Shape::Buffer) return gated(inputs[0], depth + 1);
-    if (shape == Shape::Mux2) return gated(inputs[0], depth + 1) || gated(inputs[1], depth + 1);
+    if (is_clock_mux(circuit_.types[circuit_.nodes[driver].type]))
+      return gated(inputs[0], depth + 1) || gated(inputs[1], depth + 1);
     return false;
   };
   int free = 0;

@@ -6,6 +6,17 @@
 
 namespace atpg {
 
+bool is_clock_mux(const CellType &type) {
+  if (type.pins.size() != 3) return false;
+  for (int bits = 0; bits < 8; ++bits) {
+    Value inputs[3];
+    for (int pin = 0; pin < 3; ++pin) inputs[pin] = constant((bits >> pin) & 1);
+    int selected = (bits >> 2) & 1 ? (bits >> 1) & 1 : bits & 1;
+    if (!same(evaluate_type(type, inputs), constant(selected))) return false;
+  }
+  return true;
+}
+
 namespace {
 
 // sites of clk's network: buffers, the data pins of a clock mux, clock gate CLK, and the clock
@@ -28,8 +39,7 @@ std::vector<char> clock_sites(const Network &network, const std::vector<int> &ba
       const Node &item = circuit.nodes[node];
       bool passes = false, ends = false;
       if (item.kind == Kind::Gate) {
-        Shape shape = network.shapes[node];
-        passes = shape == Shape::Buffer || (shape == Shape::Mux2 && pin < 2);
+        passes = network.shapes[node] == Shape::Buffer || (pin < 2 && is_clock_mux(circuit.types[item.type]));
       } else if (item.kind == Kind::ClockGate) {
         passes = pin == GateClk;
       } else if (item.kind == Kind::Flop) {

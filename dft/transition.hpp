@@ -18,6 +18,10 @@ struct TransitionFault {
   bool clock;       // on the clock network of clk
 };
 
+// A three-input cell that passes its first or second input as the third selects, as the clock
+// multiplexer does, whatever redundant terms its function carries
+bool is_clock_mux(const CellType &type);
+
 // One fault of each direction at every pin that carries stuck-at faults, merged only through
 // buffers, inverters and fanout-free connections.
 std::vector<TransitionFault> transition_faults(const Network &network);

@@ -245,7 +245,28 @@ def collapse(model, sites):
     return [find(item) for item in range(2 * len(sites))]
 
 
-MUX = ["i2", "~", "i0", "&", "i2", "i1", "&", "|"]
+def run_program(program, pins):
+    stack = []
+    for token in program:
+        if token == "~":
+            stack[-1] = None if stack[-1] is None else 1 - stack[-1]
+        elif token in ("&", "|", "^"):
+            right = stack.pop()
+            stack[-1] = {"&": kleene_and, "|": kleene_or, "^": kleene_xor}[token](stack[-1], right)
+        elif token in ("0", "1"):
+            stack.append(int(token))
+        else:
+            stack.append(pins[int(token[1:])])
+    return stack[0]
+
+
+def is_clock_mux(model, type_index):
+    """A three-input cell that passes its first or second input as the third selects, whatever
+    redundant terms its function carries."""
+    _, inputs, program = model.types[type_index]
+    return len(inputs) == 3 and all(
+        run_program(program, [bits & 1, (bits >> 1) & 1, bits >> 2]) == ((bits >> 1) & 1 if bits >> 2 else bits & 1)
+        for bits in range(8))
 
 
 def clock_sites(model):
@@ -259,7 +280,8 @@ def clock_sites(model):
         for index, pin in model.loads[net]:
             kind, type_index, _, output, _, macro_pin = model.nodes[index]
             program = model.types[type_index][2] if kind == "gate" else None
-            passes = program == ["i0"] or (program == MUX and pin < 2) or (kind == "clockgate" and pin == 2)
+            passes = program == ["i0"] or (kind == "gate" and pin < 2 and is_clock_mux(model, type_index)) or \
+                (kind == "clockgate" and pin == 2)
             ends = (kind == "flop" and pin == 3) or (kind == "macro_in" and macro_pin in ("A_CLK", "A_BIST_CLK"))
             if not passes and not ends:
                 continue

@@ -5,7 +5,7 @@ import collections
 import sys
 
 from fault_report import table
-from transition_ceiling import CAUSES, HELD, Model, classify, clock_sites, collapse, sites_of
+from transition_ceiling import CAUSES, HELD, Model, classify, clock_sites, collapse, is_clock_mux, sites_of
 from transition_report import read_classes
 
 OUT = ("unused", "tied", "blocked", "redundant")
@@ -37,7 +37,7 @@ def gate_of(model, net, depth=0):
     program = model.types[type_index][2]
     if program == ["i0"]:
         return gate_of(model, inputs[0], depth + 1)
-    if len(inputs) == 3 and program == ["i2", "~", "i0", "&", "i2", "i1", "&", "|"]:
+    if is_clock_mux(model, type_index):
         return gate_of(model, inputs[1], depth + 1) or gate_of(model, inputs[0], depth + 1)
     return None
 
