@@ -233,8 +233,9 @@ pattern_trace:
 
 # Late transitions, planted in one copy of the final netlist behind +delay=N, on a fault that the
 # transition fault list counts as detected. Each is planted past the capture period (LATE_NS) and
-# inside it (EARLY_NS): selects 1 and 2 are a slow-to-rise on a cell output, 3 and 4 a slow-to-fall on
-# one input pin of an AND or NAND cell. The macros are black boxes, as in the fault sample.
+# inside it (EARLY_NS): selects 1 and 2 are a slow-to-rise on a logic gate's output, 3 and 4 a
+# slow-to-fall on one input pin of an AND or NAND cell, both off the clock network. The macros are
+# black boxes, as in the fault sample.
 TRANSITION_SITES ?= $(BUILD)/atpg/$(DESIGN).tfaults.sites
 DELAY_DIR = $(PATTERNS_DIR)/delayed
 DELAY_SEED := 14
