@@ -15,7 +15,7 @@ BINS = (0.25, 0.5, 0.75, 0.9, 1.0, 1.1, 1.25, 1.5, 2.0)
 WORST_LISTED = 10
 # failure lines printed, the rest counted
 SHOWN = 20
-# macro clock pins and the enables that their Liberty energies depend on
+# macro clock pins and the enables that their Liberty energies depend on, functional port first
 MACRO_PORTS = (("A_CLK", "A_MEN", "A_WEN", "A_REN"), ("A_BIST_CLK", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN"))
 
 
@@ -306,7 +306,7 @@ def write_monitor(design, bench, path):
     lines += [f"  always @(posedge {dut}.{escaped(name)}.GCLK) opened[{index}] = 1'b1;" for index, name in enumerate(gates)]
     lines += ["", "  // macros clocked, with their enables at the edge"]
     for index, name in enumerate(macros):
-        pins = [f"{dut}.{escaped(name)}.{pin} === 1'b1" for port in MACRO_PORTS for pin in port[1:]]
+        pins = [f"{dut}.{escaped(name)}.{pin} === 1'b1" for pin in ("A_BIST_EN",) + MACRO_PORTS[0][1:] + MACRO_PORTS[1][1:]]
         lines.append(f"  always @(posedge {dut}.{escaped(name)}.A_CLK) clocked[{index}] = {{1'b1, {', '.join(pins)}}};")
     report = ('$display("POWER %0d %0t %0d %0d %h %s %h %0d", cycle, $realtime, '
               f"{dut}.rst_n === 1'b1 && {dut}.hresetn === 1'b1, hclk_edges, opened, macro_text(), changed, unknown);")
@@ -400,8 +400,10 @@ class Model:
     def cycle(self, opened, domains, changed=None, count=None, macros=None):
         """Energy in pJ of one cycle by part. opened holds the gates whose clock rose, domains the
         clocks whose root rose. changed names the flops that changed, or count gives their number,
-        taken at the mean output energy of the flops clocked. macros maps each macro clocked to its
-        enable states, or is a set of the macros taken at their largest access energy."""
+        taken at the mean output energy of the flops clocked. macros maps each macro clocked to the
+        port that A_BIST_EN selects (0 or 1) and the state of that port's enables, or is a set of the
+        macros taken at their largest access energy. A macro makes one access at either port, so the
+        other port's energy is left out, although its Liberty model charges both clock pins."""
         parts = collections.Counter()
         clocked = list(domains)
         for domain in domains:
@@ -421,9 +423,9 @@ class Model:
             total = sum(self.change_sum.get(owner, 0.0) for owner in clocked)
             parts["flops that change"] += min(count, flops) * total / flops if flops else 0.0
         if isinstance(macros, dict):
-            for name, states in macros.items():
+            for name, (port, state) in macros.items():
                 table = self.energy["macro"][self.design["macros"][name]["cell"]]
-                parts["macro accesses"] += sum(table[port[0]][state] for port, state in zip(MACRO_PORTS, states))
+                parts["macro accesses"] += table[MACRO_PORTS[port][0]][state]
         elif macros:
             parts["macro accesses"] += sum(self.access[name] for name in macros)
         parts["leakage"] += self.leakage_pj
@@ -487,10 +489,12 @@ def read_cycles(path, model, first_cycle=0):
                     continue
                 opened = {model.gates[index] for index in bits_set(gates, len(model.gates))}
                 states = {}
+                # each macro clocked: the port that A_BIST_EN selects and the state of its enables
                 for index, name in enumerate(model.macros):
                     code = int(macros[2 * index:2 * index + 2], 16)
-                    if code & 0x40:
-                        states[name] = (format(code >> 3 & 7, "03b"), format(code & 7, "03b"))
+                    if code & 0x80:
+                        bist = code >> 6 & 1
+                        states[name] = (bist, format(code >> 3 * (1 - bist) & 7, "03b"))
                 domains = {"clk"} | ({"hclk"} if int(hclk) else set())
                 parts = model.cycle(opened, domains, changed=(), macros=states)
                 parts["flops that change"] = sum(change[position][int(digit, 16)] for position, digit in enumerate(changed)
@@ -575,9 +579,12 @@ def split_vcd(path, windows, folder):
                 break
         else:
             raise Problem(f"{path}: no $enddefinitions")
+        # A window may start at the time another ends, and then opens at the next time stamp with the
+        # values that the dump held at its start.
+        before = None
         for line in stream:
             if line.startswith("#"):
-                time = int(line[1:])
+                before, time = time, int(line[1:])
                 if current and time > current[2]:
                     if current[4] != current[2]:
                         current[0].write(f"#{current[2] - current[1]}\n")
@@ -585,7 +592,7 @@ def split_vcd(path, windows, folder):
                     current = None
                 while order and current is None and time >= order[0][1][0]:
                     name, (start, end) = order.pop(0)
-                    if time > start:
+                    if time > start and before != start:
                         raise Problem(f"{path}: no dump at the start of window {name} ({start})")
                     out = open(os.path.join(folder, f"{name}.vcd"), "w")
                     out.writelines(header)
