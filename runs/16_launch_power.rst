@@ -33,17 +33,18 @@ open gates and their banks      the gate cell, every tree cell below it and the 
                                 every flop it reaches
 flops that change               the flop's own energy for a new output and the switching of its
                                 output net
-macro accesses                  the macro's Liberty energy at its clock pins for the state of
-                                its enables at the edge
+macro accesses                  the macro's Liberty energy at the clock pin of the port that
+                                ``A_BIST_EN`` selects, for the state of that port's enables at
+                                the edge
 leakage                         0.022 mW
 =============================== ==============================================================
 
 The energies come from three runs of the power tool (OpenSTA's
 ``report_power`` in OpenROAD) on the final layout with sign-off's typical
 parasitics, the typical libraries and the interface of the integration notes,
-as sign-off's power run has them. Each run sets the activity of every pin
-itself: all gates open, all gates closed, and all gates open with every flop's
-output toggling once a cycle. An instance's power over the cycle gives its
+as sign-off's power run has them. Each run holds the inputs still and sets
+the clock and flop pins itself: all gates open, all gates closed, and all
+gates open with every flop's output toggling once a cycle. An instance's power over the cycle gives its
 energy, and the difference between the last two runs gives each flop's output
 energy.
 
@@ -75,6 +76,9 @@ hclk registers on ``clk`` through the test clock multiplexer. The changed
 flops are taken at the mean output energy of the flops clocked at that edge,
 and each enabled macro at its largest access energy (write and read
 together), since the file gives neither which flops nor the kind of access.
+A macro makes one access, at the port that ``A_BIST_EN`` selects, although
+its Liberty model charges both clock pins when both ports' enables are high.
+The estimate takes the selected port alone on both sides.
 
 Busiest functional cycle
 ------------------------
@@ -103,57 +107,69 @@ by the power tool with ``read_vcd``, on the same layout, parasitics and
 libraries. The tool gives the clock tree ahead of the gates its clock's own
 activity, so the dump's clock is given the window's length as its period, and
 ``test_mode`` is set by case analysis. The power of the tree and the gates
-then agrees with the estimate within 3% in the functional cycles and within 9%
-in the test cycles, where more gate enables switch.
+then agrees with the estimate within 3% in every calibrated cycle.
 
-Until the generator's transition patterns exist, the test side is calibrated
-on stuck-at capture cycles, each pattern applied alone by the pattern bench
-with its capture window dumped. Their capture edge is a launch edge in all but
-name: the loaded state's functional response with the inputs held.
+The functional cycles are the two busiest and four spread down to the middle
+of the ranks. The test cycles are the launch and capture windows of the three
+worst patterns of the activity file, each applied alone by the pattern bench.
+The launch window runs from the last shift edge, so it is longer than a
+period, and its energy is taken over one period.
 
-=================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
-Cycle               Gates Changed Macros Estimate Tool   Ratio Est. clock Est. changes Est. macros Tool clock Tool flops Tool logic Tool macros
-=================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
-243                 2     47      0      11.66    15.77  1.353 10.77      0.87         0.00        7.16       5.07       3.53       0.00
-4634                42    974     4      75.65    108.65 1.436 32.53      15.90        27.20       14.21      34.13      33.10      27.21
-5610                65    1,442   11     109.34   127.40 1.165 37.36      28.51        43.45       15.89      46.04      36.01      29.47
-6071                56    1,067   2      58.68    90.16  1.536 30.52      14.55        13.60       13.83      36.74      25.98      13.60
-7434                65    1,473   11     109.03   132.08 1.211 37.35      28.21        43.45       15.93      48.60      38.07      29.48
-7901                60    1,385   4      87.13    126.85 1.456 38.14      21.77        27.20       16.21      43.97      39.40      27.26
-pattern 243 capture 190   3,747   12     226.18   339.35 1.500 74.48      72.39        79.29       29.80      156.87     83.25      69.44
-pattern 3 capture   219   4,418   10     228.34   344.89 1.510 85.46      82.97        59.88       33.39      169.64     81.03      60.83
-pattern 4 capture   97    1,693   9      109.11   223.15 2.045 35.93      35.06        38.09       16.99      121.33     55.37      29.47
-pattern 471 capture 212   4,146   11     227.49   329.06 1.446 81.05      83.27        63.14       31.94      163.00     82.69      51.43
-=================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
+==================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
+Cycle                Gates Changed Macros Estimate Tool   Ratio Est. clock Est. changes Est. macros Tool clock Tool flops Tool logic Tool macros
+==================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
+243                  2     47      0      11.66    15.77  1.353 10.77      0.87         0.00        7.16       5.07       3.53       0.00
+4634                 42    974     4      75.65    108.65 1.436 32.53      15.90        27.20       14.21      34.13      33.10      27.21
+5610                 65    1,442   11     109.34   127.40 1.165 37.36      28.51        43.45       15.89      46.04      36.01      29.47
+6071                 56    1,067   2      58.68    90.16  1.536 30.52      14.55        13.60       13.83      36.74      25.98      13.60
+7434                 65    1,473   11     109.03   132.08 1.211 37.35      28.21        43.45       15.93      48.60      38.07      29.48
+7901                 60    1,385   4      87.13    126.85 1.456 38.14      21.77        27.20       16.21      43.97      39.40      27.26
+pattern 1446 launch  167   1,707   9      115.60   172.82 1.495 66.65      30.60        18.33       26.43      65.98      41.83      38.58
+pattern 1446 capture 149   2,145   12     149.98   171.42 1.143 58.32      41.56        50.07       23.72      61.38      38.14      48.18
+pattern 156 launch   144   1,884   6      110.03   163.84 1.489 66.40      34.24        9.37        25.87      70.30      44.18      23.49
+pattern 156 capture  137   2,276   12     152.98   215.84 1.411 59.37      42.68        50.90       23.67      63.71      43.01      85.46
+pattern 158 launch   137   1,647   12     142.60   205.09 1.438 59.67      30.92        51.99       23.53      63.36      51.49      66.71
+pattern 158 capture  139   2,288   12     145.84   211.97 1.453 56.53      40.90        48.40       22.76      61.58      44.86      82.78
+==================== ===== ======= ====== ======== ====== ===== ========== ============ =========== ========== ========== ========== ===========
 
-Power is in mW. The estimate's clock part holds the flops' clock pins, which
-the tool books with the flops.
+Power is in mW. Changed counts the flops whose output changed between known
+values in the simulation. The estimate's clock part holds the flops' clock
+pins, which the tool books with the flops.
 
 The tool finds 1.36 times the estimate on the functional cycles (1.17 to
-1.54) and 1.63 times on the test cycles (1.45 to 2.05). Over sign-off's whole
+1.54) and 1.41 times on the test cycles (1.14 to 1.50). Over sign-off's whole
 power window, sign-off's 103.1 mW is 1.31 times the estimate's mean of
-78.5 mW, in line with the single cycles. The estimate leaves
-out the logic and the flops' data and scan-data pins, which take more in a
-test cycle, where three times as many flops change. The macros differ in both
-directions: the tool weighs each access by the share of the window in which
-the enables are high, where the estimate takes the state at the edge. So the
-raw ratio of a pattern to the busiest functional cycle understates the
-pattern by about 1.2, and the check's table gives the calibrated ratio beside
-it (each side times its own mean ratio).
+78.5 mW, in line with the single cycles. The estimate leaves out the logic
+and the flops' data and scan-data pins. The macros differ in both directions:
+the tool weighs each access by the share of the window in which the enables
+are high, where the estimate takes the state at the edge, and it charges both
+clock pins of a macro whose two ports are enabled. Since the two ratios are
+close, the raw ratio of a pattern to the busiest functional cycle is within
+4% of the calibrated one (each side times its own mean ratio), which the
+check's table gives beside it.
 
-The busiest functional cycle by the tool is at least 132.1 mW (cycle 7434).
-The three heaviest stuck-at captures are 329 to 345 mW by the tool, 2.5 to
-2.6 times that. All 28 stuck-at captures of the pattern bench's sample
-estimate at 1.0 to 2.1 times the busiest functional cycle, since a randomly
-filled load opens 97 to 219 of the 308 gates and 9 to 12 macros.
+By the tool, the six test windows draw 164 to 216 mW against at most
+132.1 mW in the functional cycles (cycle 7434), so the worst patterns are
+about 1.6 times the busiest functional cycle either way.
+
+The activity file's estimate of the same edges (139 to 183 mW) is 1.17 to
+1.26 times the estimate from the simulated cycles, because of its unknown
+values, the largest access energy of each macro and the mean energy of the
+changed flops. Against the tool it reads 0.81 to 1.07 times, so the file's
+pessimism covers much of what the estimate leaves out, but not all.
+
+A first calibration on stuck-at capture cycles of the pattern bench's sample,
+whose loads are filled at random, read 329 to 345 mW by the tool for the three
+heaviest. The transition patterns' fill opens far fewer banks.
 
 Transition patterns
 -------------------
 
-The generator's activity of its first full run on the run 15 netlist
-(``build/h_tt/atpg/recon.activity``, 2,962 transition patterns) gives each
-edge 64 open gates on average (178 at most), 527 changed flops (2,618 at most)
-and up to all twelve macros. The mean edge is 51.3 mW and the median 43.1 mW.
+The generator's activity of its run on the run 15 netlist
+(``build/h_tt/atpg/recon.activity``, 2,962 transition patterns of the 3,097 in
+its pattern file) gives each edge 64 open gates on average (178 at most), 527
+changed flops (2,618 at most) and up to all twelve macros. The mean edge is
+51.3 mW and the median 43.1 mW.
 
 ============================ =========================== ============ =============
 Ratio to 109.34 mW           Patterns, by the worse edge Launch edges Capture edges
@@ -171,23 +187,23 @@ below 0.25                   83                          516          134
 ============================ =========================== ============ =============
 
 So 201 patterns (271 edges) are above the busiest functional cycle, and the
-aim fails. With each side taken at its own calibration the count rises to 367
-patterns, since the test cycles carry more of what the estimate leaves out.
+aim fails. With each side taken at its own calibration the count is 216
+patterns.
 
 ======== ======= ====== ===== ========== ===== ======= ======= ====== ===========================
 Pattern  Edge    mW     Ratio Calibrated Gates Flops   Flops   Macro  Macros
                               ratio      open  clocked changed mW
 ======== ======= ====== ===== ========== ===== ======= ======= ====== ===========================
-1446     capture 182.73 1.67  2.00       149   6,230   2,205   66.8   all 12
-156      capture 179.61 1.64  1.96       137   6,423   2,404   64.0   all but lane 1 ped1
-158      capture 178.50 1.63  1.95       139   6,090   2,382   61.6   all but lane 0 xpt
-1203     launch  178.40 1.63  1.95       163   7,363   1,744   66.8   all 12
-952      capture 176.76 1.62  1.93       130   5,922   2,162   66.8   all 12
-642      capture 174.05 1.59  1.90       141   5,807   2,183   66.8   all 12
-634      launch  170.41 1.56  1.86       144   6,622   1,759   61.2   10
-2054     capture 169.43 1.55  1.85       112   5,058   1,856   66.8   all 12
-157      capture 168.14 1.54  1.84       142   6,362   2,612   43.3   7
-160      capture 166.61 1.52  1.82       124   5,630   1,900   66.8   all 12
+1446     capture 182.73 1.67  1.73       149   6,230   2,205   66.8   all 12
+156      capture 179.61 1.64  1.70       137   6,423   2,404   64.0   all but lane 1 ped1
+158      capture 178.50 1.63  1.69       139   6,090   2,382   61.6   all but lane 0 xpt
+1203     launch  178.40 1.63  1.69       163   7,363   1,744   66.8   all 12
+952      capture 176.76 1.62  1.67       130   5,922   2,162   66.8   all 12
+642      capture 174.05 1.59  1.64       141   5,807   2,183   66.8   all 12
+634      launch  170.41 1.56  1.61       144   6,622   1,759   61.2   10
+2054     capture 169.43 1.55  1.60       112   5,058   1,856   66.8   all 12
+157      capture 168.14 1.54  1.59       142   6,362   2,612   43.3   7
+160      capture 166.61 1.52  1.57       124   5,630   1,900   66.8   all 12
 ======== ======= ====== ===== ========== ===== ======= ======= ====== ===========================
 
 The macros decide it. Of the 271 edges above the bar, 243 enable five or more
@@ -202,29 +218,32 @@ Drop at a pattern's power
 
 An edge above the bar is listed with its own static drop. ``flow/launch_power.py
 powers`` writes the edge's instance powers from the estimate, raised by the
-test cycles' mean calibration ratio, and ``flow/launch_drop.tcl`` solves both
-rails in OpenROAD's grid analysis, fed at the block's supply pins, for our
-drop script (``flow/check_grid.py`` at 1.0 times that power). Only the drop is
-judged. The current-density limits hold for the average current, and a test
-edge comes once per pattern, 74 us apart. Each run takes about 5 minutes, so
-only the worst three edges get their own. The rest are bounded by the
-envelope, which takes every instance at its largest power over all 271 edges:
-the static drop of a grid only grows with each load's current.
+test cycles' mean calibration ratio (1.41), and ``flow/launch_drop.tcl``
+solves both rails in OpenROAD's grid analysis, fed at the block's supply pins,
+for our drop script (``flow/check_grid.py`` at 1.0 times that power). Only
+the drop is judged. The current-density limits hold for the average current,
+and a test edge comes once per pattern, 74 us apart. Each run takes about 5
+minutes, so only the worst three edges get their own. The rest are bounded by
+the envelope, which takes every instance at its largest power over all 271
+edges, since the static drop of a grid only grows with each load's current.
 
 =============================== ========== ======== ========
 Edge                            Power (mW) VDD (mV) VSS (mV)
 =============================== ========== ======== ========
-pattern 1446 capture            297.0      14.5     15.8
-pattern 156 capture             292.0      14.5     15.7
-pattern 158 capture             290.2      14.5     15.7
-envelope of the 271 edges       444.7      21.7     23.6
-every gate and macro, no change 280.2      13.8     15.2
+pattern 1446 capture            256.7      12.5     13.6
+pattern 156 capture             252.3      12.5     13.6
+pattern 158 capture             250.8      12.6     13.5
+envelope of the 271 edges       384.4      18.7     20.4
 =============================== ========== ======== ========
 
 The limit is 24 mV (2%). The functional peak's own drop at 1.25 times
-sign-off's power was 7.2 mV (integration notes, Supply and drop). Since the
-268 edges without their own drop are listed only through the envelope, the
-check still fails on them.
+sign-off's power was 7.2 mV (integration notes, Supply and drop), so the
+worst patterns nearly double it and stay within the limit. Since the 268
+edges without their own drop are listed only through the envelope, the check
+still fails on them.
+
+An edge that opens all 308 gates and all twelve macros without changing a
+flop, which ``launch_power_bad`` uses, is 172.4 mW by the estimate.
 
 Make targets
 ------------
@@ -241,14 +260,17 @@ Target                      Does
 ``launch_power_calibrate``  the power tool on the dumped functional cycles and on the worst
                             patterns of the activity file (``LAUNCH_WORST`` names others)
 ``launch_power_drops``      the drop of the worst edges above the busiest functional cycle
+                            and of their envelope
 ``launch_power_bad``        must refuse an edge that opens every gate and macro and has no drop
 ``launch_power_unread``     must refuse an activity file with an unread line, a name that is
                             no gate, a wrong free count, a missing edge and no end line
 =========================== =================================================================
 
 The check fails on any edge above the busiest functional cycle that is not
-listed with its drop, on a drop over the limit, and on any input it can't
-read.
+listed with its own drop, on a drop over the limit, and on any input it can't
+read. On the run 15 netlist and the generator's patterns it fails on the 268
+edges without their own drop (``build/h_lp/final``), and both refusals were
+seen.
 
 What was not checked
 --------------------
@@ -265,5 +287,8 @@ What was not checked
   instances it charges, raised evenly, so the logic's own spread is not in
   them. Our grid analysis feeds the rails at the block's pins with the
   technology file's resistances, which is not sign-off's own set-up.
+- The macros' models start with unknown words, so the bench's test windows
+  carry unknown read data into the logic. How the tool counts those
+  transitions was not checked.
 - 268 edges above the bar have only the envelope's drop, so the check fails on
   them as the rule asks.
