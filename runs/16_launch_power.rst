@@ -236,7 +236,9 @@ pattern 158 capture             250.8      12.6     13.5
 envelope of the 271 edges       384.4      18.7     20.4
 =============================== ========== ======== ========
 
-The limit is 24 mV (2%). The functional peak's own drop at 1.25 times
+Fed with the instance powers of sign-off's own peak run of run 15, the same
+grid analysis reads 5.15 mV on VDD and 5.73 mV on VSS, which are sign-off's
+figures. The limit is 24 mV (2%). The functional peak's own drop at 1.25 times
 sign-off's power was 7.2 mV (integration notes, Supply and drop), so the
 worst patterns nearly double it and stay within the limit. Since the 268
 edges without their own drop are listed only through the envelope, the check
@@ -285,8 +287,7 @@ What was not checked
   activity file gives neither. Unknown enables count as active.
 - The own drops and the envelope spread the estimate's power over the
   instances it charges, raised evenly, so the logic's own spread is not in
-  them. Our grid analysis feeds the rails at the block's pins with the
-  technology file's resistances, which is not sign-off's own set-up.
+  them.
 - The macros' models start with unknown words, so the bench's test windows
   carry unknown read data into the logic. How the tool counts those
   transitions was not checked.
