@@ -352,12 +352,14 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/final.png
 
 # our own checks on the final layout, and each on a bad input that it must refuse
 own_checks: check_grid check_top_metal2 check_final_floorplan check_crossing check_clock_slew check_scan check_xprop \
-	check_gating patterns check_patterns check_fault_sample check_bad
+	check_gating patterns check_patterns check_fault_sample check_transition_sample check_stil check_bad
 check_bad: check_floorplan_bad check_floorplan_outline_bad check_crossing_bad check_crossing_final_bad check_grid_bad check_top_metal2_bad check_clock_slew_bad check_scan_bad check_xprop_bad \
 	check_grid_unread check_top_metal2_unread check_floorplan_wiring_bad check_clock_slew_unread check_scan_unread \
 	liberty_ports_bad check_xprop_unsampled power_groups_bad power_units_bad check_test_model_bad \
 	check_atpg check_patterns_bad check_patterns_unread check_patterns_empty equivalence_frozen_bad equivalence_pair_bad \
-	check_gating_bad check_gating_solver_bad check_gating_unread
+	check_gating_bad check_gating_solver_bad check_gating_unread \
+	check_transition_rise_bad check_transition_fall_pin_bad check_transition_held_bad check_transition_sample_bad \
+	check_stil_bad launch_power_bad launch_power_unread
 
 # drop and current density of every grid wire and via at 1.25 times each peak case
 check_grid:
@@ -1048,3 +1050,4 @@ clean:
 include dft/dft.mk
 
 FORCE:
+include flow/power.mk
