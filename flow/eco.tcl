@@ -117,20 +117,100 @@ foreach entry [weak_clock_drivers] {
     lappend eco_fixes [list resize [$cell getName] $master]
 }
 
+set touched {}
+set resized {}
+set added {}
+
 # Fixes that change cells or wires of signal nets need the router again; a dropped supply cut does not.
 set routed_kinds {buffer resize reroute}
 set needs_route 0
 foreach fix $eco_fixes {
     if {[lindex $fix 0] in $routed_kinds} { set needs_route 1 }
 }
-if {$needs_route} {
-    remove_fillers
-    global_route -start_incremental
-}
 
-set touched {}
-set resized {}
-set added {}
+# Area back on the routed layout
+# The routed rounds repair to the setup margin and reroute, and each reroute moves the slack, so a
+# late round can leave larger cells that the final wires do not need. Run 16's fourth round changed
+# 4,000 cells from +0.360 ns, and the layout ended at 1,598,024 um2 of cells, over the floorplan
+# check's bar of 1,596,421 um2. The power recovery could not give it back here: it is taken back
+# whole when the worst slack falls at all, and it fell by 1 to 2 ps through the nets whose routed
+# wires it removed. So cells far from every setup limit take the next smaller size, largest saving
+# first, until the cells are 600 um2 under the bar, so that few nets are routed again (1,062 nets for
+# 3,596 um2 cost 24 ps of setup in a trial). A smaller driver only adds delay, so hold gets no worse.
+# Each new size is timed at once, and a cell goes back to its size if its output's slew then exceeds
+# half the 1.0 ns limit or its slack falls under 0.6 ns. Drivers of macro pins and ports are left
+# alone, since the macros' own slew limit (0.595 ns at the slow corner) is tighter.
+set needs_route 1
+remove_fillers
+global_route -start_incremental
+proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
+set core [$block getCoreArea]
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {![regexp {fill|tap|decap} [$master getName]]} {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+}
+set cell_bar [expr {($target_utilization + $utilization_tolerance / 100.0) * [microns [$core dx]] * [microns [$core dy]] - $macro_area}]
+set needed [expr {$cell_area - ($cell_bar - 600.0)}]
+set downsize_slack 0.8
+set downsize_slew 0.5
+set candidates {}
+if {$needed > 0} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^(clk|hold|input|output|scan_)} $name]} continue
+        if {![regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> function size] || $size < 2} continue
+        if {[regexp {sdf|dfr|dll|lgcp|dlygate|antenna|tie} $function]} continue
+        set smaller ""
+        foreach step {1 2 4 8} {
+            if {$step < $size && [[ord::get_db] findMaster ${function}_$step] ne "NULL"} { set smaller ${function}_$step }
+        }
+        if {$smaller eq ""} continue
+        set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
+        if {[llength $outputs] != 1} continue
+        set net [[lindex $outputs 0] getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set macro_load 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set macro_load 1 }
+        }
+        if {$macro_load} continue
+        set pin $name/[[[lindex $outputs 0] getMTerm] getName]
+        set slack [get_property [get_pins $pin] slack_max]
+        if {$slack eq "" || $slack eq "INF" || $slack < $downsize_slack} continue
+        set saving [expr {[master_area $master] - [master_area [[ord::get_db] findMaster $smaller]]}]
+        lappend candidates [list $saving $inst $smaller $pin]
+    }
+}
+set saved 0.0
+set recovered 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$saved >= $needed} break
+    lassign $candidate saving inst smaller pin
+    set larger [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster $smaller]
+    set slew [get_property [get_pins $pin] slew_max]
+    set slack [get_property [get_pins $pin] slack_max]
+    if {$slew > $downsize_slew || $slack < $downsize_slack - 0.2} {
+        $inst swapMaster $larger
+        continue
+    }
+    lappend resized [$inst getName]
+    incr recovered
+    set saved [expr {$saved + $saving}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} { lappend touched [[$iterm getNet] getName] }
+    }
+}
+puts $channel [format "cell area %.0f um2 against the floorplan bar of %.0f um2: %d cells a size down (of %d with %.1f ns of setup slack), %.0f um2" \
+    $cell_area $cell_bar $recovered [llength $candidates] $downsize_slack $saved]
+
 set count 0
 foreach fix $eco_fixes {
     lassign $fix kind target cell
