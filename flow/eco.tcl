@@ -138,7 +138,7 @@ foreach fix $eco_fixes {
 # first, until the cells are 600 um2 under the bar, so that few nets are routed again (1,062 nets for
 # 3,596 um2 cost 24 ps of setup in a trial). A smaller driver only adds delay, so hold gets no worse.
 # Each new size is timed at once, and a cell goes back to its size if its output's slew then exceeds
-# half the 1.0 ns limit or its slack falls under 0.6 ns. Drivers of macro pins and ports are left
+# half the 1.0 ns limit at any pin of its net or its slack falls under 0.6 ns. Drivers of macro pins and ports are left
 # alone, since the macros' own slew limit (0.595 ns at the slow corner) is tighter.
 set needs_route 1
 remove_fillers
@@ -195,7 +195,11 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate saving inst smaller pin
     set larger [$inst getMaster]
     $inst swapMaster [[ord::get_db] findMaster $smaller]
-    set slew [get_property [get_pins $pin] slew_max]
+    set slew 0.0
+    foreach iterm [[[$inst findITerm [lindex [split $pin /] end]] getNet] getITerms] {
+        set load_pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $load_pin]} { set slew [expr {max($slew, [get_property $load_pin slew_max])}] }
+    }
     set slack [get_property [get_pins $pin] slack_max]
     if {$slew > $downsize_slew || $slack < $downsize_slack - 0.2} {
         $inst swapMaster $larger
