@@ -138,7 +138,9 @@ foreach fix $eco_fixes {
 # first, until the cells are 600 um2 under the bar, so that few nets are routed again (1,062 nets for
 # 3,596 um2 cost 24 ps of setup in a trial). A smaller driver only adds delay, so hold gets no worse.
 # Each new size is timed at once, and a cell goes back to its size if its output's slew then exceeds
-# half the 1.0 ns limit at any pin of its net or its slack falls under 0.6 ns. Drivers of macro pins and ports are left
+# half the 1.0 ns limit at any pin of its net or its slack falls under 0.6 ns. A cell's input nets are
+# routed again with it, so a cell whose inputs already carry more than 0.4 ns of slew keeps its size:
+# in a trial, a rerouted input net of a downsized gate read 1.043 ns. Drivers of macro pins and ports are left
 # alone, since the macros' own slew limit (0.595 ns at the slow corner) is tighter.
 set needs_route 1
 remove_fillers
@@ -159,6 +161,7 @@ set cell_bar [expr {($target_utilization + $utilization_tolerance / 100.0) * [mi
 set needed [expr {$cell_area - ($cell_bar - 600.0)}]
 set downsize_slack 0.8
 set downsize_slew 0.5
+set downsize_input_slew 0.4
 set candidates {}
 if {$needed > 0} {
     foreach inst [$block getInsts] {
@@ -181,6 +184,12 @@ if {$needed > 0} {
             if {[[[$iterm getInst] getMaster] isBlock]} { set macro_load 1 }
         }
         if {$macro_load} continue
+        set input_slew 0.0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set input_slew [expr {max($input_slew, [get_property [get_pins $name/[[$iterm getMTerm] getName]] slew_max])}]
+        }
+        if {$input_slew > $downsize_input_slew} continue
         set pin $name/[[[lindex $outputs 0] getMTerm] getName]
         set slack [get_property [get_pins $pin] slack_max]
         if {$slack eq "" || $slack eq "INF" || $slack < $downsize_slack} continue
