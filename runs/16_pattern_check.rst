@@ -156,11 +156,35 @@ size (about 950 patterns) therefore takes 2 to 3.5 minutes and the 3,097
 patterns 7 to 10 minutes. The jobs stay pinned at 8 (``PATTERN_JOBS``) and the
 delay sample at 4.
 
+Stuck-at checks on the new set
+------------------------------
+
+``check_patterns_bad`` passed on the new set. Its planted fault (5560,
+``fanout88491/out`` stuck at 1) is credited to transition pattern 1 and showed
+there first, with 8,498 of 36,532,698 bits differing (1,351 s at 4 jobs, load
+average about 9). The 50 detected faults of the stuck-at fault sample
+(``pattern_bench.py faults`` on the sample without its six faults of other
+classes, 70 s) gave 49 of 50 in agreement. The one that disagrees is fault
+384858, ``u_lane1.u_solver.slots[2].partials[1].value[7]$_DFF_P_/SCE`` stuck
+at 0, which the generator now credits to the chain test:
+
+.. code-block:: text
+
+   FAULT 384858 u_lane1.u_solver.slots[2].partials[1].value[7]$_DFF_P_/SCE sa0 detected by 0
+   (chain test) shift: no difference, x at pattern 0 chain 1 cycle 0: expected 0, seen x
+   (flops powered up at 0) (7 s) DISAGREES
+
+The flop shifts in its functional input, which is unknown from power-up, so
+1,190 bits of chain 1 come out unknown and none differs. Run 15's generator
+credited the same fault to pattern 1, where it differs. So
+``check_fault_sample`` will fail on this set until the generator's credit for
+this kind of shift fault is mended.
+
 Not checked
 -----------
 
 The clock network's transition faults (28,080 detected in the run 15 set) are
-not checked by a planted delay. The fault sample of the stuck-at classes was
-not run on the new set. Each of its sampled faults that is not in the detected
-class runs every pattern, so on 3,097 patterns it will take several times its
-883 s of run 15. No STIL reader but our own has read the STIL.
+not checked by a planted delay. The six faults of the stuck-at fault sample
+outside the detected class were not run on the new set. Each of them runs every
+pattern, so ``check_fault_sample`` will take several times its 883 s of run 15.
+No STIL reader but our own has read the STIL.
