@@ -11,8 +11,9 @@ release 1.3, and the fifth the findings on release 1.2's layout that it took
 up. The sixth holds the review of the datapath power plan for release 1.4, and
 the seventh the findings of that release's work. The eighth holds the review
 of the release 1.5 plan, and the ninth the findings of release 1.5's work on
-release 1.4's layout. The tenth holds the review of the at-speed test plan for
-release 1.6. The "Covered by" column names the testbench run (``+test=NAME``),
+release 1.4's layout. The tenth holds the review of the release 1.6 plan, the
+eleventh the project's own review of the at-speed test plan, and the twelfth
+the findings of release 1.6's work. The "Covered by" column names the testbench run (``+test=NAME``),
 the flow step or the run that shows the case.
 
 First review
@@ -316,6 +317,43 @@ K10  medium   make signoff failed on release 1.4 while       Both failing checks
                                                              said release 1.4 was not signed off.
 ==== ======== ============================================== ============================================== ====================================
 
+Review of the release 1.6 plan
+------------------------------
+
+One reviewer read the requirements, the at-speed test section of the plan, the
+limits with the new ``capture`` clock and the planned work against release
+1.5's constraints, RTL and records. The plan and the work were changed before
+the work began.
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+T1   high     Stuck-at collapsing taken over for transition  Transition faults collapse only through        The generator's fault list (558,148
+              faults: for a NAND2 the class {A/0, B/0, Y/1}  buffers, inverters and fanout-free             collapsed of 682,636); the pattern
+              becomes {A slow-to-fall, B slow-to-fall, Y     connections. The pattern check refuses a slow- check's slow-to-fall refusal on pin B
+              slow-to-rise}, and a pattern in which only B   to-fall on one input pin of an AND- or         of a NAND2 (check_transition_fall_
+              falls credits A without A ever switching.      NAND-type cell that the set credits.           pin_bad)
+T2   high     With ``test_mode`` free in the placement       The layout's repair reads the capture          Run 16: capture setup +0.419 ns in
+              constraints every AHB register is a ``clk``    constraints as scenes of their own             the flow (slow), against sign-off's
+              register through the test mux, and about 90    (capture_slow, capture_fast); the placement    figure in the run record
+              port paths that no mode times start near -1.7  constraints keep ``test_mode`` at 0.
+              ns (``haddr[2]`` into ``u_ahb.state``).
+T3   medium   ``scan_en`` is 0 and the resets are held in    The faults that launch-on-capture cannot test  make transition_ceiling: ceiling
+              both pulses, so the scan-enable, scan-data and are tabled from the netlist before the         86.77% / 87.03% (81.23% / 81.56%
+              reset pins and the macro class (about 60,400   generator is judged; the aim is 85% on both    with the clock network untestable)
+              faults) cannot be tested; a 90% aim could be   counts, with the gap to the ceiling explained. on the run 15 netlist
+              met only by false credit.
+T4   medium   Counting changed flip-flops misses that every  Each pulse's power from the clocked banks,     make launch_power and its run record
+              open gate clocks its whole bank and the macro  the changed flip-flops and the macro           (aim not met; README, Open items)
+              gates follow their functional enables: twelve  accesses, calibrated by the power tool on the
+              open macros draw about the BIST run's 48.1 mW  worst patterns; a fill that keeps macro and
+              of macro power.                                unneeded gate enables closed.
+T5   low      Cell area of run 15 plus the capture repair    One allowance: the capture repair first, then  Run 16: 1,595,828 um2 (54.49%),
+              and separately hold cells on the scan-data     the scan-data hold cells, all within           area by kind in the run record
+              pins; the bar leaves 13,812 um2, and the one   1,596,421 um2, or the hold aim is listed.
+              trial that reached +0.104 ns read 54.60%.
+==== ======== ============================================== ============================================== ====================================
+
 Review of the at-speed test plan (release 1.6)
 ----------------------------------------------
 
@@ -428,3 +466,39 @@ of held pins follow the netlist (the scan-enable and scan-data pins of all
 11,851 flip-flops and the test enables of the 308 clock gates). The stuck-at
 set alone reaches 98.66% and 98.18%, so the whole set can meet 98%. The plan
 adds no cells.
+
+Findings of release 1.6
+-----------------------
+
+==== ======== ============================================== ============================================== ====================================
+ID   Severity Failing case                                   Fix                                            Covered by
+==== ======== ============================================== ============================================== ====================================
+W1   high     With the resets free in ``capture``, recovery  The tester holds both resets inactive from     Release 1.5's layout in ``capture``:
+              missed by 2.404 ns at the slow corner: in test before the last shift edge to the unload, so   every timing check passes; run 16:
+              mode ``rst_n`` reaches every flip-flop's reset the capture constraints hold them at 1 by case capture setup +0.419 ns, hold +0.108
+              through the bypassed synchronizer, and the 2.9 analysis, as they hold ``scan_en``.           ns
+              ns budget and the reset tree do not fit one
+              period (1,057 endpoints).
+W2   high     The first port-register step also moved clock  Only flip-flops move, against the flip-flops'  Run 16: one flip-flop moved; func
+              gates on port paths, which took their banks    own mean, and a move that does not bring the   port skew 0.136 ns (0.217 in run 15,
+              along: 59 of 91 moves ended further from the   register nearer the mean is undone.            aim 0.132 ns)
+              mean and hold before repair fell to -0.575 ns.
+W3   medium   With the chain hops padded (trial 16a), the    The data hold aim of 0.11 ns covers every      Run 16: hold +0.108 ns in every
+              registers behind the sample inputs and the     register data pin and every output port, an    mode (aims +0.102 and +0.098 ns)
+              record outputs set the worst hold: +0.051 ns   output port's cell going ahead of its port
+              shift, +0.066 ns functional in the flow, worse buffer.
+              than run 15's +0.070 ns.
+W4   high     The routed rounds' power recovery ended at     The recovery keeps 10 ps over the setup        Run 16, first round: 5,772 new
+              +0.399 against +0.400 ns and was taken back    margin.                                        sizes kept
+              whole (trial 16b), so 5,575 smaller cells were
+              lost and the cells read 1,602,110 um2, over
+              the floorplan bar.
+W5   high     A late routed round (4,000 cells changed from  The ECO stage gives cells with 0.8 ns of setup Run 16: 1,595,828 um2 (54.49%),
+              +0.360 ns) left 1,598,024 um2, 1,603 um2 over  slack the next smaller size until the cells    floorplan check on the final layout
+              the bar, and the power recovery on the routed  are 600 um2 under the bar, each timed at once  (make signoff)
+              layout was taken back for a 1 to 2 ps loss.    against its net's slews.
+W6   medium   The ECO stage's first area step left a macro   Drivers of macro pins and ports, and cells     Run 16: sign-off's electrical check
+              data pin 15 ps over its slew limit, and its    whose inputs carry more than 0.4 ns of slew,   passes
+              second a rerouted input net of a downsized     keep their size.
+              gate at 1.043 ns.
+==== ======== ============================================== ============================================== ====================================

@@ -7,12 +7,14 @@ and fast corners and test mode. Figures marked *so* come from the sign-off comma
 on the final layout; the others from our own estimates or extraction at the stage
 named. Overflow counts tracks over the global router's adjusted capacity. Area is
 the cells and macros without fill at global route, except for runs 13 and 14,
-where it is sign-off's figure for the final layout, and runs 15 and 15b to 15g,
+where it is sign-off's figure for the final layout, and runs 15, 15b to 15g and 16 to 16c,
 where it is the cells of the final layout and the macros. Runs 13a to 13c are trials of release
 1.3's floorplan and routed repair on release 1.2's netlist, in steps (run 13's
 record), 14a to 14c trials of release 1.4's RTL (run 14's record), and 15b to
 15g trials of release 1.5's flow on release 1.4's placement (run 15's record of
-the global-route repair). Releases 1.0 to 1.5 are runs 10 to 15.
+the global-route repair), and 16a to 16c trials of release 1.6's routed rounds and
+ECO stage on run 16's placement (run 16's record). Releases 1.0 to 1.6 are runs 10
+to 16.
 
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2)  Record
@@ -46,6 +48,10 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 15e  GDS                    +0.438 (eco)  0         +0.084     3,199     0           2,248,543   `15_repair_paths.rst`_
 15g  GDS, sign-off in part  +0.401 so     0 so      +0.104 so  5,307     0           2,241,108   `15_repair_paths.rst`_
 15   release 1.5, sign-off  +0.401 so     0 so      +0.070 so  5,307     0 so        2,223,071   `15_release.rst`_
+16a  GDS                    +0.402 (eco)  0         +0.051     5,307     0           --          `16_release.rst`_
+16b  GDS                    +0.401 (eco)  0         +0.110     5,307     0           2,242,572   `16_release.rst`_
+16c  GDS                    +0.426 (eco)  0         +0.110     5,307     0           2,238,486   `16_release.rst`_
+16   release 1.6, sign-off  +0.419 so     0 so      +0.108 so  5,307     0 so        2,236,290   `16_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -67,3 +73,4 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _14_release.rst: 14_release.rst
 .. _15_repair_paths.rst: 15_repair_paths.rst
 .. _15_release.rst: 15_release.rst
+.. _16_release.rst: 16_release.rst
