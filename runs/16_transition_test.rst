@@ -54,14 +54,14 @@ other held pins (``test_mode``, ``hclk`` and what they fix)                  42 
 blocked by a held value on every path                                        8          16
 macros (macro pins, logic only read by macros or only fed by macro outputs)  3,410      7,592
 read registers (logic launched only by registers that load a macro's word)   9,486      11,860
-held inputs (logic fed only by inputs and tie cells)                         686        1,270
+held inputs (logic fed only by inputs and tie cells)                         644        1,196
 observed only at output ports                                                222        496
-untestable by launch-on-capture in all                                       70,494     85,042
-left, a pattern may test them                                                461,978    570,210
-of these on the clock network                                                29,250     35,536
+untestable by launch-on-capture in all                                       70,452     84,968
+left, a pattern may test them                                                462,020    570,284
+of these on the clock network                                                29,484     35,838
 all transition faults                                                        558,148    682,636
-test coverage ceiling                                                        86.76%     87.02%
-the same with the clock network untestable                                   81.27%     81.60%
+test coverage ceiling                                                        86.77%     87.03%
+the same with the clock network untestable                                   81.23%     81.56%
 ===========================================================================  =========  ===========
 
 On the usual reckoning only unused, tied, tie-blocked and redundant faults
@@ -89,8 +89,10 @@ The design review estimated 60,400 such faults of 652,900 and a ceiling near
 
 The first version of the count (88.05% and 88.26%) took the read registers
 as launch points and the clock tree ahead of the clock gates as held inputs.
-The count above agrees with the review of the at-speed plan (findings A1 and
-A2) to within 0.04 points.
+The count above gives the figures of the review of the at-speed plan
+(findings A1 and A2). The clock multiplexer is recognized by its function,
+since the library's cell carries a redundant term, so the AHB domain's tree
+behind it follows the clock rule like the rest.
 
 Generator
 ---------
@@ -116,11 +118,11 @@ two passes, the value that the launch edge would load into them, so that the
 open banks change only where a target needs it.
 
 ==================================================  ===========  =============
-Activity per edge (run 15 netlist, 2,962 patterns)  Launch edge  Capture edge
+Activity per edge (run 15 netlist, 2,927 patterns)  Launch edge  Capture edge
 ==================================================  ===========  =============
-clock gates open, mean (most)                       72 (178)     57 (161)
-macros enabled, mean (most)                         1.6 (12)     4.1 (12)
-flip-flops changed, mean (most)                     362 (2,395)  692 (2,618)
+clock gates open, mean (most)                       73 (178)     57 (154)
+macros enabled, mean (most)                         1.6 (11)     4.2 (12)
+flip-flops changed, mean (most)                     365 (2,469)  696 (2,618)
 ==================================================  ===========  =============
 
 An unknown enable counts as open and an unknown next state as a change. 632
@@ -132,20 +134,20 @@ Transition coverage
 =======================================  =========  ===========
 Class (run 15 netlist)                   Collapsed  Uncollapsed
 =======================================  =========  ===========
-detected                                 451,790    558,103
+detected                                 451,888    558,243
 undetectable: tied                       25,676     27,384
-undetectable: redundant                  2,017      2,450
+undetectable: redundant                  2,016      2,449
 untestable: macros                       3,922      8,188
-untestable by launch-on-capture          74,406     85,904
+untestable by launch-on-capture          74,309     85,765
 aborted                                  337        607
 all                                      558,148    682,636
-test coverage                            85.17%     85.49%
-fault coverage                           80.94%     81.76%
+test coverage                            85.19%     85.51%
+fault coverage                           80.96%     81.78%
 =======================================  =========  ===========
 
 No fault is unused, blocked or left not detected. The clock network holds
-29,346 collapsed faults, of which 28,080 (95.7%) are detected. The aim of 85% is met on
-both counts, 1.59 and 1.53 points under the ceiling.
+29,580 collapsed faults, of which 28,313 (95.7%) are detected. The aim of 85%
+is met on both counts, 1.58 and 1.52 points under the ceiling.
 
 The units with most faults lost (collapsed, from ``transition_coverage.rst``):
 
@@ -183,27 +185,27 @@ other held pins (``test_mode``, ``hclk`` and what they fix)                  42 
 blocked by a held value on every path                                        8          16
 macros (macro pins, logic only read by macros or only fed by macro outputs)  3,410      7,592
 read registers (logic launched only by registers that load a macro's word)   9,486      11,860
-held inputs (logic fed only by inputs and tie cells)                         683        1,267
+held inputs (logic fed only by inputs and tie cells)                         642        1,194
 observed only at output ports                                                206        416
-clock network, no missed edge shows (search)                                 1,138      1,405
+clock network, no missed edge shows (search)                                 1,139      1,406
 needs the macros (search)                                                    48         56
-no loaded state launches and observes it (search)                            7,003      8,279
+no loaded state launches and observes it (search)                            6,946      8,212
 search aborted                                                               36         36
-all undetected in the denominator                                            78,665     94,699
+all undetected in the denominator                                            78,568     94,560
 ===========================================================================  =========  ===========
 
 Every clock gate opens at both edges in some pattern, so no bank is lost to a
-gate that stays shut. The structural causes take 70,440 of the 78,665 faults.
+gate that stays shut. The structural causes take 70,399 of the 78,568 faults.
 The largest of them that the design could change is the read registers'
 (finding A1 of the review). A test-mode path that loads each read register
 from its macro's observed inputs would let them launch, but that is an RTL
-change and not part of this run. The search proves 7,003 more faults
+change and not part of this run. The search proves 6,946 more faults
 untestable in two cycles: no loaded state both launches the transition and
 lets the capture edge see it. Most of them are in the pedestal trackers
 (1,980 and 1,952), the register file (869), the solvers (about 300 a lane)
 and the BIST sequencer (242), and 972 are flop pins (623 Q, 349 D). The
 clock-network faults left undetected are mostly the clock pins of the read
-registers (832 of 1,170), whose missed edge only changes an unknown word.
+registers (832 of 1,171), whose missed edge only changes an unknown word.
 
 What we tried
 -------------
@@ -219,6 +221,8 @@ rounds of 8,192 after the first, hold fill   2,961     85.17%        244 s
 the same, random fill (2 threads)            1,646     not recorded  395 s
 the same as the second, aborted faults       2,962     85.17%        584 s
 searched again at five times the limit
+the same, clock multiplexer recognized       2,927     85.19%        526 s
+(the run whose figures are given here)
 ===========================================  ========  ============  ===========
 
 The random fill needs 44% fewer patterns and detects slightly more faults at
@@ -241,22 +245,22 @@ part.
 Part (run 15 netlist)                      Patterns  Test time at 20 MHz
 =========================================  ========  =====================
 chain test                                 1         0.07 ms
-transition patterns                        2,962     219.80 ms
-stuck-at top-off (one reset, 133 capture)  134       10.01 ms
-all                                        3,097     229.89 ms
+transition patterns                        2,927     217.20 ms
+stuck-at top-off (one reset, 131 capture)  132       9.86 ms
+all                                        3,060     227.14 ms
 =========================================  ========  =====================
 
 The stuck-at set of run 15 alone needed 472 patterns and 35.1 ms. The
-transition patterns detect 392,485 collapsed stuck-at faults first, the chain
-test 85,376, and the top-off set searches the 7,553 left after a block of
+transition patterns detect 392,492 collapsed stuck-at faults first, the chain
+test 85,376, and the top-off set searches the 7,549 left after a block of
 random patterns. The stuck-at coverage of the whole set is a little higher
 than run 15's.
 
 =====================================  =========  ===========
 Stuck-at class (run 15 netlist)        Collapsed  Uncollapsed
 =====================================  =========  ===========
-detected                               484,449    654,936
-possibly detected                      1,271      1,513
+detected                               484,448    654,935
+possibly detected                      1,272      1,514
 undetectable: tied                     12,838     13,692
 undetectable: redundant                1,490      2,355
 ATPG-untestable: held pins             177        242
@@ -279,9 +283,9 @@ u_lane0.u_solver  99.93%           99.94%           89.59%           91.12%
 u_lane1.u_solver  99.90%           99.91%           89.55%           91.10%
 u_lane0.u_input   99.21%           99.36%           63.90%           66.47%
 u_lane1.u_input   99.56%           99.64%           63.57%           65.76%
-u_lane0.u_ped     99.31%           99.49%           80.18%           82.53%
+u_lane0.u_ped     99.31%           99.48%           80.18%           82.53%
 u_lane1.u_ped     99.68%           99.75%           80.06%           82.38%
-the rest          97.43%           96.47%           82.61%           81.50%
+the rest          97.43%           96.47%           82.65%           81.54%
 ================  ===============  ===============  ===============  ===============
 
 The stuck-at tables by unit are in ``coverage.rst`` and the transition ones in
@@ -291,11 +295,11 @@ both tests (about 84% stuck-at and 55% transition, collapsed, in each lane).
 In lane 0 the read registers take 1,830 of their untested transition faults
 and the macros 1,084.
 
-``make patterns`` took 4,066 s on 4 threads.
-Of these, 3,471 s went to the faults that disturb the shift, which are
-simulated cycle by cycle through every pattern: 788 of them stay undetected
-in 35 groups of machines and are carried through all 2,962 transition
-patterns. The transition search took 584 s. ``make patterns_short`` on the
+``make patterns`` took 4,056 s on 4 threads.
+Of these, 3,519 s went to the faults that disturb the shift, which are
+simulated cycle by cycle through every pattern: 789 of them stay undetected
+in 35 groups of machines and are carried through all 2,927 transition
+patterns. The transition search took 526 s. ``make patterns_short`` on the
 placed netlist took 1 min 54 s.
 
 Checks
