@@ -300,7 +300,8 @@ Of these, 3,519 s went to the faults that disturb the shift, which are
 simulated cycle by cycle through every pattern: 789 of them stay undetected
 in 35 groups of machines and are carried through all 2,927 transition
 patterns. The transition search took 526 s. ``make patterns_short`` on the
-placed netlist took 1 min 54 s.
+placed netlist took 1 min 25 s (490 patterns, transition test coverage 66.98%
+after two rounds of search).
 
 Checks
 ------
