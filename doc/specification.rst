@@ -372,7 +372,12 @@ scan-enable and reset pins of every flip-flop and the test enables of every
 clock gate hold still in both pulses, and a transition on a scan-data pin is
 never captured while ``scan_en`` is low. The ceiling of transition test
 coverage is therefore computed from the netlist first, and the aim of 85%,
-collapsed and uncollapsed, is judged against it. The pattern set is the chain
+collapsed and uncollapsed, is judged against it. The read registers beside
+the macros launch nothing known, since at the launch edge each keeps its
+loaded word or takes its macro's unknown output, so the logic that only they
+launch joins the macro class. The clock network's pins pulse in both cycles,
+so they follow one rule: a clock pin slow to rise misses the launch edge of
+the registers behind it, and one slow to fall misses their capture edge. The pattern set is the chain
 test, then the transition patterns, then stuck-at patterns for the faults that
 the transition patterns leave.
 
