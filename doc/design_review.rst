@@ -331,8 +331,8 @@ ID   Severity Failing case                                   Fix                
 T1   high     Stuck-at collapsing taken over for transition  Transition faults collapse only through        The generator's fault list (558,148
               faults: for a NAND2 the class {A/0, B/0, Y/1}  buffers, inverters and fanout-free             collapsed of 682,636); the pattern
               becomes {A slow-to-fall, B slow-to-fall, Y     connections. The pattern check refuses a slow- check's slow-to-fall refusal on pin B
-              slow-to-rise}, and a pattern in which only B   to-fall on one input pin of an AND- or         of a NAND2 (check_transition_fall_
-              falls credits A without A ever switching.      NAND-type cell that the set credits.           pin_bad)
+              slow-to-rise}, and a pattern in which only B   to-fall on one input pin of an AND- or         of a NAND2
+              falls credits A without A ever switching.      NAND-type cell that the set credits.
 T2   high     With ``test_mode`` free in the placement       The layout's repair reads the capture          Run 16: capture setup +0.419 ns in
               constraints every AHB register is a ``clk``    constraints as scenes of their own             the flow (slow), against sign-off's
               register through the test mux, and about 90    (capture_slow, capture_fast); the placement    figure in the run record
@@ -369,11 +369,11 @@ collapsed). Each finding comes with a failing case.
 ==== ======== ============================================== ============================================== ====================================
 ID   Severity Failing case                                   Fix                                            Covered by
 ==== ======== ============================================== ============================================== ====================================
-A1   high     The 416 read registers beside the macros       The ceiling counts the read registers with the The ceiling count from the test
-              cannot launch a transition. At the launch edge macros, and the 85% aim is judged against      model with the read registers in the
-              each keeps its loaded word or, with its        86.26% and 86.45%, which leaves the generator  macro class, and the class table of
-              read-pending bit set, loads the macro's        about 1.3 points. If the run falls short, a    the transition run
-              unknown output. A count on the test model of   test-mode path that loads each read register
+A1   high     The 416 read registers beside the macros       The ceiling counts the read registers with the Run 16: ceiling 86.77% / 87.03% with
+              cannot launch a transition. At the launch edge macros, and the 85% aim is judged against      the read registers in the macro
+              each keeps its loaded word or, with its        86.26% and 86.45%, which leaves the generator  class (run 15 netlist); transition
+              read-pending bit set, loads the macro's        about 1.3 points. If the run falls short, a    coverage 85.21% / 85.39%; the RTL
+              unknown output. A count on the test model of   test-mode path that loads each read register   path was not needed
               release 1.5's final netlist that takes every   from its macro's write data lets it launch
               flip-flop as a launch point gives a ceiling of (416 multiplexers, about 7,500 um2, to be
               88.05% collapsed and 88.26% uncollapsed. With  timed on the read path).
@@ -383,9 +383,9 @@ A1   high     The 416 read registers beside the macros       The ceiling counts 
               Cholesky operands, pedestal sums, transparency
               words, BIST compares) join the macro class,
               and the ceiling is 86.26% and 86.45%.
-A2   high     The plan has no rule for transition faults on  The specification states one rule for the      The ceiling count with a row for the
-              the clock network, which the stuck-at list     clock-network sites, and the ceiling and the   clock network, and the class table
-              merges and the chain test detects. On the same generator apply it alike. For example, a slow  of the transition run
+A2   high     The plan has no rule for transition faults on  The specification states one rule for the      Specification, At-speed test, states
+              the clock network, which the stuck-at list     clock-network sites, and the ceiling and the   the clock rule; run 16: 28,311 of
+              merges and the chain test detects. On the same generator apply it alike. For example, a slow  29,578 clock-network faults detected
               model 29,580 collapsed (35,934 uncollapsed)    rising edge at a clock pin can be modelled as
               transition faults lie on clock pins and tree   a missed launch edge of the registers behind
               nets. The count takes a clock net as testable  it, and what the model cannot show stays in
@@ -397,9 +397,9 @@ A2   high     The plan has no rule for transition faults on  The specification s
               two pulses. With all of them untestable the
               ceiling of A1 falls to 81.23% and 81.56%, and
               with all testable it is 86.77% and 87.03%.
-A3   medium   The power rule counts open banks, changed      The edges nearest the bar by the count go      The pattern power check on the
-              flip-flops and macro accesses, but not the     through the power tool with their own dumps,   transition patterns, with the power
-              combinational logic, which drew 36.44 of the   against the busiest functional cycle from the  tool on its worst edges
+A3   medium   The power rule counts open banks, changed      The edges nearest the bar by the count go      Run 16 record, launch power: the
+              flip-flops and macro accesses, but not the     through the power tool with their own dumps,   tool calibrates the estimate (1.41,
+              combinational logic, which drew 36.44 of the   against the busiest functional cycle from the  run 15 netlist); LAUNCH_A3
               103.11 mW at the functional peak (run 15). The same tool, and are judged by the tool's
               logic's share of an edge depends on which      figure. The fill gives the don't-care bits of
               banks change and with what data. A pattern     open banks the value they would load at the
@@ -410,8 +410,8 @@ A3   medium   The power rule counts open banks, changed      The edges nearest t
               behind them switching, so the edge can pass
               the count and still draw more than the busiest
               functional cycle.
-A4   low      The interface asks for at least 50 ns between  One vector with ``scan_en`` high and ``clk``   ``check_stil`` with the gap
-              the rise of ``scan_en`` and the first shift    low ends the launch and capture procedure (50  measured, and a bad case at 25 ns
+A4   low      The interface asks for at least 50 ns between  One vector with ``scan_en`` high and ``clk``   Open: bench and vectors give 25 ns
+              the rise of ``scan_en`` and the first shift    low ends the launch and capture procedure (50  (README, Open items)
               edge of the unload. The tester's vectors raise ns a pattern), the bench follows it and the
               ``scan_en`` at the start of the first unload   STIL check measures the gap. The shift mode's
               vector, whose ``clk`` rises 25 ns later, and   slack would cover 25 ns, so the interface
@@ -419,8 +419,8 @@ A4   low      The interface asks for at least 50 ns between  One vector with ``s
               transition pattern gives 25 ns. The STIL check the interface must agree.
               measures the dead time on both sides of the
               pulses but not this gap.
-A5   low      Section At-speed test of the integration notes The Deliverables table and section At-speed    ``make views``: its file list
-              says that the hand-off views are written for   test list the capture views.                   against the Deliverables table
+A5   low      Section At-speed test of the integration notes The Deliverables table and section At-speed    Run 16: capture views written;
+              says that the hand-off views are written for   test list the capture views.                   integration notes list them
               the first three modes only, and the
               Deliverables table lists the func, bist and
               shift constraints. ``make views`` now also
@@ -428,10 +428,10 @@ A5   low      Section At-speed test of the integration notes The Deliverables ta
               model at each corner. A chip team that reads
               the notes would time its clock controller's
               two pulses into the block without them.
-A6   low      Nothing states how the block leaves test mode. Interface, section Test mode: ``test_mode``    A testbench case that shifts with
-              Every shift edge clocks all twelve macros,     falls while ``rst_n`` and ``hresetn`` are low, ``test_mode`` and ``scan_en`` high,
-              because their gates take ``scan_en`` as test   each for its minimum length, and the tables    leaves test mode that way and reads
-              enable, with enables, addresses and data from  are then loaded as after power-up. Section     back a table word and ``STATUS[3]``
+A6   low      Nothing states how the block leaves test mode. Interface, section Test mode: ``test_mode``    Open: the locked testbench takes no
+              Every shift edge clocks all twelve macros,     falls while ``rst_n`` and ``hresetn`` are low, new case; not yet written in the
+              because their gates take ``scan_en`` as test   each for its minimum length, and the tables    interface description
+              enable, with enables, addresses and data from  are then loaded as after power-up. Section
               the chains, and a capture edge may write as    Software of the integration notes says the
               well. After the test the tables hold random    same.
               words. A system that then drops ``test_mode``
@@ -476,20 +476,20 @@ ID   Severity Failing case                                   Fix                
 W1   high     With the resets free in ``capture``, recovery  The tester holds both resets inactive from     Release 1.5's layout in ``capture``:
               missed by 2.404 ns at the slow corner: in test before the last shift edge to the unload, so   every timing check passes; run 16:
               mode ``rst_n`` reaches every flip-flop's reset the capture constraints hold them at 1 by case capture setup +0.419 ns, hold +0.108
-              through the bypassed synchronizer, and the 2.9 analysis, as they hold ``scan_en``.           ns
+              through the bypassed synchronizer, and the 2.9 analysis, as they hold ``scan_en``.            ns
               ns budget and the reset tree do not fit one
               period (1,057 endpoints).
 W2   high     The first port-register step also moved clock  Only flip-flops move, against the flip-flops'  Run 16: one flip-flop moved; func
               gates on port paths, which took their banks    own mean, and a move that does not bring the   port skew 0.136 ns (0.217 in run 15,
               along: 59 of 91 moves ended further from the   register nearer the mean is undone.            aim 0.132 ns)
               mean and hold before repair fell to -0.575 ns.
-W3   medium   With the chain hops padded (trial 16a), the    The data hold aim of 0.11 ns covers every      Run 16: hold +0.108 ns in every
-              registers behind the sample inputs and the     register data pin and every output port, an    mode (aims +0.102 and +0.098 ns)
+W3   medium   With the chain hops padded (trial 16a), the    The data hold aim of 0.11 ns covers every      Run 16: hold +0.108 ns in every mode
+              registers behind the sample inputs and the     register data pin and every output port, an    (aims +0.102 and +0.098 ns)
               record outputs set the worst hold: +0.051 ns   output port's cell going ahead of its port
-              shift, +0.066 ns functional in the flow, worse buffer.
-              than run 15's +0.070 ns.
-W4   high     The routed rounds' power recovery ended at     The recovery keeps 10 ps over the setup        Run 16, first round: 5,772 new
-              +0.399 against +0.400 ns and was taken back    margin.                                        sizes kept
+              shift and +0.066 ns functional in the flow,    buffer.
+              worse than run 15's +0.070 ns.
+W4   high     The routed rounds' power recovery ended at     The recovery keeps 10 ps over the setup        Run 16, first round: 5,772 new sizes
+              +0.399 against +0.400 ns and was taken back    margin.                                        kept
               whole (trial 16b), so 5,575 smaller cells were
               lost and the cells read 1,602,110 um2, over
               the floorplan bar.
