@@ -428,9 +428,9 @@ A5   low      Section At-speed test of the integration notes The Deliverables ta
               model at each corner. A chip team that reads
               the notes would time its clock controller's
               two pulses into the block without them.
-A6   low      Nothing states how the block leaves test mode. Interface, section Test mode: ``test_mode``    Open: the locked testbench takes no
-              Every shift edge clocks all twelve macros,     falls while ``rst_n`` and ``hresetn`` are low, new case; not yet written in the
-              because their gates take ``scan_en`` as test   each for its minimum length, and the tables    interface description
+A6   low      Nothing states how the block leaves test mode. Interface, section Test mode: ``test_mode``    Interface description, Test mode;   
+              Every shift edge clocks all twelve macros,     falls while ``rst_n`` and ``hresetn`` are low, no testbench case, since the
+              because their gates take ``scan_en`` as test   each for its minimum length, and the tables    testbench is locked
               enable, with enables, addresses and data from  are then loaded as after power-up. Section
               the chains, and a capture edge may write as    Software of the integration notes says the
               well. After the test the tables hold random    same.

@@ -299,6 +299,13 @@ mux, the reset synchronizer of ``clk`` is bypassed, and ``scan_en`` shifts the
 eight scan chains from ``scan_in`` to ``scan_out``. ``test_mode`` and
 ``scan_en`` must be low in functional use.
 
+Every shift edge clocks the twelve macros with whatever enables the chains
+hold, so after a scan test the tables hold arbitrary words. To leave test
+mode, ``test_mode`` and ``scan_en`` fall while ``rst_n`` and ``hresetn`` are
+low for their minimum lengths, and the tables must then be loaded as after
+power-up. Software must not rely on ``STATUS[3]`` here, because ``rst_n``
+clears it.
+
 At-speed test
 ~~~~~~~~~~~~~
 
