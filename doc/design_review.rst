@@ -399,9 +399,9 @@ A2   high     The plan has no rule for transition faults on  The specification s
               with all testable it is 86.77% and 87.03%.
 A3   medium   The power rule counts open banks, changed      The edges nearest the bar by the count go      Run 16 record, launch power: the
               flip-flops and macro accesses, but not the     through the power tool with their own dumps,   tool calibrates the estimate (1.41,
-              combinational logic, which drew 36.44 of the   against the busiest functional cycle from the  run 15 netlist); LAUNCH_A3
-              103.11 mW at the functional peak (run 15). The same tool, and are judged by the tool's
-              logic's share of an edge depends on which      figure. The fill gives the don't-care bits of
+              combinational logic, which drew 36.44 of the   against the busiest functional cycle from the  run 15 netlist); run 16: 202
+              103.11 mW at the functional peak (run 15). The same tool, and are judged by the tool's        patterns above the bar, aim not met
+              logic's share of an edge depends on which      figure. The fill gives the don't-care bits of  (README, Open items)
               banks change and with what data. A pattern     open banks the value they would load at the
               whose faults need two solver slots open, with  launch edge, so that only the bits a fault
               the rest of those banks filled at random,      needs change.
