@@ -622,14 +622,10 @@ and compares its procedures, timing, loads, unloads, inputs and outputs with
 the pattern file.
 
 In run 15 the 472 stuck-at patterns passed with 5,543,874 bits compared and
-no unknown bit. In run 16 the generator's set for the run 15 netlist (3,097
-patterns, transition patterns included) passed with 36,532,698 bits compared
-and none unknown, and the delay sample agreed on 40 of 40. On that set one
-detected fault of the stuck-at sample disagrees (fault 384858, a flop's
-``SCE`` stuck at 0), which the generator credits to the chain test although
-it only leaves the chain's unload unknown, so ``check_fault_sample`` fails
-there until the generator's credit for such faults is mended. The checks of
-run 16's own set had not finished when these figures were read.
+no unknown bit. In run 16 all 3,044 patterns passed with 35,904,971 bits
+compared, the delay sample agreed on 40 of 40, and the STIL read back with
+4,524,465 vectors (225.97 ms). The fault sample agreed on all 55 of its
+faults.
 
 At-speed test
 -------------
@@ -719,9 +715,8 @@ the test observers' gates, which ``test_mode`` holds open, and the other bits
 take the value that the launch edge would load into them. A pattern may draw
 no more in its launch and capture cycles than the busiest cycle of the
 functional peak run (specification, section Modes), so the test asks no more
-of the supply than the function does. In run 16 that check was made on the
-run 15 netlist with the generator's patterns: by the estimate 201 patterns
-drew more than the busiest functional cycle (109.3 mW), so the aim was not
-met on that set. The three worst edges reach at most 13.6 mV of static drop
-(VSS), against the limit of 24 mV. The check on run 16's own patterns had not
-finished when these figures were read.
+of the supply than the function does. In run 16, by the estimate, 202 patterns
+(263 edges) drew more than the busiest functional cycle (109.52 mW), the worst
+1.62 times, so the aim is not met. The three worst edges reach at most
+14.0 mV of static drop, and the envelope of all 263 edges 20.8 mV, against
+the limit of 24 mV.

@@ -256,16 +256,94 @@ faults and the generator's changes are in ``16_transition_test.rst`` (on run
 Trials
 ------
 
-===========  ==================================================  ==============  =========  =========  ===========
-Trial        Change                                              Setup (flow)    Hold fast  Hold shift Cell area
-===========  ==================================================  ==============  =========  =========  ===========
-16a          scan-data hold aim of 0.11 ns                       +0.402 ns       +0.066 ns  +0.051 ns  --
-16b          the aim on every data pin and output port           +0.401 ns       +0.110 ns  +0.110 ns  1,602,110
-16c          power recovery 10 ps over the margin                +0.426 ns       +0.110 ns  +0.110 ns  1,598,024
-16           ECO stage gives back area to 600 um2 under the bar  +0.419 ns       +0.108 ns  +0.108 ns  1,595,828
-===========  ==================================================  ==============  =========  =========  ===========
+===========  ==================================================  ==============  =========  ==========  ===========
+Trial        Change                                              Setup (flow)    Hold fast  Hold shift  Cell area
+===========  ==================================================  ==============  =========  ==========  ===========
+16a          scan-data hold aim of 0.11 ns                       +0.402 ns       +0.066 ns  +0.051 ns   --
+16b          the aim on every data pin and output port           +0.401 ns       +0.110 ns  +0.110 ns   1,602,110
+16c          power recovery 10 ps over the margin                +0.426 ns       +0.110 ns  +0.110 ns   1,598,024
+16           ECO stage gives back area to 600 um2 under the bar  +0.419 ns       +0.108 ns  +0.108 ns   1,595,828
+===========  ==================================================  ==============  =========  ==========  ===========
 
 Sign-off
 --------
 
-SIGNOFF_TEXT
+The main run of ``make signoff SIGNOFF_FLAGS=--record`` in the clone ended
+in SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and
+record not applicable), every mode timed at both corners. The BIST and
+workload power runs passed. The release run in the same clone:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1146 s
+   PASS  lvs          12 of 12 items passed, 1309 s
+   PASS  drc          3 of 3 items passed, 1338 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS recon-func: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Our own checks on the final layout, in the order ``make signoff`` runs them
+(the pattern file was written by a separate ``make patterns`` in the clone
+while the sign-off runs went on, and ``make signoff`` found it up to date):
+
+.. code-block:: text
+
+   check_grid: all passed
+   check_top_metal2 ok   build/recon/6_final.gds: 0 shapes on TopMetal2, 0 items not read
+   check_floorplan: all checks passed
+   crossing: no stage unit on both sides of a macro row, no clock net round a row's macros, 6 clock nets in the channels
+   check_clock_slew: all passed
+   SCAN PASS 16005 bits through 8 chains
+   XPROP PASS
+   check_gating: 0 gate failures, 0 stage-unit failures, 0 problems
+   PATTERNS PASS 3044 patterns in 8 ranges, 35904971 bits compared
+   FAULT SAMPLE PASS 55 of 55 agree, in 4550 s
+
+The transition checks and refusals, the STIL check and the launch power
+estimate's refusals ran as a separate make call in the clone beside the fault
+sample, with the same files:
+
+.. code-block:: text
+
+   DELAY SAMPLE PASS 40 of 40 agree, in 72 s
+   STIL PASS 3044 patterns (1 chain, 2910 transition, 1 reset, 132 capture) in the pattern file's order with every bit, 4524465 vectors, 225.97 ms, launch to capture 7.299 ns
+   check_transition_rise_bad: transition fault 87765 str on u_lane0.u_nv.fields[4].u_product._1773_/Y (sg13g2_xnor2_1) first detected by pattern 6
+   check_transition_rise_bad: the pattern refused the transition 8 ns late and passed it 7 ns late and on time, as it must
+   check_transition_fall_pin_bad: transition fault 106384 stf on u_lane0.u_ped._6897_/B (sg13g2_nand2_1) first detected by pattern 2580
+   check_transition_fall_pin_bad: the pattern refused the transition 8 ns late and passed it 7 ns late and on time, as it must
+   pattern_bench refused the changed input and the strobed output of a transition pattern, as it must
+   check_transition_sample refused the late transition that its pattern passed, as it must
+   check_stil refused the launch and capture edges 7.5 ns apart, the missing launch and capture and the inverted bit, as it must
+   launch_power refused the edge that opens every bank and macro, as it must
+   launch_power refused the activity file that it could not read, as it must
+
+``make launch_power`` fails, as the README lists: 263 of 5,820 edges (202
+patterns) lie above the busiest functional cycle, three of them with their
+own drop (13.5 to 14.0 mV) and the rest under the envelope's 20.8 mV.
+
+Sign-off's notes on the main run:
+
+.. code-block:: text
+
+   note: survivor 4 (all): rtl/bist_collar.v:55: 'command[ENABLE] | command[CLEAR]' stuck at 1 ...
+   note: survivor 11 (all): rtl/sram_256x16.v:32: u_lane0.u_tables.u_ped0.clock_enable stuck at 1
+   note: survivor 30 (all): rtl/tri_solver.v:600: u_lane1.u_solver.request_valid is never reset
+   note: survivor 90 (control): rtl/tri_solver.v:517: u_lane1.u_solver.need_phase0 stuck at 0 ...
+   note: survivor 91 (control): rtl/tri_solver.v:635: u_lane1.u_solver.request_stages[1].keep_row_q stuck at 1
+   note: survivor 100 (control): rtl/sync_bit.v:15: u_ahb.u_clk_reset_sync.sync_stage0 stuck at 1
+   note: survivor 110 (control): rtl/tri_solver.v:628: u_lane1.u_solver.request_stages[0].diagonal_q stuck at 1
+   note: not a full proof: 347 of 37356 compare points rest on 20000 random cycles (u_lane0.u_ped.part_high[10], ...)
+   note: listed with a reason, and not verified: other/rst_n
+   note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+
+The survivors are run 15's (README, Open items). ``other/rst_n`` is the
+crossing entry that now names the shift and capture modes.
+
+The bad inputs of ``check_bad``, the views with their plain-session SDC
+check and port tables, power by unit and groups, the proofs of the final
+netlist and against the frozen RTL and the BIST gating check were also run as
+separate make calls in the clone, and all passed, each refusing its bad
+input. ``make signoff`` itself had not returned when this record was written:
+it was running its own pass of the bad inputs. Not checked in this run: a
+second generator run to show the pattern file repeats, and the power of a
+pattern's edges by the power tool beyond the three calibrated patterns.
