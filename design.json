@@ -4,6 +4,7 @@
     "rtl/clock_gate.v",
     "rtl/clock_mux.v",
     "rtl/sync_bit.v",
+    "rtl/reset_state_sync.v",
     "rtl/reset_sync.v",
     "rtl/test_observer.v",
     "rtl/sram_256x64.v",

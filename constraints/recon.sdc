@@ -129,7 +129,7 @@ if {$mode eq "shift"} {
     set_input_delay {*}$hclk_arrival -max 9.0 [get_ports hresetn]
     set_input_delay {*}$hclk_arrival -min 0.0 [get_ports hresetn]
 
-    # hresetn also resets the clk-side synchronizer of the AHB reset state, an asynchronous path. It reaches the port 9 ns after hclk, and must then reach that synchronizer within one clk period.
+    # hresetn also clears the first stage of the clk-side synchronizer of the AHB reset state, an asynchronous path. It reaches the port 9 ns after hclk, and must then reach that synchronizer within one clk period.
     set_max_delay [expr {9.0 + $main_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
     # hresetn and clk have no phase relation, so a hold check on that path means nothing.
     set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]

@@ -49,13 +49,11 @@ module ahb_slave (
   reg  [31:0] hrdata_q;
   reg         register_mapped;
 
-  // The clk domain's reset asserts this synchronizer at once, so an access
-  // is refused from the moment rst_n falls.
-  sync_bit u_clk_reset_sync (
-    .clk     (hclk),
-    .reset_n (clk_reset_n),
-    .d       (1'b1),
-    .q       (clk_up)
+  // The clk domain's reset state, seen on hclk edges only
+  reset_state_sync u_clk_reset_sync (
+    .clk           (hclk),
+    .other_reset_n (clk_reset_n),
+    .up            (clk_up)
   );
 
   sync_bit u_acknowledge_sync (

@@ -76,14 +76,18 @@ module bist_sequencer (
   assign op_command[DOWN] = op_down;
   assign op_command[CLEAR] = 1'b0;
 
-  // State, start edge and reload flag
+  // The pin's value of the cycle before, taken in reset too, so that a rising
+  // edge in the first cycle out of reset starts a run and a pin held high
+  // through the release does not.
+  always @(posedge clk)
+    start_q <= bist_start;
+
+  // State and reload flag
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
-      start_q <= 1'b1;
       reload_required <= 1'b0;
     end else begin
-      start_q <= bist_start;
 
       if (state == IDLE && start_event)
         reload_required <= 1'b1;

@@ -92,21 +92,43 @@ module pedestal_tracker (
 
   // Running sums of the frame
   wire sums_clk;
+  reg [14:0] rc_acc0;
+  reg [14:0] rc_acc1;
+  reg [14:0] rc_acc2;
   reg [14:0] sum0;
   reg [14:0] sum1;
   reg [14:0] sum2;
 
+  // The recomputation's sum write also loads the frame's sums when they are of
+  // its channel, so that the frame's update and the sum it forwards follow the
+  // recomputed sum.
+  reg [3:0] sums_channel;
+  wire rc_inject;
+
   clock_gate u_sum_gate (
     .clk(clk),
-    .enable(header_data),
+    .enable(header_data | rc_inject),
     .test_enable(scan_en),
     .gated_clk(sums_clk)
   );
 
   always @(posedge sums_clk) begin
-    sum0 <= read_sum0;
-    sum1 <= read_sum1;
-    sum2 <= read_sum2;
+    if (header_data) begin
+      sum0 <= read_sum0;
+      sum1 <= read_sum1;
+      sum2 <= read_sum2;
+    end else begin
+      sum0 <= rc_acc0;
+      sum1 <= rc_acc1;
+      sum2 <= rc_acc2;
+    end
+  end
+
+  always @(posedge sums_clk or negedge reset_n) begin
+    if (!reset_n)
+      sums_channel <= 4'd0;
+    else if (header_data)
+      sums_channel <= header_channel_data;
   end
 
   // Subtraction, using the read data directly for a sample that arrives with it
@@ -477,16 +499,40 @@ module pedestal_tracker (
   reg [3:0] rc_slot;
   reg [2:0] rc_returned;
   reg rc_sum_ready;
-  reg [14:0] rc_acc0;
-  reg [14:0] rc_acc1;
-  reg [14:0] rc_acc2;
 
   wire [11:0] update_falling = update_prev & ~update_bits;
-  wire rc_abort = rmw_begin & rc_active & (rc_channel == quiet_channel);
   wire rc_start = ~rc_active & (rc_pending != 12'd0) & ~hold_headers & ~rmw_begin;
-  wire rc_read_go = rc_active & ~rc_slot[3] & ~header_take & ~rmw_port & ~ahead_pending & ~host_waiting & ~rc_abort;
-  wire rc_write_go = rc_active & rc_sum_ready & ~header_take & ~rmw_port & ~ahead_pending & ~rc_abort;
+  wire rc_read_go = rc_active & ~rc_slot[3] & ~header_take & ~rmw_port & ~ahead_pending & ~host_waiting;
   wire rc_data = (tag_data == TAG_RECOMPUTE);
+
+  // A quiet frame of the channel being recomputed does not stop the
+  // recomputation. If its history write comes after the recomputation read
+  // that slot, the change of the word is added to the recomputed sum when the
+  // update writes its own sum. The sum write waits while such an update is
+  // open, and while a header read is in flight, whose sums it could not reach.
+  wire header_flight = (tag_issue == TAG_HEADER) | (tag_wait == TAG_HEADER) | (tag_data == TAG_HEADER);
+  wire rc_same_update = (rmw_step == RMW_IDLE) ? (rmw_begin & (quiet_channel == rc_channel)) : (rmw_channel == rc_channel);
+  wire rc_write_want = rc_active & rc_sum_ready & ~rmw_port & ~ahead_pending & ~header_flight & ~rc_same_update;
+  wire rc_write_go = rc_write_want & ~header_take;
+  assign rc_inject = rc_write_want & (sums_channel == rc_channel);
+
+  reg rc_fix_due;
+  wire baseline_go = rmw_go & (rmw_step == RMW_WRITE_BASELINE);
+  wire rc_fix = rmw_go & (rmw_step == RMW_WRITE_SUM) & rc_fix_due;
+  wire [14:0] rc_fix_delta = {3'd0, rmw_baseline} - {3'd0, rmw_history};
+  wire [14:0] rc_fix0 = (rc_fix && rmw_gain == 2'd0) ? rc_fix_delta : 15'd0;
+  wire [14:0] rc_fix1 = (rc_fix && rmw_gain == 2'd1) ? rc_fix_delta : 15'd0;
+  wire [14:0] rc_fix2 = (rc_fix && rmw_gain == 2'd2) ? rc_fix_delta : 15'd0;
+  wire [14:0] rc_read0 = rc_data ? {3'd0, ped_rdata[11:0]} : 15'd0;
+  wire [14:0] rc_read1 = rc_data ? {3'd0, ped_rdata[27:16]} : 15'd0;
+  wire [14:0] rc_read2 = rc_data ? {3'd0, ped_rdata[43:32]} : 15'd0;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      rc_fix_due <= 1'b0;
+    else if (baseline_go)
+      rc_fix_due <= rc_active & (rc_channel == rmw_channel) & ({1'b0, rmw_slot} < rc_slot);
+  end
 
   reg [3:0] rc_first;
   integer c;
@@ -498,7 +544,6 @@ module pedestal_tracker (
   end
 
   wire [11:0] rc_start_mask = rc_start ? (12'd1 << rc_first) : 12'd0;
-  wire [11:0] rc_abort_mask = rc_abort ? (12'd1 << rc_channel) : 12'd0;
   wire [11:0] rc_active_mask = rc_active ? (12'd1 << rc_channel) : 12'd0;
 
   always @(posedge clk or negedge reset_n) begin
@@ -513,7 +558,7 @@ module pedestal_tracker (
       rc_sum_ready <= 1'b0;
     end else begin
       update_prev <= update_bits;
-      rc_pending <= (rc_pending & ~rc_start_mask) | update_falling | rc_abort_mask;
+      rc_pending <= (rc_pending & ~rc_start_mask) | update_falling;
       if (rc_loading && rc_pending == 12'd0 && !rc_active)
         rc_loading <= 1'b0;
       if (rc_start) begin
@@ -522,8 +567,6 @@ module pedestal_tracker (
         rc_slot <= 4'd0;
         rc_returned <= 3'd0;
         rc_sum_ready <= 1'b0;
-      end else if (rc_abort) begin
-        rc_active <= 1'b0;
       end else begin
         if (rc_read_go)
           rc_slot <= rc_slot + 4'd1;
@@ -543,7 +586,7 @@ module pedestal_tracker (
 
   clock_gate u_accumulate_gate (
     .clk(clk),
-    .enable(rc_start | rc_data),
+    .enable(rc_start | rc_data | rc_fix),
     .test_enable(scan_en),
     .gated_clk(accumulate_clk)
   );
@@ -553,10 +596,10 @@ module pedestal_tracker (
       rc_acc0 <= 15'd0;
       rc_acc1 <= 15'd0;
       rc_acc2 <= 15'd0;
-    end else if (rc_data) begin
-      rc_acc0 <= rc_acc0 + {3'd0, ped_rdata[11:0]};
-      rc_acc1 <= rc_acc1 + {3'd0, ped_rdata[27:16]};
-      rc_acc2 <= rc_acc2 + {3'd0, ped_rdata[43:32]};
+    end else begin
+      rc_acc0 <= rc_acc0 + rc_read0 + rc_fix0;
+      rc_acc1 <= rc_acc1 + rc_read1 + rc_fix1;
+      rc_acc2 <= rc_acc2 + rc_read2 + rc_fix2;
     end
   end
 
@@ -575,8 +618,7 @@ module pedestal_tracker (
   // The other requests are chosen without header_take, which comes from the
   // sample port late in the cycle and only picks between the two at the end.
   wire ahead_want = ahead_pending & ~rmw_port;
-  wire rc_write_want = rc_active & rc_sum_ready & ~rmw_port & ~ahead_pending & ~rc_abort;
-  wire rc_read_want = rc_active & ~rc_slot[3] & ~rmw_port & ~ahead_pending & ~host_waiting & ~rc_abort;
+  wire rc_read_want = rc_active & ~rc_slot[3] & ~rmw_port & ~ahead_pending & ~host_waiting;
 
   reg [2:0] other_rd;
   reg [2:0] other_wr;
@@ -668,7 +710,7 @@ module pedestal_tracker (
       ped_wdata_q <= other_wdata;
   end
 
-  // Read tags. An abort drops the recomputation's reads in flight.
+  // Read tags
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       tag_issue <= TAG_NONE;
@@ -687,8 +729,8 @@ module pedestal_tracker (
         tag_issue <= TAG_RECOMPUTE;
       else
         tag_issue <= TAG_NONE;
-      tag_wait <= (rc_abort && tag_issue == TAG_RECOMPUTE) ? TAG_NONE : tag_issue;
-      tag_data <= (rc_abort && tag_wait == TAG_RECOMPUTE) ? TAG_NONE : tag_wait;
+      tag_wait <= tag_issue;
+      tag_data <= tag_wait;
     end
   end
 

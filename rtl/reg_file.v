@@ -91,11 +91,11 @@ module reg_file (
     .q       (request_seen)
   );
 
-  sync_bit u_hreset_sync (
-    .clk     (clk),
-    .reset_n (hresetn),
-    .d       (1'b1),
-    .q       (hclk_up)
+  // The AHB side's reset state, seen on clk edges only
+  reset_state_sync u_hreset_sync (
+    .clk           (clk),
+    .other_reset_n (hresetn),
+    .up            (hclk_up)
   );
 
   // command decode

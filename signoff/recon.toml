@@ -144,16 +144,19 @@ from = ["u_regs.response_error_q", "u_regs.response_rdata_q"]
 modes = ["func", "bist"]
 reason = "held while the synchronized acknowledge travels back, and taken on it"
 
-# Each domain's reset state crosses to the other through a synchronizer.
+# Each domain's reset state crosses to the other through a synchronizer whose
+# first stage alone the other reset clears, so logic sees it change only on its
+# own clock's edges.
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_regs.u_hreset_sync.sync_stage0", "u_regs.u_hreset_sync.sync_tail"]
+to = ["u_regs.u_hreset_sync.sync_stage0"]
 modes = ["func", "bist"]
-reason = "the AHB reset reaches the clk side only through its synchronizer"
+reason = "the AHB reset clears only the first stage of its synchronizer on clk, and the register file takes the AHB reset state from the second stage, which has no reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_clk.async_stage2"]
+to = ["u_ahb.u_clk_reset_sync.sync_stage0"]
 modes = ["func", "bist"]
-reason = "the clk domain's reset state reaches the AHB side only through its synchronizer"
+reason = "the clk domain's reset clears only the first stage of its synchronizer on hclk, and the AHB slave takes the clk domain's reset state from the second stage, which has no reset"
