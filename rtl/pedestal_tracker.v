@@ -512,27 +512,51 @@ module pedestal_tracker (
   // open, and while a header read is in flight, whose sums it could not reach.
   wire header_flight = (tag_issue == TAG_HEADER) | (tag_wait == TAG_HEADER) | (tag_data == TAG_HEADER);
   wire rc_same_update = (rmw_step == RMW_IDLE) ? (rmw_begin & (quiet_channel == rc_channel)) : (rmw_channel == rc_channel);
-  wire rc_write_want = rc_active & rc_sum_ready & ~rmw_port & ~ahead_pending & ~header_flight & ~rc_same_update;
+  reg rc_fix_pending;
+  wire rc_write_want = rc_active & rc_sum_ready & ~rmw_port & ~ahead_pending & ~header_flight & ~rc_same_update & ~rc_fix_pending;
   wire rc_write_go = rc_write_want & ~header_take;
   assign rc_inject = rc_write_want & (sums_channel == rc_channel);
 
+  // The change is taken while the update's sum write is due, and added in the
+  // first later cycle that brings no read data, because header_take comes too
+  // late for the adders.
   reg rc_fix_due;
+  reg [14:0] rc_fix_delta;
+  reg [1:0] rc_fix_gain;
   wire baseline_go = rmw_go & (rmw_step == RMW_WRITE_BASELINE);
-  wire rc_fix = rmw_go & (rmw_step == RMW_WRITE_SUM) & rc_fix_due;
-  wire [14:0] rc_fix_delta = {3'd0, rmw_baseline} - {3'd0, rmw_history};
-  wire [14:0] rc_fix0 = (rc_fix && rmw_gain == 2'd0) ? rc_fix_delta : 15'd0;
-  wire [14:0] rc_fix1 = (rc_fix && rmw_gain == 2'd1) ? rc_fix_delta : 15'd0;
-  wire [14:0] rc_fix2 = (rc_fix && rmw_gain == 2'd2) ? rc_fix_delta : 15'd0;
-  wire [14:0] rc_read0 = rc_data ? {3'd0, ped_rdata[11:0]} : 15'd0;
-  wire [14:0] rc_read1 = rc_data ? {3'd0, ped_rdata[27:16]} : 15'd0;
-  wire [14:0] rc_read2 = rc_data ? {3'd0, ped_rdata[43:32]} : 15'd0;
+  wire sum_due = (rmw_step == RMW_WRITE_SUM) & rmw_have_sum;
+  wire rc_fix_apply = rc_fix_pending & ~rc_data;
+  wire fix_clk;
 
   always @(posedge clk or negedge reset_n) begin
-    if (!reset_n)
+    if (!reset_n) begin
       rc_fix_due <= 1'b0;
-    else if (baseline_go)
-      rc_fix_due <= rc_active & (rc_channel == rmw_channel) & ({1'b0, rmw_slot} < rc_slot);
+      rc_fix_pending <= 1'b0;
+    end else begin
+      if (baseline_go)
+        rc_fix_due <= rc_active & (rc_channel == rmw_channel) & ({1'b0, rmw_slot} < rc_slot);
+      if (rmw_go && rmw_step == RMW_WRITE_SUM && rc_fix_due)
+        rc_fix_pending <= 1'b1;
+      else if (rc_fix_apply)
+        rc_fix_pending <= 1'b0;
+    end
   end
+
+  clock_gate u_fix_gate (
+    .clk(clk),
+    .enable(sum_due),
+    .test_enable(scan_en),
+    .gated_clk(fix_clk)
+  );
+
+  always @(posedge fix_clk) begin
+    rc_fix_delta <= {3'd0, rmw_baseline} - {3'd0, rmw_history};
+    rc_fix_gain <= rmw_gain;
+  end
+
+  wire [14:0] rc_add0 = rc_data ? {3'd0, ped_rdata[11:0]} : ((rc_fix_gain == 2'd0) ? rc_fix_delta : 15'd0);
+  wire [14:0] rc_add1 = rc_data ? {3'd0, ped_rdata[27:16]} : ((rc_fix_gain == 2'd1) ? rc_fix_delta : 15'd0);
+  wire [14:0] rc_add2 = rc_data ? {3'd0, ped_rdata[43:32]} : ((rc_fix_gain == 2'd2) ? rc_fix_delta : 15'd0);
 
   reg [3:0] rc_first;
   integer c;
@@ -586,7 +610,7 @@ module pedestal_tracker (
 
   clock_gate u_accumulate_gate (
     .clk(clk),
-    .enable(rc_start | rc_data | rc_fix),
+    .enable(rc_start | rc_data | rc_fix_apply),
     .test_enable(scan_en),
     .gated_clk(accumulate_clk)
   );
@@ -597,9 +621,9 @@ module pedestal_tracker (
       rc_acc1 <= 15'd0;
       rc_acc2 <= 15'd0;
     end else begin
-      rc_acc0 <= rc_acc0 + rc_read0 + rc_fix0;
-      rc_acc1 <= rc_acc1 + rc_read1 + rc_fix1;
-      rc_acc2 <= rc_acc2 + rc_read2 + rc_fix2;
+      rc_acc0 <= rc_acc0 + rc_add0;
+      rc_acc1 <= rc_acc1 + rc_add1;
+      rc_acc2 <= rc_acc2 + rc_add2;
     end
   end
 
