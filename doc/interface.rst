@@ -85,7 +85,8 @@ frame's error flag.
 
 * at least 12 cycles have passed since the previous header was accepted,
 * fewer than 8 fits of the lane are in flight or waiting in its record FIFO,
-* the lane is out of reset and has finished recomputing its pedestal sums,
+* the lane is out of reset and has finished recomputing its pedestal sums
+  after reset,
 * no memory BIST is pending or running.
 
 So a lane takes at most one frame every 12 cycles, and a saturated stream with
@@ -149,7 +150,12 @@ A transfer ends with ERROR when:
 A write to a read-only register is ignored and ends with OKAY.
 
 One transfer is in flight at a time, and the next transfer waits until the
-previous one has ended.
+previous one has ended. With both domains out of reset and the clocks at their
+rated frequencies, a register transfer has at most 7 wait states before its
+response and a table transfer at most 13, whatever the phase between the
+clocks. The counts include, for a transfer that follows the previous one at
+once, the wait for the previous handshake to return to idle, and for a table
+transfer up to 12 ``clk`` cycles for a lane's access.
 
 Register map
 ~~~~~~~~~~~~
@@ -159,8 +165,11 @@ Address    Name         Type Fields                                             
 ========== ============ ==== ============================================================= ==========
 ``0x0000`` ``ID``       RO   ``[31:8]`` 0x524543, ``[7:0]`` fitted pulses (5)              0x52454305
 ``0x0004`` ``CTRL``     RW   ``[0]`` BIST start (writing 1 starts BIST, reads 0),          0
-                             ``[8]`` reload done (writing 1 clears ``STATUS[3]``, reads 0)
-``0x0008`` ``STATUS``   RO   ``[0]`` BIST busy, ``[1]`` BIST done,                         0
+                             ``[8]`` reload done (writing 1 clears ``STATUS[3]``,
+                             reads 0). A write that starts BIST leaves
+                             ``STATUS[3]`` set, whatever bit 8 holds.
+``0x0008`` ``STATUS``   RO   ``[0]`` BIST busy (from the start, including while the        0
+                             lanes drain, until ``bist_done`` rises), ``[1]`` BIST done,
                              ``[2]`` BIST fail, ``[3]`` reload required,
                              ``[4]`` pedestal sums being recomputed,
                              ``[27:16]`` per-macro BIST fail flags
@@ -177,7 +186,9 @@ Address    Name         Type Fields                                             
 ========== ============ ==== ============================================================= ==========
 
 Unused bits read 0 and ignore writes. A threshold of 0 makes no frame quiet
-for that gain. The per-macro fail flags of ``STATUS[27:16]`` are, from bit 16
+for that gain. A frame that is in the lane while ``RATIOg`` or ``THRESHg``
+changes may use the old value for its first samples and the new value for the
+rest. The per-macro fail flags of ``STATUS[27:16]`` are, from bit 16
 upwards: lane 0 templates, Cholesky, pedestals of gain codes 0, 1 and 2,
 transparency, then lane 1 in the same order.
 
@@ -219,8 +230,9 @@ bit is set:
   record that was formatted before the bit was set has read no new table word,
   so it leaves unflagged even if it still waits in the record FIFO.
 
-When the bit is cleared, the lane recomputes the channel's three running sums
-from their histories (see the specification, section Pedestal tracker).
+When the bit changes from 1 to 0, the lane recomputes the channel's three
+running sums from their histories (see the specification, section Pedestal
+tracker).
 
 Collisions
 ----------
@@ -239,11 +251,19 @@ host access and a lane's access to one table   The lane goes first. The host wai
                                                cycles of ``clk``.
 both lanes have a record at the arbiter        The lane that did not send the last record goes
                                                first.
-BIST start during traffic                      Headers are refused from the next header on.
-                                               Frames already accepted are fitted, and their
-                                               records are sent before any macro switches to
-                                               BIST. No record is lost or changed.
-table access during BIST                       ERROR, with no access made.
+BIST start during traffic                      After a rising ``bist_start``, a header can
+                                               still be accepted at the ``clk`` edge that
+                                               samples it and at the next edge. After a write
+                                               of 1 to ``CTRL[0]``, one can be accepted up to
+                                               the second ``clk`` edge after the edge that
+                                               writes the register. Later headers are
+                                               refused. Frames already accepted are fitted,
+                                               and their records are sent before any macro
+                                               switches to BIST. No record is lost or
+                                               changed.
+table access during BIST                       ERROR, with no access made. A write to half 0
+                                               of a 64-bit table leaves the staging register
+                                               unchanged.
 ``bist_start`` and ``CTRL[0]`` together, or a  One BIST run. A start during a run is ignored.
 start during a run
 access while ``rst_n`` is asserted             ERROR, without waiting for the ``clk`` domain.
@@ -262,15 +282,17 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``clk``. It must stay low for at least 100 ns (five ``hclk``
-cycles and 14 ``clk`` cycles), so that the AHB side sees it through its own
-synchronizer and answers with ERROR. It clears the lanes, the record FIFOs,
-the register file, the BIST controller and the pedestal pointers. It leaves the
-table contents as they are: the registers that drive the macros' inputs and
-their clock-gate enables are reset synchronously, so a macro never sees a cut
-clock pulse or a changing address in its input window. After the release each
-lane recomputes all its pedestal sums from their histories (108 table cycles
-per lane) before its sample port becomes ready.
+synchronizer and one further flip-flop on ``clk``. The ``clk`` domain leaves
+reset at the third rising edge of ``clk`` after ``rst_n`` rises. It must stay
+low for at least 100 ns (five ``hclk`` cycles and 14 ``clk`` cycles), so that
+the AHB side sees it through its own synchronizer and answers with ERROR. It
+clears the lanes, the record FIFOs, the register file, the BIST controller and
+the pedestal pointers. It leaves the table contents as they are: the registers
+that drive the macros' inputs and their clock-gate enables are reset
+synchronously, so a macro never sees a cut clock pulse or a changing address in
+its input window. After the release each lane recomputes all its pedestal sums
+from their histories (108 table cycles per lane) before its sample port becomes
+ready.
 
 ``hresetn`` is used as it arrives, because the fabric releases it
 synchronously to ``hclk``. It must stay low for at least two ``hclk`` cycles
@@ -282,14 +304,16 @@ Memory BIST
 -----------
 
 BIST starts on a rising edge of ``bist_start`` or on a write of 1 to
-``CTRL[0]``. The lanes stop taking headers, finish the frames they hold and
-send their records. Each macro then switches to its BIST port with an idle
-cycle on each side, runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down
-r1 w0; r0) on every word with solid data, and switches back the same way. All
-twelve macros run at once. ``bist_done`` rises at the end and stays high until
-the next start or reset, and ``bist_fail`` then shows whether any macro
-failed. ``STATUS[3]`` is set at the start, because the test overwrites every
-table.
+``CTRL[0]``. A ``bist_start`` that is already high when the ``clk`` domain
+leaves reset starts nothing. The lanes stop taking headers, finish the frames
+they hold and send their records. Each macro then switches to its BIST port
+with an idle cycle on each side, runs March C- (w0; up r0 w1; up r1 w0; down r0
+w1; down r1 w0; r0) on every word with solid data, and switches back the same
+way. All twelve macros run at once. ``bist_done`` rises at the end and stays
+high until the next start or reset, and ``bist_fail`` then shows whether any
+macro failed. After the run, ``sN_ready`` can rise for a header from the
+``clk`` edge after the one at which ``bist_done`` rises. ``STATUS[3]`` is set at
+the start, because the test overwrites every table.
 
 Test mode
 ---------

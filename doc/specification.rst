@@ -135,10 +135,11 @@ Row ``r`` of the factor (r = 0 to 4) is the Cholesky word at address
 ``((channel * 4 + gain case) * 5 + r) mod 256``. Its bits 11:0 hold the
 reciprocal diagonal ``D_r`` (unsigned), and field ``k + 1`` (bits ``12k+23``
 to ``12k+12``, signed) holds ``L(r, k)`` for k < r. The other fields are not
-read. Two products are used, each taken mod 2^32:
+read. Two products are used. Each product is exact, and only the shifted
+result is taken mod 2^32:
 
-* ``mulL(l, v) = (l * v) >>> 8``
-* ``mulD(d, v) = (d * v) >>> 10``
+* ``mulL(l, v) = ((l * v) >>> 8) mod 2^32``
+* ``mulD(d, v) = ((d * v) >>> 10) mod 2^32``
 
 Forward substitution, for r = 0 to 4:
 
@@ -205,9 +206,9 @@ Pedestal tracker
 
 Each pedestal table holds, for each channel, a history of eight baselines in
 slots 0 to 7 (bits 11:0, bits 15:12 written as 0) and their running sum in
-slot 8 (bits 14:0, bit 15 written as 0). Slots 9 to 15 are not used. The lane
-keeps a 3-bit replacement pointer for each channel and gain, cleared by
-``rst_n``.
+slot 8 (bits 14:0, bit 15 written as 0). The tracker reads only these bits and
+ignores the bits above them. Slots 9 to 15 are not used. The lane keeps a
+3-bit replacement pointer for each channel and gain, cleared by ``rst_n``.
 
 A frame is quiet for gain ``g`` when all ten ``g_i`` equal ``g`` (so no
 reserved code), ``THRESHg`` is not 0, every ``x_i`` is below ``THRESHg``, and
