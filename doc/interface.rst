@@ -143,7 +143,9 @@ A transfer ends with ERROR when:
 
 * its size is not 32 bits or its address is not word-aligned,
 * its address is not in the map below,
-* the ``clk`` domain is in reset when the transfer starts or before it ends,
+* the ``clk`` domain is in reset when the transfer starts or before it ends
+  (see Collisions for the first ``hclk`` cycles after ``rst_n`` falls and
+  rises),
 * it accesses a table while memory BIST is pending or running,
 * it accesses the second half of a 32-bit or 16-bit table word.
 
@@ -266,16 +268,26 @@ table access during BIST                       ERROR, with no access made. A wri
                                                unchanged.
 ``bist_start`` and ``CTRL[0]`` together, or a  One BIST run. A start during a run is ignored.
 start during a run
-access while ``rst_n`` is asserted             ERROR, without waiting for the ``clk`` domain.
-``rst_n`` asserted during a transfer           The transfer ends with ERROR. A write may or may
-                                               not have been made.
+access while ``rst_n`` is asserted             ERROR. From the third rising edge of ``hclk``
+                                               after ``rst_n`` falls, the slave answers without
+                                               waiting for the ``clk`` domain.
+``rst_n`` asserted during a transfer           The transfer ends with ERROR, unless the ``clk``
+                                               domain made its access before ``rst_n`` fell and
+                                               the slave sees the acknowledge at the first or
+                                               second rising edge of ``hclk`` after the fall. It
+                                               then ends with OKAY, at the third edge at the
+                                               latest. After an ERROR a write may or may not
+                                               have been made.
 ``hresetn`` asserted during a transfer         The transfer is abandoned. A write may or may not
                                                have been made. The ``clk`` side acts on a new
                                                request only after it has seen the request low.
 first ``hclk`` cycle after ``hresetn`` rises   The transfer is served normally.
 first ``clk`` cycle after ``rst_n`` release    Sample ports are not ready until the pedestal sums
-(after the synchronizer)                       are recomputed. Registers can be accessed as soon
-                                               as the AHB side has seen the release.
+(after the synchronizer)                       are recomputed. A transfer whose address phase
+                                               ends at the fourth rising edge of ``hclk`` after
+                                               the ``clk`` domain leaves reset, or later, is
+                                               served. At the third edge it is served or ends
+                                               with ERROR, and before it ends with ERROR.
 ============================================== ===============================================
 
 Resets

@@ -230,9 +230,14 @@ tracker forwards the new sum in that case.
 
 The running sums are recomputed from the histories (``S = sum of the eight H``
 mod 2^15) for every channel after ``rst_n`` is released, before the sample
-port becomes ready, and for one channel each time its update bit is cleared.
-The recomputation of one channel takes nine cycles of each of the three
-pedestal tables, and uses their free cycles.
+port becomes ready, and for one channel each time its update bit changes from
+1 to 0. The recomputation of one channel takes nine cycles of each of the three
+pedestal tables, and uses their free cycles. Quiet frames of the channel go on
+meanwhile, and the new sums include their updates. With no other recomputation
+pending or running, a channel's recomputation ends at most 45 cycles after the
+``clk`` edge that makes the clearing write, under any traffic that the
+interface allows. Otherwise the channels are recomputed one at a time, lowest
+channel first, and each takes at most 42 cycles from its start.
 
 Record FIFOs and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +268,8 @@ by a four-phase request and acknowledge handshake, each through a two-stage
 synchronizer. The address, write data and read data are held in registers
 without reset, stable while they cross, and one transfer is in flight at a
 time. Each domain's reset state also crosses to the other side through a
-synchronizer.
+two-stage synchronizer. The other domain's reset clears its first stage only,
+so the logic behind it sees the reset state change on its own clock's edges.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable
 on ``scan_en``. They gate every register bank that has an enable: each solver
