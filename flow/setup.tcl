@@ -286,7 +286,13 @@ proc repair_routed_antennas {report {rounds 6}} {
     set antennas [check_antennas -report_file $report]
     set found $antennas
     for {set round 0} {$antennas > 0 && $round < $rounds} {incr round} {
-        repair_antennas $::antenna_diode -ratio_margin 20
+        # Bridges first. From the third pass on, what is left gets diodes alone, since the router can
+        # route a bridged net long again but a diode at the gate holds whatever the route.
+        if {$round < 2} {
+            repair_antennas $::antenna_diode -ratio_margin 20
+        } else {
+            repair_antennas $::antenna_diode -ratio_margin 20 -diode_only
+        }
         detailed_route -output_drc [file rootname $report]_drc.rpt -verbose 1
         set antennas [check_antennas -report_file $report]
     }
