@@ -208,7 +208,16 @@ proc behind {cell net} {
 
 # The tree builder clusters by distance, so a few nets of the free tree take loads on both sides of
 # a macro row and are routed round it. Each load outside its driver's band moves to a tap in its own
-# band whose arrival is nearest that of its net.
+# band whose arrival is nearest that of its net. Where that tap is later than the net by more than
+# 0.15 ns, the load instead takes the latest tap of its band that is not later than its net, through
+# a chain of buf_8 spread from the tap to the load that brings it to its net's arrival. In run 17 a
+# subtree root of lane 0 took a tap 0.67 ns late, the only one of its band near its arrival, and 106
+# port registers of lane 0's input band ended 0.58 to 0.80 ns after the registers' mean.
+set band_late_limit 0.15
+set pad_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set pad_stage 0.13
+set pad_wire 0.0002
+set padded_loads {}
 set moved_loads 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![on_free_tree $net] || ![crosses_row $net]} continue
@@ -222,16 +231,41 @@ foreach net [$block getNets] {
         set load_band [band_of $load_y]
         if {$load_band == $band} continue
         set best ""
+        set early ""
         foreach tap $taps {
             lassign $tap tap_net tap_arrival x y
             if {$tap_net eq $net || [llength [$tap_net getITerms]] > 8 || [net_bands $tap_net] ne [list $load_band]} continue
             if {[behind [$iterm getInst] $tap_net]} continue
-            set cost [expr {abs($tap_arrival - $arrival) + 0.0005 * [microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]}]
-            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap_net] }
+            set distance [microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]
+            set cost [expr {abs($tap_arrival - $arrival) + 0.0005 * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap_net $tap_arrival] }
+            if {$tap_arrival <= $arrival} {
+                set early_cost [expr {$arrival - $tap_arrival + 0.0005 * $distance}]
+                if {$early eq "" || $early_cost < [lindex $early 0]} { set early [list $early_cost $tap_net $tap_arrival $x $y $distance] }
+            }
         }
         if {$best eq ""} { error "clock_tree: no tap in band $load_band for [[$iterm getInst] getName]" }
         $iterm disconnect
-        $iterm connect [lindex $best 1]
+        if {[lindex $best 2] - $arrival > $band_late_limit && $early ne ""} {
+            lassign $early cost source tap_arrival tap_x tap_y distance
+            set stages [expr {max(0, int(round(($arrival - $tap_arrival - $pad_wire * $distance) / $pad_stage)))}]
+            for {set stage 1} {$stage <= $stages} {incr stage} {
+                set name clkbuf_band_[llength $padded_loads]_$stage
+                set cell [odb::dbInst_create $block $pad_buffer $name]
+                $cell setLocation [expr {round($tap_x + ($load_x - $tap_x) * $stage / double($stages))}] \
+                    [expr {round($tap_y + ($load_y - $tap_y) * $stage / double($stages))}]
+                $cell setPlacementStatus PLACED
+                set output [odb::dbNet_create $block clknet_band_[llength $padded_loads]_$stage]
+                $output setSigType CLOCK
+                [$cell findITerm A] connect $source
+                [$cell findITerm X] connect $output
+                set source $output
+            }
+            $iterm connect $source
+            lappend padded_loads [format "%s from %.3f ns, %d buf_8" [[$iterm getInst] getName] $tap_arrival $stages]
+        } else {
+            $iterm connect [lindex $best 1]
+        }
         incr moved_loads
     }
 }
@@ -478,6 +512,7 @@ report_scenes $summary
 set channel [open $summary a]
 puts $channel "tree buffers upsized for clock slew: $upsized"
 puts $channel "tree loads moved into their own band: $moved_loads"
+puts $channel "of them through a chain from an earlier tap: [llength $padded_loads] $padded_loads"
 puts $channel "unloaded tree buffers removed: [llength $unloaded] [lsort $unloaded]"
 puts $channel "unit cells returned to their side of a macro row: [llength $strays] $strays"
 puts $channel "leaf buffers to buf_4: $leaves_downsized, given the next size back for slew: $leaves_restored"
