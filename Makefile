@@ -251,7 +251,8 @@ equivalence_final: $(BUILD)/6_final_functional.v
 # (for each lane's LANE value) and the input stage with the pedestal tracker and normal vector, are
 # proved equal to release 1.3's groups in every cycle by k-induction; the RTL with release 1.3's
 # groups in place of its own is proved equal to the frozen RTL (read from git) at every output and
-# macro input.
+# macro input. Both references carry release 1.7's functional mends as patches, so that each proof
+# compares the gated RTL with ungated RTL of the same function.
 FROZEN_COMMIT := d8fb879
 RELEASE_RTL_COMMIT := de3ceea
 PAIR_FILES := tri_solver.v solver_multiplier.v transparency.v input_stage.v pedestal_tracker.v normal_vector.v \
@@ -260,6 +261,8 @@ PROOF_DIR = $(BUILD)/proof
 # seconds for each task of the pair proof; the frozen proof has its own budget in tools/
 PROOF_TIMEOUT := 1800
 SOLVER_PROOF = python3 formal/solver_proof.py --reference $(RELEASE_RTL_COMMIT) --timeout $(PROOF_TIMEOUT)
+RELEASE_MENDS := formal/front_mends.patch
+FROZEN_MENDS := formal/frozen_mends.patch
 
 define frozen_trees
 rm -rf $(BUILD)/frozen_rtl $(BUILD)/$(1) && mkdir -p $(BUILD)/frozen_rtl $(BUILD)/$(1) $(LOGS) && \
@@ -267,7 +270,10 @@ rm -rf $(BUILD)/frozen_rtl $(BUILD)/$(1) && mkdir -p $(BUILD)/frozen_rtl $(BUILD
 	{ echo "$(2): the frozen RTL of commit $(FROZEN_COMMIT) can't be read from git"; false; }; } && \
 tar -xf $(BUILD)/frozen_rtl.tar -C $(BUILD)/frozen_rtl && cp -r rtl design.json $(BUILD)/$(1)/ && \
 for file in $(PAIR_FILES); do git show $(RELEASE_RTL_COMMIT):rtl/$$file > $(BUILD)/$(1)/rtl/$$file || \
-	{ echo "$(2): release 1.3's rtl/$$file can't be read from git"; exit 1; }; done
+	{ echo "$(2): release 1.3's rtl/$$file can't be read from git"; exit 1; }; done && \
+{ patch -s -p1 -d $(BUILD)/frozen_rtl -i $(CURDIR)/$(FROZEN_MENDS) && \
+	patch -s -p1 -d $(BUILD)/$(1) -i $(CURDIR)/$(RELEASE_MENDS) || \
+	{ echo "$(2): the mends don't apply to the reference RTL"; false; }; }
 endef
 
 .PHONY: equivalence_pair equivalence_pair_bad
@@ -276,7 +282,8 @@ equivalence_pair:
 	@mkdir -p $(LOGS)
 	@status=0; for run in $(PAIR_RUNS); do \
 		group=$${run%%:*}; lane=$${run#*:}; log=$(LOGS)/equivalence_pair_$$group$$lane.log; \
-		$(SOLVER_PROOF) --group $$group --lane $$lane --out $(PROOF_DIR)/$$group$$lane > $$log 2>&1 || status=1; \
+		$(SOLVER_PROOF) --reference-patch $(RELEASE_MENDS) --group $$group --lane $$lane \
+			--out $(PROOF_DIR)/$$group$$lane > $$log 2>&1 || status=1; \
 		grep -h '^solver_proof' $$log; \
 	done; exit $$status
 

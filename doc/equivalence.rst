@@ -35,6 +35,12 @@ The two steps
    proved equal to the frozen RTL of ``d8fb879`` at all 2,738 points, as
    release 1.3's RTL was.
 
+Release 1.7 changed the function of the pedestal tracker, the register file,
+the AHB slave and the BIST sequencer. Release 1.3's front group and the frozen
+RTL therefore carry those mends as patches (``formal/front_mends.patch`` and
+``formal/frozen_mends.patch``), written in each reference's own ungated style,
+so that both steps still compare the gating alone.
+
 ``fit_lane`` instantiates both groups exactly as the wrappers do, and nothing
 else in the lane reads their inner signals. A group whose outputs equal
 release 1.3's for every input sequence can take its place in the lane, so the

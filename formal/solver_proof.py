@@ -1,8 +1,8 @@
 """Proof that a group of gated lane units equals release 1.3's in every cycle.
 
 Builds a miter of two copies of the group's wrapper (the gated RTL and release
-1.3's RTL read from git): the solver group formal/solver_record.v, or the
-front group formal/lane_front.v. It adds the group's invariant
+1.3's RTL read from git, with release 1.7's functional mends patched in): the
+solver group formal/solver_record.v, or the front group formal/lane_front.v. It adds the group's invariant
 (formal/GROUP_invariant.txt) and multiplier cuts (formal/GROUP_cuts.txt),
 turns each clock gate into a load enable of the registers behind it, and
 proves every output and every invariant by k-induction. A second task checks
@@ -62,11 +62,20 @@ def rename_units(text, group):
     return re.sub(r"\b(%s)\b" % "|".join(names), r"ref_\1", text)
 
 
+def patched_files(patch):
+    names = re.findall(r"^\+\+\+ [^/\s]+/rtl/(\S+)", open(patch).read(), re.MULTILINE)
+    if not names:
+        raise ProofError("patch %s names no file under rtl/" % patch)
+    return tuple(names)
+
+
 def prepare_sources(args, out):
-    """The gated RTL as it stands (a patch applied for a bad case) and release 1.3's, renamed."""
+    """The gated RTL as it stands (a patch applied for a bad case) and release 1.3's with this
+    release's mends, renamed."""
     new_dir = os.path.join(out, "new")
     ref_dir = os.path.join(out, "ref")
-    for folder in (new_dir, ref_dir):
+    release_dir = os.path.join(out, "release")
+    for folder in (new_dir, ref_dir, release_dir):
         os.makedirs(folder, exist_ok=True)
     group = GROUPS[args.group]
     unit_files = tuple(unit + ".v" for unit in group["units"])
@@ -79,12 +88,23 @@ def prepare_sources(args, out):
                                 capture_output=True, text=True)
         if result.returncode != 0:
             raise ProofError("patch %s does not apply: %s" % (args.patch, result.stdout + result.stderr))
-    for name in unit_files:
+    # The mends may touch files outside the group, so every file that the patch names is read too.
+    release_files = unit_files + (patched_files(args.reference_patch) if args.reference_patch else ())
+    for name in sorted(set(release_files)):
         result = subprocess.run(["git", "show", "%s:rtl/%s" % (args.reference, name)], capture_output=True, text=True)
         if result.returncode != 0:
             raise ProofError("release RTL %s:rtl/%s can't be read from git" % (args.reference, name))
-        with open(os.path.join(ref_dir, "ref_" + name), "w") as dest:
-            dest.write(rename_units(result.stdout, args.group))
+        with open(os.path.join(release_dir, name), "w") as dest:
+            dest.write(result.stdout)
+    if args.reference_patch:
+        result = subprocess.run(["patch", "-s", "-p2", "-d", release_dir, "-i", os.path.abspath(args.reference_patch)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise ProofError("patch %s does not apply to the release RTL: %s"
+                             % (args.reference_patch, result.stdout + result.stderr))
+    for name in unit_files:
+        with open(os.path.join(release_dir, name)) as source, open(os.path.join(ref_dir, "ref_" + name), "w") as dest:
+            dest.write(rename_units(source.read(), args.group))
     with open(os.path.join(HERE, wrapper)) as source, open(os.path.join(ref_dir, "ref_" + wrapper), "w") as dest:
         dest.write(rename_units(source.read(), args.group))
     with open(os.path.join(out, "cell.v"), "w") as dest:
@@ -382,6 +402,7 @@ def main():
     parser.add_argument("--group", choices=sorted(GROUPS), default="solver")
     parser.add_argument("--lane", type=int, default=0, help="the LANE parameter of the solver group")
     parser.add_argument("--patch", help="a change applied to the gated RTL, for a bad case")
+    parser.add_argument("--reference-patch", help="the release's functional mends, applied to the reference RTL")
     parser.add_argument("--depth", type=int, default=2, help="k of the induction")
     parser.add_argument("--search", type=int, default=0,
                         help="instead of the proof, search this many cycles from reset for a trace on which an output differs")
