@@ -13,8 +13,9 @@ where it is the cells of the final layout and the macros. Runs 13a to 13c are tr
 record), 14a to 14c trials of release 1.4's RTL (run 14's record), and 15b to
 15g trials of release 1.5's flow on release 1.4's placement (run 15's record of
 the global-route repair), and 16a to 16c trials of release 1.6's routed rounds and
-ECO stage on run 16's placement (run 16's record). Releases 1.0 to 1.6 are runs 10
-to 16.
+ECO stage on run 16's placement (run 16's record), and 17a the first layout of
+release 1.7's RTL, whose clock tree failed sign-off's port skew (run 17's record).
+Releases 1.0 to 1.7 are runs 10 to 17.
 
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2)  Record
@@ -52,6 +53,8 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 16b  GDS                    +0.401 (eco)  0         +0.110     5,307     0           2,242,572   `16_release.rst`_
 16c  GDS                    +0.426 (eco)  0         +0.110     5,307     0           2,238,486   `16_release.rst`_
 16   release 1.6, sign-off  +0.419 so     0 so      +0.108 so  5,307     0 so        2,236,290   `16_release.rst`_
+17a  GDS, sign-off failed   +0.395 so     0 so      +0.104 so  6,430     0 so        2,235,985   `17_release.rst`_
+17   release 1.7, sign-off  +0.417 so     0 so      +0.094 so  6,351     0 so        2,236,316   `17_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -74,3 +77,4 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _15_repair_paths.rst: 15_repair_paths.rst
 .. _15_release.rst: 15_release.rst
 .. _16_release.rst: 16_release.rst
+.. _17_release.rst: 17_release.rst
