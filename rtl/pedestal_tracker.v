@@ -90,7 +90,8 @@ module pedestal_tracker (
   wire [14:0] read_sum1 = (fwd_hit && fwd_gain == 2'd1) ? fwd_sum : ped_rdata[30:16];
   wire [14:0] read_sum2 = (fwd_hit && fwd_gain == 2'd2) ? fwd_sum : ped_rdata[46:32];
 
-  // Running sums of the frame
+  // Running sums of the frame, read at its header. Every sample of the frame
+  // has its gain's sum from these subtracted.
   wire sums_clk;
   reg [14:0] rc_acc0;
   reg [14:0] rc_acc1;
@@ -98,37 +99,58 @@ module pedestal_tracker (
   reg [14:0] sum0;
   reg [14:0] sum1;
   reg [14:0] sum2;
-
-  // The recomputation's sum write also loads the frame's sums when they are of
-  // its channel, so that the frame's update and the sum it forwards follow the
-  // recomputed sum.
   reg [3:0] sums_channel;
-  wire rc_inject;
 
   clock_gate u_sum_gate (
     .clk(clk),
-    .enable(header_data | rc_inject),
+    .enable(header_data),
     .test_enable(scan_en),
     .gated_clk(sums_clk)
   );
 
   always @(posedge sums_clk) begin
-    if (header_data) begin
-      sum0 <= read_sum0;
-      sum1 <= read_sum1;
-      sum2 <= read_sum2;
-    end else begin
-      sum0 <= rc_acc0;
-      sum1 <= rc_acc1;
-      sum2 <= rc_acc2;
-    end
+    sum0 <= read_sum0;
+    sum1 <= read_sum1;
+    sum2 <= read_sum2;
   end
 
   always @(posedge sums_clk or negedge reset_n) begin
     if (!reset_n)
       sums_channel <= 4'd0;
-    else if (header_data)
+    else
       sums_channel <= header_channel_data;
+  end
+
+  // A recomputation's sum write of the frame's channel after its header is
+  // kept apart from the frame's sums. The frame's update and the sum it
+  // forwards to a next frame of the channel take the recomputed sum instead.
+  wire rc_inject;
+  wire landed_clk;
+  reg [14:0] landed0;
+  reg [14:0] landed1;
+  reg [14:0] landed2;
+  reg rc_landed;
+
+  clock_gate u_landed_gate (
+    .clk(clk),
+    .enable(rc_inject),
+    .test_enable(scan_en),
+    .gated_clk(landed_clk)
+  );
+
+  always @(posedge landed_clk) begin
+    landed0 <= rc_acc0;
+    landed1 <= rc_acc1;
+    landed2 <= rc_acc2;
+  end
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      rc_landed <= 1'b0;
+    else if (header_data)
+      rc_landed <= 1'b0;
+    else if (rc_inject)
+      rc_landed <= 1'b1;
   end
 
   // Subtraction, using the read data directly for a sample that arrives with it
@@ -368,7 +390,9 @@ module pedestal_tracker (
   wire [5:0] ahead_index = {ahead_channel, 1'b0} + {2'd0, ahead_channel} + {4'd0, ahead_gain};
   wire [2:0] ahead_table = (ahead_gain == 2'd0) ? 3'b001 : ((ahead_gain == 2'd1) ? 3'b010 : 3'b100);
   wire [11:0] ahead_rdata = (ahead_gain == 2'd0) ? ped_rdata[11:0] : ((ahead_gain == 2'd1) ? ped_rdata[27:16] : ped_rdata[43:32]);
-  wire [14:0] quiet_sum = (quiet_gain == 2'd0) ? sum0 : ((quiet_gain == 2'd1) ? sum1 : sum2);
+  wire [14:0] header_sum = (quiet_gain == 2'd0) ? sum0 : ((quiet_gain == 2'd1) ? sum1 : sum2);
+  wire [14:0] landed_sum = (quiet_gain == 2'd0) ? landed0 : ((quiet_gain == 2'd1) ? landed1 : landed2);
+  wire [14:0] quiet_sum = rc_landed ? landed_sum : header_sum;
 
   // Read-modify-write of a quiet frame
   reg [2:0] rmw_step;
