@@ -36,8 +36,9 @@ The two steps
    release 1.3's RTL was.
 
 Release 1.7 changed the function of the pedestal tracker, the register file,
-the AHB slave and the BIST sequencer. Release 1.3's front group and the frozen
-RTL therefore carry those mends as patches (``formal/front_mends.patch`` and
+the AHB slave and the BIST sequencer, and release 1.8 that of the pedestal
+tracker again. Release 1.3's front group and the frozen RTL therefore carry
+those mends as patches (``formal/front_mends.patch`` and
 ``formal/frozen_mends.patch``), written in each reference's own ungated style,
 so that both steps still compare the gating alone.
 

@@ -1,7 +1,7 @@
 """Proof that a group of gated lane units equals release 1.3's in every cycle.
 
 Builds a miter of two copies of the group's wrapper (the gated RTL and release
-1.3's RTL read from git, with release 1.7's functional mends patched in): the
+1.3's RTL read from git, with the functional mends of releases 1.7 and 1.8 patched in): the
 solver group formal/solver_record.v, or the front group formal/lane_front.v. It adds the group's invariant
 (formal/GROUP_invariant.txt) and multiplier cuts (formal/GROUP_cuts.txt),
 turns each clock gate into a load enable of the registers behind it, and
