@@ -233,7 +233,11 @@ mod 2^15) for every channel after ``rst_n`` is released, before the sample
 port becomes ready, and for one channel each time its update bit changes from
 1 to 0. The recomputation of one channel takes nine cycles of each of the three
 pedestal tables, and uses their free cycles. Quiet frames of the channel go on
-meanwhile, and the new sums include their updates. With no other recomputation
+meanwhile, and the new sums include their updates. A frame subtracts the
+sums that it read at its header from all ten samples, even when the
+recomputation writes its channel's sums during the frame; the frame's update
+and the sum that it forwards to a next frame of the channel then start from
+the recomputed sums. With no other recomputation
 pending or running, a channel's recomputation ends at most 45 cycles after the
 ``clk`` edge that makes the clearing write, under any traffic that the
 interface allows. Otherwise the channels are recomputed one at a time, lowest
