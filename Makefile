@@ -93,7 +93,9 @@ $(eval $(call backend_stage,cts,3_place.odb,4_cts.odb,clock_tree))
 $(eval $(call backend_stage,global_route,4_cts.odb,5_1_global_route.odb,global_route))
 $(eval $(call backend_stage,detail_route,5_1_global_route.odb,5_2_route.odb,detail_route))
 $(eval $(call backend_stage,fill,5_2_route.odb,5_3_fill.odb,fill))
-# ECO_FIXES=FILE names a list of fixes for a real change
+# ECO_FIXES=FILE names a list of fixes for a real change; run 18's are the default
+ECO_FIXES ?= flow/eco_fixes_run18.tcl
+export ECO_FIXES
 $(eval $(call backend_stage,eco,5_3_fill.odb,6_final.odb,eco,$(ECO_FIXES)))
 final: eco
 

@@ -65,7 +65,13 @@ foreach line [split $limits \n] { add_over $line 0 }
 # driver, and its repairs and reports pass such nets by. OpenROAD's timer, which sign-off runs, does
 # not: its slews at the slow corner in each mode size those drivers for 0.6 of the limit. Sized for
 # 0.8, a buf_4 on the observers' gate-enable net of lane 0 (1.3 mm, 3.08 ns before) left 1.004 ns
-# at sign-off in release 1.5's first run.
+# at sign-off in release 1.5's first run. These runs read the stage's own extraction, not sign-off's,
+# so a slew above eco_slew_share of the limit counts as over. In run 18 that gave 13 more drivers
+# a fix than the limit alone; a 310 um net of a table observer's tree still read 1.001 ns at sign-off and
+# under 0.95 ns here, and has its own fix in run 18's fix list.
+set eco_slew_share 0.95
+# the constraints' data slew limit on the design (set_max_transition 1.0)
+set max_slew_limit 1.0
 foreach mode {func shift capture} {
     set script $reports/eco_slew_$mode.tcl
     set report $reports/eco_slew_$mode.rpt
@@ -74,6 +80,7 @@ foreach mode {func shift capture} {
     lappend lines [list read_def $reports/extracted.def]
     foreach lib [concat [list $cell_lib] $macro_libs] { lappend lines [list read_liberty $lib] }
     lappend lines {set ::clock_tree_built 1} [list set ::env(SDC_MODE) $mode] [list read_sdc $::env(SDC_FILE)] \
+        "set_max_transition [expr {$eco_slew_share * $max_slew_limit}] \[current_design\]" \
         {set_propagated_clock [all_clocks]} [list read_spef $reports/extracted_slow.spef] \
         [list report_check_types -max_slew -violators -digits 4 -no_line_splits > $report]
     set script_channel [open $script w]
@@ -106,8 +113,23 @@ dict for {inst growth} $over {
             if {$step > $size && [[ord::get_db] findMaster ${function}_$step] ne "NULL"} { set larger ${function}_$step; break }
         }
     }
-    if {$larger eq ""} { error "eco: no larger size of [$inst getName] ([[$inst getMaster] getName])" }
-    lappend eco_fixes [list resize [$inst getName] $larger]
+    if {$larger ne ""} {
+        lappend eco_fixes [list resize [$inst getName] $larger]
+        continue
+    }
+    # A function with no larger size (the kit's XOR and XNOR gates have one) gets a buf_4 beside the
+    # driver, in front of every load of its net.
+    set output [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
+    if {[llength $output] != 1} { error "eco: no larger size of [$inst getName] ([[$inst getMaster] getName]), and not one output" }
+    set loads {}
+    foreach iterm [[[lindex $output 0] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    }
+    if {[llength [[[lindex $output 0] getNet] getBTerms]] || ![llength $loads]} {
+        error "eco: no larger size of [$inst getName] ([[$inst getMaster] getName]), and its net drives a port or nothing"
+    }
+    lassign [$inst getLocation] x y
+    lappend eco_fixes [list buffer $loads sg13g2_buf_4 [list [microns $x] [microns $y]]]
 }
 
 # Clock pins over the slew aim on the same parasitics: the tree buffer that drives them takes the
@@ -230,7 +252,7 @@ foreach fix $eco_fixes {
     switch $kind {
         buffer {
             set pin [get_pins $target]
-            set net [get_nets -of_objects $pin]
+            set net [lindex [get_nets -of_objects $pin] 0]
             lappend touched [get_full_name $net]
             set place [lindex $fix 3]
             set inserted [insert_buffer -buffer_cell $cell -load_pins $pin \
