@@ -21,7 +21,7 @@ OUTSIDE = (
     ("rebuffers", r"rebuffer\d+$"),
     ("remapped logic", r"remap\d+$"),
     ("hold buffers", r"hold\d+$|hold_pad_\d+$"),
-    ("slew and load buffers", r"load_slew\d+$|max_cap\d+$|wire\d+$|split\d+$"),
+    ("slew and load buffers", r"load_slew\d+$|max_cap\d+$|wire\d+$|split\d+$|eco_buffer_\d+$"),
     ("port buffers", r"input\d+$|output\d+$|scan_in_buffer_\d+$"),
     ("antenna diodes and fill", r"ANTENNA_|FILLER_|TAP_|PHY_"),
 )
@@ -307,7 +307,7 @@ def main():
     lines += ["Units are hierarchy prefixes of the instance names. Outside the units stand the cells that the layout "
               "flow adds, which are known by the prefix that each step gives them: clock tree (clkbuf, clkload, "
               "clock_repeater), fanout buffers (fanout), rebuffers (rebuffer), remapped logic (remap), hold buffers "
-              "(hold, hold_pad), slew and load buffers (load_slew, max_cap, wire, split), port buffers (input, output, "
+              "(hold, hold_pad), slew and load buffers (load_slew, max_cap, wire, split, and the ECO stage's eco_buffer), port buffers (input, output, "
               "scan_in_buffer), and antenna diodes and fill (ANTENNA, FILLER). The top level holds the rest, which "
               "is synthesis' own names and the top module's instances.", ""]
     short = ("clock", "registers", "logic", "macros", "total")
