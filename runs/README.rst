@@ -7,15 +7,17 @@ and fast corners and test mode. Figures marked *so* come from the sign-off comma
 on the final layout; the others from our own estimates or extraction at the stage
 named. Overflow counts tracks over the global router's adjusted capacity. Area is
 the cells and macros without fill at global route, except for runs 13 and 14,
-where it is sign-off's figure for the final layout, and runs 15, 15b to 15g and 16 to 16c,
+where it is sign-off's figure for the final layout, and runs 15, 15b to 15g, 16 to 16c, 17, 17a, 18 and 18a,
 where it is the cells of the final layout and the macros. Runs 13a to 13c are trials of release
 1.3's floorplan and routed repair on release 1.2's netlist, in steps (run 13's
 record), 14a to 14c trials of release 1.4's RTL (run 14's record), and 15b to
 15g trials of release 1.5's flow on release 1.4's placement (run 15's record of
 the global-route repair), and 16a to 16c trials of release 1.6's routed rounds and
 ECO stage on run 16's placement (run 16's record), and 17a the first layout of
-release 1.7's RTL, whose clock tree failed sign-off's port skew (run 17's record).
-Releases 1.0 to 1.7 are runs 10 to 17.
+release 1.7's RTL, whose clock tree failed sign-off's port skew (run 17's record),
+18a the first layout of release 1.8's RTL, whose ECO stage left one net over sign-off's
+slew limit, and 18c a trial of the ECO stage on run 18's routed layout (run 18's record).
+Releases 1.0 to 1.8 are runs 10 to 18.
 
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2)  Record
@@ -55,6 +57,9 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 16   release 1.6, sign-off  +0.419 so     0 so      +0.108 so  5,307     0 so        2,236,290   `16_release.rst`_
 17a  GDS, sign-off failed   +0.395 so     0 so      +0.104 so  6,430     0 so        2,235,985   `17_release.rst`_
 17   release 1.7, sign-off  +0.417 so     0 so      +0.094 so  6,351     0 so        2,236,316   `17_release.rst`_
+18a  GDS, sign-off failed   +0.350 so     0 so      +0.107 so  6,327     0 so        2,236,290   `18_release.rst`_
+18c  ECO stage (trial)      +0.388 (eco)  0         +0.092     6,327     0           --          `18_release.rst`_
+18   release 1.8, sign-off  +0.388 so     0 so      +0.107 so  6,327     0 so        2,236,448   `18_release.rst`_
 ===  =====================  ============  ========  =========  ========  ==========  ==========  =======================
 
 .. [#] Router markers; 38,678 of run 03 were minimum-cut faults of the grid's own
@@ -78,3 +83,4 @@ Run  Stage reached          WNS (ns)      TNS (ns)  Hold (ns)  Overflow  DRC    
 .. _15_release.rst: 15_release.rst
 .. _16_release.rst: 16_release.rst
 .. _17_release.rst: 17_release.rst
+.. _18_release.rst: 18_release.rst
